@@ -1,0 +1,32 @@
+module mcs_rst_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    input  wire test_mode,
+    output wire rst_out
+);
+
+    reg meta_q;
+    reg sync_q;
+    reg hold1_q;
+    reg hold2_q;
+
+    // release through two flops with asynchronous clear
+    always @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            meta_q <= 1'b0;
+            sync_q <= 1'b0;
+        end else begin
+            meta_q <= 1'b1;
+            sync_q <= meta_q;
+        end
+    end
+
+    // assertion is synchronized as well, so no handshake output drops inside a neighbour's setup window
+    always @(posedge clk) begin
+        hold1_q <= sync_q;
+        hold2_q <= hold1_q;
+    end
+
+    assign rst_out = test_mode ? !rst_n_in : !hold2_q;
+
+endmodule
