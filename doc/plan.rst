@@ -1,0 +1,809 @@
+===========================
+Cheboygan-MCS specification
+===========================
+
+Cheboygan-MCS is the mesh-cluster parameter streamer of one raster cluster in a
+tiling GPU. A GPU carries eight of them. Each takes cluster references from the
+tile list, keeps the referenced clusters resident in four unpack partitions,
+fetches their images from memory, decodes their vertices to screen-space fixed
+point, assembles triangles and delivers them in tile-list order at one
+primitive per cycle. It is built in ASAP7 at 1.0667 GHz as two levels. The
+ports, data formats and registers are specified in the Cheboygan-MCS interface
+specification, and this document refers to them by name.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 12 12
+
+   * - Level
+     - Module
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``mcs_top``
+     - Tile-list input, residency lookup, allocator, lookahead queue,
+       prefetcher and fill router, dispatch, primitive merge, register port,
+       four partition instances ``u_unpack0`` to ``u_unpack3``
+     - 14,000
+     - 3
+   * - Partition
+     - ``mcs_unpack``
+     - Fill write, staging pool, vertex decoder, index fetch, triangle
+       assembly, primitive output
+     - 24,000
+     - 7
+
+The partition is synthesized, placed and signed off once. The top places four
+copies of its abstract in one orientation and treats them as black boxes under
+the budgets given in `Timing budgets`_. The whole design is about 110,000 cells
+and 31 SRAM macros. The sign-off limits plan 28,000 cells for the partition
+and 48,000 for the top, and the synthesized netlist of each level must stay
+within 1.5 times its planned figure.
+
+``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
+tags in ``mcs_top``, is planned at 32 and may be set from 16 to 64 after the
+first synthesis (see `Measured cell counts`_). No ``mcs_unpack`` instance
+overrides a parameter.
+
+Function
+========
+
+A reference arrives on the tile-list port as one 64-bit word. It names a
+cluster by its image's page address, the tile it belongs to, the number of
+128-byte pages in the image and an end-of-tile flag. The top looks the cluster
+up in the residency table. On a hit the cluster's reference count is
+incremented and the reference is written to the lookahead queue. On a miss the
+allocator gives the cluster a contiguous run of pages in one partition, the
+residency entry is written with a count of 1, and the prefetcher requests the
+run's pages from memory.
+
+Fill beats return in any order of tags. The fill router writes each beat into
+the staging pool of the partition that owns the run, and the last beat of a
+page marks the page valid. The head of the lookahead queue is dispatched as a
+command to its partition when every page of its run is valid. The partition
+decodes the vertices, reads the local indices, assembles triangles and sends
+them to the top's merge, then sends a release that decrements the cluster's
+count. The merge takes primitives from the partitions in list order and drives
+the primitive port. A cluster whose count reaches zero is freed, and its pages
+return to the allocator.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk_core``
+     - 0.9375 ns
+     - 10 ns
+     - Everything but the register port, one eighth of the 8,533 MT/s
+       memory rate
+   * - ``clk_reg``
+     - 5.0 ns
+     - 10 ns
+     - Register port, asynchronous to ``clk_core``
+
+Uncertainty is 30 ps for setup and 10 ps for hold on both clocks in both modes.
+Only rising edges are used.
+
+The two domains meet at the register port and at the reset of the quiet-time
+setting. Every crossing has one of the schemes below and no other path joins
+the domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``xreq``
+     - reg to core
+     - Two-flop synchronizer ``mcs_sync2``, not reset
+   * - ``xack``
+     - core to reg
+     - Two-flop synchronizer ``mcs_sync2``, not reset
+   * - ``xaddr``, ``xwrite``, ``xwdata``
+     - reg to core
+     - Held stable in ``clk_reg`` flops while ``xreq`` is high, read by the
+       core only after its synchronized request is high
+   * - ``xrdata``
+     - core to reg
+     - Held stable in ``clk_core`` flops while ``xack`` is high, captured by
+       the register side only after its synchronized acknowledge is high
+   * - ``rst_core_n``, ``rst_reg_n``
+     - asynchronous in
+     - Reset synchronizer ``mcs_rst_sync`` in each domain that uses them
+
+Reset synchronizer
+------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous. Each enters
+an ``mcs_rst_sync`` in its own clock domain, and ``rst_reg_n`` also enters one
+on ``clk_core`` that resets the quiet-time setting. The synchronizer has two
+flops with an asynchronous clear (``meta_q``, ``sync_q``) that carry the
+release, followed by two plain flops (``hold1_q``, ``hold2_q``) that
+synchronize the assertion as well. A fifth plain flop loaded in parallel with
+``hold2_q`` drives only the port gates, so that they stay off the reset tree.
+None of these flops is a scan flop. Every other flop has a synchronous reset
+or none, because the ASAP7 scan flops have no reset pin. Data registers whose
+content is qualified by a valid flop are not reset.
+
+Counting rising edges of the domain's clock from the first edge after the
+reset input falls (edge 1), ``hold1_q`` takes the assertion at edge 1 and
+``hold2_q`` at edge 2, and the logic sees reset from edge 3. If the fall lies
+inside the setup window of edge 1, each of these steps is one edge later.
+After the input rises, the logic still sees reset at the next four edges. The
+partition receives ``rst_core_n`` from a top flop loaded with the top's
+synchronized reset and registers it once more, so the partition enters and
+leaves reset two ``clk_core`` edges after the top.
+
+The handshake outputs ``tl_ready``, ``fetch_valid``, ``prim_valid`` and
+``reg_ack`` are gated by the port copy of the synchronizer's last stage. A
+port can therefore complete a transfer at edges 1 and 2 after its reset is
+asserted (up to edge 3 in the late case), and at no later edge while the
+reset is low. No handshake output
+changes between clock edges, so a reset never moves a neighbour's input inside
+its setup window.
+
+Reset of one domain alone
+-------------------------
+
+A reset of one domain alone leaves the other running. After a core reset the
+prefetcher issues no request for the quiet time set in ``QUIET`` and every
+fill beat that arrives in that time is dropped and counted, so a late beat of
+a request made before the reset cannot land on a reissued tag. ``QUIET`` is
+reset by ``rst_reg_n``, not by the core reset, so a programmed value holds
+across core resets. Every beat owed for a request made before the reset must
+arrive before the quiet time ends, so the reset value of 512 cycles must
+exceed the memory's longest time from a request to its last beat. The core side of the register
+handshake keeps its acknowledge and read data through a core reset while its
+synchronized request is high, so a transfer in progress completes with the
+data read before the reset, and a new request waits until the core leaves
+reset. The register side does not start a request until its synchronized
+acknowledge is low, and its acknowledge synchronizer is not reset, so after a
+register-port reset it waits for the core to finish the old transfer.
+
+Minimum reset lengths
+---------------------
+
+Both clocks must run while either reset is low. The lengths below are derived
+from the structure above and are given in cycles of the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``rst_core_n``
+     - 2 ``clk_core`` cycles (1.875 ns)
+     - The top sees reset from edge 3 (4 if the fall meets edge 1's setup
+       window). The partition's reset passes the top's reset flop and the
+       partition's input flop, so partition flops clear at edge 5 (6) and
+       their outputs (``cmd_ready``, ``po_valid``, ``rel_valid``) are clean
+       only after it. The top must still be in reset at that edge, or a stale
+       ``cmd_ready`` pulse returns a credit twice. The top's reset lasts
+       through edge R + 3, where R is the first edge after the rise, so R must
+       be 3 or later in the late case. The input must therefore be low across
+       edge 2, which takes at most one period plus the setup window. Every
+       pipeline is cleared by one edge of reset, because all control flops
+       reset synchronously and all data is qualified by valid flops.
+   * - ``rst_reg_n``
+     - 2 ``clk_reg`` cycles (10 ns)
+     - The register-side flops must see reset at one edge at least, which any
+       low input that spans one edge gives. The handshake adds nothing,
+       because the register side waits for the core's acknowledge to be seen
+       low before it starts again. The copy on ``clk_core`` that resets
+       ``QUIET`` sees about ten ``clk_core`` edges in that time.
+
+These minima are derived, not measured, and rest on the points below. Each
+is to be confirmed against the RTL and by the resets run of the testbench.
+
+* The five-flop ``mcs_rst_sync``, with the release seen four edges after the
+  rise.
+* Exactly one top flop and one partition flop on the partition's reset.
+* No pipeline, queue or counter that needs more than one edge of reset, and no
+  memory content that a reset must clear.
+* A register-side acknowledge synchronizer that is not reset, and a request
+  that starts only when it reads low.
+* Both clocks running during the reset.
+
+Modes
+-----
+
+======  ===========  =============  ==============================================
+Mode    ``scan_en``  ``test_mode``  Clocks
+======  ===========  =============  ==============================================
+func    0            0              ``clk_core`` 0.9375 ns, ``clk_reg`` 5.0 ns
+shift   1            1              both at 10 ns (100 MHz)
+======  ===========  =============  ==============================================
+
+``test_mode`` bypasses the reset synchronizers, so the tester drives the
+internal resets directly from ``rst_core_n`` and ``rst_reg_n``. Clock gates
+are ICG cells behind ``mcs_clk_gate``, with their test enable tied to
+``scan_en``.
+
+To leave shift, both resets are held low and ``scan_en`` is set to 0. After at
+least two edges of each clock ``test_mode`` falls, which leaves the
+synchronizers' plain stages already at reset so that the internal resets stay
+high through the change. The resets then stay low for at least their minimum
+lengths in ``func`` before they are released. The clocks may change to their
+functional periods at any time while the resets are low.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_unpack*/u_stage0`` to ``u_stage3``
+     - ``fakeram_256x128``
+     - Staging pool, 128 pages of 128 bytes (512 lines of 256 bits). A line
+       spans a pair of macros, ``u_stage0`` and ``u_stage1`` for pair 0,
+       ``u_stage2`` and ``u_stage3`` for pair 1, low half in the lower
+       number.
+   * - ``u_unpack*/u_vtx0`` to ``u_vtx2``
+     - ``fakeregfile_128x64``
+     - Decoded vertices, one copy per triangle corner, two slots of 64
+       vertices (address bit 6 is the slot)
+   * - ``u_resid0``, ``u_resid1``
+     - ``fakeregfile_128x64``
+     - Residency table, ways 0 and 1 of 128 sets
+   * - ``u_laq``
+     - ``fakeregfile_128x64``
+     - Lookahead queue, 128 entries
+
+Every macro sits directly in ``mcs_unpack`` or ``mcs_top`` behind a wrapper
+(``mcs_ram_256x128``, ``mcs_rf_128x64``), so its path is, for example,
+``u_unpack0/u_stage0/u_mem``. Read data is valid in the cycle after the read.
+The simulation model of ``fakeregfile_128x64`` is written from its LEF
+because the kit's model has the wrong ports. It returns X for a read and a
+write of one address in the same cycle, so the design never issues one (see
+the Cheboygan-MCS interface specification, section "Shared addresses and
+resources"). The
+single-port ``fakeram_256x128`` does a read or a write in a cycle, never both.
+
+Macro timing comes from abstract views at the typical corner only and is an
+estimate. Both macros give 218 ps from clock to output and need 50 ps of
+setup. With the 10% derate that sign-off applies to a typical-only view these
+become 240 ps and 55 ps.
+
+Residency
+=========
+
+A residency entry is 60 bits of a 64-bit regfile word.
+
+======== ================================================
+Bits     Field
+======== ================================================
+[24:0]   Tag, cluster ID bits 31 to 7
+[26:25]  Partition
+[33:27]  Base page
+[38:34]  Page count minus 1
+[50:39]  Field widths, as header bits [11:0]
+[51]     Field widths valid
+[59:52]  Reference count
+[63:60]  Zero
+======== ================================================
+
+The set index is cluster ID bits 6 to 0 XOR bits 13 to 7, so the tag keeps only
+bits 31 to 7. The entry's valid bit is one of 256 flops that reset to 0,
+because no reset clears a macro. The entry number used in commands and
+releases is ``{way, set}``.
+
+Lookup pipeline
+---------------
+
+References enter a four-entry in-order input queue, and ``tl_ready`` is
+registered from its free count. One operation enters the lookup pipeline in a
+cycle. A release goes first, then a header write, then the reference at the
+issue pointer of the input queue. A header write goes before a release when
+two or more header writes are queued, or when one of them is for the
+release's entry, so a release never overtakes its own entry's header write. A
+reference issues only in a cycle in which no release or header write is
+queued. A header write arrives at most once every four cycles, so the header
+queue of four never holds more than two.
+
+In the read stage both banks and both valid flops of the set are read. In the
+update stage the tags are compared, the way is selected, the count is updated
+and the entry is written back, all in one cycle. An operation in the read
+stage whose set is being written in the update stage does not read the banks
+and takes the written entry and valid bits instead, so back-to-back references
+to one cluster see each other's count.
+
+A reference in the update stage has one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Outcome
+     - Condition
+     - Effect
+   * - Hit
+     - Tag matches a valid way, count below 255, lookahead queue has room
+     - Count incremented, lookahead entry written, reference leaves the input
+       queue
+   * - Miss
+     - No match, a free way in the set, room in the lookahead and fetch
+       queues
+     - Allocator search starts, the reference waits at the head
+   * - Refused
+     - Any other case (no free way, a full lookahead or fetch queue, a count
+       at 255)
+     - Nothing is written, the reference waits at the head
+
+Whenever a reference in the update stage does not leave the input queue, that
+is on a miss or on a refusal of either a hit or a miss, the younger reference
+in the read stage is squashed and issue restarts from the head. Both are then
+issued again in order. Releases and header writes in the read stage are not
+squashed. Misses are therefore handled one at a time and in list order. A
+reference refused only because the lookahead or fetch queue is full issues
+again once that queue has room, in the next cycle at the earliest.
+
+A count never exceeds the number of places that can hold a reference to the
+entry (129 in the lookahead queue, 16 in the partitions' command queues, 8 in
+their decode slots and 8 releases on their way), so it stays below 170 and
+the refusal at 255 is never reached in use.
+
+A miss goes to the allocator only when its set has a free way and both the
+lookahead queue and the fetch queue have room. No other reference issues
+until the search is answered, so the way and the room are still there at
+placement. When the search finds a run, the waiting reference issues again
+from the head as a placement and uses the pipeline's bank write and bypass
+like any lookup. In its update cycle it takes the lowest free way and writes
+the entry with tag, partition, run, a count of 1 and no field widths in one
+write, sets the valid flop, and pushes the reference to the lookahead queue
+and the fetch queue.
+
+A reference without a run sleeps until the wake flag is set, then issues again
+as a new lookup. The wake flag is set by every release that brings a count to
+zero, whatever the waiting reference is doing, and cleared when a sleeping
+reference issues again. A set and a clear in the same cycle leave it set, so a
+release that completes during a search is not lost. A flag that was set before
+the reference went to sleep costs one extra lookup.
+
+A header write always finds its entry valid and without field widths, and a
+release always finds its entry valid with a count above zero.
+
+Allocator
+---------
+
+The allocator keeps a 128-bit free-page bitmap and a 128-bit page-valid
+bitmap for each partition in flops. A search looks for the lowest run of free
+pages of the requested length, trying the partitions in turn from the one
+after the partition last chosen, and takes a few pipelined cycles. Runs never
+wrap past page 127. A search uses the bitmaps as they are when it starts and
+does not see runs freed during it. A release that brings a count to zero
+frees the run and clears its page-valid bits in the cycle after the release's
+update, before any later search starts.
+
+Fetch and fill
+==============
+
+The prefetcher queues each new allocation and issues one request per page,
+lowest page first, while a tag is free. A tag's entry holds the partition, the
+page, the beat count, the residency entry and a first-page flag. The fill
+router registers each beat at the pins, looks up its tag in the next cycle,
+and writes the line to its partition over the shared ``fw_data`` bus. The
+first beat of a run's first page is the header, whose field widths the router
+also sends to the residency entry as a header write. The last beat of a page
+sets its page-valid bit and frees the tag. A beat whose tag is not
+outstanding, and every beat in the quiet time, is dropped and counted in
+``DROPPED``.
+
+Tag coverage
+------------
+
+Let the round trip R be the number of ``clk_core`` edges from the edge that
+transfers a request on the fetch port to the edge that samples its first beat
+on the fill port. A tag is busy from the issue of its request to the lookup of
+its fourth beat, and a new request with the same tag can be transferred two
+edges after that. Its period
+from one transfer to the next is R + C, where C counts three edges for beats
+1 to 3, one from the pin register to the tag's release, one from the free tag
+to the request register and one from there to the transfer. The fill runs at
+one beat per cycle while four beats per tag cover that period:
+
+    R ≤ 4 × FETCH_TAGS − C
+
+**C = 6 is taken from the RTL and is to be confirmed by the fetch run.**
+With 32 tags the covered round trip is then 122 cycles (114 ns), with 16 tags
+58 and with 64 tags 250. At one cycle more the fill shows its first gap. The
+fetch run of the testbench checks both points.
+
+Staging pool
+------------
+
+Fill line L of a partition (``fw_line``, page × 4 + beat) is stored in pair
+L[0] XOR L[2] at address L[8:1] within the pair. Consecutive beats of a page
+alternate pairs through L[0], and the same beat of consecutive pages
+alternates pairs through L[2], the page's bit 0, so whole-page returns and
+beat-interleaved (round-robin) returns both spread over the two pairs. A fill
+write always takes its pair's port, and a read of that pair waits a cycle. An
+interleaving in which one partition receives the same beat number of pages
+with equal bit 0 in consecutive cycles can still hold one pair, which costs
+throughput but never data.
+
+Dispatch, decode and merge
+==========================
+
+The lookahead queue holds references in list order with their partition, run,
+field widths, tile ID, end-of-tile flag and residency entry. Its head is
+dispatched when every page of the run is valid, the top holds a command
+credit for the partition and the order queue has room, and the partition
+number is pushed to the order queue in the same cycle. A command carries the
+field widths only when the entry had them at lookup. Otherwise the partition
+reads the header line first. Commands flow on four credits per partition, and
+``cmd_ready`` returns one as a one-cycle pulse when a command leaves the
+partition's queue.
+
+The partition reads the descriptor line, decodes the packed vertex deltas at
+one vertex per cycle into slot A or B of all three vertex macros, reads the
+index lines and assembles one triangle per cycle. Because vertices are stored
+in order of first use, a triangle is issued once each of its three corners was
+written in an earlier cycle, so the first triangle needs only three decoded
+vertices. The partition decodes the next command into the other slot while
+it emits the current one. It sends the release, in command order, after the
+last staging read of a reference has returned data. A slot is reused for a
+later command only if that command was already in the partition's queue
+before the earlier release was sent, because a freed entry can be given to
+another cluster.
+
+The merge takes primitives from the partition at the head of the order queue
+until ``po_last``, then moves to the next partition without a bubble. Its
+current-partition register drives the four ``po_ready`` flops, together with
+the room in a two-entry output buffer in front of the primitive port. With
+two partitions holding dispatched references the primitive port carries one
+primitive per cycle.
+
+Latency
+=======
+
+A reference to a resident cluster yields its first primitive within 20 cycles
+when nothing else is in flight. The latency is counted from the edge that
+transfers the tile-list word (edge 0) to the first edge at which ``prim_valid``
+is high with that reference's first primitive, with ``prim_ready`` held high.
+The plan below takes 16 cycles and leaves four for repeater stages.
+
+=========  ======================================================================
+Edge       Stage
+=========  ======================================================================
+1          Input queue entry (the input register when the queue is empty)
+2, 3       Residency read, then compare, update and lookahead write
+4, 5       Lookahead head (bypassed when empty), dispatch register
+6          Partition command register
+7 to 12    Staging read, field extract, accumulate and convert, three vertices
+           written
+13, 14     Vertex read, triangle assembly into the partition output register
+15, 16     Merge into the output buffer, ``prim_valid``
+=========  ======================================================================
+
+The latency run of the testbench prints the measured figure as
+``hit_latency_cycles``. It has not been measured yet.
+
+Timing budgets
+==============
+
+All timing is checked at SS, 0.63 V, 100 C with 5% on-chip variation on
+cells and nets, and hold also at FF.
+
+Top ports
+---------
+
+External delays count from the mean clock arrival at the registers and apply
+in ``func``. The minimum external delay is 0 on every port. Each input is
+driven by ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF. What is left for
+the top is the period less the external delay and the 30 ps setup
+uncertainty.
+
+==================  ==========  ==========  ================================
+Interface           In (ps)     Out (ps)    Left for the top (ps)
+==================  ==========  ==========  ================================
+Tile list           375         375         532.5
+Fetch request       375         375         532.5
+Fill return         420                     487.5
+Primitives          470         470         437.5
+Register port       2,500       2,500       2,470 (``clk_reg``)
+==================  ==========  ==========  ================================
+
+Partition boundary
+------------------
+
+A path through a partition port gets 60% of the period (562.5 ps) on the top's
+side and 40% (375 ps) on the partition's side. The partition's constraints set
+562.5 ps as the external delay on every input and output. Both levels apply
+their own 30 ps of setup uncertainty. Every partition input is registered
+inside except ``po_ready`` and ``rel_ready``, which are the load enables of
+the partition's ``po`` output register (258 flops and the entries behind it)
+and ``rel`` output register (9 flops), and every output comes straight from a
+flop. The 375 ps therefore holds a flop's clock-to-output and output wiring,
+or an input's wiring and setup, except on the two enables. The top's 562.5 ps
+holds the wire from the outer partitions to the middle of the top.
+
+For hold, the top's side of each partition port is credited with 20 ps of
+minimum delay, the cross-level clock skew at FF, and that credit is spent on
+the skew. The partition's constraints therefore assume no minimum external
+delay, and the partition's own paths from input pin to flop and from clock to
+output pin must cover the capturing flop's hold time and the 10 ps hold
+uncertainty. This keeps hold buffers at the partition ports inside the
+partition, so that each level stays under 10% of its cell area in hold
+buffers. Flat hold at FF on every cross-level path is the check.
+
+Regfile paths and the residency loop
+------------------------------------
+
+A path out of a regfile starts 240 ps after the clock and a path into one needs
+55 ps of setup. The residency loop (bank read, tag compare, way select,
+count increment, write data and bypass) has 937.5 − 240 − 55 − 30 = 612.5 ps
+of logic and wire. The bank clock pins hang on the register tree, and their
+latency is within the 30 ps spread of `Clock tree`_.
+
+Floorplan
+=========
+
+Partition
+---------
+
+Utilization is standard-cell area plus macro area over core area, measured on
+the synthesized netlist at the floorplan, and starts at 53%.
+
+==============================  ===========================  ==============
+Item                            Arithmetic                   Area (um²)
+==============================  ===========================  ==============
+``fakeram_256x128``             16.72 × 84.0                 1,404.5
+Four staging macros             4 × 1,404.5                  5,617.9
+``fakeregfile_128x64``          8.36 × 33.6                  280.9
+Three vertex macros             3 × 280.9                    842.7
+Macros                                                       6,460.6
+Core                            140 × 140                    19,600
+Cells and macros at 53%         0.53 × 19,600                10,388
+Left for standard cells         10,388 − 6,460.6             3,927
+==============================  ===========================  ==============
+
+At 24,000 cells the outline therefore holds an average cell of 0.164 um². The
+measured average decides the final side, sqrt((6,460.6 + N × a) / 0.53) for N
+cells of average area a. At 0.14 um² it is 136 um, and at 0.19 um² it is
+144 um. The macros take 33% of the core, and the cells fill about 30% of the
+area left beside them.
+
+The four staging macros stand along the north edge, 84 um of the 140. Each
+pair stands in its own half with its two macros' pin edges facing each other
+across a logic channel of about 12 um, so that the pair's write data,
+addresses and read data meet in that channel. The decoder sits in the column
+between the pairs (about 45 um wide) and below them. The three vertex macros
+stand upright in the 56 um band below the staging macros, in the east half
+near the triangle assembly and the output registers, with their pins facing
+the logic. Each macro has a keep-out of 2 um.
+
+All 612 ports are on the south edge on M5: the fill inputs in the west half,
+the primitive outputs in the east half and the clock pin in the middle. At
+every third M5 track (0.144 um) they take 88 um of the edge. Signals route on
+M1 to M6. The power straps on M5 and M6 carry the supply, and the partition's
+supply pins are its M6 straps.
+
+Top
+---
+
+The top is about 616 by 205 um. The partitions, each about 142 um square (the
+140 um core and its row margin), stand in a row along the north edge in
+orientation R0 with 12 um channels between them, above a 45 um logic strip
+along the south edge.
+
+=======  ==========================================  ==========
+Axis     Arithmetic                                  um
+=======  ==========================================  ==========
+Width    4 × 142 + 3 × 12 + 2 × 6 (end margins)      616
+Height   9 + 45 + 142 + 9 (south and north margins)  205
+=======  ==========================================  ==========
+
+The width is three times the height. The tile-list input, residency banks,
+lookahead queue, prefetcher, fill router and merge sit in the middle of the
+strip, and the three regfiles stand upright in it (33.6 of its 45 um). The
+register block sits at the west end near its port. The top routes signals on
+M1 to M7 and none over the partitions, and M8 and M9 carry only power.
+
+The south edge abuts the geometry crossbar and carries the four wide
+interfaces in the crossbar's pin order, written by the project as a pin-order
+file. From west to east it holds the tile list, fetch request, clock and reset,
+fill return and primitives, 655 pins on M5. They are packed about the middle
+at every fourth track (0.192 um) and take about 126 um, so that the middle
+logic sits over its pins. The register port and scan stand on the west edge
+on M4.
+
+The strip's capacity is set by its busiest vertical cut, at the west side of
+the middle logic. Two partitions' outputs (2 × 268), their inputs (fill bus,
+command bus, enables and reset, about 340) and the register block's link to
+the core (about 65) give about 940 wires. The strip's horizontal layers M4 and
+M6 offer 937 and 703 tracks in 45 um, so the cut uses about 57% of them and
+leaves M2 to the cells. The top's 14,000 cells and three regfiles take about
+3,100 um², 12% of the strip, so the strip's height is set by routing, not
+area.
+
+Clock tree
+==========
+
+Insertion delay from the ``clk_core`` port to any flop or SRAM clock pin is at
+most 595 ps at SS with the 5% derate, and skew across both levels is at most
+100 ps.
+
+==========================================  ============
+Insertion                                   ps
+==========================================  ============
+Port driving cell                           25
+Top trunk to each partition clock pin       200
+Partition tree                              200
+Total                                       425
+With 5% late derate                         446
+Margin to 595                               149
+==========================================  ============
+
+Clock wires are estimated on M5 with large buffers. The top's own flops hang
+on the same trunk and match the partitions' mean. SRAM clock pins hang on the
+register tree, not on a separate macro tree, and their latency is reported
+separately. The macro's internal clock delay is part of its clock-to-output
+time, not of the insertion.
+
+==================================================  ======
+Skew                                                ps
+==================================================  ======
+Derate on 2 × 400 ps of unshared path at 5%         40
+Between partition clock pins                        20
+Spread inside a partition                           30
+Between the top's flops and the partitions' mean    10
+Total                                               100
+==================================================  ======
+
+The clock report gives each instance's latency at its clock pin, to its port
+registers and to its SRAM pins, and these must agree within 20 ps across the
+four instances.
+
+Power
+=====
+
+The static IR-drop limit is 3% per rail, 18.9 mV of the 0.63 V supply at SS.
+Because the drops of the two levels add, it is shared as 2.0% (12.6 mV) from
+the top's bumps to the partitions' supply pins and the top's own cells, and
+1.0% (6.3 mV) from a partition's supply pins to its cells.
+
+Macro power is taken as 4.0 mW for each 256x128 macro and 2.0 mW for each
+128x64 macro. A partition's macros draw 22 mW, about 35 mA at 0.63 V, which
+alone is 1.1 W/mm² over its core. Logic power comes from the sustained
+workload's activity and has not been measured yet.
+
+The partition grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The top has 1.6 um M8 and M9 straps fed from bumps at
+a 50 um pitch, with the feed points on the straps under each 16 um bump pad.
+Over the partitions, where the top routes no signals, M7 straps cross the
+partitions' M6 straps directly, because M8 runs parallel to M6 and could feed
+them only where M9 crosses.
+
+The top's IR analysis loads every ``mcs_unpack`` instance with its full
+signed-off power, macros and logic, drawn through its M6 supply pins. Its own
+three regfiles draw 6 mW. The four partitions' macros alone draw 88 mW, on top
+of about 96,000 cells. The analysis fails if the partitions' load is missing.
+
+Scan
+====
+
+Every flop is a scan flop except the five flops of each reset synchronizer and
+the first stage of each crossing synchronizer. Chains are stitched by location
+after the first global placement, and no chain crosses clock domains.
+
+===================  ==============================  ===========
+``scan_in`` bits     Chains                          Clock
+===================  ==============================  ===========
+[15:0]               Partition p, chain c at 4p + c   ``clk_core``
+[19:16]              Top                              ``clk_core``
+[20]                 Top                              ``clk_reg``
+===================  ==============================  ===========
+
+``scan_out`` uses the same numbering. The partition has four chains on its
+``scan_in[3:0]`` and ``scan_out[3:0]``. Chain lengths are balanced within a
+level and have not been measured yet.
+
+Verification and sign-off
+=========================
+
+The self-checking testbench of ``mcs_top`` is written from the specification,
+compares every primitive with the model, and tests the partitions where they
+stand. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Purpose
+   * - workload
+     - Sustained traffic with hits, misses, short and long clusters and
+       round-robin fill returns, measuring ``prim_rate_pct`` and giving the
+       activity for power
+   * - latency
+     - Isolated references to resident clusters, measuring
+       ``hit_latency_cycles``
+   * - random
+     - Random references, images, stalls on ``prim_ready`` and
+       ``fetch_ready``, and fill orders
+   * - residency
+     - Set conflicts, full sets, fragmented pools, releases during a search,
+       refusals with a younger reference behind them, releases racing their
+       entry's header write, and the model-checking counterexamples
+   * - fetch
+     - Round trip at the covered limit and one cycle beyond, interleaved and
+       whole-page returns, beats for tags not outstanding
+   * - boundary
+     - Partition port cases, one release, five commands to one busy partition,
+       two partitions alternating short clusters
+   * - regs
+     - Every register, unmapped addresses, reads during traffic
+   * - resets
+     - Each reset alone and both together in mid-traffic, at the minimum
+       length, from a random start state, at each phase of a transfer between
+       clocks, and an access in the first cycle after each reset ends
+
+``prim_rate_pct`` is the number of primitives per 100 cycles, counted over the
+cycles in which the reference at the head of the order queue and the next one
+sit in two different partitions, both dispatched with every page valid, and
+``prim_ready`` is high. Its goal is at least 100. The largest
+``hit_latency_cycles`` over all runs must be at most 20.
+
+The residency and fill protocol and the lookup pipeline are model-checked in
+Murphi at the smallest sizes at which requests collide, and each
+counterexample becomes a testbench case. The rules above on squashing,
+placement, the wake flag, the allocator's view of frees and the order of a
+release and its entry's header write were fixed by those models. Their sizes,
+results and what they leave out are given in Residency model checking.
+
+Sign-off is run for ``mcs_unpack`` and for ``mcs_top``, in modes ``func`` and
+``shift``. The project's own scripts add a scan-shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, flat timing across both levels with extracted parasitics, the clock
+report, the hold-buffer area of each level, and a check of the placed design
+against this floorplan and the scan plan. The targets that these check are:
+
+==================================  ===========================================
+Target                              Limit
+==================================  ===========================================
+Insertion delay                     595 ps at SS with derate
+Skew across both levels             100 ps, instances within 20 ps
+Hold buffers                        under 10% of cell area, each level
+Utilization of the partition        53% at the floorplan
+SLVT cells                          at most 28% of cells
+Static IR drop                      3% per rail, 1.0% partition, 2.0% top
+``prim_rate_pct``                   at least 100
+``hit_latency_cycles``              at most 20
+==================================  ===========================================
+
+Measured cell counts
+====================
+
+``FETCH_TAGS`` is chosen from these figures after the first synthesis, as the
+value that brings the top nearest its estimate while the covered round trip
+still exceeds the memory's. None has been measured yet.
+
+=============  ==================  ==================  ====================
+FETCH_TAGS     Top cells           Partition cells     Covered round trip
+=============  ==================  ==================  ====================
+16             not yet measured    not yet measured    58 (C = 6)
+32             not yet measured    not yet measured    122 (C = 6)
+64             not yet measured    not yet measured    250 (C = 6)
+=============  ==================  ==================  ====================
