@@ -3,8 +3,17 @@
 THREADS ?= 4
 
 SYNTH_TCL   = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTHESIZE  = $(SYNTH_TCL) $(SYNTH_SCRIPT)
 PNR         = laypnr -no_splash -threads $(THREADS) -exit
 PNR_LOG     = -log
 SIM         = poppy sim
 SIM_VERILATE = poppy verilate
 EQUIV       = eqcheck --config
+EQUIVALENCE = tools/equiv.sh
+
+# simulator options that the project's check scripts take from the environment
+SIM_TOP     = --top
+SIM_NETLIST = -nospecify
+export FLOW_HOOKS = tools/hooks
+FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
