@@ -1,0 +1,125 @@
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export THREADS
+
+include tools/tools.mk
+
+.PHONY: all unpack top clean-unpack FORCE
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+all: unpack top
+
+# a stage runs again when the contents of its inputs change, not their dates: its .sha file holds the
+# checksums of its inputs and is rewritten only when they differ
+define inputs_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# partition
+UNPACK := mcs_unpack
+UNPACK_BUILD ?= build/$(UNPACK)
+UNPACK_RTL ?= $(sort $(wildcard rtl/unpack/*.v)) $(sort $(wildcard rtl/lib/*.v))
+UNPACK_SDC := constraints/$(UNPACK).func.sdc constraints/$(UNPACK).shift.sdc
+UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(FLOW_HOOK_FILES)
+UNPACK_NETLIST := $(UNPACK_BUILD)/synth/$(UNPACK).v
+UNPACK_VIEWS := $(UNPACK_BUILD)/final
+UNPACK_LAYOUT = BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null
+
+.PHONY: unpack-synth unpack-floorplan unpack-place unpack-cts unpack-route unpack-views
+.PHONY: unpack-check unpack-picture unpack-equiv unpack-shift
+
+unpack: unpack-route unpack-views unpack-check
+unpack-synth: $(UNPACK_NETLIST)
+unpack-floorplan: $(UNPACK_BUILD)/floorplan.odb
+unpack-place: $(UNPACK_BUILD)/place.odb
+unpack-cts: $(UNPACK_BUILD)/cts.odb
+unpack-route: $(UNPACK_BUILD)/route.odb
+unpack-views: $(UNPACK_VIEWS)/$(UNPACK).lef $(UNPACK_VIEWS)/$(UNPACK).gds
+
+$(UNPACK_BUILD)/synth.sha: FORCE
+	$(call inputs_hash,$(UNPACK_RTL) $(SYNTH_SCRIPT) $(UNPACK_SDC),$(SYNTH_VT))
+
+$(UNPACK_NETLIST): $(UNPACK_BUILD)/synth.sha
+	@mkdir -p $(UNPACK_BUILD)/logs
+	$(SYNTHESIZE) $(UNPACK) $(UNPACK_BUILD)/synth constraints/$(UNPACK).func.sdc $(UNPACK_RTL) \
+	    > $(UNPACK_BUILD)/logs/synth.log 2>&1 || (tail -20 $(UNPACK_BUILD)/logs/synth.log; false)
+	@awk '/^(cells|registers|area|worst slack) / && !seen[$$1]++' $(UNPACK_BUILD)/logs/synth.log
+
+$(UNPACK_BUILD)/floorplan.sha: $(UNPACK_NETLIST) FORCE
+	$(call inputs_hash,$(UNPACK_NETLIST) $(UNPACK_COMMON) flow/$(UNPACK)/floorplan.tcl)
+
+$(UNPACK_BUILD)/floorplan.odb: $(UNPACK_BUILD)/floorplan.sha
+	$(call UNPACK_LAYOUT,floorplan,flow/$(UNPACK)/floorplan.tcl)
+	@cat $(UNPACK_BUILD)/reports/floorplan.summary
+
+$(UNPACK_BUILD)/place.sha: $(UNPACK_BUILD)/floorplan.odb FORCE
+	$(call inputs_hash,$(UNPACK_BUILD)/floorplan.odb $(UNPACK_COMMON) flow/common/place.tcl)
+
+$(UNPACK_BUILD)/place.odb: $(UNPACK_BUILD)/place.sha
+	$(call UNPACK_LAYOUT,place,flow/common/place.tcl)
+	@cat $(UNPACK_BUILD)/reports/place.summary
+
+$(UNPACK_BUILD)/cts.sha: $(UNPACK_BUILD)/place.odb FORCE
+	$(call inputs_hash,$(UNPACK_BUILD)/place.odb $(UNPACK_COMMON) flow/common/clock.tcl flow/$(UNPACK)/clock.tcl)
+
+$(UNPACK_BUILD)/cts.odb: $(UNPACK_BUILD)/cts.sha
+	$(call UNPACK_LAYOUT,cts,flow/$(UNPACK)/clock.tcl)
+	@cat $(UNPACK_BUILD)/reports/cts.summary
+
+$(UNPACK_BUILD)/route.sha: $(UNPACK_BUILD)/cts.odb FORCE
+	$(call inputs_hash,$(UNPACK_BUILD)/cts.odb $(UNPACK_COMMON) flow/common/route.tcl flow/$(UNPACK)/eco.tcl)
+
+$(UNPACK_BUILD)/route.odb: $(UNPACK_BUILD)/route.sha
+	$(call UNPACK_LAYOUT,route,flow/common/route.tcl)
+	@grep -h 'GRT-9010' $(UNPACK_BUILD)/logs/route.log | tail -1 >> $(UNPACK_BUILD)/reports/route.summary || true
+	@cat $(UNPACK_BUILD)/reports/route.summary
+
+$(UNPACK_BUILD)/views.sha: $(UNPACK_BUILD)/route.odb FORCE
+	$(call inputs_hash,$(UNPACK_BUILD)/route.odb $(UNPACK_COMMON) flow/common/views.tcl)
+
+$(UNPACK_VIEWS)/$(UNPACK).lef: $(UNPACK_BUILD)/views.sha
+	for corner in FF TT SS; do \
+	    CORNER=$$corner $(call UNPACK_LAYOUT,views_$$corner,flow/common/views.tcl) || exit 1; \
+	done
+
+$(UNPACK_VIEWS)/$(UNPACK).gds: $(UNPACK_VIEWS)/$(UNPACK).lef flow/common/gds.py
+	MACROS="fakeram_256x128 fakeregfile_128x64" klayout -zz -rd in_def=$(UNPACK_VIEWS)/$(UNPACK).def \
+	    -rd design=$(UNPACK) -rd out=$@ -r flow/common/gds.py > $(UNPACK_BUILD)/logs/gds.log 2>&1
+
+unpack-shift: $(UNPACK_BUILD)/route.odb
+	MODE=shift $(call UNPACK_LAYOUT,route_shift,flow/common/mode.tcl)
+
+unpack-check: $(UNPACK_BUILD)/place.odb
+	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=floorplan $(PNR) scripts/check_floorplan.tcl
+	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=place $(PNR) scripts/check_floorplan.tcl
+
+unpack-picture: doc/images/$(UNPACK)_placed.png
+
+doc/images/$(UNPACK)_placed.png: $(UNPACK_BUILD)/place.odb
+	@mkdir -p $(@D)
+	BUILD_DIR=$(UNPACK_BUILD) BLOCK=$(UNPACK) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(UNPACK_BUILD)/logs/picture.log 2>&1
+
+# the last netlist against the RTL, with scan_en at 0 and the stitched scan outputs left out
+UNPACK_EQUIV_NETLIST ?= $(UNPACK_BUILD)/route.v
+unpack-equiv: $(UNPACK_NETLIST)
+	$(EQUIVALENCE) $(UNPACK_BUILD) $(UNPACK_EQUIV_NETLIST) $(UNPACK) $(if $(findstring synth,$(UNPACK_EQUIV_NETLIST)),,scan_out)
+
+clean-unpack:
+	rm -rf $(UNPACK_BUILD)
+
+# top level
+ifneq ($(wildcard flow/mcs_top/top.mk),)
+include flow/mcs_top/top.mk
+else
+top:
+	@echo "flow/mcs_top/top.mk is missing, so the top level has no rules yet"
+	@false
+endif
+
+FORCE:
