@@ -17,3 +17,4 @@ SIM_TOP     = --top
 SIM_NETLIST = -nospecify
 export FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
+BENCH_SIM   = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
