@@ -123,3 +123,44 @@ top:
 endif
 
 FORCE:
+
+# flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
+.PHONY: unpack-gate bench model signoff signoff-unpack signoff-top ci handoff
+unpack-gate: $(UNPACK_BUILD)/place.odb
+	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
+
+# testbench, every run of it, as the sign-off command builds it
+BENCH_BUILD ?= build/bench-make
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/mcs_top.json"))["bench"]["plusargs"]))')
+
+bench:
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v --top-module mcs_tb -Mdir $(BENCH_BUILD)/obj > $(BENCH_BUILD)/build.log 2>&1 \
+	    || (tail -20 $(BENCH_BUILD)/build.log; false)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    $(BENCH_BUILD)/obj/Vmcs_tb $$args +period_ns=0.9375 > $(BENCH_BUILD)/$$run.log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | tail -1); \
+	    echo "$$run: $$last $$(grep '^FIGURE' $(BENCH_BUILD)/$$run.log | tr '\n' ' ')"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# model checking of the residency protocol, outside CI
+include formal/model.mk
+
+# the project's own checks of targets that the sign-off command does not measure
+include scripts/checks.mk
+
+# sign-off: the partition first, since the top reads its report
+SIGNOFF_JOBS ?= 8
+signoff: signoff-unpack signoff-top checks
+
+signoff-unpack: unpack
+	signoff run signoff/$(UNPACK).toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-unpack top
+	signoff run signoff/mcs_top.toml -j $(SIGNOFF_JOBS)
+
+# continuous integration: function, partition flow to placement with its gate, equivalence, early sign-off
+ci:
+	scripts/ci.sh

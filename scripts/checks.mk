@@ -1,0 +1,28 @@
+CHECKS_BUILD ?= build/checks
+UNPACK_BUILD ?= build/mcs_unpack
+TOP_BUILD ?= build/mcs_top
+
+FOUR_STATE_FILES = $(sort $(wildcard rtl/lib/*.v rtl/top/*.v rtl/unpack/*.v macros/*.v)) \
+    tb/cells/ICGx2_ASAP7_75t_R.v tests/cases/four_state_tb.v
+MACRO_MODELS = macros/fakeram_256x128.v macros/fakeregfile_128x64.v
+SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) \
+    MACRO_MODELS="$(MACRO_MODELS)" scripts/scan_shift.sh $(CHECKS_BUILD)
+
+.PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
+
+checks: check-four-state check-scan-shift check-design-stats
+
+check-four-state:
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)
+
+check-scan-shift: check-scan-shift-unpack check-scan-shift-top
+
+check-scan-shift-unpack:
+	$(SCAN_SHIFT) mcs_unpack $(UNPACK_BUILD)/route.v
+
+check-scan-shift-top:
+	$(SCAN_SHIFT) mcs_top $(TOP_BUILD)/route.v $(UNPACK_BUILD)/route.v
+
+check-design-stats:
+	PNR="$(PNR)" scripts/design_stats.sh $(CHECKS_BUILD) $(UNPACK_BUILD)/floorplan.odb $(UNPACK_BUILD)/route.odb \
+	    $(TOP_BUILD)/route.odb

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > $out/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -25 $out/$name.log
+    fi
+}
+
+# function at both levels
+step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,bench,mutants --out $out/function-unpack.signoff -j 8
+step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,mutants --out $out/function-top.signoff -j 8
+
+# partition through placement, its gate, the floorplan check and equivalence of the placed netlist
+step place-unpack make unpack-place THREADS=8
+step gate-unpack make unpack-gate THREADS=8
+step floorplan-unpack make unpack-check THREADS=8
+step equiv-unpack make unpack-equiv UNPACK_EQUIV_NETLIST=build/mcs_unpack/place.v
+
+# constraints and taps at both levels
+step top-synth make top-synth THREADS=8
+step early-unpack signoff run signoff/mcs_unpack.toml --early build/mcs_unpack/place.def --out $out/early-unpack.signoff
+step early-top signoff run signoff/mcs_top.toml --early build/mcs_top/synth/mcs_top.v --out $out/early-top.signoff
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
