@@ -115,8 +115,6 @@ module mcs_unpack (
     wire [63:0]  vtx0_rdata;
     wire [63:0]  vtx1_rdata;
     wire [63:0]  vtx2_rdata;
-    wire         emit_done;
-    wire         emit_slot;
 
     // commands
     mcs_up_cmdq u_cmdq (
@@ -283,8 +281,8 @@ module mcs_unpack (
         .vtx_wlast       (vtx_wlast),
         .index_done      (index_done),
         .index_done_slot (index_slot),
-        .emit_done       (emit_done),
-        .emit_slot       (emit_slot),
+        .last_read       (issue & issue_last),
+        .last_read_slot  (issue_slot),
         .busy            (busy),
         .desc_ok         (desc_ok),
         .index_ok        (index_ok),
@@ -394,7 +392,6 @@ module mcs_unpack (
         .bypass     (bypass),
         .vtx_wen    (vtx_wen),
         .vtx_wdata  (vtx_wdata),
-        .issue_slot (issue_slot),
         .issue_last (issue_last),
         .issue_eot  (issue_eot),
         .issue_tile (issue_tile),
@@ -402,8 +399,6 @@ module mcs_unpack (
         .vtx1_rdata (vtx1_rdata),
         .vtx2_rdata (vtx2_rdata),
         .can_issue  (can_issue),
-        .emit_done  (emit_done),
-        .emit_slot  (emit_slot),
         .po_valid   (po_valid),
         .po_ready   (po_ready),
         .po_last    (po_last),

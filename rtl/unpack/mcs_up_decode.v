@@ -38,8 +38,14 @@ module mcs_up_decode (
 );
 
     wire [6:0]  head_base = head[6:0];
-    wire        head_wv = head[7];
-    wire [11:0] head_widths = head[19:8];
+
+    reg         early_ok;
+    reg         early_back;
+    reg  [11:0] early_widths;
+
+    // widths from the command, or from a header line read while the command waited
+    wire        head_wv = head[7] | early_ok;
+    wire [11:0] head_widths = head[7] ? head[19:8] : early_widths;
 
     reg         active;
     reg  [6:0]  cur_base;
@@ -97,14 +103,19 @@ module mcs_up_decode (
     end
 
     // header and descriptor reads
-    assign desc_req = start | desc_pending;
-    assign desc_req_line = start ? {head_base, 1'b0, head_wv} : desc_line;
+    // a waiting command without widths has its header read while the decoder is busy, which saves that
+    // read when it starts
+    wire own_req = start | desc_pending;
+    wire early_req = head_valid & !head_wv & !early_back & !own_req;
+
+    assign desc_req = own_req | early_req;
+    assign desc_req_line = desc_pending ? desc_line : {head_base, 1'b0, head_wv};
     wire desc_req_hdr = start ? !head_wv : desc_header;
 
     always @(posedge clk) begin
         if (rst) begin
             desc_pending <= 1'b0;
-        end else if (desc_req & desc_grant) begin
+        end else if (own_req & desc_grant) begin
             desc_pending <= desc_req_hdr;
         end else if (start) begin
             desc_pending <= 1'b1;
@@ -112,7 +123,7 @@ module mcs_up_decode (
     end
 
     always @(posedge clk) begin
-        if (desc_req & desc_grant) begin
+        if (own_req & desc_grant) begin
             desc_line <= {base_now, 2'b01};
             desc_header <= 1'b0;
         end else if (start) begin
@@ -124,9 +135,31 @@ module mcs_up_decode (
 
     wire [24:0] desc_data = desc_ret_pair ? pair1_rdata[24:0] : pair0_rdata[24:0];
     wire [95:0] desc_base = desc_ret_pair ? pair1_rdata[127:32] : pair0_rdata[127:32];
-    wire hdr_load = desc_ret & header_back;
-    assign desc_load = desc_ret & !header_back;
+    wire early_load = desc_ret & early_back;
+    wire hdr_load = desc_ret & header_back & !early_back;
+    assign desc_load = desc_ret & !header_back & !early_back;
     assign desc_fields = desc_data[20:6];
+
+    // header read ahead
+    always @(posedge clk) begin
+        if (rst) begin
+            early_back <= 1'b0;
+            early_ok <= 1'b0;
+        end else begin
+            early_back <= early_req & desc_grant;
+            if (start) begin
+                early_ok <= 1'b0;
+            end else if (early_load) begin
+                early_ok <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (early_load) begin
+            early_widths <= desc_data[11:0];
+        end
+    end
 
     // field widths and the constants derived from them
     always @(posedge clk) begin

@@ -38,7 +38,9 @@ module mcs_up_index (
 
     // one reference at a time, in command order
     wire begin_slot = !active & !last_out & busy[index_slot] & desc_ok[index_slot] & !index_ok[index_slot];
-    wire [2:0] used = {1'b0, count} + {2'd0, ret};
+    // a line popped in this cycle makes room for the line that a request now returns next cycle,
+    // which keeps a one-triangle last line from leaving the buffer empty for a cycle
+    wire [2:0] used = {1'b0, count} + {2'd0, ret} - {2'd0, pop};
     wire issued = req & grant;
     wire final_line = ({1'b0, covered} >= {2'd0, nt_m1});
 

@@ -6,7 +6,6 @@ module mcs_up_out (
     input  wire [2:0]   bypass,
     input  wire         vtx_wen,
     input  wire [63:0]  vtx_wdata,
-    input  wire         issue_slot,
     input  wire         issue_last,
     input  wire         issue_eot,
     input  wire [15:0]  issue_tile,
@@ -14,8 +13,6 @@ module mcs_up_out (
     input  wire [63:0]  vtx1_rdata,
     input  wire [63:0]  vtx2_rdata,
     output wire         can_issue,
-    output reg          emit_done,
-    output reg          emit_slot,
     output reg          po_valid,
     input  wire         po_ready,
     output wire         po_last,
@@ -23,20 +20,19 @@ module mcs_up_out (
 );
 
     reg         arrive;
-    reg         arrive_slot;
     reg         arrive_last;
     reg         arrive_eot;
     reg  [15:0] arrive_tile;
     reg  [2:0]  arrive_bypass;
     reg  [63:0] written_word;
 
-    reg  [210:0] skid0;
-    reg  [210:0] skid1;
+    reg  [209:0] skid0;
+    reg  [209:0] skid1;
     reg         wr_ptr;
     reg         rd_ptr;
     reg  [1:0]  count;
 
-    reg  [210:0] prim;
+    reg  [209:0] prim;
     reg  [1:0]  in_flight;
 
     // vertex words arrive one cycle after the read
@@ -50,7 +46,6 @@ module mcs_up_out (
 
     always @(posedge clk) begin
         if (issue) begin
-            arrive_slot <= issue_slot;
             arrive_last <= issue_last;
             arrive_eot <= issue_eot;
             arrive_tile <= issue_tile;
@@ -69,7 +64,7 @@ module mcs_up_out (
     wire [63:0] corner1 = arrive_bypass[1] ? written_word : vtx1_rdata;
     wire [63:0] corner2 = arrive_bypass[2] ? written_word : vtx2_rdata;
 
-    wire [210:0] item = {arrive_slot, arrive_last, arrive_eot, arrive_tile, corner2, corner1, corner0};
+    wire [209:0] item = {arrive_last, arrive_eot, arrive_tile, corner2, corner1, corner0};
 
     // skid entries cover the read latency behind po_ready
     wire skid0_clk;
@@ -105,7 +100,7 @@ module mcs_up_out (
     wire take = po_valid & po_ready;
     wire pop = load & held;
     wire push = arrive & !(load & !held);
-    wire [210:0] next = held ? (rd_ptr ? skid1 : skid0) : item;
+    wire [209:0] next = held ? (rd_ptr ? skid1 : skid0) : item;
 
     wire prim_clk;
 
@@ -127,7 +122,6 @@ module mcs_up_out (
             rd_ptr <= 1'b0;
             count <= 2'd0;
             in_flight <= 2'd0;
-            emit_done <= 1'b0;
         end else begin
             if (open) begin
                 po_valid <= have;
@@ -140,12 +134,7 @@ module mcs_up_out (
             end
             count <= count + {1'b0, push} - {1'b0, pop};
             in_flight <= in_flight + {1'b0, issue} - {1'b0, take};
-            emit_done <= take & po_last;
         end
-    end
-
-    always @(posedge clk) begin
-        emit_slot <= prim[210];
     end
 
     // at most three triangles between the read and the output pins

@@ -15,8 +15,8 @@ module mcs_up_slots (
     input  wire         vtx_wlast,
     input  wire         index_done,
     input  wire         index_done_slot,
-    input  wire         emit_done,
-    input  wire         emit_slot,
+    input  wire         last_read,
+    input  wire         last_read_slot,
     output wire [1:0]   busy,
     output wire [1:0]   desc_ok,
     output wire [1:0]   index_ok,
@@ -81,12 +81,16 @@ module mcs_up_slots (
             reg         is_read;
             reg         is_written;
             reg         is_released;
-            reg         is_emitted;
+            reg         is_last_read;
 
             wire here_start = start & (start_slot == SLOT);
             wire here_desc = desc_load & (desc_slot == SLOT);
             wire here_write = vtx_wen & (vtx_wslot == SLOT);
-            wire here_free = is_busy & is_emitted & is_released & is_written;
+            wire here_last_read = last_read & (last_read_slot == SLOT);
+
+            // free the slot when its last triangle reads the vertices, not when that triangle leaves the
+            // partition, because the command that takes the slot writes its first vertex five cycles later
+            wire here_free = is_busy & (is_last_read | here_last_read) & is_released & is_written;
 
             always @(posedge clk) begin
                 if (here_start) begin
@@ -120,7 +124,7 @@ module mcs_up_slots (
                     is_read <= 1'b0;
                     is_written <= 1'b0;
                     is_released <= 1'b0;
-                    is_emitted <= 1'b0;
+                    is_last_read <= 1'b0;
                 end else if (here_start) begin
                     is_busy <= 1'b1;
                     is_desc <= 1'b0;
@@ -128,7 +132,7 @@ module mcs_up_slots (
                     is_read <= 1'b0;
                     is_written <= 1'b0;
                     is_released <= 1'b0;
-                    is_emitted <= 1'b0;
+                    is_last_read <= 1'b0;
                 end else begin
                     if (here_free) begin
                         is_busy <= 1'b0;
@@ -148,8 +152,8 @@ module mcs_up_slots (
                     if (rel_load & (rel_slot == SLOT)) begin
                         is_released <= 1'b1;
                     end
-                    if (emit_done & (emit_slot == SLOT)) begin
-                        is_emitted <= 1'b1;
+                    if (here_last_read) begin
+                        is_last_read <= 1'b1;
                     end
                 end
             end
