@@ -53,10 +53,10 @@ load_ff = 5
 
 [[allow]]
 what = "constant_output"
-names = ["po_data[255:210]"]
+names = ["po_data[21*]", "po_data[22*]", "po_data[23*]", "po_data[24*]", "po_data[25*]"]
 reason = "the primitive format keeps bits 255 to 210 at zero"
 
 [[allow]]
 what = "unread_input"
-names = ["cmd_data[63:50]", "cmd_data[11:7]"]
+names = ["cmd_data[5*]", "cmd_data[6*]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]"]
 reason = "bits 63 to 50 of a command are reserved, and the page count is not needed inside the partition because the cluster image gives every line it reads"

@@ -1,0 +1,37 @@
+source flow/common/setup.tcl
+source flow/mcs_top/setup.tcl
+
+load_top_stage cts 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.2
+
+# global route
+global_route -congestion_report_file $report_dir/route.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# repair on routed wires
+# Setup is repaired once more after hold, whose buffers land on some of the long port paths.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# detailed route
+# Fill goes in first, since decap cells placed after routing can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/route.drc.rpt -output_maze $report_dir/route.maze.log \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+check_placement -verbose
+save_stage route
+
+# The router's patches are dropped by extraction, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+report_stage route

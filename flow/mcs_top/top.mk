@@ -1,0 +1,156 @@
+TOP := mcs_top
+TOP_BUILD ?= build/$(TOP)
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v))
+TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_SYNTH_SCRIPT := tools/synth_top.tcl
+TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+TOP_BUDGET := $(TOP_BUILD)/budget
+
+# partition views
+# Synthesis always times the partitions by their budget views. Layout takes the hardened partition's
+# own views, or with TOP_VIEWS=budget an abstract of the partition's floorplan and the budget views,
+# so that the top can be laid out before the partition is routed.
+UNPACK_VIEWS ?= $(UNPACK_BUILD)/final
+ifeq ($(TOP_VIEWS),budget)
+TOP_PARTITION_LEF := $(TOP_BUDGET)/$(UNPACK).lef
+TOP_PARTITION_LIB_SS := $(TOP_BUDGET)/$(UNPACK)_SS.lib
+TOP_PARTITION_LIB_FF := $(TOP_BUDGET)/$(UNPACK)_FF.lib
+else
+TOP_PARTITION_LEF ?= $(UNPACK_VIEWS)/$(UNPACK).lef
+TOP_PARTITION_LIB_SS ?= $(UNPACK_VIEWS)/$(UNPACK)_SS.lib
+TOP_PARTITION_LIB_FF ?= $(UNPACK_VIEWS)/$(UNPACK)_FF.lib
+endif
+TOP_PARTITION := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SS) $(TOP_PARTITION_LIB_FF)
+
+UNPACK_SIGNOFF_REPORT ?= build/signoff/$(UNPACK)/report.json
+TOP_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) \
+    PARTITION_LIB_SS=$(TOP_PARTITION_LIB_SS) PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF) \
+    PARTITION_REPORT=$(UNPACK_SIGNOFF_REPORT)
+TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
+
+.PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-power top-picture clean-top
+.PHONY: top-flat top-clock-report
+
+top: top-final top-power
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-bumps: flow/$(TOP)/power_sources.toml
+top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final/$(TOP).gds
+top-power: $(TOP_BUILD)/reports/power.summary
+top-picture: doc/images/$(TOP)_placed.png
+
+# budget views
+$(TOP_BUDGET)/$(UNPACK)_%.lib: rtl/unpack/$(UNPACK).v flow/$(TOP)/budget_lib.tcl
+	@mkdir -p $(@D)
+	tclsh flow/$(TOP)/budget_lib.tcl $< $* $@
+
+# The stand-in abstract reads the partition's floorplan as it stands and never builds it.
+$(TOP_BUDGET)/$(UNPACK).lef: flow/$(TOP)/abstract.tcl
+	@mkdir -p $(TOP_BUILD)/logs $(@D)
+	@test -f $(UNPACK_BUILD)/floorplan.odb || (echo "no partition floorplan in $(UNPACK_BUILD)"; false)
+	ABSTRACT=$@ PARTITION_FLOORPLAN=$(UNPACK_BUILD)/floorplan.odb $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/abstract.log \
+	    flow/$(TOP)/abstract.tcl > /dev/null
+
+# synthesis
+$(TOP_BUILD)/synth.sha: $(TOP_BUDGET)/$(UNPACK)_SS.lib FORCE
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SYNTH_SCRIPT) $(TOP_SDC) $(TOP_BUDGET)/$(UNPACK)_SS.lib,$(TOP_RTL))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	$(SYNTH_TCL) $(TOP_SYNTH_SCRIPT) $(TOP) $(TOP_BUILD)/synth constraints/$(TOP).func.sdc \
+	    $(TOP_BUDGET)/$(UNPACK)_SS.lib $(TOP_RTL) \
+	    > $(TOP_BUILD)/logs/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/synth.log; false)
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/logs/synth.log
+
+# layout
+$(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_PARTITION) FORCE
+	$(call inputs_hash,$(TOP_NETLIST) $(TOP_PARTITION) $(TOP_COMMON) constraints/$(TOP).pins \
+	    flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
+	$(call TOP_LAYOUT,floorplan,flow/$(TOP)/floorplan.tcl)
+	@cat $(TOP_BUILD)/reports/floorplan.summary
+
+flow/$(TOP)/power_sources.toml: $(TOP_BUILD)/floorplan.odb flow/$(TOP)/bumps.tcl
+	$(call TOP_LAYOUT,bumps,flow/$(TOP)/bumps.tcl)
+
+$(TOP_BUILD)/place.sha: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call inputs_hash,$(TOP_BUILD)/floorplan.odb $(TOP_PARTITION) $(TOP_COMMON) flow/$(TOP)/scan.tcl \
+	    flow/$(TOP)/place.tcl)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
+	$(call TOP_LAYOUT,place,flow/$(TOP)/place.tcl)
+	@cat $(TOP_BUILD)/reports/place.summary
+
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.odb FORCE
+	$(call inputs_hash,$(TOP_BUILD)/place.odb $(TOP_PARTITION) $(TOP_COMMON) $(FLOW_HOOK_FILES) \
+	    flow/$(TOP)/clock.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
+	$(call TOP_LAYOUT,cts,flow/$(TOP)/clock.tcl)
+	@cat $(TOP_BUILD)/reports/cts.summary
+
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts.odb FORCE
+	$(call inputs_hash,$(TOP_BUILD)/cts.odb $(TOP_PARTITION) $(TOP_COMMON) flow/$(TOP)/route.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
+	$(call TOP_LAYOUT,route,flow/$(TOP)/route.tcl)
+	@cat $(TOP_BUILD)/reports/route.summary
+
+# hand-off views
+# The partition's GDS is merged in whole; the register files have no drawn layout and stay outlines.
+TOP_PARTITION_GDS ?= $(UNPACK_VIEWS)/$(UNPACK).gds
+
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/route.odb flow/$(TOP)/final.tcl
+	$(call TOP_LAYOUT,final,flow/$(TOP)/final.tcl)
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_PARTITION_GDS) flow/$(TOP)/gds.py
+	MEMORIES="fakeregfile_128x64 fakeram_256x128" PARTITION_LEF=$(TOP_PARTITION_LEF) \
+	    PARTITION_GDS=$(TOP_PARTITION_GDS) klayout -zz -rd in_def=$< -rd design=$(TOP) -rd out=$@ \
+	    -r flow/$(TOP)/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/gds.log; false)
+
+# drop analysis
+# Each partition copy is loaded with the power of the partition's own sign-off run, which must exist.
+$(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/route.odb flow/$(TOP)/power_sources.toml \
+    flow/$(TOP)/power.tcl $(UNPACK_SIGNOFF_REPORT)
+	$(call TOP_LAYOUT,power,flow/$(TOP)/power.tcl)
+	@cat $@
+
+# both levels flat
+# By default on each level's signed-off netlist and parasitics; any input can be pointed elsewhere,
+# such as the flow's route.v and route.spef.
+TOP_SIGNOFF ?= build/signoff/$(TOP)
+UNPACK_SIGNOFF ?= build/signoff/$(UNPACK)
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+FLAT_PARTITION_NETLIST ?= $(UNPACK_SIGNOFF)/layout/final.v
+FLAT_PARTITION_SPEF_SS ?= $(UNPACK_SIGNOFF)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_FF ?= $(UNPACK_SIGNOFF)/parasitics/FF.spef
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+    PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF_SS=$(FLAT_PARTITION_SPEF_SS) \
+    PARTITION_SPEF_FF=$(FLAT_PARTITION_SPEF_FF) REPORT_DIR=$(TOP_BUILD)/flat
+
+top-flat:
+	@mkdir -p $(TOP_BUILD)/logs
+	$(FLAT_ENV) MODE=func $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/flat_func.log scripts/flat_timing.tcl > /dev/null
+	$(FLAT_ENV) MODE=shift $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/flat_shift.log scripts/flat_timing.tcl > /dev/null
+	@cat $(TOP_BUILD)/flat/flat_timing.func.rpt $(TOP_BUILD)/flat/flat_timing.shift.rpt
+
+top-clock-report:
+	@mkdir -p $(TOP_BUILD)/logs
+	$(FLAT_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/clock_report.log scripts/clock_report.tcl > /dev/null
+	@cat $(TOP_BUILD)/flat/clock_report.rpt
+
+# picture
+doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) DEF=$(TOP_BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+clean-top:
+	rm -rf $(TOP_BUILD)
