@@ -122,6 +122,8 @@ top:
 	@false
 endif
 
+include flow/common/pictures.mk
+
 FORCE:
 
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies

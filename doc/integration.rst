@@ -2,7 +2,7 @@
 Cheboygan-MCS integration
 =========================
 
-``mcs_top`` is a hard block of about 616 by 205 um that abuts the geometry
+``mcs_top`` is a hard block of 559.33 by 190.89 um that abuts the geometry
 crossbar with its south edge. It contains four placed copies of the hard
 partition ``mcs_unpack``. Everything seen at its ports and registers is
 specified in the Cheboygan-MCS interface specification, and its structure,
@@ -11,9 +11,8 @@ budgets and derivations in the Cheboygan-MCS specification.
 Hand-off views
 ==============
 
-Every view comes from one clean run of the Makefile's ``handoff`` target,
-which rebuilds both levels from the checkout and collects the views under
-``build/handoff/``.
+``make unpack`` and ``make top`` build the views of each level from the
+checkout, into ``build/mcs_unpack/final/`` and ``build/mcs_top/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,18 +25,17 @@ which rebuilds both levels from the checkout and collects the views under
      - Layout with the four partitions merged in
      - Layout of the partition
    * - LEF
-     - Abstract with pins, blockages on M1 to M7 and supply straps on M8
-       and M9
+     - Abstract with pins, blockages on M1 to M9 and supply pins on M9
      - Abstract with pins, blockages on M1 to M6 and supply pins on M6
    * - Liberty
-     - Timing model at SS and FF
-     - Timing model at SS and FF, as used by the top
+     - Not yet built
+     - Timing model at SS, TT and FF, as used by the top
    * - Netlist
      - Final Verilog netlist, with the partitions as instances
      - Final Verilog netlist
    * - SPEF
-     - Parasitics at SS and FF
-     - Parasitics at SS and FF
+     - Parasitics of the routed top
+     - Parasitics at SS, TT and FF
    * - SDC
      - ``func`` and ``shift`` constraints
      - ``func`` and ``shift`` constraints with the partition budgets
@@ -45,21 +43,25 @@ which rebuilds both levels from the checkout and collects the views under
 The kit gives both SRAM macros as abstracts only (LEF, typical-corner Liberty
 and a simulation model, no layout), so each GDS refers to them by cell name
 without their contents. The hand-off also holds the pin-order file of the
-south edge and the clock report. Each Liberty view is written at one corner from constraints without
-the clock port's driving cell, so its arcs do not count that cell. Flat
-timing across both levels, with each level's own parasitics, is the check
-that stands behind the views.
+south and west edges and the clock report. Each partition Liberty view is
+written at one corner from constraints without the clock port's driving cell,
+so its arcs do not count that cell, and its arcs carry the partition's own 5%
+derate. Flat timing across both levels, with each level's own parasitics, is
+the check that stands behind the views.
 
 Pin-order file
 ==============
 
-The south edge carries the tile list, fetch request, clock and reset, fill
-return and primitives, from west to east, in the crossbar's pin order. The
-pin-order file lists these pins one bit per line from west to east, with the
-port name and bit, the layer (M5) and the pin's centre as an offset in um from
-the block's west edge. The pins are packed at 0.192 um about the middle of the
-edge and span about 126 um. The register port and the scan ports are on the
-west edge on M4 and are not part of the crossbar's order.
+The pin-order file (``constraints/mcs_top.pins``) lists each port as a line
+with its edge and name, the south edge from west to east and the west edge
+from south to north. A bus is written in the order of its bits along the edge,
+so ``fill_data[0:255]`` puts bit 0 furthest west. The south edge carries the
+tile list, fetch request, reset and clock, fill return and primitives in that
+order, 655 pins on M5 at every eleventh track (0.528 um). ``clk_core`` is on
+the M5 track nearest the middle of the die, and the pins span about 346 um.
+The register port and the scan ports are on the west edge on M4 at a pitch of
+0.336 um, starting 3 um above the south edge, and are not part of the
+crossbar's order.
 
 Clocks
 ======
@@ -77,6 +79,9 @@ Both clocks run at 100 MHz in shift. ``clk_core`` enters mid-south beside
 pin is at most 595 ps at SS with the 5% derate, and the clock report gives the
 mean latency to the registers behind each port. The port budgets count from
 that mean arrival, so the crossbar's registers must be clocked to match it.
+After clock tree synthesis of the current layout the top's registers sit at
+357.7 ps mean. The figure to match is the one in the clock report of the
+signed-off layout.
 
 ===============  ===========  ===========
 Interface        In (ps)      Out (ps)
@@ -100,9 +105,14 @@ must be held low for at least its minimum length, 2 ``clk_core`` cycles and 2
 ``clk_reg`` cycles, with both clocks running. A port may still complete a
 transfer at the first two edges after its reset pin falls, or the first three
 if the fall meets the setup window of the first, and at none later while the
-reset is low. After a core reset the block makes no fetch request for the
-quiet time in ``QUIET`` (512 cycles unless programmed), which must be longer
-than the memory's longest time from a request to its last beat.
+reset is low. At power-up ``rst_reg_n`` must be asserted no later than
+``rst_core_n`` is released. After a core reset the block makes no fetch
+request for the quiet time in ``QUIET`` (512 cycles unless programmed), which
+must be longer than the memory's longest time from a request to its last beat.
+
+The block has 16 fetch tags, so the fill runs at one beat per cycle only while
+the memory's round trip, from the edge that transfers a request to the edge
+that samples its first beat, is at most 58 ``clk_core`` cycles.
 
 Power
 =====
@@ -115,7 +125,7 @@ the top's grid. The drop in the package and bumps is outside that share.
 
 The macro power is taken as 4.0 mW for each 256x128 macro and 2.0 mW for each
 128x64 macro, 22 mW in each partition and 6 mW in the top, 94 mW in all. Logic
-power comes from the sustained workload and has not been measured yet.
+power comes from the sustained workload at sign-off and is still unmeasured.
 
 Scan
 ====
@@ -134,20 +144,22 @@ Port                      Use
 The design is full scan and every clock gate is transparent while
 ``scan_en`` is high. To leave shift, hold both resets low, set ``scan_en`` to
 0, let each clock run at least two edges, lower ``test_mode``, and keep the
-resets low for their minimum lengths before releasing them. Chain lengths have
-not been measured yet.
+resets low for their minimum lengths before releasing them. Each partition
+chain holds 798 flops. In the last scan-shift check the top's ``clk_core``
+chains held 1,176 or 1,177 flops and its ``clk_reg`` chain 66.
 
 Estimates
 =========
 
-The figures below rest on models or plans rather than measurement and must be
-read as estimates.
+The figures below rest on models or on layouts other than the final one, and
+must be read as estimates.
 
 * Macro timing comes from abstract views at the typical corner only (218 ps
   from clock to output and 50 ps of setup for both macros), derated by 10% at
   every corner.
 * Macro power is the planned 4.0 and 2.0 mW per macro.
-* Cell counts are planned at 24,000 for the partition and 14,000 for the top,
-  with ``FETCH_TAGS`` at 32.
-* The covered memory round trip of 122 cycles at 32 tags rests on six cycles
-  of the design's own, to be confirmed.
+* The top's IR drop has been computed only with a trial load of 40 mW per
+  partition (0.85%), not with the partitions' signed-off power.
+* Flat timing and the clock report across both levels (375 ps longest
+  insertion, 29 ps of skew) were taken on the layout of the partition before
+  its last RTL change.

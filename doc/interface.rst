@@ -361,8 +361,9 @@ are ignored, except as stated for ``DROPPED``.
    * - 0x018
      - ``TAGS``
      - RO
-     - ``FETCH_TAGS`` at [22:16]
-     - [6:0] outstanding fetch tags, [22:16] ``FETCH_TAGS``, other bits 0
+     - 0x00100000
+     - [6:0] outstanding fetch tags, [22:16] ``FETCH_TAGS`` (16), other
+       bits 0
    * - 0x01C
      - ``STATUS``
      - RO
@@ -495,8 +496,9 @@ Bits       Field
 [63:50]    Zero
 =========  ========================================================
 
-When [12] is clear the partition reads the header line before it decodes. The
-release carries the command's residency entry on ``rel_entry``.
+When [12] is clear the partition reads the header line itself, while the
+command waits at the head of its queue if the descriptor read port is free,
+and otherwise when the command starts. The release carries the command's residency entry on ``rel_entry``.
 
 Shared addresses and resources
 ==============================
@@ -528,8 +530,9 @@ statement that the order is free and what each order gives.
        skips the read and takes the written entry. The lookahead queue refuses
        a push when its macro is full, so a write never lands on the address
        being read, and hands its first entry over without the macro when
-       empty. A vertex is read only in a cycle after the one in which it was
-       written, and a slot is written again only after its last read.
+       empty. A triangle corner whose vertex is written in the same cycle is
+       not read from the macro and takes the written word instead. A slot is
+       written again only after its last triangle has been read.
    * - Fill write and read on one staging pair
      - The fill write takes the pair's port and the read waits a cycle. A read
        never targets a line that is still being filled, because a run is read
@@ -550,6 +553,10 @@ statement that the order is free and what each order gives.
      - The header write goes first, so a header write always finds its entry
        valid. Against header writes of other entries a release goes first
        unless two or more header writes are queued.
+   * - A hit on an entry whose count is 255
+     - The reference is refused, writes nothing, squashes the younger one and
+       waits at the head of the input queue until any release. The count
+       never wraps, and in use it stays below 170.
    * - Releases from several partitions
      - Each partition holds one release at a time. The top takes them in
        round-robin order, one operation per cycle.
@@ -571,7 +578,9 @@ inside the setup window of the first, and at no later edge while the reset is
 low. The minimum lengths are 2 ``clk_core`` cycles for ``rst_core_n`` and 2
 ``clk_reg`` cycles for ``rst_reg_n``, and both clocks must run during either
 reset. The partition enters and leaves reset two ``clk_core`` edges after the
-top.
+top. At power-up ``rst_reg_n`` must be asserted no later than ``rst_core_n``
+is released, so that ``QUIET`` holds its reset value when the quiet time
+starts.
 
 .. list-table::
    :header-rows: 1

@@ -16,12 +16,13 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 50 12 12
+   :widths: 12 14 42 11 11 10
 
    * - Level
      - Module
      - Contents
      - Cells (estimate)
+     - Cells (synthesized)
      - Macros
    * - Top
      - ``mcs_top``
@@ -29,25 +30,38 @@ Levels
        prefetcher and fill router, dispatch, primitive merge, register port,
        four partition instances ``u_unpack0`` to ``u_unpack3``
      - 14,000
+     - 18,033
      - 3
    * - Partition
      - ``mcs_unpack``
      - Fill write, staging pool, vertex decoder, index fetch, triangle
        assembly, primitive output
      - 24,000
+     - 10,457
      - 7
 
 The partition is synthesized, placed and signed off once. The top places four
 copies of its abstract in one orientation and treats them as black boxes under
-the budgets given in `Timing budgets`_. The whole design is about 110,000 cells
-and 31 SRAM macros. The sign-off limits plan 28,000 cells for the partition
-and 48,000 for the top, and the synthesized netlist of each level must stay
-within 1.5 times its planned figure.
+the budgets given in `Timing budgets`_. The estimates put the whole design at
+about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
+cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
+frozen RTL, with the top's partitions as black boxes. The partition's function
+is complete at 10,457 cells, and it is neither padded nor cut to reach its
+estimate. The whole design is therefore about 60,000 cells at synthesis. After
+layout (``make unpack`` and ``make top``) the partition has 13,623 cells and the
+top 31,765, about 86,000 in all.
+
+The specification's limits give ``cells = 28000`` for ``mcs_top`` and
+``cells = 48000`` for ``mcs_unpack``, twice the specification's own estimates
+of 14,000 and 24,000. This is a known inconsistency of the specification's
+limits. They are kept as locked, so sign-off holds each synthesized netlist to
+at most 1.5 times the limit's figure (42,000 cells for the top and 72,000 for
+the partition), and the estimates above remain the planning figures.
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
-tags in ``mcs_top``, is planned at 32 and may be set from 16 to 64 after the
-first synthesis (see `Measured cell counts`_). No ``mcs_unpack`` instance
-overrides a parameter.
+tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32 and is
+16, chosen at the first synthesis (see `Measured cell counts`_). No
+``mcs_unpack`` instance overrides a parameter.
 
 Function
 ========
@@ -135,9 +149,10 @@ an ``mcs_rst_sync`` in its own clock domain, and ``rst_reg_n`` also enters one
 on ``clk_core`` that resets the quiet-time setting. The synchronizer has two
 flops with an asynchronous clear (``meta_q``, ``sync_q``) that carry the
 release, followed by two plain flops (``hold1_q``, ``hold2_q``) that
-synchronize the assertion as well. A fifth plain flop loaded in parallel with
-``hold2_q`` drives only the port gates, so that they stay off the reset tree.
-None of these flops is a scan flop. Every other flop has a synchronous reset
+synchronize the assertion as well. A fifth plain flop (``port_q``) is loaded
+from ``hold1_q`` at the same edges as ``hold2_q`` and drives only the handshake
+gates, so that they stay off the reset tree. None of these flops is a scan
+flop. Every other flop has a synchronous reset
 or none, because the ASAP7 scan flops have no reset pin. Data registers whose
 content is qualified by a valid flop are not reset.
 
@@ -151,12 +166,11 @@ synchronized reset and registers it once more, so the partition enters and
 leaves reset two ``clk_core`` edges after the top.
 
 The handshake outputs ``tl_ready``, ``fetch_valid``, ``prim_valid`` and
-``reg_ack`` are gated by the port copy of the synchronizer's last stage. A
-port can therefore complete a transfer at edges 1 and 2 after its reset is
-asserted (up to edge 3 in the late case), and at no later edge while the
-reset is low. No handshake output
-changes between clock edges, so a reset never moves a neighbour's input inside
-its setup window.
+``reg_ack`` are each the AND of a flop and ``port_q`` of their domain. A port
+can therefore complete a transfer at edges 1 and 2 after its reset input falls
+(up to edge 3 in the late case), and at no later edge while the reset is low.
+No handshake output changes between clock edges, so a reset never moves a
+neighbour's input inside its setup window.
 
 Reset of one domain alone
 -------------------------
@@ -165,11 +179,18 @@ A reset of one domain alone leaves the other running. After a core reset the
 prefetcher issues no request for the quiet time set in ``QUIET`` and every
 fill beat that arrives in that time is dropped and counted, so a late beat of
 a request made before the reset cannot land on a reissued tag. ``QUIET`` is
-reset by ``rst_reg_n``, not by the core reset, so a programmed value holds
-across core resets. Every beat owed for a request made before the reset must
-arrive before the quiet time ends, so the reset value of 512 cycles must
-exceed the memory's longest time from a request to its last beat. The core side of the register
-handshake keeps its acknowledge and read data through a core reset while its
+reset by ``rst_reg_n`` through a third ``mcs_rst_sync`` on ``clk_core``, not
+by the core reset, so a programmed value holds across core resets. The quiet
+timer loads ``QUIET`` at every edge of core reset, and the quiet time lasts
+exactly ``QUIET`` cycles after the last of them. Every beat owed for a request
+made before the reset must arrive before the quiet time ends, so ``QUIET`` must
+exceed the memory's longest time from a request to its last beat. At one beat
+per cycle that is the round trip plus four beats for every outstanding tag, so
+the reset value of 512 covers a round trip of 448 cycles at 16 tags. Because
+the timer loads ``QUIET`` during the core reset, ``rst_reg_n`` must be asserted
+at power-up no later than ``rst_core_n`` is released.
+
+The core side of the register handshake keeps its acknowledge and read data through a core reset while its
 synchronized request is high, so a transfer in progress completes with the
 data read before the reset, and a new request waits until the core leaves
 reset. The register side does not start a request until its synchronized
@@ -210,17 +231,14 @@ from the structure above and are given in cycles of the domain's own clock.
        low before it starts again. The copy on ``clk_core`` that resets
        ``QUIET`` sees about ten ``clk_core`` edges in that time.
 
-These minima are derived, not measured, and rest on the points below. Each
-is to be confirmed against the RTL and by the resets run of the testbench.
-
-* The five-flop ``mcs_rst_sync``, with the release seen four edges after the
-  rise.
-* Exactly one top flop and one partition flop on the partition's reset.
-* No pipeline, queue or counter that needs more than one edge of reset, and no
-  memory content that a reset must clear.
-* A register-side acknowledge synchronizer that is not reset, and a request
-  that starts only when it reads low.
-* Both clocks running during the reset.
+The RTL has the structure that these derivations assume: the five-flop
+``mcs_rst_sync``, one top flop and one partition flop on the partition's reset,
+no memory content that a reset must clear, and an acknowledge synchronizer on
+the register side that is not reset. The resets run of the testbench applies
+each reset at its minimum length, alone and both together, in mid-traffic, in
+each core cycle of a register read and with fetch tags outstanding. The
+reset_phase run asserts them at random phases of both clocks with traffic on
+every port. Both runs pass.
 
 Modes
 -----
@@ -359,10 +377,13 @@ squashed. Misses are therefore handled one at a time and in list order. A
 reference refused only because the lookahead or fetch queue is full issues
 again once that queue has room, in the next cycle at the earliest.
 
-A count never exceeds the number of places that can hold a reference to the
-entry (129 in the lookahead queue, 16 in the partitions' command queues, 8 in
-their decode slots and 8 releases on their way), so it stays below 170 and
-the refusal at 255 is never reached in use.
+A hit that finds a count of 255 is refused, so the count never wraps. The
+refused reference waits for the wake flag, which every release sets while
+such a refusal waits, because only a decrement lets it in. In use the count
+stays below 170 and this refusal is not reached, because a count never exceeds
+the number of places that can hold a reference to the entry (130 in the
+lookahead queue and its output registers, 16 in the partitions' command
+queues, 8 in their decode slots and 9 releases on their way).
 
 A miss goes to the allocator only when its set has a free way and both the
 lookahead queue and the fetch queue have room. No other reference issues
@@ -374,9 +395,9 @@ the entry with tag, partition, run, a count of 1 and no field widths in one
 write, sets the valid flop, and pushes the reference to the lookahead queue
 and the fetch queue.
 
-A reference without a run sleeps until the wake flag is set, then issues again
-as a new lookup. The wake flag is set by every release that brings a count to
-zero, whatever the waiting reference is doing, and cleared when a sleeping
+A reference without a free way or a run sleeps until the wake flag is set,
+then issues again as a new lookup. The wake flag is set by every release that
+brings a count to zero, whatever the waiting reference is doing, and cleared when a sleeping
 reference issues again. A set and a clear in the same cycle leave it set, so a
 release that completes during a search is not lost. A flag that was set before
 the reference went to sleep costs one extra lookup.
@@ -390,7 +411,7 @@ Allocator
 The allocator keeps a 128-bit free-page bitmap and a 128-bit page-valid
 bitmap for each partition in flops. A search looks for the lowest run of free
 pages of the requested length, trying the partitions in turn from the one
-after the partition last chosen, and takes a few pipelined cycles. Runs never
+after the partition last chosen, and probes one partition per cycle. Runs never
 wrap past page 127. A search uses the bitmaps as they are when it starts and
 does not see runs freed during it. A release that brings a count to zero
 frees the run and clears its page-valid bits in the cycle after the release's
@@ -425,10 +446,11 @@ one beat per cycle while four beats per tag cover that period:
 
     R ≤ 4 × FETCH_TAGS − C
 
-**C = 6 is taken from the RTL and is to be confirmed by the fetch run.**
-With 32 tags the covered round trip is then 122 cycles (114 ns), with 16 tags
-58 and with 64 tags 250. At one cycle more the fill shows its first gap. The
-fetch run of the testbench checks both points.
+C is 6. At the chosen 16 tags the covered round trip is therefore 58 cycles
+(54 ns), and it would be 122 at 32 tags and 250 at 64. The fetch run of the
+testbench confirms C at 16 tags: with a round trip of 58 cycles 1,536 beats
+arrive without an idle cycle, and at 59 the fill shows its first gaps (23 idle
+cycles).
 
 Staging pool
 ------------
@@ -452,53 +474,67 @@ dispatched when every page of the run is valid, the top holds a command
 credit for the partition and the order queue has room, and the partition
 number is pushed to the order queue in the same cycle. A command carries the
 field widths only when the entry had them at lookup. Otherwise the partition
-reads the header line first. Commands flow on four credits per partition, and
-``cmd_ready`` returns one as a one-cycle pulse when a command leaves the
-partition's queue.
+reads the header line itself. It does so while the command waits at the head
+of its queue, whenever the decoder's descriptor port is idle, and the command
+then starts like one with widths. Commands flow on four credits per
+partition, and ``cmd_ready`` returns one as a one-cycle pulse when a command
+leaves the partition's queue.
 
 The partition reads the descriptor line, decodes the packed vertex deltas at
 one vertex per cycle into slot A or B of all three vertex macros, reads the
 index lines and assembles one triangle per cycle. Because vertices are stored
-in order of first use, a triangle is issued once each of its three corners was
-written in an earlier cycle, so the first triangle needs only three decoded
-vertices. The partition decodes the next command into the other slot while
-it emits the current one. It sends the release, in command order, after the
-last staging read of a reference has returned data. A slot is reused for a
-later command only if that command was already in the partition's queue
-before the earlier release was sent, because a freed entry can be given to
-another cluster.
+in order of first use, a triangle is issued once each of its three corners is
+written, so the first triangle needs only three decoded vertices. A corner
+written in the issue cycle is not read from the macro but taken from a copy of
+the write data. The partition decodes the next command into the other slot
+while it emits the current one. It sends the release, in command order, after
+the reference's last delta line and last index line have returned from the
+staging pool, so the release can come before the last primitive has left.
+
+A slot is freed in the cycle in which its last triangle reads the vertex
+macros, once its release has been sent and all its vertices are written. It
+is not held until that triangle leaves the partition. The next command starts
+one cycle later and writes its first vertex four cycles after its start, so
+no write meets a read of the earlier reference. With two slots, a partition
+that holds three references A, B and C back to back starts C at A's last
+triangle read and gives C's first triangle seven cycles later, so B must have
+at least six triangles for the partition's output to have no gap.
 
 The merge takes primitives from the partition at the head of the order queue
 until ``po_last``, then moves to the next partition without a bubble. Its
 current-partition register drives the four ``po_ready`` flops, together with
 the room in a two-entry output buffer in front of the primitive port. With
 two partitions holding dispatched references the primitive port carries one
-primitive per cycle.
+primitive per cycle, except where a partition's decoder falls behind. The
+decoder writes one vertex per cycle, so a reference that needs new vertices
+faster than one per triangle can leave gaps in its own output. The workload
+run gives ``prim_rate_pct`` 100 at seeds 1 to 8, and seeds 11, 19 and 22 show
+such gaps in a freshly dispatched reference of 6 triangles and 8 vertices.
 
 Latency
 =======
 
 A reference to a resident cluster yields its first primitive within 20 cycles
-when nothing else is in flight. The latency is counted from the edge that
-transfers the tile-list word (edge 0) to the first edge at which ``prim_valid``
-is high with that reference's first primitive, with ``prim_ready`` held high.
-The plan below takes 16 cycles and leaves four for repeater stages.
+when it does not wait for the reference that keeps the cluster resident. The
+latency is counted from the edge that transfers the tile-list word (edge 0) to
+the first edge at which ``prim_valid`` is high with that reference's first
+primitive, with ``prim_ready`` held high.
 
-=========  ======================================================================
-Edge       Stage
-=========  ======================================================================
-1          Input queue entry (the input register when the queue is empty)
-2, 3       Residency read, then compare, update and lookahead write
-4, 5       Lookahead head (bypassed when empty), dispatch register
-6          Partition command register
-7 to 12    Staging read, field extract, accumulate and convert, three vertices
-           written
-13, 14     Vertex read, triangle assembly into the partition output register
-15, 16     Merge into the output buffer, ``prim_valid``
-=========  ======================================================================
+A cluster stays resident only while a reference holds it, and the holder
+releases it at its last staging read, before its own last primitives have
+left. A reference to a resident cluster with nothing else in flight therefore
+cannot occur. The hit must be given while the holder is still being
+processed, and it counts as not waiting on its holder when the output is idle
+for at least two cycles between the holder's last primitive and the hit's
+first. The bound applies to the worst such hit. The latency run sweeps a hit
+across the output of holders of 15 and 29 triangles and prints the worst as
+``hit_latency_cycles``. It measures 15 cycles against the bound of 20.
 
-The latency run of the testbench prints the measured figure as
-``hit_latency_cycles``. It has not been measured yet.
+The lookup takes edges 1 to 3 (input queue, residency read, then compare,
+update and lookahead write). The dispatch register drives ``cmd_valid`` from
+edge 4 and the partition takes the command at edge 5. The remaining ten edges
+cover the descriptor and first delta line read, the decode of three vertices,
+the triangle read and assembly in the partition and the merge.
 
 Timing budgets
 ==============
@@ -536,17 +572,23 @@ inside except ``po_ready`` and ``rel_ready``, which are the load enables of
 the partition's ``po`` output register (258 flops and the entries behind it)
 and ``rel`` output register (9 flops), and every output comes straight from a
 flop. The 375 ps therefore holds a flop's clock-to-output and output wiring,
-or an input's wiring and setup, except on the two enables. The top's 562.5 ps
-holds the wire from the outer partitions to the middle of the top.
+or an input's wiring and setup, except on the two enables. ``cmd_valid`` and
+``fw_valid`` also pass a few gates to clock-gate enables and to the command
+queue's count, and ``po_ready`` reaches a clock-gate enable. Those gates are
+clocked about 100 ps before the registers, so these port paths have that much
+less than 375 ps. They meet after routing, where the partition's worst path
+has +42.0 ps. The top's
+562.5 ps holds the wire from the outer partitions to the middle of the top.
 
 For hold, the top's side of each partition port is credited with 20 ps of
-minimum delay, the cross-level clock skew at FF, and that credit is spent on
-the skew. The partition's constraints therefore assume no minimum external
-delay, and the partition's own paths from input pin to flop and from clock to
-output pin must cover the capturing flop's hold time and the 10 ps hold
-uncertainty. This keeps hold buffers at the partition ports inside the
-partition, so that each level stays under 10% of its cell area in hold
-buffers. Flat hold at FF on every cross-level path is the check.
+minimum delay, the cross-level clock skew at FF. The partition's constraints
+give every input a minimum external delay of 20 ps and every output one of
+−20 ps, so its outputs must hold 20 ps past the clock. The partition's own
+paths from input pin to flop and from clock to output pin cover the rest of
+the capturing flop's hold time and the 10 ps hold uncertainty. This keeps hold
+buffers at the partition ports inside the partition, so that each level stays
+under 10% of its cell area in hold buffers. Flat hold at FF on every
+cross-level path is the check.
 
 Regfile paths and the residency loop
 ------------------------------------
@@ -564,7 +606,9 @@ Partition
 ---------
 
 Utilization is standard-cell area plus macro area over core area, measured on
-the synthesized netlist at the floorplan, and starts at 53%.
+the synthesized netlist at the floorplan, and starts at 53%. The core is
+square, with the side sqrt((6,460.6 + N × a) / 0.53) for N cells of average
+area a, rounded to an even number of sites and rows.
 
 ==============================  ===========================  ==============
 Item                            Arithmetic                   Area (um²)
@@ -574,69 +618,79 @@ Four staging macros             4 × 1,404.5                  5,617.9
 ``fakeregfile_128x64``          8.36 × 33.6                  280.9
 Three vertex macros             3 × 280.9                    842.7
 Macros                                                       6,460.6
-Core                            140 × 140                    19,600
-Cells and macros at 53%         0.53 × 19,600                10,388
-Left for standard cells         10,388 − 6,460.6             3,927
+Standard cells, measured        10,457 × 0.157               1,642.7
+Cells and macros                                             8,103.3
+Core side                       sqrt(8,103.3 / 0.53)         123.66
 ==============================  ===========================  ==============
 
-At 24,000 cells the outline therefore holds an average cell of 0.164 um². The
-measured average decides the final side, sqrt((6,460.6 + N × a) / 0.53) for N
-cells of average area a. At 0.14 um² it is 136 um, and at 0.19 um² it is
-144 um. The macros take 33% of the core, and the cells fill about 30% of the
-area left beside them.
+The plan assumed 24,000 cells, which gave a core of 140 um. The synthesized
+partition (``make unpack``) has 10,457 cells of 0.157 um² on average, and its
+core is 123.66 by 123.66 um at 53.0%, inside a block of 125.82 by 125.82 um
+with a margin of 1.08 um. The macros take 42% of the core, and the cells fill
+about 18% of the area left beside them.
 
-The four staging macros stand along the north edge, 84 um of the 140. Each
-pair stands in its own half with its two macros' pin edges facing each other
-across a logic channel of about 12 um, so that the pair's write data,
-addresses and read data meet in that channel. The decoder sits in the column
-between the pairs (about 45 um wide) and below them. The three vertex macros
-stand upright in the 56 um band below the staging macros, in the east half
-near the triangle assembly and the output registers, with their pins facing
-the logic. Each macro has a keep-out of 2 um.
+The four staging macros stand along the north edge in orientations MY, R0, MY
+and R0, so that the two macros of each pair face each other with their pin
+edges across their own logic channel, where the pair's write data, addresses
+and read data meet. The staging macros are 84 um
+tall, so the 39.7 um band below them has no room to lift the three vertex
+macros off the edge, and they stand upright in R0 on the south edge in the
+east half, near the triangle assembly and the output registers, 18 um apart.
+Each macro has a keep-out of 2 um. Macro pin edges are kept midway between
+pairs of M5 straps, with the pin centres between two M5 tracks, so that the
+router enters every macro pin on M4.
 
 All 612 ports are on the south edge on M5: the fill inputs in the west half,
-the primitive outputs in the east half and the clock pin in the middle. At
-every third M5 track (0.144 um) they take 88 um of the edge. Signals route on
-M1 to M6. The power straps on M5 and M6 carry the supply, and the partition's
-supply pins are its M6 straps.
+the primitive outputs in the east half and the clock pin in the middle.
+Signals route on M1 to M6. The power straps on M5 and M6 carry the supply,
+and the partition's supply pins are its M6 straps.
 
 Top
 ---
 
-The top is about 616 by 205 um. The partitions, each about 142 um square (the
-140 um core and its row margin), stand in a row along the north edge in
-orientation R0 with 12 um channels between them, above a 45 um logic strip
-along the south edge.
+The partitions stand in a row along the north edge in orientation R0, above
+a 45 um logic strip along the south edge and one channel. The planned figures
+assumed a 142 um partition block (the 140 um core and its margin). The
+measured ones use the 125.82 um block and are rounded up to the site
+(0.054 um) and row (0.27 um) grid.
 
-=======  ==========================================  ==========
-Axis     Arithmetic                                  um
-=======  ==========================================  ==========
-Width    4 × 142 + 3 × 12 + 2 × 6 (end margins)      616
-Height   9 + 45 + 142 + 9 (south and north margins)  205
-=======  ==========================================  ==========
+=======  =========================================  ==========================================
+Axis     Planned (um)                               Measured (um)
+=======  =========================================  ==========================================
+Width    4 × 142 + 3 × 12 + 2 × 6 (ends) = 616      4 × 125.82 + 3 × 12 + 2 × 10 = 559.33
+Height   9 + 45 + 142 + 9 (margins) = 205           45 + 12 + 125.82 + 8 (north margin) = 190.89
+=======  =========================================  ==========================================
 
-The width is three times the height. The tile-list input, residency banks,
-lookahead queue, prefetcher, fill router and merge sit in the middle of the
-strip, and the three regfiles stand upright in it (33.6 of its 45 um). The
-register block sits at the west end near its port. The top routes signals on
-M1 to M7 and none over the partitions, and M8 and M9 carry only power.
+The planned top was three times as wide as tall. The measured die is 559.33 by
+190.89 um (``make top``), 2.93 times as wide as tall, with a 12 um channel
+between the strip and the partitions and no margin below the strip. The partitions are placed at a step of 137.808 um, rounded
+down to the 0.432 um grid that both the sites and the M5 tracks share, so
+every partition pin lands on a top track and the channels are 11.99 um wide.
+
+The tile-list input, residency banks, lookahead queue, prefetcher, fill
+router and merge sit in the middle of the strip. The residency banks face
+each other across the lookup logic a little west of the middle, and the
+lookahead queue stands east of the clock pin. The three regfiles stand upright
+in the strip (33.6 of its 45 um). The register block sits at the west end near
+its port. The top routes signals on M1 to M7 and none over the partitions, and
+M8 and M9 carry only power.
 
 The south edge abuts the geometry crossbar and carries the four wide
 interfaces in the crossbar's pin order, written by the project as a pin-order
 file. From west to east it holds the tile list, fetch request, clock and reset,
-fill return and primitives, 655 pins on M5. They are packed about the middle
-at every fourth track (0.192 um) and take about 126 um, so that the middle
-logic sits over its pins. The register port and scan stand on the west edge
-on M4.
+fill return and primitives, 655 pins on M5. They are spaced at every eleventh
+M5 track (0.528 um), with ``clk_core`` on the track nearest the middle of the
+die, and span about 346 um. The register port and scan stand on the west edge
+on M4, at every seventh track (0.336 um) from 3 um above the south edge.
 
 The strip's capacity is set by its busiest vertical cut, at the west side of
 the middle logic. Two partitions' outputs (2 × 268), their inputs (fill bus,
 command bus, enables and reset, about 340) and the register block's link to
 the core (about 65) give about 940 wires. The strip's horizontal layers M4 and
 M6 offer 937 and 703 tracks in 45 um, so the cut uses about 57% of them and
-leaves M2 to the cells. The top's 14,000 cells and three regfiles take about
-3,100 um², 12% of the strip, so the strip's height is set by routing, not
-area.
+leaves M2 to the cells. The routed top's 31,765 cells take 4,361 um², so the
+strip's height is set by routing, not area. The router finishes with no
+violations.
 
 Clock tree
 ==========
@@ -676,6 +730,20 @@ The clock report gives each instance's latency at its clock pin, to its port
 registers and to its SRAM pins, and these must agree within 20 ps across the
 four instances.
 
+The trees as built are shorter than planned. The partition's tree puts its
+registers at 196.1 ps mean at SS behind its clock pin, with every SRAM clock
+pin within 4.8 ps of that mean (``make unpack``, clock tree stage). In the top
+(``make top``, clock tree stage) the four partition clock pins lie within
+5.1 ps of each other, the top's registers sit 12.6 ps later than the
+partitions' registers, the regfile clock pins lie within 1.1 ps of the top's
+registers, and the longest insertion is 362.5 ps. Flat timing of the routed
+levels with their extracted parasitics (``make top-flat`` and
+``make top-clock-report``) gave a longest insertion of 375 ps, 29 ps of skew
+across both levels, partition clock pins within 10.4 ps and port registers
+and SRAM pins within 9.0 ps across the instances. These flat figures were
+taken on the layout of the partition before its last RTL change and have not
+yet been repeated on the frozen RTL.
+
 Power
 =====
 
@@ -686,8 +754,8 @@ the top's bumps to the partitions' supply pins and the top's own cells, and
 
 Macro power is taken as 4.0 mW for each 256x128 macro and 2.0 mW for each
 128x64 macro. A partition's macros draw 22 mW, about 35 mA at 0.63 V, which
-alone is 1.1 W/mm² over its core. Logic power comes from the sustained
-workload's activity and has not been measured yet.
+alone is 1.4 W/mm² over the measured core. Logic power comes from the
+sustained workload's activity at sign-off and is still unmeasured.
 
 The partition grid is M1 and M2 rails with M5 and M6 straps, and its supply
 pins are the M6 straps. The top has 1.6 um M8 and M9 straps fed from bumps at
@@ -699,7 +767,11 @@ them only where M9 crosses.
 The top's IR analysis loads every ``mcs_unpack`` instance with its full
 signed-off power, macros and logic, drawn through its M6 supply pins. Its own
 three regfiles draw 6 mW. The four partitions' macros alone draw 88 mW, on top
-of about 96,000 cells. The analysis fails if the partitions' load is missing.
+of about 54,000 cells after layout. The analysis fails if the partitions'
+load is missing. Until the partition's sign-off gives its power, the top's
+drop has been computed only with a trial load of 40 mW per partition, which
+gave 0.85% on VDD (``make top-power`` on an earlier layout). The limit is
+still unmeasured with the real load.
 
 Scan
 ====
@@ -717,8 +789,9 @@ after the first global placement, and no chain crosses clock domains.
 ===================  ==============================  ===========
 
 ``scan_out`` uses the same numbering. The partition has four chains on its
-``scan_in[3:0]`` and ``scan_out[3:0]``. Chain lengths are balanced within a
-level and have not been measured yet.
+``scan_in[3:0]`` and ``scan_out[3:0]``, and its 3,192 scan flops form four
+chains of 798 (``make unpack``). The top's chains are stitched the same way
+and balanced within one flop.
 
 Verification and sign-off
 =========================
@@ -738,8 +811,8 @@ stand. Its runs are:
        round-robin fill returns, measuring ``prim_rate_pct`` and giving the
        activity for power
    * - latency
-     - Isolated references to resident clusters, measuring
-       ``hit_latency_cycles``
+     - Hits swept across the output of the reference that holds their
+       cluster, measuring ``hit_latency_cycles``
    * - random
      - Random references, images, stalls on ``prim_ready`` and
        ``fetch_ready``, and fill orders
@@ -752,58 +825,106 @@ stand. Its runs are:
        whole-page returns, beats for tags not outstanding
    * - boundary
      - Partition port cases, one release, five commands to one busy partition,
-       two partitions alternating short clusters
-   * - regs
+       two partitions alternating short clusters, short and long references
+       back to back in one partition
+   * - registers
      - Every register, unmapped addresses, reads during traffic
    * - resets
-     - Each reset alone and both together in mid-traffic, at the minimum
-       length, from a random start state, at each phase of a transfer between
-       clocks, and an access in the first cycle after each reset ends
+     - Each reset alone and both together at the minimum length in
+       mid-traffic, a core reset in each core cycle of a register read and
+       with fetch tags outstanding, and an access in the first cycle after
+       each reset ends
+   * - reset_phase
+     - Resets asserted at random phases of both clocks with traffic on every
+       port, run at two seeds
 
 ``prim_rate_pct`` is the number of primitives per 100 cycles, counted over the
 cycles in which the reference at the head of the order queue and the next one
 sit in two different partitions, both dispatched with every page valid, and
-``prim_ready`` is high. Its goal is at least 100. The largest
-``hit_latency_cycles`` over all runs must be at most 20.
+``prim_ready`` is high. Its goal is at least 100. ``hit_latency_cycles``
+must be at most 20. Every run passes on the frozen RTL in both simulators
+used by the project, with the same cycle counts, and from random and all-ones
+start states.
 
 The residency and fill protocol and the lookup pipeline are model-checked in
 Murphi at the smallest sizes at which requests collide, and each
 counterexample becomes a testbench case. The rules above on squashing,
 placement, the wake flag, the allocator's view of frees and the order of a
 release and its entry's header write were fixed by those models. Their sizes,
-results and what they leave out are given in Residency model checking.
+results and what they leave out are given in Residency model checking, and
+``make model`` runs them (one run is ``make model-NAME``).
 
 Sign-off is run for ``mcs_unpack`` and for ``mcs_top``, in modes ``func`` and
 ``shift``. The project's own scripts add a scan-shift simulation through every
 chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
-against this floorplan and the scan plan. The targets that these check are:
+against this floorplan and the scan plan. The targets that these check, and
+the figures measured so far, are below. No sign-off run has completed yet at
+either level.
 
-==================================  ===========================================
-Target                              Limit
-==================================  ===========================================
-Insertion delay                     595 ps at SS with derate
-Skew across both levels             100 ps, instances within 20 ps
-Hold buffers                        under 10% of cell area, each level
-Utilization of the partition        53% at the floorplan
-SLVT cells                          at most 28% of cells
-Static IR drop                      3% per rail, 1.0% partition, 2.0% top
-``prim_rate_pct``                   at least 100
-``hit_latency_cycles``              at most 20
-==================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Target
+     - Limit
+     - Measured
+   * - Insertion delay
+     - 595 ps at SS with derate
+     - 362.5 ps at the top's clock tree stage. 375 ps in flat timing on the
+       previous partition layout.
+   * - Skew across both levels
+     - 100 ps, instances within 20 ps
+     - 29 ps, instances within 10.4 ps, flat timing on the previous
+       partition layout
+   * - Hold buffers
+     - under 10% of cell area, each level
+     - 4.5% in the partition and 5.6% in the top after routing
+   * - Utilization of the partition
+     - 53% at the floorplan
+     - 53.0%
+   * - SLVT cells
+     - at most 28% of cells
+     - 0% at both levels
+   * - Static IR drop
+     - 3% per rail, 1.0% partition, 2.0% top
+     - Still unmeasured with the partitions' signed-off power
+   * - ``prim_rate_pct``
+     - at least 100
+     - 100 (workload run)
+   * - ``hit_latency_cycles``
+     - at most 20
+     - 15 (latency run)
+
+Routed setup and hold slack, worst over SS and FF, is +42.0 ps and +7.6 ps in
+the partition and +42.0 ps and +9.9 ps in the top (``make unpack`` and
+``make top``, with the partitions' timing views).
 
 Measured cell counts
 ====================
 
-``FETCH_TAGS`` is chosen from these figures after the first synthesis, as the
-value that brings the top nearest its estimate while the covered round trip
-still exceeds the memory's. None has been measured yet.
+``FETCH_TAGS`` was chosen at the first synthesis of the top, with the
+partitions as black boxes, as the value that brings the top nearest its
+estimate of 14,000 cells. The partition does not depend on it. The covered
+round trip is 4 × ``FETCH_TAGS`` − 6.
 
-=============  ==================  ==================  ====================
-FETCH_TAGS     Top cells           Partition cells     Covered round trip
-=============  ==================  ==================  ====================
-16             not yet measured    not yet measured    58 (C = 6)
-32             not yet measured    not yet measured    122 (C = 6)
-64             not yet measured    not yet measured    250 (C = 6)
-=============  ==================  ==================  ====================
+=============  ==========================  ====================
+FETCH_TAGS     Top cells, first synthesis  Covered round trip
+=============  ==========================  ====================
+16 (chosen)    16,822                      58
+32             17,652                      122
+64             19,295                      250
+=============  ==========================  ====================
+
+At 16 tags the memory's round trip must therefore stay within 58 cycles for
+the fill to run at full rate. The frozen RTL synthesizes to 18,033 top cells
+at 16 tags (``make top-synth``) and to 10,457 partition cells
+(``make unpack-synth``), against the estimates of 14,000 and 24,000.
+
+RTL freeze
+==========
+
+The RTL is frozen from this version on. A later change to ``rtl/`` needs a
+reason from a run record, a design review or a failing test, and the change
+and its reason are recorded with it.

@@ -1,0 +1,26 @@
+# routed layout pictures, drawn from the hand-off GDS files
+PICTURE_SCRIPT := flow/common/layout_picture.py
+PICTURE_THREADS ?= 4
+PICTURE_TOP_GDS ?= build/mcs_top/final/mcs_top.gds
+PICTURE_UNPACK_GDS ?= $(UNPACK_VIEWS)/$(UNPACK).gds
+PICTURE_LOGS ?= build/pictures/logs
+
+PICTURES := doc/images/mcs_top_routed.png doc/images/mcs_top_small.png doc/images/$(UNPACK)_routed.png
+
+# the top is drawn with the partition at hand, for a top GDS that only references it
+PICTURE = @mkdir -p $(@D) $(PICTURE_LOGS); \
+    THREADS=$(PICTURE_THREADS) klayout -zz -r $(PICTURE_SCRIPT) -rd gds=$(1) -rd partition=$(PICTURE_UNPACK_GDS) \
+    -rd out=$@ -rd width=$(2) > $(PICTURE_LOGS)/$(basename $(@F)).log 2>&1 \
+    || (tail -5 $(PICTURE_LOGS)/$(basename $(@F)).log; false)
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+doc/images/mcs_top_routed.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+	$(call PICTURE,$(PICTURE_TOP_GDS),1600)
+
+doc/images/mcs_top_small.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+	$(call PICTURE,$(PICTURE_TOP_GDS),800)
+
+doc/images/$(UNPACK)_routed.png: $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+	$(call PICTURE,$(PICTURE_UNPACK_GDS),900)
