@@ -1,0 +1,270 @@
+====
+Runs
+====
+
+This folder keeps the layout and sign-off runs of ``mcs_unpack`` and
+``mcs_top`` that reached a result worth keeping, in time order. The runs that
+decided something have a record of their own, named in the last column. Times
+are UTC on 22 and 23 December. ``runs/signoff.csv`` is written by the sign-off
+command with ``--record`` and is not edited by hand.
+
+Figures come from three sources, named in the "From" column. Flow figures are
+the stage summaries that every layout stage writes (``reports/STAGE.summary``),
+taken at the worse of SS and FF with the flow's own extraction, and they are
+estimates. Flat figures come from the project's flat timing and clock report
+scripts, run on the netlists and extraction of both levels. Sign-off figures
+are the sign-off command's, from its ``report.json`` or its printed lines.
+
+Every figure that touches a staging memory or a vertex or residency register
+file rests on the kit's abstract, typical-only SRAM timing and is an estimate.
+Setup and TNS are at SS and hold at FF, except that flow figures give the worse
+of the two corners. "Overflow" is the number of global-route edges over their
+adjusted capacity in the last global route, and every one of them still had
+free tracks. "DRC" is the router's violation count for flow runs and the
+result of the DRC check for sign-off runs. Cell area is standard-cell area
+without taps and fill.
+
+A commit marked with ``+`` means that some inputs were still in the working
+tree at the time of the run. They landed later: the RTL of both levels in
+0be5e8c, the partition's layout scripts in 5b8a8f1, the flat timing and clock
+report scripts in 131fbbf, the top's layout scripts in 8fe4053 and the
+testbench in bcce23c. The partition RTL of 0be5e8c is the same file for file
+as the RTL that the runs before 00:31 synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 7 6 12 6 6 6 7 7 6 6 18
+
+   * - Run
+     - Time
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - From
+     - Verdict or note
+   * - R1
+     - 22 Dec 22:37 to 22:39
+     - fed5a1a+
+     - top
+     - Detailed route, stopped at fill
+     - −49.8
+     - −239.3
+     - not reached
+     - 40
+     - 716
+     - 3,643
+     - flow
+     - Stub partitions and budget Liberty. Violations at the register file
+       pin edges. See 02-top-regfile-pins.
+   * - R2
+     - before 23:25, time not kept
+     - not kept
+     - unpack (stub netlist)
+     - Detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 735 to 1,068, then 0
+     - not kept
+     - flow
+     - Memory pin edges moved clear of M5 tracks and straps. See
+       01-unpack-first-route.
+   * - R3
+     - 23:09 and 23:12
+     - 0be5e8c+
+     - flat
+     - Flat timing, clock report
+     - −28.9
+     - −103.5
+     - −1.6
+     - —
+     - —
+     - —
+     - flat
+     - FAIL on the partition views of 22:59. Skew across levels 78.6 ps.
+       See 03-top-flat-timing.
+   * - R4
+     - about 23:25, views 23:27
+     - 0be5e8c+
+     - unpack
+     - Routed, views
+     - +35.2
+     - 0
+     - +8.7
+     - not kept
+     - 0
+     - 2,119.9
+     - flow
+     - First run on the real RTL. 13,327 cells, 1,172 hold buffers (4.1%).
+       See 01-unpack-first-route.
+   * - R5
+     - before 23:34
+     - 0be5e8c+
+     - unpack
+     - Sign-off, layout and timing groups only
+     - +50.7
+     - —
+     - +7.9
+     - —
+     - PASS
+     - —
+     - sign-off
+     - Scratch configuration. Failed ``sdc`` (no partition port entries)
+       and ``structure``.
+   * - R6
+     - 23:37 to 23:38
+     - 5b8a8f1+
+     - unpack
+     - Sign-off, function only
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - sign-off
+     - FAIL in ``bench``: boundary run, 1081 primitives in 1150 window
+       cycles.
+   * - R7
+     - 23:38 to 23:39
+     - 5b8a8f1+
+     - top
+     - Sign-off, function only
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - sign-off
+     - FAIL in ``bench``, the same boundary case.
+   * - R8
+     - 23:54 to 00:06
+     - 131fbbf+
+     - unpack
+     - Sign-off, whole (on R4)
+     - +43.9
+     - —
+     - +7.5
+     - —
+     - PASS
+     - 2,119.9
+     - sign-off
+     - FAIL: bench, coverage, mutants, gatesim, structure, power, ir,
+       record. See 04-unpack-first-signoff.
+   * - R9
+     - 23 Dec, before 00:07
+     - 131fbbf+
+     - top
+     - Trial sign-off, timing, electrical, clocks
+     - +51.9
+     - —
+     - +9.9
+     - —
+     - —
+     - —
+     - sign-off
+     - FAIL in ``electrical``: six ports reach logic without a buffer.
+       Clocks PASS.
+   * - R10
+     - 00:15 to 00:19
+     - 131fbbf+
+     - top
+     - Routed, GDS
+     - +54.2
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 4,136.4
+     - flow
+     - Partition views of 23:27. 31,858 cells, 4,522 hold buffers (9.2%,
+       close to the 10% limit).
+   * - R11
+     - 00:19
+     - 131fbbf+
+     - flat
+     - Flat timing, clock report (on R10)
+     - +10.5
+     - 0
+     - +8.6
+     - —
+     - —
+     - —
+     - flat
+     - PASS in both modes. Skew across levels 29.3 ps, instances within
+       10.4 ps. See 03-top-flat-timing.
+   * - R12
+     - 00:23 to 00:32
+     - 131fbbf+
+     - top
+     - Trial sign-off, timing, electrical, layout (on R10)
+     - +60.5
+     - —
+     - +8.4
+     - —
+     - —
+     - 4,136.4
+     - sign-off
+     - PARTIAL: slack, electrical, placement, grid, macros and routing
+       pass, 0 router violations. Power, IR, DRC, LVS not run.
+   * - R13
+     - 00:31 to 00:32
+     - 0972a6a
+     - unpack
+     - Routed, views, GDS
+     - +42.0
+     - 0
+     - +7.6
+     - 21
+     - 0
+     - 2,140.2
+     - flow
+     - Throughput fix. 13,623 cells, 1,302 hold buffers (4.5%). Floorplan
+       and chain check pass. See 05-unpack-throughput-fix.
+   * - R14
+     - 00:34 to 00:46
+     - 8fe4053
+     - top
+     - Routed, GDS, IR check failed
+     - +42.0
+     - 0
+     - +9.9
+     - 194
+     - 0
+     - 4,361.0
+     - flow
+     - Partition views of R13. 31,765 cells, 3,016 hold buffers (5.6%).
+       The IR check stopped because the partition's sign-off report gave no
+       power figure. Flat timing and clock report not rerun.
+   * - R15
+     - 00:52 to 01:03
+     - bcce23c
+     - unpack
+     - Sign-off, whole (on R13)
+     - +46.5
+     - —
+     - +8.1
+     - —
+     - PASS
+     - 2,140.2
+     - sign-off
+     - FAIL in ``record`` only, 27 checks pass. Power 53.3 mW, IR drop
+       0.77%. See 04-unpack-first-signoff.
+
+Open items
+==========
+
+No run has given SIGNOFF PASS at either level. The partition fails only the
+record check, because ``runs/signoff.csv`` has no row for it yet. The top has
+had no whole sign-off run. The flat timing and the clock report were last run
+on R10, so they do not yet cover the partition of R13 or the top of R14. The
+top's IR check stopped in R14 because the partition's sign-off report then
+gave no power figure. R15 gives one, and the check has not been rerun.
