@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+jobs=${CI_JOBS:-8}
 mkdir -p $out
 passed=0
 failed=0
@@ -24,8 +25,8 @@ step() {
 }
 
 # function at both levels
-step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,bench,mutants --out $out/function-unpack.signoff -j 8
-step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,mutants --out $out/function-top.signoff -j 8
+step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,bench,coverage,mutants --out $out/function-unpack.signoff -j $jobs
+step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants --out $out/function-top.signoff -j $jobs
 
 # partition through placement, its gate, the floorplan check and equivalence of the placed netlist
 step place-unpack make unpack-place THREADS=8
