@@ -15,6 +15,22 @@
     return new_cluster(make_shape(1, nt + 2, nt, wx, wy, wz, shift, STYLE_STRIP));
   endfunction
 
+  // triangle t uses vertices t to t + 2, so the decoder writes each vertex just as its first triangle is issued
+  function automatic int paced_strip(int nt, int last_index);
+    int image;
+    image = new_cluster(make_shape(2, nt + 1, nt, 6, 6, 4, 1, STYLE_RANDOM));
+    for (int t = 0; t < nt; t++) begin
+      bit [17:0] triangle;
+      triangle = {6'(t + 2), 6'(t + 1), 6'(t)};
+      if (t == nt - 1) begin
+        triangle[17:12] = 6'(last_index);
+      end
+      put_bits(images[image].lines, images[image].index_line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'(triangle), 18);
+    end
+    images[image].decode();
+    return image;
+  endfunction
+
   function automatic int long_cluster(int pages, int nt);
     int wx;
     int wy;
@@ -100,6 +116,20 @@
     reg_access(1'b0, REG_DROPPED, 0, value, ok);
     if (ok && (value < dropped_sure || value > dropped_sure + dropped_unsure)) begin
       fail($sformatf("DROPPED read %0d at rest, expected %0d to %0d", value, dropped_sure, dropped_sure + dropped_unsure));
+    end
+  endtask
+
+  // REFS and MISSES must rise by exactly these amounts over a drained phase
+  task automatic counter_rise(input int refs_before, input int misses_before, input int refs_added, input int misses_added);
+    bit [31:0] value;
+    bit ok;
+    reg_access(1'b0, REG_REFS, 0, value, ok);
+    if (ok && value != refs_before + refs_added) begin
+      fail($sformatf("REFS rose from %0d to %0d, expected %0d more", refs_before, value, refs_added));
+    end
+    reg_access(1'b0, REG_MISSES, 0, value, ok);
+    if (ok && value != misses_before + misses_added) begin
+      fail($sformatf("MISSES rose from %0d to %0d, expected %0d more", misses_before, value, misses_added));
     end
   endtask
 
@@ -319,6 +349,8 @@
     int q;
     int s;
     int first;
+    int refs_before;
+    int misses_before;
     power_up();
     wait_quiet();
     round_trip = 60;
@@ -349,11 +381,24 @@
     end
 
     phase("miss followed by the same cluster");
+    refs_before = refs_count;
+    misses_before = runs_count;
     m = long_cluster(3, 60);
     send(m);
     send(m);
     send(m);
     drain();
+    counter_rise(refs_before, misses_before, 3, 1);
+
+    phase("four references to a new cluster in consecutive cycles");
+    refs_before = refs_count;
+    misses_before = runs_count;
+    m = long_cluster(2, 30);
+    for (int i = 0; i < 4; i++) begin
+      send(m);
+    end
+    drain();
+    counter_rise(refs_before, misses_before, 4, 1);
 
     phase("miss followed by a hit on a resident cluster");
     h = long_cluster(4, 200);
@@ -546,6 +591,31 @@
     reg_access(1'b0, REG_DROPPED, 0, value, ok);
     if (value != 0) begin
       fail($sformatf("DROPPED read %0d after a clearing write", value));
+    end
+
+    // with fetch_ready low the prefetcher takes five allocations, one issuing and four queued
+    phase("a hit behind a miss refused by a full fetch queue");
+    for (int fillers = 4; fillers <= 6; fillers++) begin
+      int held;
+      int refused;
+      int fetched_before;
+      held = long_cluster(4, 200);
+      refused = long_cluster(1, 10);
+      fetched_before = runs.size();
+      send(held);
+      wait_valid(fetched_before + 1);
+      sink_mode = SINK_CLOSED;
+      fetch_ready_percent = 0;
+      for (int i = 0; i < fillers; i++) begin
+        send(long_cluster(1, 10));
+      end
+      cycles(60);
+      send(refused);
+      send(held);
+      cycles(60);
+      fetch_ready_percent = 100;
+      sink_mode = SINK_OPEN;
+      drain();
     end
 
     phase("stray beats mixed into traffic, with fetch back-pressure");
@@ -773,6 +843,35 @@
     end
     drain();
     sink_mode = SINK_OPEN;
+
+    // a command that arrives while the head leaves and another waits behind it goes into the queue
+    phase("a command reaching a partition as its waiting head starts");
+    x = long_cluster(2, 24);
+    for (int d = 0; d < 32; d++) begin
+      int first;
+      first = refs.size();
+      for (int i = 0; i < 4; i++) begin
+        send(x);
+      end
+      while (refs.size() <= first || refs[first].first_prim == NEVER) begin
+        @(posedge clk_core);
+      end
+      cycles(d);
+      send(x);
+      drain();
+    end
+
+    // the index past nv waits for the last vertex, which is written as the triangle before it is issued
+    phase("an index past nv in the last triangle of a reference paced by its decoder");
+    recording = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      send(paced_strip(40, 41 + i));
+      send(long_cluster(1, 10));
+      drain();
+    end
+    recording = 1'b0;
+    report_rate("an index past nv in the last triangle of a reference paced by its decoder", 1'b1);
+    clear_records();
     check_idle_counters();
   endtask
 
