@@ -9,8 +9,9 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
     MACRO_MODELS="$(MACRO_MODELS)" scripts/scan_shift.sh $(CHECKS_BUILD)
 
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
+.PHONY: check-top-mutants
 
-checks: check-four-state check-scan-shift check-design-stats
+checks: check-four-state check-scan-shift check-design-stats check-top-mutants
 
 check-four-state:
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)
@@ -26,3 +27,6 @@ check-scan-shift-top:
 check-design-stats:
 	PNR="$(PNR)" scripts/design_stats.sh $(CHECKS_BUILD) $(UNPACK_BUILD)/floorplan.odb $(UNPACK_BUILD)/route.odb \
 	    $(TOP_BUILD)/route.odb
+
+check-top-mutants:
+	BENCH_SIM="$(BENCH_SIM)" scripts/top_mutants.sh tests/cases/top_mutations.txt $(CHECKS_BUILD)/top-mutants

@@ -27,6 +27,7 @@ step() {
 # function at both levels
 step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,bench,coverage,mutants --out $out/function-unpack.signoff -j $jobs
 step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants --out $out/function-top.signoff -j $jobs
+step mutants-top make check-top-mutants
 
 # partition through placement, its gate, the floorplan check and equivalence of the placed netlist
 step place-unpack make unpack-place THREADS=8
