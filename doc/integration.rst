@@ -22,23 +22,42 @@ checkout, into ``build/mcs_unpack/final/`` and ``build/mcs_top/final/``.
      - ``mcs_top``
      - ``mcs_unpack``
    * - GDS
-     - Layout with the four partitions merged in
-     - Layout of the partition
+     - ``mcs_top.gds``, the layout with the four partitions merged in
+     - ``mcs_unpack.gds``, the layout of the partition
    * - LEF
-     - Abstract with pins, blockages on M1 to M9 and supply pins on M9
-     - Abstract with pins, blockages on M1 to M6 and supply pins on M6
+     - ``mcs_top.lef``, an abstract with pins, blockages on M1 to M9 and
+       supply pins on M9
+     - ``mcs_unpack.lef``, an abstract with pins, blockages on M1 to M6 and
+       supply pins on M6
    * - Liberty
-     - Not yet built
-     - Timing model at SS, TT and FF, as used by the top
+     - ``mcs_top_SS.lib``, ``mcs_top_TT.lib`` and ``mcs_top_FF.lib``, timing
+       models of the final layout
+     - ``mcs_unpack_SS.lib``, ``mcs_unpack_TT.lib`` and ``mcs_unpack_FF.lib``,
+       timing models as used by the top
+   * - Budgets
+     - None
+     - ``budget/mcs_unpack_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the budget
+       models that timed the partition in the top's synthesis
    * - Netlist
-     - Final Verilog netlist, with the partitions as instances
-     - Final Verilog netlist
+     - ``mcs_top.v``, the final netlist with the partitions as instances
+     - ``mcs_unpack.v``, the final netlist
    * - SPEF
-     - Parasitics of the routed top
-     - Parasitics at SS, TT and FF
+     - ``mcs_top.spef``, the one extraction of the routed top, valid at every
+       corner because the kit's extraction rules hold a single model
+     - ``mcs_unpack.SS.spef``, ``mcs_unpack.TT.spef`` and
+       ``mcs_unpack.FF.spef``, each from the same single model
    * - SDC
-     - ``func`` and ``shift`` constraints
-     - ``func`` and ``shift`` constraints with the partition budgets
+     - ``mcs_top.func.sdc`` and ``mcs_top.shift.sdc``, and
+       ``mcs_top.views.sdc``, from which the timing models were written
+     - ``mcs_unpack.func.sdc`` and ``mcs_unpack.shift.sdc`` with the partition
+       budgets, and ``mcs_unpack.views.sdc``, from which the timing models
+       were written
+   * - Pin order
+     - ``mcs_top.pins``
+     - None
+   * - Clock report
+     - ``clock_report.rpt``
+     - None
 
 The kit gives both SRAM macros as abstracts only (LEF, typical-corner Liberty
 and a simulation model, no layout), so each GDS refers to them by cell name

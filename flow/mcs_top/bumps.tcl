@@ -47,7 +47,7 @@ for {set column 0} {$column < $columns} {incr column} {
             lassign $strap centre width
             if {abs($centre - $x) > ($pad - $width) / 2} continue
             foreach offset {-6.0 0.0 6.0} {
-                lappend points($net) [list $centre [expr {$y + $offset}]]
+                lappend points($net) [list $centre [expr {$y + $offset}] $width]
             }
             incr found
         }
@@ -72,7 +72,7 @@ foreach net {VDD VSS} {
     set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
     set csv [open $build_dir/bumps_$net.csv w]
     foreach point $points($net) {
-        puts $csv [format "%.3f,%.3f,1.6,%.2f" {*}$point $volts]
+        puts $csv [format "%.3f,%.3f,%.1f,%.2f" {*}$point $volts]
     }
     close $csv
     puts "$net: [llength $points($net)] feed points"

@@ -6,16 +6,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The M9 straps are the supply pins, and the bumps land on them. M8 and M9 carry nothing but supply,
-# so their 1.6 um straps come every 8 um per net, and any 16 um bump pad covers one or two straps of
-# its own net. The M7 straps run on over the partitions and cross their M6 supply pins there.
+# so their 2.0 um straps (the layers' widest) come every 6 um per net, and any 16 um bump pad covers
+# two or three straps of its own net. The M7 straps run on over the partitions and cross their M6 supply pins there.
+# With 1.6 um on M8 and M9 and 0.544 um on M7 the drop at the partitions' pins was 2.1%, over the
+# top's share of 2.0%, because the thin upper layers carry each partition's current sideways to the
+# bumps, so both were widened.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.8 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 6.0 -offset 2.0
 
 # vias
 # Stock via arrays break the V6 spacing rule between M6 and M7 and the wire rules between M8 and M9,

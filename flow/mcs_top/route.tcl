@@ -16,6 +16,25 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin 0
+
+# rebuffering can hang loads straight on an input port again, and sign-off wants one buffer at every
+# switching port, so such loads go back behind a buffer of their own
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $own_tree_ports [$bterm getName]] >= 0} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lappend loads [$iterm getInst]/[[$iterm getMTerm] getName]
+    }
+    if {[llength $loads] > 1} {
+        set name port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $loads] -buffer_name ${name}_buf -net_name ${name}_net
+    }
+}
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -36,6 +36,10 @@ set scan_reg_chain 20
 set scan_keep_out {*.meta_q* *rst_*.sync_q* *rst_*.hold*_q* *rst_*.port_q*}
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 
+# ports with a buffer tree of their own
+set own_tree_ports {clk_core clk_reg scan_en}
+set port_buffer BUFx2_ASAP7_75t_R
+
 # placement and clock tree
 set place_density 0.60
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

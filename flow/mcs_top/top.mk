@@ -30,7 +30,7 @@ TOP_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF)
 TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-power top-picture clean-top
-.PHONY: top-flat top-clock-report
+.PHONY: top-flat top-clock-report top-views handoff
 
 top: top-final top-power
 top-synth: $(TOP_NETLIST)
@@ -113,6 +113,22 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_PARTITION_GDS
 	    PARTITION_GDS=$(TOP_PARTITION_GDS) klayout -zz -rd in_def=$< -rd design=$(TOP) -rd out=$@ \
 	    -r flow/$(TOP)/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/gds.log; false)
 
+# timing views of the top
+# Each corner is written in a session of its own from the final stage's netlist and parasitics. The
+# views take those files as they stand, so writing them never starts the layout again.
+TOP_PARTITION_LIB_TT ?= $(UNPACK_VIEWS)/$(UNPACK)_TT.lib
+TOP_CORNERS := SS TT FF
+TOP_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final/$(TOP)_$(corner).lib)
+
+top-views: $(TOP_LIBS)
+
+$(TOP_BUILD)/final/$(TOP)_%.lib: $(TOP_BUILD)/final/$(TOP).spef $(TOP_PARTITION_LIB_SS) $(TOP_PARTITION_LIB_TT) \
+    $(TOP_PARTITION_LIB_FF) flow/$(TOP)/views.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_BUILD)/logs
+	CORNER=$* PARTITION_LIB=$(TOP_PARTITION_LIB_$*) $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/views_$*.log \
+	    flow/$(TOP)/views.tcl > /dev/null
+	@test -s $@ || (echo "no timing view written for $*"; false)
+
 # drop analysis
 # Each partition copy is loaded with the power of the partition's own sign-off run, which must exist.
 $(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/route.odb flow/$(TOP)/power_sources.toml \
@@ -145,6 +161,43 @@ top-clock-report:
 	@mkdir -p $(TOP_BUILD)/logs
 	$(FLAT_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/clock_report.log scripts/clock_report.tcl > /dev/null
 	@cat $(TOP_BUILD)/flat/clock_report.rpt
+
+# hand-off
+# The hand-off is taken from the last run as it stands. Only the top's timing views are written here, and
+# a missing file stops the target. The extraction rules hold a single model, so the top's one SPEF stands
+# for every corner, and the manifest names the sign-off extraction's files per corner.
+HANDOFF ?= build/handoff
+HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final/$(TOP),.gds .lef .v .spef .views.sdc) $(TOP_LIBS) $(TOP_SDC) \
+    constraints/$(TOP).pins $(TOP_BUILD)/flat/clock_report.rpt
+HANDOFF_UNPACK := $(addprefix $(UNPACK_VIEWS)/$(UNPACK),.gds .lef .v .views.sdc) \
+    $(foreach corner,$(TOP_CORNERS),$(UNPACK_VIEWS)/$(UNPACK)_$(corner).lib $(UNPACK_VIEWS)/$(UNPACK).$(corner).spef) \
+    $(UNPACK_SDC)
+HANDOFF_BUDGET := $(foreach corner,$(TOP_CORNERS),$(TOP_BUDGET)/$(UNPACK)_$(corner).lib)
+
+handoff: $(TOP_LIBS)
+	@missing=0; for file in $(HANDOFF_TOP) $(HANDOFF_UNPACK) $(HANDOFF_BUDGET) $(TOP_BUILD)/route.sha; do \
+	    test -s $$file || { echo "missing $$file"; missing=1; }; \
+	done; exit $$missing
+	@for file in $(UNPACK_VIEWS)/$(UNPACK).lef $(UNPACK_VIEWS)/$(UNPACK)_SS.lib $(UNPACK_VIEWS)/$(UNPACK)_FF.lib; do \
+	    grep -q "^$$(sha256sum < $$file | cut -c1-64) " $(TOP_BUILD)/route.sha \
+	        || { echo "$$file is not the view that the top was routed with"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(UNPACK)/budget
+	cp -p $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
+	cp -p $(HANDOFF_UNPACK) $(HANDOFF)/$(UNPACK)/
+	cp -p $(HANDOFF_BUDGET) $(HANDOFF)/$(UNPACK)/budget/
+	@{ echo "$(TOP) with four copies of $(UNPACK), clk_core at 1.0667 GHz, ASAP7"; \
+	    echo "source $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	    echo "$(TOP)/$(TOP).spef is the top's one extraction. The kit's rules hold a single model, so it serves SS, TT and FF"; \
+	    echo "sign-off extraction per corner: $(TOP_SIGNOFF)/parasitics/{SS,TT,FF}.spef"; \
+	    echo "$(UNPACK)/budget holds the budget views that timed the partition in the top's synthesis"; \
+	    test $(TOP_BUILD)/flat/clock_report.rpt -nt $(TOP_BUILD)/final/$(TOP).v \
+	        || echo "$(TOP)/clock_report.rpt is older than the top's final netlist"; \
+	    echo; \
+	    cd $(HANDOFF) && find $(TOP) $(UNPACK) -type f | sort | xargs sha256sum; \
+	} > $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/manifest.txt
 
 # picture
 doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
