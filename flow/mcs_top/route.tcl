@@ -22,12 +22,12 @@ repair_timing -setup -setup_margin 0
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $own_tree_ports [$bterm getName]] >= 0} {
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $own_tree_ports} {
         continue
     }
     set loads {}
     foreach iterm [$net getITerms] {
-        lappend loads [$iterm getInst]/[[$iterm getMTerm] getName]
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     if {[llength $loads] > 1} {
         set name port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
