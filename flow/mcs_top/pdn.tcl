@@ -10,13 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # two or three straps of its own net. The M7 straps run on over the partitions and cross their M6 supply pins there.
 # With 1.6 um on M8 and M9 and 0.544 um on M7 the drop at the partitions' pins was 2.1%, over the
 # top's share of 2.0%, because the thin upper layers carry each partition's current sideways to the
-# bumps, so both were widened.
+# bumps. M8 and M9 were widened, and M7 as far as its 0.64 um width limit allows. At 0.8 um M7 broke
+# that rule (M7.W.2) while the drop fell to 1.81%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.8 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.64 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 6.0 -offset 2.0
 
