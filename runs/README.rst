@@ -259,12 +259,80 @@ as the RTL that the runs before 00:31 synthesized.
      - FAIL in ``record`` only, 27 checks pass. Power 53.3 mW, IR drop
        0.77%. See 04-unpack-first-signoff.
 
+   * - R16
+     - 01:14 to 01:24
+     - 07d3759
+     - unpack
+     - Sign-off, whole, with ``--record``
+     - +46.5
+     - —
+     - +8.1
+     - —
+     - PASS
+     - 2,140.2
+     - sign-off
+     - SIGNOFF PASS. Lines 100%, branches 99.6%, mutants 93%, control
+       mutants 100%, two survivors (answered in 725412d). IR drop 0.77%.
+   * - R17
+     - 01:24 to 01:56
+     - 8fe4053+
+     - top
+     - Sign-off, whole
+     - +51.3
+     - —
+     - +6.5
+     - —
+     - PASS
+     - 4,361.0
+     - sign-off
+     - FAIL: structure, crossings (no entries yet), electrical (rst_reg_n
+       unbuffered), ir (2.12%), mutants. See 06-top-signoff.
+   * - R18
+     - 01:33 to 01:44
+     - eca4b40+
+     - top
+     - Routed, views
+     - +42.5
+     - 0
+     - +8.1
+     - —
+     - 0
+     - 3,979.6
+     - flow
+     - M8 and M9 straps 2.0 um every 6 um, M7 0.8 um.
+   * - R19
+     - 01:52 to 02:33
+     - eca4b40
+     - top
+     - Sign-off, whole, with ``--record`` (on R18)
+     - +65.9
+     - —
+     - +7.4
+     - —
+     - FAIL (M7.W.2)
+     - 3,979.6
+     - sign-off
+     - FAIL: drc (206 markers of M7's width limit), electrical (rst_reg_n
+       still unbuffered). IR drop 1.81%. Mutants open as a fault of the
+       command. See 06-top-signoff.
+   * - R20
+     - from 02:35
+     - 82d37b0
+     - both
+     - ``make signoff`` from a clean checkout
+     - see the README
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sign-off
+     - The final run. Its figures are in the project README.
+
 Open items
 ==========
 
-No run has given SIGNOFF PASS at either level. The partition fails only the
-record check, because ``runs/signoff.csv`` has no row for it yet. The top has
-had no whole sign-off run. The flat timing and the clock report were last run
-on R10, so they do not yet cover the partition of R13 or the top of R14. The
-top's IR check stopped in R14 because the partition's sign-off report then
-gave no power figure. R15 gives one, and the check has not been rerun.
+The partition is signed off (R16). At the top, the fixes after R19 (M7 at its
+width limit, the buffer of rst_reg_n) are in the clean run R20. The top's
+mutant check cannot run (see 06-top-signoff) and stands open as a fault of the
+command, with the project's own planted-mutation check in its place.
