@@ -316,23 +316,30 @@ as the RTL that the runs before 00:31 synthesized.
        still unbuffered). IR drop 1.81%. Mutants open as a fault of the
        command. See 06-top-signoff.
    * - R20
-     - from 02:35
+     - 02:35 to 03:23
      - 82d37b0
      - both
      - ``make signoff`` from a clean checkout
-     - see the README
-     - 
-     - 
-     - 
-     - 
-     - 
+     - +46.5 / +45.6
+     - —
+     - +8.1 / +8.6
+     - —
+     - PASS / PASS, 3 router markers
+     - 2,140.2 / 4,020.3
      - sign-off
-     - The final run. Its figures are in the project README.
+     - mcs_unpack SIGNOFF PASS. mcs_top SIGNOFF FAIL, 27 checks pass;
+       routing fails on 3 end-of-line markers on M5 beside ``u_resid0``,
+       record on figures recorded in R19; mutants open. IR drop 0.77% and
+       1.85%. Own checks on the same layouts all pass: flat setup +30.5 ps,
+       hold +8.1 ps, cross-level hold +28.3 ps, longest insertion 366.3 ps,
+       skew across levels 24.8 ps, copies within 7.1 ps.
 
 Open items
 ==========
 
-The partition is signed off (R16). At the top, the fixes after R19 (M7 at its
-width limit, the buffer of rst_reg_n) are in the clean run R20. The top's
-mutant check cannot run (see 06-top-signoff) and stands open as a fault of the
-command, with the project's own planted-mutation check in its place.
+The partition is signed off (R16, and again in R20). The top is not: in R20
+its routing check failed on three router markers and its record check on
+figures recorded before the last fixes, and its mutant check stands open as a
+fault of the command, with the project's own planted-mutation check in its
+place. A scripted reroute of the two nets on the routed database and a run
+with ``--record`` are the next steps.

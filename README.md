@@ -14,21 +14,25 @@ macros), 31 macros in all.
 
 ## Status
 
-The partition `mcs_unpack` is signed off: the whole sign-off run R16 on commit
-07d3759 ended in SIGNOFF PASS. The top `mcs_top` is not signed off. Its last
-whole run before the final one (R19, commit eca4b40) passed timing, clocks,
-IR drop, LVS, gatesim, power and levels, and failed DRC (the M7 straps were
-wider than the layer allows) and one port buffer (`rst_reg_n`); both are fixed
-in commit 194cf55 and cdad9e7 and checked by the final run R20. The top's
-mutant check cannot run, because the sign-off command's re-read of the RTL
-fails the workload with no mutant on while the RTL, the synthesized and the
-routed netlists all pass. It stands in `signoff/pending` as a fault of the
-command, and `make check-top-mutants` (18 planted mutations, all caught) stands
-in for it, so the best verdict the top can reach is SIGNOFF OPEN.
+The figures below come from one `make signoff` run from a clean checkout of
+commit 82d37b0 (run R20 in [runs/README.rst](runs/README.rst)), which
+rebuilt both levels from RTL to GDS and ran the sign-off command and the
+project's own checks.
+
+The partition `mcs_unpack` is signed off: SIGNOFF PASS, every check passed.
+
+The top `mcs_top` is not signed off. Its whole run ended in SIGNOFF FAIL with 27 checks passed: timing in both modes at every corner, clocks, electrical, crossings, equivalence, gatesim, coverage, power, IR drop, DRC, LVS and levels passed, and routing (3 router markers) and record (figures recorded before the last fixes) failed. Its mutant check cannot run,
+because the sign-off command's re-read of the RTL fails the workload with no
+mutant on while the RTL as written, the synthesized netlist and the routed
+netlist all pass; it stands in `signoff/pending` as a fault of the command, and
+`make check-top-mutants` (18 planted one-line mutations, all caught) stands in
+for it.
 
 Open items, each listed in `signoff/pending`:
 
 - the top's mutant check, as above;
+- the top's routing check: 3 end-of-line keep-out markers on M5 between two
+  nets beside the `u_resid0` pin edge;
 - the workload gives `prim_rate_pct` below 100 on three of 24 seeds tried
   (11, 19 and 22), where a just-dispatched short reference waits on its own
   decode; sign-off runs seed 1, which gives 100;
@@ -42,26 +46,28 @@ nor cut. The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are the sign-off command's unless marked. Runs are listed in
-[runs/README.rst](runs/README.rst).
+Figures are the sign-off command's from R20 unless marked "own", which are the
+project's scripts run on the same layouts (`make checks top-flat
+top-clock-report`).
 
-| Target | Limit | Partition | Top | Flat, both levels |
+| Target | Limit | Partition | Top | Flat, both levels (own) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +46.5 ps setup slack (R16) | +65.9 ps (R19) | +30.5 ps (R19, own script) |
-| Hold, SS and FF, 10 ps uncertainty | met | +8.1 ps (R16) | +7.4 ps (R19) | +7.6 ps; cross-level paths +27.0 ps (R19, own script) |
-| Scan shift | 10 ns | +3,396 ps (R16) | met (R19) | +197.5 ps setup at SS (R19, own script) |
-| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every partition port | sdc and slack PASS (R19) | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 186 ps (R16) | 321 ps (R19) | 352.9 ps (R19, own script) |
-| Skew across both levels | 100 ps | 17.7 ps (R16) | 19.1 ps (R19) | 32.9 ps (R19, own script) |
-| Partition latency equal across instances | 20 ps | | | pins 11.1 ps, port registers and memories 11.5 ps (R19, own script) |
-| Hold buffers | under 10% of cell area | 4.5% (flow, R16's layout) | 5.2% (flow, R18) | |
-| Starting utilization of the partition | 53% | 53.0% (floorplan check) | | |
-| SLVT cells | at most 28% | 0% | 0% | |
-| Static IR drop | 1.0% partition, 2.0% top | 0.77% (R16) | 1.81% (R19, M7 at 0.8 um) | |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +46.5 ps setup slack | +45.6 ps | +30.5 ps setup slack |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.1 ps | +8.6 ps | +8.1 ps; cross-level paths +28.3 ps at FF |
+| Scan shift | 10 ns | met | met | +129.7 ps setup at SS |
+| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | sdc and slack PASS | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 186 ps | 335 ps | 366.3 ps |
+| Skew across both levels | 100 ps | 17.7 ps | 12.6 ps | 24.8 ps |
+| Partition latency equal across instances | 20 ps | | | pins 6.3 ps, port registers and memories 7.1 ps |
+| Hold buffers (own) | under 10% of cell area | 4.5% | 6.3% | |
+| Starting utilization of the partition (own) | 53% | 53.0% | | |
+| SLVT cells (own) | at most 28% | 0% | 0% | 0% |
+| Static IR drop | 1.0% partition, 2.0% top | 0.77% | 1.85% | |
 | Primitives per 100 cycles, sustained | 100 | 100 (bench, seed 1) | 100 | |
-| First primitive of a resident hit | 20 cycles | 15 (bench) | 15 | |
-| DRC, LVS | clean | PASS (R16) | LVS PASS, DRC failed M7 width (R19) | |
-| Power on the workload | estimate | 53.3 mW (R16) | 242.9 mW with the four partitions (R19) | |
+| First primitive of a resident hit | 20 cycles | 15 | 15 | |
+| DRC, LVS | clean | PASS | DRC and LVS PASS; routing check 3 markers | |
+| Scan chains (own) | every chain shifts | 4 chains of 798 | 16 through the partitions, 4 on clk_core, 1 on clk_reg | |
+| Power on the workload | estimate | 53.3 mW | 243.0 mW, with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
