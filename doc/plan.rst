@@ -51,12 +51,12 @@ estimate. The whole design is therefore about 60,000 cells at synthesis. After
 layout (``make unpack`` and ``make top``) the partition has 13,623 cells and the
 top 31,765, about 86,000 in all.
 
-The specification's limits give ``cells = 28000`` for ``mcs_top`` and
-``cells = 48000`` for ``mcs_unpack``, twice the specification's own estimates
-of 14,000 and 24,000. This is a known inconsistency of the specification's
-limits. They are kept as locked, so sign-off holds each synthesized netlist to
-at most 1.5 times the limit's figure (42,000 cells for the top and 72,000 for
-the partition), and the estimates above remain the planning figures.
+The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
+to 41,000, twice the corrected planned sizes (10,457 measured for the
+partition, about 20,500 expected for the top at 64 fetch tags). Synthesis
+settings alone move a count by half, so the figure is a ceiling. The limits
+also set outline goals on the die area: 15,650 to 16,000 um² for the partition,
+which is the 53% starting utilization, and at most 108,500 um² for the top.
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
 tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32 and is

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 41000
 
 [limits]
 ir_drop_pct = 2.0
@@ -77,3 +77,7 @@ min = 100.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 108500

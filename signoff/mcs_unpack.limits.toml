@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 21000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ uncertainty_ns = [0.010, 0.030]
 corner = "SS"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 15650
+max = 16000

@@ -35,9 +35,7 @@ Open items, each listed in `signoff/pending`:
   nets beside the `u_resid0` pin edge;
 - the workload gives `prim_rate_pct` below 100 on three of 24 seeds tried
   (11, 19 and 22), where a just-dispatched short reference waits on its own
-  decode; sign-off runs seed 1, which gives 100;
-- the specification's limits plan 28,000 cells for the top and 48,000 for the
-  partition, twice the estimates of 14,000 and 24,000.
+  decode; sign-off runs seed 1, which gives 100.
 
 The synthesized design is smaller than the estimates: 10,457 cells in the
 partition and 18,033 in the top, about 60,000 with four partitions, against
