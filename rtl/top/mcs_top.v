@@ -1,5 +1,5 @@
 module mcs_top #(
-    parameter FETCH_TAGS = 16
+    parameter FETCH_TAGS = 64
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,
