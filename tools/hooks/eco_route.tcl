@@ -1,0 +1,2 @@
+# laypnr mends the markers that are left on the routed design and returns their count
+set eco_markers [finish_route]
