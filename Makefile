@@ -25,7 +25,10 @@ UNPACK := mcs_unpack
 UNPACK_BUILD ?= build/$(UNPACK)
 UNPACK_RTL ?= $(sort $(wildcard rtl/unpack/*.v)) $(sort $(wildcard rtl/lib/*.v))
 UNPACK_SDC := constraints/$(UNPACK).func.sdc constraints/$(UNPACK).shift.sdc
-UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(FLOW_HOOK_FILES)
+# each stage is hashed with the hooks that it runs
+CLOCK_HOOK_FILES = $(filter %_clock_tree.tcl,$(FLOW_HOOK_FILES))
+ECO_HOOK_FILES = $(filter %/eco_timing.tcl %/eco_route.tcl,$(FLOW_HOOK_FILES))
+UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(CLOCK_HOOK_FILES)
 UNPACK_NETLIST := $(UNPACK_BUILD)/synth/$(UNPACK).v
 UNPACK_VIEWS := $(UNPACK_BUILD)/final
 UNPACK_LAYOUT = BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null

@@ -4,7 +4,7 @@ source flow/mcs_top/setup.tcl
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-load_top_stage route 1
+load_top_stage eco 1
 write_def $final_dir/$design.def
 write_verilog $final_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef

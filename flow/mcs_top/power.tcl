@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/mcs_top/setup.tcl
 
-load_top_stage route 1
+load_top_stage eco 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 

@@ -29,7 +29,7 @@ TOP_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF)
     PARTITION_REPORT=$(UNPACK_SIGNOFF_REPORT)
 TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-power top-picture clean-top
+.PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-eco top-final top-power top-picture clean-top
 .PHONY: top-flat top-clock-report top-views handoff
 
 top: top-final top-power
@@ -39,6 +39,7 @@ top-bumps: flow/$(TOP)/power_sources.toml
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/$(TOP).gds
 top-power: $(TOP_BUILD)/reports/power.summary
 top-picture: doc/images/$(TOP)_placed.png
@@ -87,7 +88,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
 	@cat $(TOP_BUILD)/reports/place.summary
 
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.odb FORCE
-	$(call inputs_hash,$(TOP_BUILD)/place.odb $(TOP_PARTITION) $(TOP_COMMON) $(FLOW_HOOK_FILES) \
+	$(call inputs_hash,$(TOP_BUILD)/place.odb $(TOP_PARTITION) $(TOP_COMMON) $(CLOCK_HOOK_FILES) \
 	    flow/$(TOP)/clock.tcl)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
@@ -101,11 +102,22 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(call TOP_LAYOUT,route,flow/$(TOP)/route.tcl)
 	@cat $(TOP_BUILD)/reports/route.summary
 
+# The last repairs of timing, limits and router markers run on the routed database, and every later
+# step reads the database that they write.
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.odb FORCE
+	$(call inputs_hash,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_PARTITION) $(TOP_COMMON) \
+	    $(ECO_HOOK_FILES) flow/$(TOP)/eco.tcl)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
+	$(call TOP_LAYOUT,eco,flow/$(TOP)/eco.tcl)
+	@cat $(TOP_BUILD)/reports/eco.summary
+	@sed -n '1,3p;/^added/p;/^resized/p;/^removed/p' $(TOP_BUILD)/reports/eco.changes
+
 # hand-off views
 # The partition's GDS is merged in whole; the register files have no drawn layout and stay outlines.
 TOP_PARTITION_GDS ?= $(UNPACK_VIEWS)/$(UNPACK).gds
 
-$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/route.odb flow/$(TOP)/final.tcl
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/eco.odb flow/$(TOP)/final.tcl
 	$(call TOP_LAYOUT,final,flow/$(TOP)/final.tcl)
 
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_PARTITION_GDS) flow/$(TOP)/gds.py
@@ -131,7 +143,7 @@ $(TOP_BUILD)/final/$(TOP)_%.lib: $(TOP_BUILD)/final/$(TOP).spef $(TOP_PARTITION_
 
 # drop analysis
 # Each partition copy is loaded with the power of the partition's own sign-off run, which must exist.
-$(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/route.odb flow/$(TOP)/power_sources.toml \
+$(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/eco.odb flow/$(TOP)/power_sources.toml \
     flow/$(TOP)/power.tcl $(UNPACK_SIGNOFF_REPORT)
 	$(call TOP_LAYOUT,power,flow/$(TOP)/power.tcl)
 	@cat $@

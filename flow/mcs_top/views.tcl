@@ -7,7 +7,7 @@ set final_dir $build_dir/final
 
 read_libraries $corner
 read_liberty $::env(PARTITION_LIB)
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set_wire_values
 
 # the port driver is the crossbar's cell and would be counted into every arc of the model, so the view
