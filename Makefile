@@ -155,7 +155,7 @@ include scripts/checks.mk
 
 # sign-off: the partition first, since the top reads its report
 SIGNOFF_JOBS ?= 8
-signoff: signoff-unpack signoff-top checks top-flat top-clock-report
+signoff: signoff-unpack signoff-top checks top-flat top-clock-report top-pin-check
 
 signoff-unpack: unpack
 	signoff run signoff/$(UNPACK).toml -j $(SIGNOFF_JOBS)

@@ -2,105 +2,102 @@
 Cheboygan-MCS integration
 =========================
 
-``mcs_top`` is a hard block of 559.33 by 190.89 um that abuts the geometry
-crossbar with its south edge. It contains four placed copies of the hard
-partition ``mcs_unpack``. Everything seen at its ports and registers is
-specified in the Cheboygan-MCS interface specification, and its structure,
-budgets and derivations in the Cheboygan-MCS specification.
+.. include:: generated/run.rst
+.. include:: generated/parameters.rst
 
-Hand-off views
-==============
+``mcs_top`` is a hard block that abuts the geometry crossbar with its south
+edge. It contains four placed copies of the hard partition ``mcs_unpack`` in
+one orientation. What is seen at its ports and registers is specified in the
+Cheboygan-MCS interface specification, and its structure, budgets and their
+derivations in the Cheboygan-MCS specification. This manual gives what the
+chip needs to place, connect, time, power and test the block.
 
-``make unpack`` and ``make top`` build the views of each level from the
-checkout, into ``build/mcs_unpack/final/`` and ``build/mcs_top/final/``.
+Every measured figure below comes from |run|. The tables that carry them are
+written by ``make doc-tables RUN="..."`` from that run's reports into
+``doc/generated/``, and this manual includes them, so a later run renews them
+with one command. The partition budget table is the one exception to the
+reports. It is written from the partition's constraints by
+``make partition-budget``, and ``make handoff`` fails if the committed copy
+differs from the one in the hand-off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 41 41
+Abstracts and layers
+====================
 
-   * - View
-     - ``mcs_top``
-     - ``mcs_unpack``
-   * - GDS
-     - ``mcs_top.gds``, the layout with the four partitions merged in
-     - ``mcs_unpack.gds``, the layout of the partition
-   * - LEF
-     - ``mcs_top.lef``, an abstract with pins, blockages on M1 to M9 and
-       supply pins on M9
-     - ``mcs_unpack.lef``, an abstract with pins, blockages on M1 to M6 and
-       supply pins on M6
-   * - Liberty
-     - ``mcs_top_SS.lib``, ``mcs_top_TT.lib`` and ``mcs_top_FF.lib``, timing
-       models of the final layout
-     - ``mcs_unpack_SS.lib``, ``mcs_unpack_TT.lib`` and ``mcs_unpack_FF.lib``,
-       timing models as used by the top
-   * - Budgets
-     - None
-     - ``budget/mcs_unpack_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the budget
-       models that timed the partition in the top's synthesis
-   * - Netlist
-     - ``mcs_top.v``, the final netlist with the partitions as instances
-     - ``mcs_unpack.v``, the final netlist
-   * - SPEF
-     - ``mcs_top.spef``, the one extraction of the routed top, valid at every
-       corner because the kit's extraction rules hold a single model
-     - ``mcs_unpack.SS.spef``, ``mcs_unpack.TT.spef`` and
-       ``mcs_unpack.FF.spef``, each from the same single model
-   * - SDC
-     - ``mcs_top.func.sdc`` and ``mcs_top.shift.sdc``, and
-       ``mcs_top.views.sdc``, from which the timing models were written
-     - ``mcs_unpack.func.sdc`` and ``mcs_unpack.shift.sdc`` with the partition
-       budgets, and ``mcs_unpack.views.sdc``, from which the timing models
-       were written
-   * - Pin order
-     - ``mcs_top.pins``
-     - None
-   * - Clock report
-     - ``clock_report.rpt``
-     - None
+.. include:: generated/abstracts.rst
 
-The kit gives both SRAM macros as abstracts only (LEF, typical-corner Liberty
-and a simulation model, no layout), so each GDS refers to them by cell name
-without their contents. The hand-off also holds the pin-order file of the
-south and west edges and the clock report. Each partition Liberty view is
-written at one corner from constraints without the clock port's driving cell,
-so its arcs do not count that cell, and its arcs carry the partition's own 5%
-derate. Flat timing across both levels, with each level's own parasitics, is
-the check that stands behind the views.
+The top's abstract blocks every layer from M1 to M9 over its whole outline,
+so the chip neither routes nor places over the block. Its signal pins are its
+only access. The top routes signals on layers up to M7 and carries its supply
+on M8 and M9 straps, whose M9 shapes are its supply pins. The partitions route
+on layers up to M6 and have their supply pins on their M6 straps, which the
+top's M7 straps cross directly. The chip therefore has no routing layer over the block, and
+joins its supply only at the M9 pins.
 
-Pin-order file
-==============
+Both SRAM macros exist as abstracts only (LEF, typical-corner Liberty and a
+simulation model, no layout). Each GDS refers to them by cell name without
+their contents.
 
-The pin-order file (``constraints/mcs_top.pins``) lists each port as a line
-with its edge and name, the south edge from west to east and the west edge
-from south to north. A bus is written in the order of its bits along the edge,
-so ``fill_data[0:255]`` puts bit 0 furthest west. The south edge carries the
-tile list, fetch request, reset and clock, fill return and primitives in that
-order, 655 pins on M5 at every eleventh track (0.528 um). ``clk_core`` is on
-the M5 track nearest the middle of the die, and the pins span about 346 um.
-The register port and the scan ports are on the west edge on M4 at a pitch of
-0.336 um, starting 3 um above the south edge, and are not part of the
-crossbar's order.
+Pins
+====
+
+The south edge carries the four wide interfaces in the crossbar's order, with
+clock and reset in the middle. The pin-order file ``constraints/mcs_top.pins``
+is written from the interface definitions and is the crossbar's reference.
+It lists each port with its edge, the south edge from west to east and the
+west edge from south to north. A bus is written in the order of its bits
+along the edge, so ``fill_data[0:255]`` puts bit 0 furthest west. The floorplan
+places the south pins on M5 at every eleventh track (0.528 um), with
+``clk_core`` on the track nearest the middle of the die, and the west pins on
+M4 at every seventh track (0.336 um) from 3 um above the south-west corner.
+The register port and scan on the west edge are not part of the crossbar's
+order.
+
+``make top-pin-check`` holds the routed top's DEF to the file: every listed
+port must be placed once and no other signal pin, each on its edge and layer,
+in the file's order along the edge, with ``clk_core`` the south pin nearest
+the middle. It writes the placed order with each pin's position
+(``mcs_top.pins.placed`` in the hand-off), which gives this table.
+
+.. include:: generated/pins.rst
 
 Clocks
 ======
 
-=============  ==========================  =========================================
-Clock          ``func``                    Requirement
-=============  ==========================  =========================================
-``clk_core``   1.0667 GHz (0.9375 ns)      Rising edges only, 30 ps setup and 10 ps
-                                           hold uncertainty assumed
-``clk_reg``    200 MHz (5.0 ns)            Asynchronous to ``clk_core``
-=============  ==========================  =========================================
+``clk_core`` runs at 1.0667 GHz (0.9375 ns) in ``func`` and ``clk_reg`` at
+200 MHz (5.0 ns), asynchronous to it. Both run at 100 MHz in shift. Only
+rising edges are used, with 30 ps of setup and 10 ps of hold uncertainty.
 
-Both clocks run at 100 MHz in shift. ``clk_core`` enters mid-south beside
-``rst_core_n``. Inside the block the insertion delay to any flop or SRAM clock
-pin is at most 595 ps at SS with the 5% derate, and the clock report gives the
-mean latency to the registers behind each port. The port budgets count from
-that mean arrival, so the crossbar's registers must be clocked to match it.
-After clock tree synthesis of the current layout the top's registers sit at
-357.7 ps mean. The figure to match is the one in the clock report of the
-signed-off layout.
+The block's registers see their clock later than the pin by the insertion
+delay below, the mean arrival at the top's registers as the sign-off command
+measures it with the 5% derates. The port budgets count from this mean
+arrival, so the crossbar's registers on these interfaces must be clocked to
+match it at each corner. This is the figure that the chip balances against.
+
+.. include:: generated/clock_arrival.rst
+
+The clock report (``make top-clock-report``) reads both levels flat, the final
+netlist and extraction of each level as handed off, at SS in ``func``. For
+each partition copy it gives the latency at the copy's clock pin, the mean at
+the registers behind the copy's ports, the mean at its SRAM clock pins and the
+mean over all its registers. It also gives the longest insertion to any
+register or SRAM clock pin, the skew across both levels and hold at SS and FF
+on every path that crosses a partition boundary. It fails when the copies
+differ by 20 ps or more in any of the first three figures, when the insertion
+exceeds 595 ps or the skew 100 ps, or when any cross-level path misses hold.
+
+.. include:: generated/clock_report.rst
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the block's registers,
+given above, and is the share of the path that lies outside the block. The
+figures are the delays of ``constraints/mcs_top.func.sdc``, which the hand-off
+carries as ``mcs_top.func.sdc``. The
+inputs are driven by a ``BUFx2_ASAP7_75t_R`` and each output is loaded with
+5 fF. The minimum delay at every core port is 0 ps. The block's hold checks
+therefore assume that an input changes no sooner than the mean clock arrival,
+and that the crossbar's registers need no hold time beyond it.
 
 ===============  ===========  ===========
 Interface        In (ps)      Out (ps)
@@ -112,73 +109,209 @@ Primitives       470          470
 Register port    2,500        2,500
 ===============  ===========  ===========
 
-These are the crossbar's share of each path, with the inputs driven by a
-``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF.
+Scan ports take 100 ps in ``func``, where they are idle, and every port takes
+6 ns of the 10 ns period in shift. The resets have no input delay in
+``func``, because each is released through a synchronizer inside the block.
+
+Partition budgets
+-----------------
+
+The top spends 60% of the period (562.5 ps) on its side of every path to or
+from a partition port, and the partition 40% (375 ps). Both shares count from
+the mean clock arrival at the partition's registers. For hold, the top's side
+counts as the cross-level clock skew at FF, 20 ps, so an input changes no
+sooner than 20 ps after the mean arrival and an output must hold for 20 ps
+after it. The partition carries any hold margin beyond that. The hand-off
+holds these budgets as one SDC a mode (``mcs_unpack.budget.func.sdc``,
+``mcs_unpack.budget.shift.sdc``) with a line for each port bit. The table
+below is written from the same figures. "Top" and "Partition" are the two
+shares of the period, and "Hold" the assumption at the boundary.
+
+.. include:: generated/partition_budget.rst
+
+The hand-off also keeps the budget timing views that stood in for the
+partition in the top's synthesis (``budget/mcs_unpack_SS.lib`` and its TT and
+FF copies). The top was laid out and signed off with the partition's own
+views.
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted and released
-at any time and independently, and are synchronized inside the block. Each
-must be held low for at least its minimum length, 2 ``clk_core`` cycles and 2
-``clk_reg`` cycles, with both clocks running. A port may still complete a
-transfer at the first two edges after its reset pin falls, or the first three
-if the fall meets the setup window of the first, and at none later while the
-reset is low. At power-up ``rst_reg_n`` must be asserted no later than
-``rst_core_n`` is released. After a core reset the block makes no fetch
-request for the quiet time in ``QUIET`` (512 cycles unless programmed), which
-must be longer than the memory's longest time from a request to its last beat.
+at any time and independently, and are synchronized inside the block. Both
+clocks must run while either reset is low.
 
-The block has 16 fetch tags, so the fill runs at one beat per cycle only while
-the memory's round trip, from the edge that transfers a request to the edge
-that samples its first beat, is at most 58 ``clk_core`` cycles.
+==============  ==================================  ==============================
+Reset           Minimum length                      Domain
+==============  ==================================  ==============================
+``rst_core_n``  2 ``clk_core`` cycles (1.875 ns)    Core logic and the partitions
+``rst_reg_n``   2 ``clk_reg`` cycles (10 ns)        Register port and ``QUIET``
+==============  ==================================  ==============================
+
+A port may still complete a transfer at the first two edges of its clock
+after its reset pin falls, or the first three if the fall meets the setup
+window of the first, and at no later edge while the reset is low. The
+partitions enter and leave reset two ``clk_core`` edges after the top. At
+power-up ``rst_reg_n`` must be asserted no later than ``rst_core_n`` is
+released.
+
+A reset of one domain alone leaves the other domain running. After a core
+reset the block makes no fetch request for the quiet time set in ``QUIET``
+(512 cycles unless programmed) and drops every fill beat that arrives in that
+time. ``QUIET`` must therefore exceed the memory's longest time from a request
+to its last beat, counting four beats for each of the |fetch_tags| tags that
+can be outstanding. An access on the register port that the core has seen
+completes with the data read before a core reset, and a new one waits until
+the core leaves reset. A register-port reset alone abandons the access in
+progress and returns ``QUIET`` to 512. The interface specification, section
+"Resets", gives the behaviour of every port under each reset.
+
+To leave shift, hold both resets low and set ``scan_en`` to 0. After at least
+two edges of each clock lower ``test_mode``, then keep the resets low for at
+least their minimum lengths before releasing them. The clocks may change to
+their functional periods at any time while the resets are low.
+
+The fill runs at one beat per cycle while |fetch_tags| tags cover the
+memory's round trip, as the Cheboygan-MCS specification derives in section
+"Tag coverage".
 
 Power
 =====
 
-The supplies are VDD and VSS at 0.63 V at SS. The block's supply is on
-1.6 um M8 and M9 straps, fed from bumps at a 50 um pitch through the points
-under each 16 um pad. The static IR-drop limit of 3% per rail counts from the
-bumps, and the block uses all of it, 1.0% inside each partition and 2.0% in
-the top's grid. The drop in the package and bumps is outside that share.
+The supplies are VDD and VSS, 0.63 V at SS. The top's supply pins are its M9
+straps, 1.6 um wide, and the block expects bumps at a 50 um pitch with the
+feed points on the straps under each 16 um pad. The static IR-drop limit of 3%
+per rail counts from the bumps and is shared between the levels, 1.0% inside
+each partition and 2.0% in the top's grid. The drop in the package and bumps
+is outside that share.
 
-The macro power is taken as 4.0 mW for each 256x128 macro and 2.0 mW for each
-128x64 macro, 22 mW in each partition and 6 mW in the top, 94 mW in all. Logic
-power comes from the sustained workload at sign-off and is still unmeasured.
+The power below is the sign-off command's, at SS on the sustained workload
+of the testbench, with each partition copy loaded with its own run's power.
+The top's own share is the whole less its copies. The drop is the worst rail
+of each level, with the partitions' cells and macros drawing their power.
+
+.. include:: generated/power.rst
 
 Scan
 ====
 
-========================  =======================================================
-Port                      Use
-========================  =======================================================
-``scan_en``               1 in shift, 0 in functional mode
-``test_mode``             1 in shift, static, bypasses the reset synchronizers
-``scan_in[15:0]``         Partition chains, chain c of ``u_unpackp`` at 4p + c
-``scan_in[19:16]``        Top chains on ``clk_core``
-``scan_in[20]``           Top chain on ``clk_reg``
-``scan_out[20:0]``        Chain outputs, numbered as ``scan_in``
-========================  =======================================================
+The design is full scan, and every clock gate is transparent while
+``scan_en`` is high. Each partition has four chains of
+|partition_chain| flops on its own ``scan_in[3:0]``, which the top connects
+to ``scan_in[15:0]``, chain c of ``u_unpackp`` at bit 4p + c. The top has four
+chains of its own on ``clk_core`` and one on ``clk_reg``. No chain crosses
+clock domains. The ASAP7 scan flop has only an inverted output, so a chain
+with an odd number of inversions delivers its data inverted.
 
-The design is full scan and every clock gate is transparent while
-``scan_en`` is high. To leave shift, hold both resets low, set ``scan_en`` to
-0, let each clock run at least two edges, lower ``test_mode``, and keep the
-resets low for their minimum lengths before releasing them. Each partition
-chain holds 798 flops. In the last scan-shift check the top's ``clk_core``
-chains held 1,176 or 1,177 flops and its ``clk_reg`` chain 66.
+==========================  =========================================
+Port                        Use
+==========================  =========================================
+``scan_en``                 1 in shift, 0 in ``func``
+``test_mode``               1 in shift, static, bypasses the reset
+                            synchronizers
+``scan_in[20:0]``           Chain inputs
+``scan_out[20:0]``          Chain outputs, numbered as ``scan_in``
+==========================  =========================================
+
+Both clocks shift at 100 MHz. Chain 20 shifts on ``clk_reg`` and the others
+on ``clk_core``. The chains below were traced on the routed netlists by
+``make check-scan-shift``, which also shifts a pattern through each.
+
+.. include:: generated/scan.rst
+
+Timing
+======
+
+Sign-off times each level alone at SS, TT and FF with extracted parasitics
+and 5% on-chip variation, the top with the partitions by their timing views.
+``make top-flat`` times both levels flat.
+
+.. include:: generated/timing.rst
 
 Estimates
 =========
 
-The figures below rest on models or on layouts other than the final one, and
-must be read as estimates.
+The figures below rest on models, and must be read as estimates.
 
-* Macro timing comes from abstract views at the typical corner only (218 ps
-  from clock to output and 50 ps of setup for both macros), derated by 10% at
-  every corner.
-* Macro power is the planned 4.0 and 2.0 mW per macro.
-* The top's IR drop has been computed only with a trial load of 40 mW per
-  partition (0.85%), not with the partitions' signed-off power.
-* Flat timing and the clock report across both levels (375 ps longest
-  insertion, 29 ps of skew) were taken on the layout of the partition before
-  its last RTL change.
+* Every timing figure that involves a staging memory, a vertex, residency or
+  lookahead register file rests on the kit's abstract views, which are
+  typical-only (218 ps from clock to output and 50 ps of setup), derated by
+  10% at every corner. This holds for the clock report's SRAM latencies and
+  every slack above.
+* SRAM power is the typical-only views' own figure plus the specification's
+  4.0 mW for each 256x128 macro and 2.0 mW for each 128x64 macro, which the
+  sign-off command adds to each instance. The power and drop figures above
+  rest on it.
+* The SPEF of each level comes from the kit's one extraction model, so the
+  SS, TT and FF files are the same extraction.
+
+Open items
+==========
+
+The top is not signed off. These items were open in |run|: the checks of the
+top's sign-off report that did not pass, and the project's list of pending
+misses.
+
+.. include:: generated/open_items.rst
+
+Views
+=====
+
+``make signoff`` builds both levels from the checkout and signs them off.
+``make handoff``, run after it on the same build, writes the top's timing
+views, the partition budgets and the pin check, copies every view into
+``build/handoff/`` and writes ``build/handoff/manifest.txt``. The manifest
+holds every view's checksum and the checksums that the top's route, the clock
+report and both sign-off reports recorded of the same files. The target fails
+if a view is missing or empty, if a file differs from the manifest, or if a
+view is not the file that the others were made from. ``make
+check-handoff-faults`` shows each of these checks failing on a bad input from
+``tests/cases/``.
+
+``mcs_unpack`` views, in ``build/handoff/mcs_unpack/``:
+
+* GDS, ``mcs_unpack.gds``, from ``build/mcs_unpack/final/``, by
+  ``make unpack-views``
+* LEF abstract that the top placed, ``mcs_unpack.lef``, from
+  ``build/mcs_unpack/final/``, by ``make unpack-views``
+* Liberty at SS, TT and FF, ``mcs_unpack_SS.lib``, ``mcs_unpack_TT.lib`` and
+  ``mcs_unpack_FF.lib``, each written in a session of its own from
+  ``mcs_unpack.views.sdc``, the functional constraints without the driving
+  cells, from ``build/mcs_unpack/final/``, by ``make unpack-views``
+* Netlist, ``mcs_unpack.v``, from ``build/mcs_unpack/final/``, by
+  ``make unpack-views``
+* SPEF, ``mcs_unpack.SS.spef``, ``mcs_unpack.TT.spef`` and
+  ``mcs_unpack.FF.spef``, from ``build/mcs_unpack/final/``, by
+  ``make unpack-views``
+* SDC, ``mcs_unpack.func.sdc`` and ``mcs_unpack.shift.sdc``, from
+  ``constraints/``
+* Budgets, ``budget/mcs_unpack.budget.func.sdc``,
+  ``budget/mcs_unpack.budget.shift.sdc`` and ``budget/partition_budget.rst``,
+  from ``build/mcs_unpack/budget/``, by ``make partition-budget``
+* Budget timing views of the top's synthesis, ``budget/mcs_unpack_SS.lib``,
+  ``_TT.lib`` and ``_FF.lib``, from ``build/mcs_top/budget/``, written from
+  the partition's ports by ``flow/mcs_top/budget_lib.tcl``, which
+  ``make top-synth`` runs for SS and ``make handoff`` for any corner that is
+  missing
+
+``mcs_top`` views, in ``build/handoff/mcs_top/``:
+
+* GDS with the partitions' GDS merged in, ``mcs_top.gds``, from
+  ``build/mcs_top/final/``, by ``make top-final``
+* LEF abstract, ``mcs_top.lef``, from ``build/mcs_top/final/``, by
+  ``make top-final``
+* Liberty at SS, TT and FF, ``mcs_top_SS.lib``, ``mcs_top_TT.lib`` and
+  ``mcs_top_FF.lib``, each written in a session of its own from
+  ``mcs_top.views.sdc``, the functional constraints without the driving
+  cells, from ``build/mcs_top/final/``, by ``make top-views``
+* Netlist with the partitions as cells, ``mcs_top.v``, from
+  ``build/mcs_top/final/``, by ``make top-final``
+* SPEF, ``mcs_top.spef``, one extraction that serves every corner, from
+  ``build/mcs_top/final/``, by ``make top-final``
+* SDC, ``mcs_top.func.sdc`` and ``mcs_top.shift.sdc``, from ``constraints/``
+* Pin-order file, ``mcs_top.pins``, from ``constraints/``, and the placed
+  order, ``mcs_top.pins.placed``, from ``build/mcs_top/final/``, by
+  ``make top-pin-check``
+* Clock report, ``clock_report.rpt`` and its figures
+  ``clock_report.figures``, from ``build/mcs_top/flat/``, by
+  ``make top-clock-report``

@@ -9,9 +9,9 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
     MACRO_MODELS="$(MACRO_MODELS)" scripts/scan_shift.sh $(CHECKS_BUILD)
 
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
-.PHONY: check-top-mutants
+.PHONY: check-top-mutants check-handoff-faults
 
-checks: check-four-state check-scan-shift check-design-stats check-top-mutants
+checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults
 
 check-four-state:
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)
@@ -30,3 +30,7 @@ check-design-stats:
 
 check-top-mutants:
 	BENCH_SIM="$(BENCH_SIM)" scripts/top_mutants.sh tests/cases/top_mutations.txt $(CHECKS_BUILD)/top-mutants
+
+# the hand-off checks on their bad inputs from tests/cases; needs no layout
+check-handoff-faults:
+	scripts/handoff_faults.sh $(CHECKS_BUILD)/handoff-faults

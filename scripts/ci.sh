@@ -29,6 +29,9 @@ step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,benc
 step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants --out $out/function-top.signoff -j $jobs
 step mutants-top make check-top-mutants
 
+# hand-off checks on their bad inputs
+step handoff-faults make check-handoff-faults
+
 # partition through placement, its gate, the floorplan check and equivalence of the placed netlist
 step place-unpack make unpack-place THREADS=8
 step gate-unpack make unpack-gate THREADS=8

@@ -1,14 +1,10 @@
 # Clock latency across both levels at the slow corner in func: for each partition copy the latency
-# at its clock pin, at its port registers and at its memories' clock pins, which must agree within
-# 20 ps from copy to copy; the longest insertion to any register or memory clock pin (at most 595
-# ps); and the skew across both levels (at most 100 ps). Latency is the middle of early and late
-# arrival, with the 5% derates.
+# at its clock pin, at its port registers and at its memories' clock pins, the longest insertion to
+# any register or memory clock pin, the skew across both levels, and hold at SS and FF on every path
+# that crosses a partition's boundary. Latency is the middle of early and late arrival, with the 5%
+# derates. The figures go to clock_report.figures, which scripts/clock_limits.tcl judges.
 source scripts/flat_design.tcl
 read_mode func
-
-set copy_limit 20.0
-set insertion_limit 595.0
-set skew_limit 100.0
 
 proc arrivals {pins} {
     set found {}
@@ -47,6 +43,7 @@ proc spread {values} {
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set out [open $report_dir/clock_report.rpt w]
+set figures [open $report_dir/clock_report.figures w]
 proc say {line} {
     puts $line
     puts $::out $line
@@ -92,17 +89,16 @@ foreach partition $partitions {
     dict set latency $partition port_registers [mean $port_times]
     dict set latency $partition memories [mean $memory_times]
     dict set latency $partition all_registers [mean $inside_times]
+    puts $figures [format "copy %s pin %.1f port_registers %.1f memories %.1f all_registers %.1f" $partition \
+        $at_pin [mean $port_times] [mean $memory_times] [mean $inside_times]]
     say [format "%-10s pin %6.1f  port registers %6.1f (%d, spread %.1f)  memories %6.1f (%d, spread %.1f)  registers %6.1f" \
         $partition $at_pin [mean $port_times] [llength $port_times] [spread $port_times] \
         [mean $memory_times] [llength $memory_times] [spread $memory_times] [mean $inside_times]]
 }
 
-set failed {}
 foreach column $columns {
     set values [lmap partition $partitions { dict get $latency $partition $column }]
-    set difference [spread $values]
-    say [format "%-15s copies within %5.1f ps (limit %.0f)" $column $difference $copy_limit]
-    if {$difference > $copy_limit} { lappend failed "$column differs by [format %.1f $difference] ps" }
+    say [format "%-15s copies within %5.1f ps" $column [spread $values]]
 }
 
 # both levels
@@ -119,13 +115,38 @@ set skew [spread $middles]
 say [format "top registers %.1f ps (mean of %d), partition registers %.1f ps (mean)" \
     [mean $top_times] [llength $top_times] \
     [mean [lmap partition $partitions { dict get $latency $partition all_registers }]]]
-say [format "longest insertion %.1f ps (limit %.0f)" $insertion $insertion_limit]
-say [format "skew across levels %.1f ps (limit %.0f)" $skew $skew_limit]
-if {$insertion > $insertion_limit} { lappend failed "insertion of [format %.1f $insertion] ps" }
-if {$skew > $skew_limit} { lappend failed "skew of [format %.1f $skew] ps" }
-close $out
+say [format "longest insertion %.1f ps" $insertion]
+say [format "skew across levels %.1f ps" $skew]
+puts $figures [format "top_registers %.1f" [mean $top_times]]
+puts $figures [format "insertion %.1f" $insertion]
+puts $figures [format "skew %.1f" $skew]
 
-if {[llength $failed]} {
-    error "clock report: [join $failed {, }]"
+# hold on every path that crosses a partition boundary, at both corners
+set boundary {}
+foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+        if {[get_property $pin direction] in {input output} && [get_full_name $pin] ne "$partition/clk_core"} {
+            lappend boundary $pin
+        }
+    }
 }
-puts "clock report: met"
+foreach corner {SS FF} {
+    with_output_to_variable text {
+        report_checks -path_delay min -through $boundary -scenes $corner -format end \
+            -group_path_count 1000000 -endpoint_path_count 1
+    }
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {\s(-?[\d.]+)\s+\((?:MET|VIOLATED)\)\s*$} $line -> slack]} { lappend slacks $slack }
+    }
+    if {![llength $slacks]} {
+        error "clock report: no path crosses a partition boundary at $corner"
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set misses [llength [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]]
+    say [format "cross-level hold at %s: worst %.1f ps over %d endpoints, %d below zero" $corner $worst [llength $slacks] $misses]
+    puts $figures [format "crossing_hold %s %.1f %d %d" $corner $worst [llength $slacks] $misses]
+}
+close $out
+close $figures
+puts "clock report: written to $report_dir"

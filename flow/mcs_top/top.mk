@@ -30,7 +30,7 @@ TOP_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF)
 TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-power top-picture clean-top
-.PHONY: top-flat top-clock-report top-views handoff
+.PHONY: top-flat top-clock-report top-views handoff partition-budget top-pin-check doc-tables
 
 top: top-final top-power
 top-synth: $(TOP_NETLIST)
@@ -157,47 +157,110 @@ top-flat:
 	$(FLAT_ENV) MODE=shift $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/flat_shift.log scripts/flat_timing.tcl > /dev/null
 	@cat $(TOP_BUILD)/flat/flat_timing.func.rpt $(TOP_BUILD)/flat/flat_timing.shift.rpt
 
+# clock report
+# Read from the views that are handed off, each level's final netlist and extraction, so that the
+# report describes the layouts in the hand-off. The checksums of those inputs go beside it, and the
+# hand-off compares them with the views that it copies.
+CLOCK_TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
+CLOCK_TOP_SPEF ?= $(TOP_BUILD)/final/$(TOP).spef
+CLOCK_PARTITION_NETLIST ?= $(UNPACK_VIEWS)/$(UNPACK).v
+CLOCK_PARTITION_SPEF_SS ?= $(UNPACK_VIEWS)/$(UNPACK).SS.spef
+CLOCK_PARTITION_SPEF_FF ?= $(UNPACK_VIEWS)/$(UNPACK).FF.spef
+CLOCK_INPUTS = $(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_PARTITION_NETLIST) $(CLOCK_PARTITION_SPEF_SS) \
+    $(CLOCK_PARTITION_SPEF_FF)
+CLOCK_ENV = TOP_NETLIST=$(CLOCK_TOP_NETLIST) TOP_SPEF_SS=$(CLOCK_TOP_SPEF) TOP_SPEF_FF=$(CLOCK_TOP_SPEF) \
+    PARTITION_NETLIST=$(CLOCK_PARTITION_NETLIST) PARTITION_SPEF_SS=$(CLOCK_PARTITION_SPEF_SS) \
+    PARTITION_SPEF_FF=$(CLOCK_PARTITION_SPEF_FF) REPORT_DIR=$(TOP_BUILD)/flat
+CLOCK_REPORT := $(TOP_BUILD)/flat/clock_report
+
 top-clock-report:
-	@mkdir -p $(TOP_BUILD)/logs
-	$(FLAT_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/clock_report.log scripts/clock_report.tcl > /dev/null
-	@cat $(TOP_BUILD)/flat/clock_report.rpt
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/flat
+	@rm -f $(CLOCK_REPORT).rpt $(CLOCK_REPORT).figures $(CLOCK_REPORT).inputs
+	$(CLOCK_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/clock_report.log scripts/clock_report.tcl > /dev/null
+	@sha256sum $(CLOCK_INPUTS) > $(CLOCK_REPORT).inputs
+	@cat $(CLOCK_REPORT).rpt
+	tclsh scripts/clock_limits.tcl $(CLOCK_REPORT).figures
+
+# partition budgets
+# The port budgets of the partition, one SDC a mode with a line for each port bit, and the table that
+# doc/integration.rst includes, all from the partition's own constraints read by the timer.
+UNPACK_BUDGET := $(UNPACK_BUILD)/budget
+UNPACK_BUDGET_FILES := $(UNPACK_BUDGET)/$(UNPACK).budget.func.sdc $(UNPACK_BUDGET)/$(UNPACK).budget.shift.sdc \
+    $(UNPACK_BUDGET)/partition_budget.rst
+
+partition-budget:
+	@mkdir -p $(UNPACK_BUILD)/logs
+	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) PARTITION_NETLIST=$(UNPACK_VIEWS)/$(UNPACK).v BUDGET_DIR=$(UNPACK_BUDGET) \
+	    BUDGET_TABLE=$(UNPACK_BUDGET)/partition_budget.rst $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/budget.log \
+	    scripts/partition_budget.tcl > /dev/null
+
+# pin order
+# The routed top against the pin-order file, edge, layer and order; the placed order with each pin's
+# position is written beside the layout.
+TOP_PIN_LAYERS := south:M5 west:M4
+
+top-pin-check:
+	tclsh scripts/check_pin_order.tcl constraints/$(TOP).pins $(TOP_BUILD)/final/$(TOP).def $(TOP_PIN_LAYERS) \
+	    -placed $(TOP_BUILD)/final/$(TOP).pins.placed
 
 # hand-off
-# The hand-off is taken from the last run as it stands. Only the top's timing views are written here, and
-# a missing file stops the target. The extraction rules hold a single model, so the top's one SPEF stands
-# for every corner, and the manifest names the sign-off extraction's files per corner.
+# The hand-off is taken from the last run as it stands, after make signoff: only the top's timing
+# views, the partition budgets and the pin check are made here, and a missing file stops the target.
+# Each view is listed below as its place in the hand-off and the file it is copied from. The manifest
+# holds every view's checksum and the checksums that the top's route, the clock report and both
+# sign-off reports recorded of the same files, and the check fails on any view that differs from them.
+# The extraction rules hold a single model, so the top's one SPEF serves SS, TT and FF.
 HANDOFF ?= build/handoff
-HANDOFF_TOP := $(addprefix $(TOP_BUILD)/final/$(TOP),.gds .lef .v .spef .views.sdc) $(TOP_LIBS) $(TOP_SDC) \
-    constraints/$(TOP).pins $(TOP_BUILD)/flat/clock_report.rpt
-HANDOFF_UNPACK := $(addprefix $(UNPACK_VIEWS)/$(UNPACK),.gds .lef .v .views.sdc) \
-    $(foreach corner,$(TOP_CORNERS),$(UNPACK_VIEWS)/$(UNPACK)_$(corner).lib $(UNPACK_VIEWS)/$(UNPACK).$(corner).spef) \
-    $(UNPACK_SDC)
-HANDOFF_BUDGET := $(foreach corner,$(TOP_CORNERS),$(TOP_BUDGET)/$(UNPACK)_$(corner).lib)
+HANDOFF_VIEWS := \
+    $(foreach suffix,.gds .lef .v .spef .views.sdc _SS.lib _TT.lib _FF.lib .pins.placed, \
+        $(TOP)/$(TOP)$(suffix):$(TOP_BUILD)/final/$(TOP)$(suffix)) \
+    $(foreach mode,func shift,$(TOP)/$(TOP).$(mode).sdc:constraints/$(TOP).$(mode).sdc) \
+    $(TOP)/$(TOP).pins:constraints/$(TOP).pins \
+    $(TOP)/clock_report.rpt:$(CLOCK_REPORT).rpt \
+    $(TOP)/clock_report.figures:$(CLOCK_REPORT).figures \
+    $(foreach suffix,.gds .lef .v .views.sdc _SS.lib _TT.lib _FF.lib .SS.spef .TT.spef .FF.spef, \
+        $(UNPACK)/$(UNPACK)$(suffix):$(UNPACK_VIEWS)/$(UNPACK)$(suffix)) \
+    $(foreach mode,func shift,$(UNPACK)/$(UNPACK).$(mode).sdc:constraints/$(UNPACK).$(mode).sdc) \
+    $(foreach file,$(UNPACK_BUDGET_FILES),$(UNPACK)/budget/$(notdir $(file)):$(file)) \
+    $(foreach corner,$(TOP_CORNERS),$(UNPACK)/budget/$(UNPACK)_$(corner).lib:$(TOP_BUDGET)/$(UNPACK)_$(corner).lib)
 
-handoff: $(TOP_LIBS)
-	@missing=0; for file in $(HANDOFF_TOP) $(HANDOFF_UNPACK) $(HANDOFF_BUDGET) $(TOP_BUILD)/route.sha; do \
-	    test -s $$file || { echo "missing $$file"; missing=1; }; \
+HANDOFF_RECORDS := \
+    routed:$(TOP_BUILD)/route.sha:$(UNPACK)/$(UNPACK).lef,$(UNPACK)/$(UNPACK)_SS.lib,$(UNPACK)/$(UNPACK)_FF.lib \
+    clock:$(CLOCK_REPORT).inputs:$(TOP)/$(TOP).v,$(TOP)/$(TOP).spef,$(UNPACK)/$(UNPACK).v,$(UNPACK)/$(UNPACK).SS.spef,$(UNPACK)/$(UNPACK).FF.spef \
+    signoff-$(TOP):$(TOP_SIGNOFF)/report.json:$(TOP)/$(TOP).gds,$(TOP)/$(TOP).func.sdc,$(TOP)/$(TOP).shift.sdc,$(UNPACK)/$(UNPACK).gds,$(UNPACK)/$(UNPACK).lef,$(UNPACK)/$(UNPACK)_SS.lib,$(UNPACK)/$(UNPACK)_TT.lib,$(UNPACK)/$(UNPACK)_FF.lib \
+    signoff-$(UNPACK):$(UNPACK_SIGNOFF)/report.json:$(UNPACK)/$(UNPACK).gds,$(UNPACK)/$(UNPACK).func.sdc,$(UNPACK)/$(UNPACK).shift.sdc
+
+handoff: $(TOP_LIBS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUDGET)/$(UNPACK)_$(corner).lib) partition-budget top-pin-check
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	    test -s $${view#*:} || { echo "missing $${view#*:}"; missing=1; }; \
 	done; exit $$missing
-	@for file in $(UNPACK_VIEWS)/$(UNPACK).lef $(UNPACK_VIEWS)/$(UNPACK)_SS.lib $(UNPACK_VIEWS)/$(UNPACK)_FF.lib; do \
-	    grep -q "^$$(sha256sum < $$file | cut -c1-64) " $(TOP_BUILD)/route.sha \
-	        || { echo "$$file is not the view that the top was routed with"; exit 1; }; \
-	done
+	tclsh scripts/clock_limits.tcl $(CLOCK_REPORT).figures
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(UNPACK)/budget
-	cp -p $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
-	cp -p $(HANDOFF_UNPACK) $(HANDOFF)/$(UNPACK)/
-	cp -p $(HANDOFF_BUDGET) $(HANDOFF)/$(UNPACK)/budget/
-	@{ echo "$(TOP) with four copies of $(UNPACK), clk_core at 1.0667 GHz, ASAP7"; \
-	    echo "source $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	    echo "$(TOP)/$(TOP).spef is the top's one extraction. The kit's rules hold a single model, so it serves SS, TT and FF"; \
-	    echo "sign-off extraction per corner: $(TOP_SIGNOFF)/parasitics/{SS,TT,FF}.spef"; \
-	    echo "$(UNPACK)/budget holds the budget views that timed the partition in the top's synthesis"; \
-	    test $(TOP_BUILD)/flat/clock_report.rpt -nt $(TOP_BUILD)/final/$(TOP).v \
-	        || echo "$(TOP)/clock_report.rpt is older than the top's final netlist"; \
-	    echo; \
-	    cd $(HANDOFF) && find $(TOP) $(UNPACK) -type f | sort | xargs sha256sum; \
-	} > $(HANDOFF)/manifest.txt
-	@cat $(HANDOFF)/manifest.txt
+	@mkdir -p $(HANDOFF)
+	@for view in $(HANDOFF_VIEWS); do \
+	    mkdir -p $(HANDOFF)/$$(dirname $${view%%:*}); \
+	    cp -p $${view#*:} $(HANDOFF)/$${view%%:*}; \
+	    echo "$${view%%:*} $${view#*:}"; \
+	done > $(TOP_BUILD)/handoff.copies
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF) $(TOP_BUILD)/handoff.copies \
+	    "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" $(HANDOFF_RECORDS)
+	tclsh scripts/check_handoff.tcl $(HANDOFF) \
+	    -doc $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst doc/generated/partition_budget.rst
+
+# integration tables
+# The figures that doc/integration.rst gives, written from the reports of the run named in RUN, and
+# the partition budget table from the hand-off.
+RUN ?= the layout of run R20 (commit 82d37b0)
+DOC_TABLES := doc/generated
+
+doc-tables:
+	tclsh scripts/integration_tables.tcl $(DOC_TABLES) "$(RUN)" top_report=$(TOP_SIGNOFF)/report.json \
+	    partition_report=$(UNPACK_SIGNOFF)/report.json clock=$(HANDOFF)/$(TOP)/clock_report.figures \
+	    scan_top=$(CHECKS_BUILD)/scan_$(TOP)/chains.txt scan_partition=$(CHECKS_BUILD)/scan_$(UNPACK)/chains.txt \
+	    top_lef=$(HANDOFF)/$(TOP)/$(TOP).lef partition_lef=$(HANDOFF)/$(UNPACK)/$(UNPACK).lef \
+	    top_limits=signoff/$(TOP).limits.toml partition_limits=signoff/$(UNPACK).limits.toml pending=signoff/pending \
+	    pins_placed=$(HANDOFF)/$(TOP)/$(TOP).pins.placed top_rtl=rtl/top/$(TOP).v
+	cp $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst $(DOC_TABLES)/partition_budget.rst
 
 # picture
 doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl

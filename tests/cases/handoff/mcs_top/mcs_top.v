@@ -1,0 +1,2 @@
+module mcs_top;
+endmodule

@@ -1,0 +1,2 @@
+MACRO mcs_unpack
+END mcs_unpack

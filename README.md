@@ -74,12 +74,15 @@ figure through a memory is an estimate.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
 | `make unpack`, `make top` | Each level from RTL to routed layout and hand-off views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make checks` | Four-state simulation, scan shift through every chain, design statistics |
+| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs |
 | `make top-flat`, `make top-clock-report` | Flat timing across both levels and the clock report |
+| `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
+| `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
+| `make check-handoff-faults` | Each hand-off check on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the residency protocol (outside CI; needs the Debian package rumur) |
 | `make pictures` | Layout pictures in `doc/images/` |
 
