@@ -157,14 +157,16 @@ include formal/model.mk
 include scripts/checks.mk
 
 # sign-off: the partition first, since the top reads its report
+# SIGNOFF_ARGS takes --record after a change that moves the figures, or --release for the release run
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: signoff-unpack signoff-top checks top-flat top-clock-report top-pin-check
 
 signoff-unpack: unpack
-	signoff run signoff/$(UNPACK).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(UNPACK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-unpack top
-	signoff run signoff/mcs_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # continuous integration: function, partition flow to placement with its gate, equivalence, early sign-off
 ci:
