@@ -334,6 +334,51 @@ as the RTL that the runs before 00:31 synthesized.
        hold +8.1 ps, cross-level hold +28.3 ps, longest insertion 366.3 ps,
        skew across levels 24.8 ps, copies within 7.1 ps.
 
+   * - R21
+     - 23 Dec 03:50 to 03:54
+     - 046c0f2
+     - top
+     - Routed, final views, drop
+     - +13.0
+     - 0
+     - +8.7
+     - 343
+     - 0
+     - 4,691.0
+     - flow
+     - 64 fetch tags, partition of R20 unchanged. 20,297 synthesized cells;
+       hold buffers 6.9%. See 08-top-64-tags.
+   * - R22
+     - 04:00 to 04:10
+     - 640f815+
+     - top
+     - Sign-off, placement, macros and routing only (on R21)
+     - —
+     - —
+     - —
+     - —
+     - routing PASS
+     - 4,691.0
+     - sign-off
+     - No router marker; the pending row of R20's markers is removed. See
+       08-top-64-tags.
+   * - R23
+     - 04:13 to 04:31
+     - c42518e
+     - top
+     - Sign-off, every check but mutants, drc and record (on R21 with the
+       ECO stage)
+     - +16.4
+     - —
+     - +7.4
+     - —
+     - routing PASS
+     - 4,691.0
+     - sign-off
+     - FAIL only on levels: the partition's GDS was streamed again after its
+       last sign-off. Flat (own) setup +12.8 ps, hold +7.4 ps, cross-level
+       hold +37.2 ps. See 08-top-64-tags.
+
 Open items
 ==========
 
