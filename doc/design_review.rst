@@ -6,7 +6,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Rows R1
 to R11 come from that review and rows S1 to S4 from a second review of the
 revised plan. Rows F1 and F2 were found by the testbench's boundary run after
-the RTL was written, and were fixed in the partition. Each fix is part of the
+the RTL was written, and were fixed in the partition. Row F3 was found by the
+workload run at seeds that sign-off does not run. Each fix is part of the
 Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
@@ -134,7 +135,7 @@ completed yet, so every row that the sign-off command must close is open.
        20 ps, and the partition carries the rest of the margin.
      - make check-design-stats, make top-flat (hold at FF on every cross-level
        path)
-     - Passing in the flow (4.5% and 5.6% hold buffers after routing). Flat
+     - Passing in the flow (5.3% and 5.6% hold buffers after routing). Flat
        hold was met on the previous partition layout and must be repeated.
    * - R10
      - A reference that is still being fetched behind a finished one leaves
@@ -225,6 +226,25 @@ completed yet, so every row that the sign-off command must close is open.
      - The index buffer's request counts a line popped in the same cycle.
      - boundary (long references two in a row in one partition after a third)
      - Passing, 4,593 in 4,593 cycles.
+   * - F3
+     - With 64 fetch tags, workload seeds 5, 11, 19 and 22 of 1 to 24. A fresh
+       miss of 6 triangles and 8 vertices reaches the head of the order while
+       its decoder, at one vertex per cycle and after a header read, still
+       writes the vertices that its last triangles need. The gap before the
+       triangle that first needs vertex 7 falls inside the window (8 window
+       cycles lost over the four seeds, ``prim_rate_pct`` 99).
+     - Medium
+     - A copy of the widths of the first line of the last four pages filled
+       spares a fresh miss its header read. A corner may come from the vertex
+       written in the cycle after the issue, and the first index line is
+       requested a cycle earlier. The rest is the limit of one vertex per
+       cycle into the vertex macros, stated in Throughput bound, which no
+       design within the specified memories removes.
+     - workload at seeds 1 to 24 (run record 09-workload-seeds), boundary
+       (an index past nv in the last triangle of a reference paced by its
+       decoder)
+     - Open, on the pending list. Seeds 11, 19 and 22 lose one cycle each and
+       seed 5 two (5 cycles in all), hit latency 14 cycles.
 
 Model checking
 ==============

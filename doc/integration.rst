@@ -164,7 +164,7 @@ The design is full scan and every clock gate is transparent while
 ``scan_en`` is high. To leave shift, hold both resets low, set ``scan_en`` to
 0, let each clock run at least two edges, lower ``test_mode``, and keep the
 resets low for their minimum lengths before releasing them. Each partition
-chain holds 798 flops. In the last scan-shift check the top's ``clk_core``
+chain holds 820 flops. In the last scan-shift check the top's ``clk_core``
 chains held 1,176 or 1,177 flops and its ``clk_reg`` chain 66.
 
 Estimates

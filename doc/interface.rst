@@ -496,9 +496,13 @@ Bits       Field
 [63:50]    Zero
 =========  ========================================================
 
-When [12] is clear the partition reads the header line itself, while the
-command waits at the head of its queue if the descriptor read port is free,
-and otherwise when the command starts. The release carries the command's residency entry on ``rel_entry``.
+When [12] is clear the partition takes the widths from its copy of the first
+lines of the last four pages filled into it, or else reads the header line
+itself, while the command waits at the head of its queue if the descriptor
+read port is free, and otherwise when the command starts. Either way the
+widths are those of the staging line, so the primitives do not depend on
+which is used. The release carries the command's residency entry on
+``rel_entry``.
 
 Shared addresses and resources
 ==============================

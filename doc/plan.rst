@@ -37,7 +37,7 @@ Levels
      - Fill write, staging pool, vertex decoder, index fetch, triangle
        assembly, primitive output
      - 24,000
-     - 10,457
+     - 10,819
      - 7
 
 The partition is synthesized, placed and signed off once. The top places four
@@ -46,10 +46,10 @@ the budgets given in `Timing budgets`_. The estimates put the whole design at
 about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
 cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
 frozen RTL, with the top's partitions as black boxes. The partition's function
-is complete at 10,457 cells, and it is neither padded nor cut to reach its
-estimate. The whole design is therefore about 60,000 cells at synthesis. After
-layout (``make unpack`` and ``make top``) the partition has 13,623 cells and the
-top 31,765, about 86,000 in all.
+is complete at 10,819 cells, and it is neither padded nor cut to reach its
+estimate. The whole design is therefore about 61,000 cells at synthesis. After
+layout (``make unpack`` and ``make top``) the partition has 14,226 cells and the
+top 31,765, about 89,000 in all.
 
 The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
 to 41,000, twice the corrected planned sizes (10,457 measured for the
@@ -473,20 +473,28 @@ field widths, tile ID, end-of-tile flag and residency entry. Its head is
 dispatched when every page of the run is valid, the top holds a command
 credit for the partition and the order queue has room, and the partition
 number is pushed to the order queue in the same cycle. A command carries the
-field widths only when the entry had them at lookup. Otherwise the partition
-reads the header line itself. It does so while the command waits at the head
-of its queue, whenever the decoder's descriptor port is idle, and the command
-then starts like one with widths. Commands flow on four credits per
-partition, and ``cmd_ready`` returns one as a one-cycle pulse when a command
-leaves the partition's queue.
+field widths only when the entry had them at lookup, which a fresh miss never
+does. Otherwise the partition takes the widths from a copy of bits [11:0] of
+the first line of each of the last four pages filled into it. Every fill of a
+page's first line replaces that page's copy, or the oldest copy when the page
+has none, so a copy always equals the staging line. When the copy holds no
+entry for the command's base page, the partition reads the header line
+itself. It does so while the command waits at the head of its queue, whenever
+the decoder's descriptor port is idle, and the command then starts like one
+with widths. Commands flow on four credits per partition, and ``cmd_ready``
+returns one as a one-cycle pulse when a command leaves the partition's queue.
 
 The partition reads the descriptor line, decodes the packed vertex deltas at
 one vertex per cycle into slot A or B of all three vertex macros, reads the
-index lines and assembles one triangle per cycle. Because vertices are stored
-in order of first use, a triangle is issued once each of its three corners is
-written, so the first triangle needs only three decoded vertices. A corner
-written in the issue cycle is not read from the macro but taken from a copy of
-the write data. The partition decodes the next command into the other slot
+index lines and assembles one triangle per cycle. The first index line is
+requested in the cycle in which the descriptor's index position is known.
+Because vertices are stored in order of first use, a triangle is issued once
+each of its three corners is written or is one or two stages from its write,
+so the first triangle needs only three decoded vertices. A corner written in
+the issue cycle, or in the cycle after it, is not read from the macro but
+taken from the write data, held in a register or as it is written. A triangle
+with an index past nv is issued once the last vertex is two stages from its
+write. The partition decodes the next command into the other slot
 while it emits the current one. It sends the release, in command order, after
 the reference's last delta line and last index line have returned from the
 staging pool, so the release can come before the last primitive has left.
@@ -497,19 +505,52 @@ is not held until that triangle leaves the partition. The next command starts
 one cycle later and writes its first vertex four cycles after its start, so
 no write meets a read of the earlier reference. With two slots, a partition
 that holds three references A, B and C back to back starts C at A's last
-triangle read and gives C's first triangle seven cycles later, so B must have
-at least six triangles for the partition's output to have no gap.
+triangle read and gives C's first triangle six cycles later, so B must have
+at least five triangles for the partition's output to have no gap.
 
 The merge takes primitives from the partition at the head of the order queue
 until ``po_last``, then moves to the next partition without a bubble. Its
 current-partition register drives the four ``po_ready`` flops, together with
 the room in a two-entry output buffer in front of the primitive port. With
 two partitions holding dispatched references the primitive port carries one
-primitive per cycle, except where a partition's decoder falls behind. The
-decoder writes one vertex per cycle, so a reference that needs new vertices
-faster than one per triangle can leave gaps in its own output. The workload
-run gives ``prim_rate_pct`` 100 at seeds 1 to 8, and seeds 11, 19 and 22 show
-such gaps in a freshly dispatched reference of 6 triangles and 8 vertices.
+primitive per cycle, except where a partition's decoder falls behind, as
+given below.
+
+Throughput bound
+----------------
+
+Each vertex macro has one write port and each of the three copies must hold
+every vertex, so the decoder writes at most one vertex per cycle. A reference
+whose triangles need new vertices faster than one per triangle leaves gaps in
+its own output once the output has caught up with the decoder. These gaps fall
+inside the measured window when the reference has just been dispatched.
+
+Let V be the edge at which the last beat of a reference's run is taken at the
+fill pins. The reference is dispatched at V + 3, its command is on the
+partition's pins at V + 4, and it starts at V + 5 when the decoder is free,
+reading the descriptor and first delta line. Vertex 0 is written at V + 9 and
+vertex i at V + 9 + i. A triangle whose highest vertex is i is issued at
+V + 8 + i at the earliest and is on the primitive port at V + 11 + i. The
+window of ``prim_rate_pct`` opens 16 cycles after the earliest dispatch, at
+V + 17. A triangle that waits on the decoder leaves a gap in the cycle before
+it, at V + 10 + i or later, which lies in the window when i is 7 or more.
+
+The bound follows from the memories. Dispatch waits until every page is
+valid, the command crosses registered ports, the descriptor and delta lines
+come from single-port staging macros in which a fill write takes the port
+first, and the vertex macros take one vertex per cycle. A decoder that ran
+ahead of the writes would need the vertices it is ahead by in flops beside the
+macros, up to 32 vertices of 64 bits, which is a second vertex store. Within
+the specified memories the gap therefore stays, and the workload run passes
+only at seeds whose freshly dispatched references stay below that limit.
+
+The workload run measured these cases at seeds 1 to 24. Seeds 11, 19 and 22
+lose one cycle each at the same point, a freshly dispatched reference of 6
+triangles and 8 vertices. Its triangle that first needs vertex 7 follows one
+that needed vertex 5 at most, so the gap before it falls on the window's first
+cycle (V + 17). Seed 5 loses two cycles at a freshly dispatched reference of
+120 triangles whose seventh triangle needs vertex 10 right after the sixth
+needed vertex 7. Every other seed gives ``prim_rate_pct`` 100.
 
 Latency
 =======
@@ -528,11 +569,11 @@ processed, and it counts as not waiting on its holder when the output is idle
 for at least two cycles between the holder's last primitive and the hit's
 first. The bound applies to the worst such hit. The latency run sweeps a hit
 across the output of holders of 15 and 29 triangles and prints the worst as
-``hit_latency_cycles``. It measures 15 cycles against the bound of 20.
+``hit_latency_cycles``. It measures 14 cycles against the bound of 20.
 
 The lookup takes edges 1 to 3 (input queue, residency read, then compare,
 update and lookahead write). The dispatch register drives ``cmd_valid`` from
-edge 4 and the partition takes the command at edge 5. The remaining ten edges
+edge 4 and the partition takes the command at edge 5. The remaining nine edges
 cover the descriptor and first delta line read, the decode of three vertices,
 the triangle read and assembly in the partition and the merge.
 
@@ -577,7 +618,7 @@ or an input's wiring and setup, except on the two enables. ``cmd_valid`` and
 queue's count, and ``po_ready`` reaches a clock-gate enable. Those gates are
 clocked about 100 ps before the registers, so these port paths have that much
 less than 375 ps. They meet after routing, where the partition's worst path
-has +42.0 ps. The top's
+has +39.9 ps. The top's
 562.5 ps holds the wire from the outer partitions to the middle of the top.
 
 For hold, the top's side of each partition port is credited with 20 ps of
@@ -618,15 +659,15 @@ Four staging macros             4 × 1,404.5                  5,617.9
 ``fakeregfile_128x64``          8.36 × 33.6                  280.9
 Three vertex macros             3 × 280.9                    842.7
 Macros                                                       6,460.6
-Standard cells, measured        10,457 × 0.157               1,642.7
-Cells and macros                                             8,103.3
-Core side                       sqrt(8,103.3 / 0.53)         123.66
+Standard cells, measured        10,819 × 0.158               1,710.5
+Cells and macros                                             8,171.1
+Core side                       sqrt(8,171.1 / 0.53)         124.17
 ==============================  ===========================  ==============
 
 The plan assumed 24,000 cells, which gave a core of 140 um. The synthesized
-partition (``make unpack``) has 10,457 cells of 0.157 um² on average, and its
-core is 123.66 by 123.66 um at 53.0%, inside a block of 125.82 by 125.82 um
-with a margin of 1.08 um. The macros take 42% of the core, and the cells fill
+partition (``make unpack``) has 10,819 cells of 0.158 um² on average, and its
+core is 124.2 by 124.2 um at 53.0% after rounding to an even number of sites
+and rows, inside a block of 126.36 by 126.36 um with a margin of 1.08 um. The macros take 42% of the core, and the cells fill
 about 18% of the area left beside them.
 
 The four staging macros stand along the north edge in orientations MY, R0, MY
@@ -651,8 +692,11 @@ Top
 The partitions stand in a row along the north edge in orientation R0, above
 a 45 um logic strip along the south edge and one channel. The planned figures
 assumed a 142 um partition block (the 140 um core and its margin). The
-measured ones use the 125.82 um block and are rounded up to the site
-(0.054 um) and row (0.27 um) grid.
+measured ones use the 125.82 um block of the partition before the
+decode-start change and are rounded up to the site (0.054 um) and row
+(0.27 um) grid. The floorplan script takes the block's width from its LEF, so
+with the 126.36 um block the die becomes about 561.5 by 191.4 um, which the top
+has not yet been rebuilt with.
 
 =======  =========================================  ==========================================
 Axis     Planned (um)                               Measured (um)
@@ -789,8 +833,8 @@ after the first global placement, and no chain crosses clock domains.
 ===================  ==============================  ===========
 
 ``scan_out`` uses the same numbering. The partition has four chains on its
-``scan_in[3:0]`` and ``scan_out[3:0]``, and its 3,192 scan flops form four
-chains of 798 (``make unpack``). The top's chains are stitched the same way
+``scan_in[3:0]`` and ``scan_out[3:0]``, and its 3,280 scan flops form four
+chains of 820 (``make unpack``). The top's chains are stitched the same way
 and balanced within one flop.
 
 Verification and sign-off
@@ -880,7 +924,7 @@ either level.
        partition layout
    * - Hold buffers
      - under 10% of cell area, each level
-     - 4.5% in the partition and 5.6% in the top after routing
+     - 5.3% in the partition and 5.6% in the top after routing
    * - Utilization of the partition
      - 53% at the floorplan
      - 53.0%
@@ -892,14 +936,15 @@ either level.
      - Still unmeasured with the partitions' signed-off power
    * - ``prim_rate_pct``
      - at least 100
-     - 100 (workload run)
+     - 100 (workload run, seed 1), 99 at seeds 5, 11, 19 and 22 of 1 to 24
    * - ``hit_latency_cycles``
      - at most 20
-     - 15 (latency run)
+     - 14 (latency run)
 
-Routed setup and hold slack, worst over SS and FF, is +42.0 ps and +7.6 ps in
+Routed setup and hold slack, worst over SS and FF, is +39.9 ps and +9.0 ps in
 the partition and +42.0 ps and +9.9 ps in the top (``make unpack`` and
-``make top``, with the partitions' timing views).
+``make top``, the top with the partitions' timing views from before the
+decode-start change of the workload-seeds run record).
 
 Measured cell counts
 ====================
@@ -920,7 +965,9 @@ FETCH_TAGS     Top cells, first synthesis  Covered round trip
 At 16 tags the memory's round trip must therefore stay within 58 cycles for
 the fill to run at full rate. The frozen RTL synthesizes to 18,033 top cells
 at 16 tags (``make top-synth``) and to 10,457 partition cells
-(``make unpack-synth``), against the estimates of 14,000 and 24,000.
+(``make unpack-synth``), against the estimates of 14,000 and 24,000. The
+decode-start change of the workload-seeds run record brought the partition to
+10,819 cells.
 
 RTL freeze
 ==========

@@ -333,11 +333,43 @@ as the RTL that the runs before 00:31 synthesized.
        1.85%. Own checks on the same layouts all pass: flat setup +30.5 ps,
        hold +8.1 ps, cross-level hold +28.3 ps, longest insertion 366.3 ps,
        skew across levels 24.8 ps, copies within 7.1 ps.
+   * - R24
+     - 04:01 to 04:04
+     - 046c0f2+
+     - unpack
+     - Routed, views, GDS
+     - +39.9
+     - 0
+     - +9.0
+     - 2
+     - 0
+     - 2,238.9
+     - flow
+     - Decode-start change for the workload seeds. 14,226 cells, 1,577 hold
+       buffers (5.3%), die 126.36 um. Floorplan and chain check pass. See
+       09-workload-seeds.
+   * - R25
+     - 04:26 to 04:53
+     - 046c0f2+
+     - unpack
+     - Sign-off, whole, with ``--record`` (on R24)
+     - +48.4
+     - —
+     - +6.0
+     - —
+     - PASS
+     - 2,238.9
+     - sign-off
+     - SIGNOFF PASS. Lines 100%, branches 99.6%, mutants 86.7% (26 of 30),
+       control mutants 100%, IR drop 0.76%, power 53.4 mW. The run before it
+       (04:04 to 04:21) failed only ``record`` on the figures of R16. See
+       09-workload-seeds.
 
 Open items
 ==========
 
-The partition is signed off (R16, and again in R20). The top is not: in R20
+The partition is signed off (R16, again in R20, and after the decode-start
+change in R25). The top is not: in R20
 its routing check failed on three router markers and its record check on
 figures recorded before the last fixes, and its mutant check stands open as a
 fault of the command, with the project's own planted-mutation check in its

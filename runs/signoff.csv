@@ -14,17 +14,17 @@ mcs_top,setup_slack_ns,0.065894
 mcs_top,synth_cells,18033
 mcs_top,timed_endpoints,21542
 mcs_top,wire_length_um,508606
-mcs_unpack,bench_hit_latency_cycles,15
+mcs_unpack,bench_hit_latency_cycles,14
 mcs_unpack,bench_prim_rate_pct,100
-mcs_unpack,cell_area_um2,2140.24
-mcs_unpack,core_area_um2,13482.2
-mcs_unpack,die_area_um2,15830.7
+mcs_unpack,cell_area_um2,2238.9
+mcs_unpack,core_area_um2,13541
+mcs_unpack,die_area_um2,15966.8
 mcs_unpack,excepted_endpoints,0
 mcs_unpack,exceptions,1
-mcs_unpack,hold_slack_ns,0.008057
+mcs_unpack,hold_slack_ns,0.005959
 mcs_unpack,period_ns,0.9375
-mcs_unpack,power_mw,53.2963
-mcs_unpack,setup_slack_ns,0.04651
-mcs_unpack,synth_cells,10457
-mcs_unpack,timed_endpoints,18038
-mcs_unpack,wire_length_um,149226
+mcs_unpack,power_mw,53.4325
+mcs_unpack,setup_slack_ns,0.048443
+mcs_unpack,synth_cells,10819
+mcs_unpack,timed_endpoints,18478
+mcs_unpack,wire_length_um,154012

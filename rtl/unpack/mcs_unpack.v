@@ -52,6 +52,11 @@ module mcs_unpack (
     wire [2:0]   ret_valid;
     wire [2:0]   ret_pair;
 
+    wire         write_valid;
+    wire [8:0]   write_line;
+    wire         copy_hit;
+    wire [11:0]  copy_widths;
+
     wire [1:0]   pair_ce;
     wire [1:0]   pair_we;
     wire [15:0]  pair_addr;
@@ -105,6 +110,7 @@ module mcs_unpack (
     wire         issue;
     wire [2:0]   ren;
     wire [2:0]   bypass;
+    wire [2:0]   late;
     wire [6:0]   raddr0;
     wire [6:0]   raddr1;
     wire [6:0]   raddr2;
@@ -142,6 +148,8 @@ module mcs_unpack (
         .grant      (grant),
         .ret_valid  (ret_valid),
         .ret_pair   (ret_pair),
+        .write_valid (write_valid),
+        .write_line (write_line),
         .pair_ce    (pair_ce),
         .pair_we    (pair_we),
         .pair_addr  (pair_addr),
@@ -184,6 +192,18 @@ module mcs_unpack (
         .rdata (pair1_rdata[255:128])
     );
 
+    // header lines as they are filled
+    mcs_up_headers u_headers (
+        .clk         (clk_core),
+        .rst         (rst),
+        .fill_valid  (write_valid),
+        .fill_line   (write_line),
+        .fill_widths (pair_wdata[11:0]),
+        .page        (head[6:0]),
+        .hit         (copy_hit),
+        .widths      (copy_widths)
+    );
+
     // vertex decode
     mcs_up_decode u_decode (
         .clk            (clk_core),
@@ -191,6 +211,8 @@ module mcs_unpack (
         .scan_en        (scan_en),
         .head_valid     (head_valid),
         .head           (head[19:0]),
+        .copy_hit       (copy_hit),
+        .copy_widths    (copy_widths),
         .slot_busy      (busy),
         .start          (start),
         .start_slot     (start_slot),
@@ -338,12 +360,17 @@ module mcs_unpack (
         .vtx_wen      (vtx_wen),
         .vtx_wslot    (vtx_wslot),
         .vtx_wlast    (vtx_wlast),
+        .field_valid  (field_valid),
+        .field_waddr  (field_tag[12:6]),
+        .field_last   (field_tag[4]),
         .delta_valid      (delta_valid),
         .next_waddr      (delta_tag[11:5]),
+        .next_last    (delta_tag[4]),
         .can_issue    (can_issue),
         .issue        (issue),
         .ren          (ren),
         .bypass       (bypass),
+        .late         (late),
         .raddr0       (raddr0),
         .raddr1       (raddr1),
         .raddr2       (raddr2),
@@ -390,6 +417,7 @@ module mcs_unpack (
         .scan_en    (scan_en),
         .issue      (issue),
         .bypass     (bypass),
+        .late       (late),
         .vtx_wen    (vtx_wen),
         .vtx_wdata  (vtx_wdata),
         .issue_last (issue_last),

@@ -4,6 +4,8 @@ module mcs_up_decode (
     input  wire         scan_en,
     input  wire         head_valid,
     input  wire [19:0]  head,
+    input  wire         copy_hit,
+    input  wire [11:0]  copy_widths,
     input  wire [1:0]   slot_busy,
     output wire         start,
     output reg          start_slot,
@@ -43,9 +45,11 @@ module mcs_up_decode (
     reg         early_back;
     reg  [11:0] early_widths;
 
-    // widths from the command, or from a header line read while the command waited
-    wire        head_wv = head[7] | early_ok;
-    wire [11:0] head_widths = head[7] ? head[19:8] : early_widths;
+    // widths from the command, from a header line read while the command waited, or from the copy of
+    // the header taken as it was filled
+    wire        head_wv = head[7] | early_ok | copy_hit;
+    wire [11:0] head_known = early_ok ? early_widths : copy_widths;
+    wire [11:0] head_widths = head[7] ? head[19:8] : head_known;
 
     reg         active;
     reg  [6:0]  cur_base;

@@ -10,6 +10,8 @@ module mcs_up_fill (
     output wire [2:0]   grant,
     output reg  [2:0]   ret_valid,
     output reg  [2:0]   ret_pair,
+    output wire         write_valid,
+    output wire [8:0]   write_line,
     output wire [1:0]   pair_ce,
     output wire [1:0]   pair_we,
     output wire [15:0]  pair_addr,
@@ -80,6 +82,8 @@ module mcs_up_fill (
     endgenerate
 
     assign pair_wdata = fw_data_q;
+    assign write_valid = fw_valid_q;
+    assign write_line = fw_line_q;
 
     // read data returns one cycle later
     always @(posedge clk) begin

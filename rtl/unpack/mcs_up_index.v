@@ -9,7 +9,7 @@ module mcs_up_index (
     input  wire [13:0]  slot_index_line,
     input  wire [15:0]  slot_nt_m1,
     output wire         req,
-    output reg  [8:0]   req_line,
+    output wire [8:0]   req_line,
     input  wire         grant,
     input  wire         ret,
     input  wire         ret_pair,
@@ -25,6 +25,7 @@ module mcs_up_index (
     reg         active;
     reg         last_out;
     reg  [8:0]  covered;
+    reg  [8:0]  next_line;
 
     reg  [251:0] line0;
     reg  [251:0] line1;
@@ -42,9 +43,14 @@ module mcs_up_index (
     // which keeps a one-triangle last line from leaving the buffer empty for a cycle
     wire [2:0] used = {1'b0, count} + {2'd0, ret} - {2'd0, pop};
     wire issued = req & grant;
-    wire final_line = ({1'b0, covered} >= {2'd0, nt_m1});
 
-    assign req = active & (used < 3'd2);
+    // the first line is asked for in the cycle the slot begins, which saves a cycle before its first triangle
+    wire [8:0] first_addr = {base, 2'b00} + {2'd0, first_line};
+    wire [8:0] covered_now = active ? covered : 9'd13;
+    wire final_line = (covered_now >= {1'b0, nt_m1});
+
+    assign req = (active | begin_slot) & (used < 3'd2);
+    assign req_line = active ? next_line : first_addr;
     assign index_done = ret & last_out;
 
     always @(posedge clk) begin
@@ -53,10 +59,10 @@ module mcs_up_index (
             last_out <= 1'b0;
             index_slot <= 1'b0;
         end else begin
-            if (begin_slot) begin
-                active <= 1'b1;
-            end else if (issued & final_line) begin
+            if (issued & final_line) begin
                 active <= 1'b0;
+            end else if (begin_slot) begin
+                active <= 1'b1;
             end
             if (issued & final_line) begin
                 last_out <= 1'b1;
@@ -71,12 +77,12 @@ module mcs_up_index (
 
     // 14 triangles per line
     always @(posedge clk) begin
-        if (begin_slot) begin
-            req_line <= {base, 2'b00} + {2'd0, first_line};
+        if (issued) begin
+            next_line <= req_line + 9'd1;
+            covered <= covered_now + 9'd14;
+        end else if (begin_slot) begin
+            next_line <= first_addr;
             covered <= 9'd13;
-        end else if (issued) begin
-            req_line <= req_line + 9'd1;
-            covered <= covered + 9'd14;
         end
     end
 

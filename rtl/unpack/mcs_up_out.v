@@ -4,6 +4,7 @@ module mcs_up_out (
     input  wire         scan_en,
     input  wire         issue,
     input  wire [2:0]   bypass,
+    input  wire [2:0]   late,
     input  wire         vtx_wen,
     input  wire [63:0]  vtx_wdata,
     input  wire         issue_last,
@@ -24,6 +25,7 @@ module mcs_up_out (
     reg         arrive_eot;
     reg  [15:0] arrive_tile;
     reg  [2:0]  arrive_bypass;
+    reg  [2:0]  arrive_late;
     reg  [63:0] written_word;
 
     reg  [209:0] skid0;
@@ -50,19 +52,23 @@ module mcs_up_out (
             arrive_eot <= issue_eot;
             arrive_tile <= issue_tile;
             arrive_bypass <= bypass;
+            arrive_late <= late;
         end
     end
 
-    // the vertex written in the issue cycle
+    // the vertex written in the issue cycle, or the one written now
     always @(posedge clk) begin
         if (vtx_wen) begin
             written_word <= vtx_wdata;
         end
     end
 
-    wire [63:0] corner0 = arrive_bypass[0] ? written_word : vtx0_rdata;
-    wire [63:0] corner1 = arrive_bypass[1] ? written_word : vtx1_rdata;
-    wire [63:0] corner2 = arrive_bypass[2] ? written_word : vtx2_rdata;
+    wire [63:0] settled0 = arrive_bypass[0] ? written_word : vtx0_rdata;
+    wire [63:0] settled1 = arrive_bypass[1] ? written_word : vtx1_rdata;
+    wire [63:0] settled2 = arrive_bypass[2] ? written_word : vtx2_rdata;
+    wire [63:0] corner0 = arrive_late[0] ? vtx_wdata : settled0;
+    wire [63:0] corner1 = arrive_late[1] ? vtx_wdata : settled1;
+    wire [63:0] corner2 = arrive_late[2] ? vtx_wdata : settled2;
 
     wire [209:0] item = {arrive_last, arrive_eot, arrive_tile, corner2, corner1, corner0};
 

@@ -12,12 +12,17 @@ module mcs_up_tri (
     input  wire         vtx_wen,
     input  wire         vtx_wslot,
     input  wire         vtx_wlast,
+    input  wire         field_valid,
+    input  wire [6:0]   field_waddr,
+    input  wire         field_last,
     input  wire         delta_valid,
     input  wire [6:0]   next_waddr,
+    input  wire         next_last,
     input  wire         can_issue,
     output wire         issue,
     output wire [2:0]   ren,
     output reg  [2:0]   bypass,
+    output reg  [2:0]   late,
     output wire [6:0]   raddr0,
     output wire [6:0]   raddr1,
     output wire [6:0]   raddr2,
@@ -38,7 +43,7 @@ module mcs_up_tri (
     reg         issue_ready;
 
     assign issue = issue_valid & issue_ready & can_issue;
-    assign ren = {3{issue}} & ~bypass;
+    assign ren = {3{issue}} & ~bypass & ~late;
     assign raddr0 = {issue_slot, issue_corner0};
     assign raddr1 = {issue_slot, issue_corner1};
     assign raddr2 = {issue_slot, issue_corner2};
@@ -55,7 +60,8 @@ module mcs_up_tri (
     assign index_pop = take & (last | line_end);
 
     // readiness for the next cycle, so that the read enables come straight from flops
-    // a corner is read once it was written in an earlier cycle, or taken from the write of that cycle
+    // a corner is read once it was written in an earlier cycle, or taken from the write of the issue cycle
+    // or of the cycle after it
     wire next_slot = advance ? slot : issue_slot;
     wire [17:0] next_corners = advance ? corners : {issue_corner2, issue_corner1, issue_corner0};
     wire write_now = vtx_wen & (vtx_wslot == next_slot);
@@ -69,10 +75,30 @@ module mcs_up_tri (
     wire passing0 = write_next & (next_corners[5:0] == next_waddr[5:0]);
     wire passing1 = write_next & (next_corners[11:6] == next_waddr[5:0]);
     wire passing2 = write_next & (next_corners[17:12] == next_waddr[5:0]);
+    wire write_later = field_valid & (field_waddr[6] == next_slot);
+    wire coming0 = write_later & (next_corners[5:0] == field_waddr[5:0]);
+    wire coming1 = write_later & (next_corners[11:6] == field_waddr[5:0]);
+    wire coming2 = write_later & (next_corners[17:12] == field_waddr[5:0]);
+    wire ready0 = stored0 | passing0 | coming0;
+    wire ready1 = stored1 | passing1 | coming1;
+    wire ready2 = stored2 | passing2 | coming2;
+
+    // an index past nv is never written, so such a triangle goes once the last vertex is on its way,
+    // as the triangle before it may
+    wire last_soon = (write_next & next_last) | (write_later & field_last);
 
     always @(posedge clk) begin
-        issue_ready <= done_next | ((stored0 | passing0) & (stored1 | passing1) & (stored2 | passing2));
-        bypass <= {!done_next & !stored2, !done_next & !stored1, !done_next & !stored0};
+        issue_ready <= done_next | last_soon | (ready0 & ready1 & ready2);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bypass <= 3'd0;
+            late <= 3'd0;
+        end else begin
+            bypass <= {!done_next & passing2 & !stored2, !done_next & passing1 & !stored1, !done_next & passing0 & !stored0};
+            late <= {!done_next & coming2 & !stored2, !done_next & coming1 & !stored1, !done_next & coming0 & !stored0};
+        end
     end
 
     always @(posedge clk) begin

@@ -33,12 +33,14 @@ Open items, each listed in `signoff/pending`:
 - the top's mutant check, as above;
 - the top's routing check: 3 end-of-line keep-out markers on M5 between two
   nets beside the `u_resid0` pin edge;
-- the workload gives `prim_rate_pct` below 100 on three of 24 seeds tried
-  (11, 19 and 22), where a just-dispatched short reference waits on its own
-  decode; sign-off runs seed 1, which gives 100.
+- the workload gives `prim_rate_pct` 99 on four of seeds 1 to 24 (5, 11, 19
+  and 22), one or two cycles each, where a just-dispatched reference waits on
+  its own decode at the limit of one vertex per cycle into the vertex macros
+  (see the specification, section Throughput bound); sign-off runs seed 1,
+  which gives 100.
 
-The synthesized design is smaller than the estimates: 10,457 cells in the
-partition and 18,033 in the top, about 60,000 with four partitions, against
+The synthesized design is smaller than the estimates: 10,819 cells in the
+partition and 18,033 in the top, about 61,000 with four partitions, against
 about 110,000. The partition's function is complete, and it is neither padded
 nor cut. The RTL is frozen (see the specification, section RTL freeze).
 
