@@ -203,31 +203,7 @@ chains of its own on ``clk_core`` and one on ``clk_reg``. No chain crosses
 clock domains. The ASAP7 scan flop has only an inverted output, so a chain
 with an odd number of inversions delivers its data inverted.
 
-==========================  =========================================
-Port                        Use
-==========================  =========================================
-``scan_en``                 1 in shift, 0 in ``func``
-``test_mode``               1 in shift, static, bypasses the reset
-                            synchronizers
-``scan_in[20:0]``           Chain inputs
-``scan_out[20:0]``          Chain outputs, numbered as ``scan_in``
-==========================  =========================================
-
-Both clocks shift at 100 MHz. Chain 20 shifts on ``clk_reg`` and the others
-on ``clk_core``. The chains below were traced on the routed netlists by
-``make check-scan-shift``, which also shifts a pattern through each.
-
-.. include:: generated/scan.rst
-
-Timing
-======
-
-Sign-off times each level alone at SS, TT and FF with extracted parasitics
-and 5% on-chip variation, the top with the partitions by their timing views.
-``make top-flat`` times both levels flat.
-
-.. include:: generated/timing.rst
-
+==========================  ==================================
 Estimates
 =========
 
