@@ -6,8 +6,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Rows R1
 to R11 come from that review and rows S1 to S4 from a second review of the
 revised plan. Rows F1 and F2 were found by the testbench's boundary run after
-the RTL was written, and were fixed in the partition. Each fix is part of the
-Cheboygan-MCS specification.
+the RTL was written, and were fixed in the partition. Row F3 was found after
+the RTL freeze by checking the tag count against the memory rate, and row F4
+by the sign-off mutant check. Each fix is part of the Cheboygan-MCS
+specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase) and their phases,
@@ -151,10 +153,11 @@ completed yet, so every row that the sign-off command must close is open.
        124-cycle round trip 32 tags carry 128 of 131 beats, about 98%.
      - Low
      - The covered round trip is stated as 4 × ``FETCH_TAGS`` − C with C = 6,
-       58 cycles at the chosen 16 tags.
-     - fetch (covered round trip: one beat per cycle, one more cycle shows a
-       gap)
-     - Passing. At 16 tags 58 cycles give no gap and 59 the first, so C = 6.
+       250 cycles at 64 tags (58 at the 16 first chosen, see F3).
+     - fetch (covered round trip: one beat per cycle, one more cycle costs a
+       cycle in every tag period)
+     - Passing. At 64 tags 250 cycles give no idle cycle in 1,536 beats and 251
+       give exactly the 5 that C = 6 predicts.
    * - S1
      - X hits in the update stage but the full lookahead queue refuses it,
        while a dispatch frees an entry in the same cycle. Y, a younger hit in
@@ -225,6 +228,41 @@ completed yet, so every row that the sign-off command must close is open.
      - The index buffer's request counts a line popped in the same cycle.
      - boundary (long references two in a row in one partition after a third)
      - Passing, 4,593 in 4,593 cycles.
+   * - F3
+     - At 16 tags the fill runs at one beat per cycle only up to a round trip
+       of 58 cycles (54 ns), short for a memory at 8,533 MT/s. A round trip of
+       100 cycles gives 64 beats in every 106 cycles, 60% of the fill rate.
+       The count of 16 was chosen to bring the top nearest its own estimate,
+       although the whole design stays about 50,000 cells under its estimate
+       of 110,000 at any tag count.
+     - Medium
+     - ``FETCH_TAGS`` is 64, which brings the whole design nearest its
+       estimate (62,199 cells at synthesis) and covers a round trip of 250
+       cycles (234 ns). The reset value of ``QUIET`` (512) still covers a
+       round trip of 256 cycles at 64 tags.
+     - fetch (covered round trip: one beat per cycle, one more cycle costs a
+       cycle in every tag period), make top-synth
+     - Passing in the testbench, 20,371 top cells. The top's layout and
+       sign-off have not yet been repeated at 64 tags.
+   * - F4
+     - The sign-off mutant check fails every testbench run with no mutant on
+       ("fetch of page 00000000 that holds no cluster" at cycle 540 of the
+       workload run). It flattens the RTL with Yosys and simulates it with
+       Verilator. The tile-list and header queues wrote their tail slot at a
+       variable offset (``slots[54 * tail +: 54]``), which Yosys writes out
+       as a select with a negative offset that Verilator evaluates with the
+       wrong bits, so words written to slots 1 to 3 were lost.
+     - Medium
+     - Each slot is written at a constant offset under its own enable. The
+       old and new queues were proved equivalent with Yosys.
+     - sign-off mutant check, make bench, make check-top-mutants
+     - Passing. The flattened RTL passes all eleven runs, and the check
+       passes with 29 of 30 mutants caught over all modules and 18 of 20 in
+       control logic. A lost release behind a full release register is caught
+       by the boundary run (releases held back by a burst of header writes).
+       The three survivors change only the cycle in which a refused reference
+       retries or a vertex is decoded, or a slot number that every command
+       start loads again, and no primitive, request or register value.
 
 Model checking
 ==============

@@ -129,9 +129,9 @@ reset is low. At power-up ``rst_reg_n`` must be asserted no later than
 request for the quiet time in ``QUIET`` (512 cycles unless programmed), which
 must be longer than the memory's longest time from a request to its last beat.
 
-The block has 16 fetch tags, so the fill runs at one beat per cycle only while
+The block has 64 fetch tags, so the fill runs at one beat per cycle only while
 the memory's round trip, from the edge that transfers a request to the edge
-that samples its first beat, is at most 58 ``clk_core`` cycles.
+that samples its first beat, is at most 250 ``clk_core`` cycles (234 ns).
 
 Power
 =====

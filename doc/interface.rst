@@ -361,8 +361,8 @@ are ignored, except as stated for ``DROPPED``.
    * - 0x018
      - ``TAGS``
      - RO
-     - 0x00100000
-     - [6:0] outstanding fetch tags, [22:16] ``FETCH_TAGS`` (16), other
+     - 0x00400000
+     - [6:0] outstanding fetch tags, [22:16] ``FETCH_TAGS`` (64), other
        bits 0
    * - 0x01C
      - ``STATUS``

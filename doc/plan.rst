@@ -30,7 +30,7 @@ Levels
        prefetcher and fill router, dispatch, primitive merge, register port,
        four partition instances ``u_unpack0`` to ``u_unpack3``
      - 14,000
-     - 18,033
+     - 20,371
      - 3
    * - Partition
      - ``mcs_unpack``
@@ -47,9 +47,10 @@ about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
 cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
 frozen RTL, with the top's partitions as black boxes. The partition's function
 is complete at 10,457 cells, and it is neither padded nor cut to reach its
-estimate. The whole design is therefore about 60,000 cells at synthesis. After
+estimate. The whole design is therefore about 62,000 cells at synthesis. After
 layout (``make unpack`` and ``make top``) the partition has 13,623 cells and the
-top 31,765, about 86,000 in all.
+top 31,765, about 86,000 in all. The top's layout figures in this document were
+taken at 16 fetch tags and have not yet been repeated at 64.
 
 The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
 to 41,000, twice the corrected planned sizes (10,457 measured for the
@@ -59,9 +60,9 @@ also set outline goals on the die area: 15,650 to 16,000 um² for the partition,
 which is the 53% starting utilization, and at most 108,500 um² for the top.
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
-tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32 and is
-16, chosen at the first synthesis (see `Measured cell counts`_). No
-``mcs_unpack`` instance overrides a parameter.
+tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32, set to
+16 at the first synthesis and is 64 from the change recorded in `RTL freeze`_.
+No ``mcs_unpack`` instance overrides a parameter.
 
 Function
 ========
@@ -186,7 +187,8 @@ exactly ``QUIET`` cycles after the last of them. Every beat owed for a request
 made before the reset must arrive before the quiet time ends, so ``QUIET`` must
 exceed the memory's longest time from a request to its last beat. At one beat
 per cycle that is the round trip plus four beats for every outstanding tag, so
-the reset value of 512 covers a round trip of 448 cycles at 16 tags. Because
+the reset value of 512 covers a round trip of 256 cycles at 64 tags, above the
+covered round trip of 250 cycles in `Tag coverage`_. Because
 the timer loads ``QUIET`` during the core reset, ``rst_reg_n`` must be asserted
 at power-up no later than ``rst_core_n`` is released.
 
@@ -337,8 +339,11 @@ issue pointer of the input queue. A header write goes before a release when
 two or more header writes are queued, or when one of them is for the
 release's entry, so a release never overtakes its own entry's header write. A
 reference issues only in a cycle in which no release or header write is
-queued. A header write arrives at most once every four cycles, so the header
-queue of four never holds more than two.
+queued. Header writes come in consecutive cycles when first pages return
+interleaved. Once two are queued they take every cycle until the queue is
+down to one, so the header queue of four never holds more than two. Releases
+wait meanwhile at the top and in the partitions' release registers, which
+keep their release until the top takes it.
 
 In the read stage both banks and both valid flops of the set are read. In the
 update stage the tags are compared, the way is selected, the count is updated
@@ -446,11 +451,15 @@ one beat per cycle while four beats per tag cover that period:
 
     R ≤ 4 × FETCH_TAGS − C
 
-C is 6. At the chosen 16 tags the covered round trip is therefore 58 cycles
-(54 ns), and it would be 122 at 32 tags and 250 at 64. The fetch run of the
-testbench confirms C at 16 tags: with a round trip of 58 cycles 1,536 beats
-arrive without an idle cycle, and at 59 the fill shows its first gaps (23 idle
-cycles).
+C is 6. At 64 tags the covered round trip is therefore 250 cycles (234 ns).
+It would be 122 cycles at 32 tags and 58 (54 ns) at 16. Beyond the covered
+round trip a tag's period of R + C cycles still carries 4 × ``FETCH_TAGS``
+beats, so each cycle of round trip beyond it adds one idle cycle to every
+period. A fill of N beats then takes (ceil(N / (4 × FETCH_TAGS)) − 1) ×
+(R + C − 4 × FETCH_TAGS) idle cycles between its first and last beat. The
+fetch run of the testbench confirms C at 64 tags: with a round trip of 250
+cycles 1,536 beats arrive without an idle cycle, and at 251 they take 5 idle
+cycles, one in each of the five periods after the first.
 
 Staging pool
 ------------
@@ -826,7 +835,8 @@ stand. Its runs are:
    * - boundary
      - Partition port cases, one release, five commands to one busy partition,
        two partitions alternating short clusters, short and long references
-       back to back in one partition
+       back to back in one partition, releases held back by a burst of header
+       writes
    * - registers
      - Every register, unmapped addresses, reads during traffic
    * - resets
@@ -904,23 +914,40 @@ the partition and +42.0 ps and +9.9 ps in the top (``make unpack`` and
 Measured cell counts
 ====================
 
-``FETCH_TAGS`` was chosen at the first synthesis of the top, with the
-partitions as black boxes, as the value that brings the top nearest its
-estimate of 14,000 cells. The partition does not depend on it. The covered
-round trip is 4 × ``FETCH_TAGS`` − 6.
+The top is synthesized with the partitions as black boxes. The partition does
+not depend on ``FETCH_TAGS`` and has 10,457 cells at every tag count
+(``make unpack-synth``), so the whole design is four partitions and the top.
+The covered round trip is 4 × ``FETCH_TAGS`` − 6.
 
-=============  ==========================  ====================
-FETCH_TAGS     Top cells, first synthesis  Covered round trip
-=============  ==========================  ====================
-16 (chosen)    16,822                      58
-32             17,652                      122
-64             19,295                      250
-=============  ==========================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
 
-At 16 tags the memory's round trip must therefore stay within 58 cycles for
-the fill to run at full rate. The frozen RTL synthesizes to 18,033 top cells
-at 16 tags (``make top-synth``) and to 10,457 partition cells
-(``make unpack-synth``), against the estimates of 14,000 and 24,000.
+   * - ``FETCH_TAGS``
+     - Top cells, first synthesis
+     - Top cells, frozen RTL
+     - Whole design, frozen RTL
+     - Covered round trip (cycles)
+   * - 16
+     - 16,822
+     - 17,987
+     - 59,815
+     - 58
+   * - 32
+     - 17,652
+     - 18,692
+     - 60,520
+     - 122
+   * - 64 (chosen)
+     - 19,295
+     - 20,371
+     - 62,199
+     - 250
+
+The first synthesis set 16 tags, the count that brought the top nearest its
+own estimate of 14,000 cells. The frozen RTL gives 20,371 top cells at 64 tags
+(``make top-synth``). The counts at 16 and 32 tags come from the same
+synthesis of a copy of the RTL in which only the parameter was changed.
 
 RTL freeze
 ==========
@@ -928,3 +955,26 @@ RTL freeze
 The RTL is frozen from this version on. A later change to ``rtl/`` needs a
 reason from a run record, a design review or a failing test, and the change
 and its reason are recorded with it.
+
+Changes after the freeze
+------------------------
+
+``FETCH_TAGS`` is 64, up from 16. The sizing parameter is set to bring the
+whole design nearest its estimate of about 110,000 cells. The partition is
+complete at 10,457 cells, so the whole design is about 60,000 cells at any tag
+count (59,815 to 62,199 in `Measured cell counts`_), and 64 tags come nearest.
+At 16 tags the fill also ran at full rate only up to a round trip of 58 cycles
+(54 ns), which is short for a memory at 8,533 MT/s. 64 tags cover 250 cycles
+(234 ns). The fetch run checks both ends of that limit.
+
+The tile-list queue (``mcs_tl_queue``) and the header queue (``mcs_rc_header``)
+write each of their four slots at a constant bit offset under its own enable,
+where they wrote the tail slot at an offset computed from the tail pointer. The
+function is the same. The reason is the sign-off mutant check, which failed
+every testbench run with no mutant on. That check reads the RTL with Yosys,
+flattens it and simulates the result with Verilator. Yosys writes a
+variable-offset write into a vector as a select with a negative offset, which
+Verilator evaluates with the wrong bits, so every word written to slots 1 to 3
+was lost. The first fetch request then named page 00000000 ("fetch of page
+00000000 that holds no cluster" at cycle 540 of the workload run). With
+constant offsets the flattened RTL passes all eleven runs.

@@ -556,22 +556,30 @@
   task automatic test_fetch();
     longint gaps;
     longint beats;
+    longint periods;
+    longint expected_gaps;
+    int trip;
     bit [31:0] value;
     bit [31:0] dropped_before;
     bit ok;
     power_up();
     wait_quiet();
 
-    phase("covered round trip: one beat per cycle, one more cycle shows a gap");
+    phase("covered round trip: one beat per cycle, one more cycle costs a cycle in every tag period");
     run_fill_phase(covered_round_trip(), gaps, beats);
     $display("round trip %0d: %0d beats, %0d idle cycles", covered_round_trip(), beats, gaps);
     if (gaps != 0) begin
       fail($sformatf("fill not at one beat per cycle at a round trip of %0d cycles (%0d idle cycles)", covered_round_trip(), gaps));
     end
-    run_fill_phase(covered_round_trip() + 1, gaps, beats);
-    $display("round trip %0d: %0d beats, %0d idle cycles", covered_round_trip() + 1, beats, gaps);
-    if (gaps == 0) begin
-      fail($sformatf("no fill gap at a round trip of %0d cycles, one cycle past the covered one", covered_round_trip() + 1));
+
+    // past the limit every tag period of round trip plus own cycles carries 4 x FETCH_TAGS beats
+    trip = covered_round_trip() + 1;
+    run_fill_phase(trip, gaps, beats);
+    periods = (beats + 4 * fetch_tags - 1) / (4 * fetch_tags);
+    expected_gaps = (periods - 1) * (trip + TAG_OWN_CYCLES - 4 * fetch_tags);
+    $display("round trip %0d: %0d beats, %0d idle cycles", trip, beats, gaps);
+    if (gaps != expected_gaps) begin
+      fail($sformatf("%0d idle cycles at a round trip of %0d cycles, expected %0d for %0d beats", gaps, trip, expected_gaps, beats));
     end
 
     phase("beats whose tag is not outstanding are dropped and counted");
@@ -872,6 +880,56 @@
     recording = 1'b0;
     report_rate("an index past nv in the last triangle of a reference paced by its decoder", 1'b1);
     clear_records();
+
+    // header writes of first pages returned round robin come every cycle and hold releases back at the top,
+    // so a partition's release register must keep its release while the next one is ready
+    // each round places 49 clusters, so the allocator moves the held cluster one partition on per round
+    phase("releases held back by a burst of header writes");
+    for (int p = 0; p < PARTS; p++) begin
+      int held;
+      int held_runs;
+      int fresh_base;
+      held = new_cluster(make_shape(1, 3, 1, 6, 6, 4, 1, STYLE_STRIP));
+      sink_mode = SINK_CLOSED;
+      for (int i = 0; i < 20; i++) begin
+        send(held);
+      end
+      wait_valid(runs.size() + 1);
+      cycles(100);
+
+      fill_hold = 1'b1;
+      beat_order = ORDER_ROUND_ROBIN;
+      fresh_base = rng.range(0, 127);
+      for (int i = 0; i < 47; i++) begin
+        send(new_cluster(make_shape(1, 3, 1, 6, 6, 4, 1, STYLE_STRIP), (fresh_base + i) % SETS));
+      end
+      for (int wait_cycles = 0; outstanding.size() < 47; wait_cycles++) begin
+        if (wait_cycles > 2000) begin
+          fail($sformatf("only %0d of 47 first pages requested while fills were held", outstanding.size()));
+          break;
+        end
+        @(posedge clk_core);
+      end
+      fill_hold = 1'b0;
+      sink_mode = SINK_OPEN;
+      drain();
+      beat_order = ORDER_IN_ORDER;
+
+      // every release of the held cluster arrived, so it is free and misses again
+      cycles(RELEASE_MARGIN);
+      held_runs = 0;
+      foreach (runs[r]) begin
+        held_runs += runs[r].cid == image_cid[held] ? 1 : 0;
+      end
+      send(held);
+      drain();
+      foreach (runs[r]) begin
+        held_runs -= runs[r].cid == image_cid[held] ? 1 : 0;
+      end
+      if (held_runs != -1) begin
+        fail($sformatf("cluster %08h was not fetched again after all its references had finished", image_cid[held]));
+      end
+    end
     check_idle_counters();
   endtask
 

@@ -36,9 +36,13 @@ module mcs_rc_header (
     assign loaded = push ? (4'b0001 << tail) : 4'b0000;
     assign taken = take ? (4'b0001 << head) : 4'b0000;
 
+    // constant offsets only, because Yosys turns a variable one into a negative-offset select that Verilator
+    // simulates wrongly
     always @(posedge clk_core) begin
-        if (push) begin
-            slots[20 * tail +: 20] <= {hdr_widths, hdr_entry};
+        for (i = 0; i < 4; i = i + 1) begin
+            if (loaded[i]) begin
+                slots[20 * i +: 20] <= {hdr_widths, hdr_entry};
+            end
         end
     end
 

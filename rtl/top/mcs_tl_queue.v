@@ -33,6 +33,8 @@ module mcs_tl_queue (
     wire [53:0]  cand;
     wire [2:0]   count_next;
 
+    integer i;
+
     assign tl_ready = ready_q;
     assign accept = tl_valid & ready_q & !rst;
 
@@ -41,9 +43,13 @@ module mcs_tl_queue (
     assign tail = head + count[1:0];
 
     // the free tail slot is written whether or not a word arrives, keeping tl_valid off the enables
+    // each slot is written at a constant offset, because Yosys turns a variable one into a select with a
+    // negative offset, which Verilator simulates wrongly
     always @(posedge clk_core) begin
-        if (ready_q) begin
-            slots[54 * tail +: 54] <= word;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (ready_q & (tail == i[1:0])) begin
+                slots[54 * i +: 54] <= word;
+            end
         end
     end
 
