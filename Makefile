@@ -130,7 +130,7 @@ include flow/common/pictures.mk
 FORCE:
 
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
-.PHONY: unpack-gate bench model signoff signoff-unpack signoff-top ci handoff
+.PHONY: unpack-gate bench bench-seeds model signoff signoff-unpack signoff-top ci handoff
 unpack-gate: $(UNPACK_BUILD)/place.odb
 	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
 
@@ -148,6 +148,18 @@ bench:
 	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | tail -1); \
 	    echo "$$run: $$last $$(grep '^FIGURE' $(BENCH_BUILD)/$$run.log | tr '\n' ' ')"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# workload at seeds 1 to 24; fails while any seed gives less than one primitive per window cycle
+WORKLOAD_SEEDS ?= $(shell seq 1 24)
+
+bench-seeds: bench
+	@failed=0; for seed in $(WORKLOAD_SEEDS); do \
+	    log=$(BENCH_BUILD)/workload_seed$$seed.log; \
+	    $(BENCH_BUILD)/obj/Vmcs_tb +test=workload +seed=$$seed +period_ns=0.9375 > $$log 2>&1; \
+	    rate=$$(sed -n 's/^FIGURE prim_rate_pct //p' $$log); \
+	    echo "seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
+	    [ "$$rate" = 100 ] || failed=1; \
 	done; exit $$failed
 
 # model checking of the residency protocol, outside CI
