@@ -245,7 +245,7 @@ partition passed and the top failed only its routing and record checks.
        requested a cycle earlier. The rest is the limit of one vertex per
        cycle into the vertex macros, stated in Throughput bound, which no
        design within the specified memories removes.
-     - workload at seeds 1 to 24 (run record 09-workload-seeds), boundary
+     - workload at seeds 1 to 24 (run record "Partition: workload seeds and decode start"), boundary
        (an index past nv in the last triangle of a reference paced by its
        decoder)
      - Open, on the pending list. Seeds 11, 19 and 22 lose one cycle each and

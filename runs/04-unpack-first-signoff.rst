@@ -38,7 +38,7 @@ Output gaps. The workload and boundary failures are the two throughput faults
 of the partition, the gaps after short references in one partition (F1) and
 the one-cycle bubble between two long references (F2). They were fixed in the
 RTL in 0972a6a, and the partition was rebuilt as R13 (see
-05-unpack-throughput-fix).
+"Partition: throughput fix").
 
 Structure allowances. The configuration listed the constant outputs and unread
 inputs as bus ranges (``po_data[255:210]``). The check matches the names of

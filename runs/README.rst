@@ -61,7 +61,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 3,643
      - flow
      - Stub partitions and budget Liberty. Violations at the register file
-       pin edges. See 02-top-regfile-pins.
+       pin edges. See "Top: register file pin alignment".
    * - R2
      - before 23:25, time not kept
      - not kept
@@ -75,7 +75,7 @@ as the RTL that the runs before 00:31 synthesized.
      - not kept
      - flow
      - Memory pin edges moved clear of M5 tracks and straps. See
-       01-unpack-first-route.
+       "Partition: first routed layout".
    * - R3
      - 23:09 and 23:12
      - 0be5e8c+
@@ -89,7 +89,7 @@ as the RTL that the runs before 00:31 synthesized.
      - —
      - flat
      - FAIL on the partition views of 22:59. Skew across levels 78.6 ps.
-       See 03-top-flat-timing.
+       See "Top: flat timing and clock report".
    * - R4
      - about 23:25, views 23:27
      - 0be5e8c+
@@ -103,7 +103,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 2,119.9
      - flow
      - First run on the real RTL. 13,327 cells, 1,172 hold buffers (4.1%).
-       See 01-unpack-first-route.
+       See "Partition: first routed layout".
    * - R5
      - before 23:34
      - 0be5e8c+
@@ -158,7 +158,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 2,119.9
      - sign-off
      - FAIL: bench, coverage, mutants, gatesim, structure, power, ir,
-       record. See 04-unpack-first-signoff.
+       record. See "Partition: first whole sign-off".
    * - R9
      - 23 Dec, before 00:07
      - 131fbbf+
@@ -200,7 +200,7 @@ as the RTL that the runs before 00:31 synthesized.
      - —
      - flat
      - PASS in both modes. Skew across levels 29.3 ps, instances within
-       10.4 ps. See 03-top-flat-timing.
+       10.4 ps. See "Top: flat timing and clock report".
    * - R12
      - 00:23 to 00:32
      - 131fbbf+
@@ -228,7 +228,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 2,140.2
      - flow
      - Throughput fix. 13,623 cells, 1,302 hold buffers (4.5%). Floorplan
-       and chain check pass. See 05-unpack-throughput-fix.
+       and chain check pass. See "Partition: throughput fix".
    * - R14
      - 00:34 to 00:46
      - 8fe4053
@@ -257,7 +257,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 2,140.2
      - sign-off
      - FAIL in ``record`` only, 27 checks pass. Power 53.3 mW, IR drop
-       0.77%. See 04-unpack-first-signoff.
+       0.77%. See "Partition: first whole sign-off".
 
    * - R16
      - 01:14 to 01:24
@@ -286,7 +286,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 4,361.0
      - sign-off
      - FAIL: structure, crossings (no entries yet), electrical (rst_reg_n
-       unbuffered), ir (2.12%), mutants. See 06-top-signoff.
+       unbuffered), ir (2.12%), mutants. See "Top sign-off: drop, port buffer and M7 width".
    * - R18
      - 01:33 to 01:44
      - eca4b40+
@@ -314,7 +314,7 @@ as the RTL that the runs before 00:31 synthesized.
      - sign-off
      - FAIL: drc (206 markers of M7's width limit), electrical (rst_reg_n
        still unbuffered). IR drop 1.81%. Mutants open as a fault of the
-       command. See 06-top-signoff.
+       command. See "Top sign-off: drop, port buffer and M7 width".
    * - R20
      - 02:35 to 03:23
      - 82d37b0
@@ -347,7 +347,7 @@ as the RTL that the runs before 00:31 synthesized.
      - flow
      - Decode-start change for the workload seeds. 14,226 cells, 1,577 hold
        buffers (5.3%), die 126.36 um. Floorplan and chain check pass. See
-       09-workload-seeds.
+       "Partition: workload seeds and decode start".
    * - R25
      - 04:26 to 04:53
      - 046c0f2+
@@ -363,7 +363,7 @@ as the RTL that the runs before 00:31 synthesized.
      - SIGNOFF PASS. Lines 100%, branches 99.6%, mutants 86.7% (26 of 30),
        control mutants 100%, IR drop 0.76%, power 53.4 mW. The run before it
        (04:04 to 04:21) failed only ``record`` on the figures of R16. See
-       09-workload-seeds.
+       "Partition: workload seeds and decode start".
 
    * - R21
      - 23 Dec 03:50 to 03:54
@@ -378,7 +378,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 4,691.0
      - flow
      - 64 fetch tags, partition of R20 unchanged. 20,297 synthesized cells;
-       hold buffers 6.9%. See 08-top-64-tags.
+       hold buffers 6.9%. See "Top at 64 fetch tags, ECO stage".
    * - R22
      - 04:00 to 04:10
      - 640f815+
@@ -392,7 +392,7 @@ as the RTL that the runs before 00:31 synthesized.
      - 4,691.0
      - sign-off
      - No router marker; the pending row of R20's markers is removed. See
-       08-top-64-tags.
+       "Top at 64 fetch tags, ECO stage".
    * - R23
      - 04:13 to 04:31
      - c42518e
@@ -408,7 +408,7 @@ as the RTL that the runs before 00:31 synthesized.
      - sign-off
      - FAIL only on levels: the partition's GDS was streamed again after its
        last sign-off. Flat (own) setup +12.8 ps, hold +7.4 ps, cross-level
-       hold +37.2 ps. See 08-top-64-tags.
+       hold +37.2 ps. See "Top at 64 fetch tags, ECO stage".
 
 Open items
 ==========
