@@ -46,7 +46,7 @@ the budgets given in `Timing budgets`_. The estimates put the whole design at
 about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
 cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
 frozen RTL, with the top's partitions as black boxes. The partition's function
-is complete at PCELLS cells, and it is neither padded nor cut to reach its
+is complete at 10,819 cells, and it is neither padded nor cut to reach its
 estimate. The whole design is therefore about 64,000 cells at synthesis. After
 layout (``make unpack`` and ``make top``) the partition has 14,226 cells and the
 top 31,765, about 89,000 in all. The top's layout figures in this document were
@@ -993,7 +993,7 @@ The first synthesis set 16 tags, the count that brought the top nearest its
 own estimate of 14,000 cells. The frozen RTL gives 20,371 top cells at 64 tags
 (``make top-synth``). The counts at 16 and 32 tags come from the same
 synthesis of a copy of the RTL in which only the parameter was changed.
-The whole-design column counts four partitions of PCELLS cells, the count
+The whole-design column counts four partitions of 10,819 cells, the count
 after the decode-start change of the workload-seeds run record (10,457 before
 it).
 
