@@ -1,19 +1,19 @@
 name,figure,value
-mcs_top,bench_hit_latency_cycles,15
+mcs_top,bench_hit_latency_cycles,14
 mcs_top,bench_prim_rate_pct,100
-mcs_top,cell_area_um2,3979.58
-mcs_top,core_area_um2,30689
-mcs_top,die_area_um2,106771
+mcs_top,cell_area_um2,4715.92
+mcs_top,core_area_um2,30808
+mcs_top,die_area_um2,107486
 mcs_top,excepted_endpoints,520
 mcs_top,exceptions,18
-mcs_top,hold_slack_ns,0.007401
+mcs_top,hold_slack_ns,0.010183
 mcs_top,max_delays_ns,0.9
 mcs_top,period_ns,0.9375
-mcs_top,power_mw,242.878
-mcs_top,setup_slack_ns,0.065894
-mcs_top,synth_cells,18033
-mcs_top,timed_endpoints,21542
-mcs_top,wire_length_um,508606
+mcs_top,power_mw,244.024
+mcs_top,setup_slack_ns,0.052418
+mcs_top,synth_cells,20364
+mcs_top,timed_endpoints,25674
+mcs_top,wire_length_um,542017
 mcs_unpack,bench_hit_latency_cycles,14
 mcs_unpack,bench_prim_rate_pct,100
 mcs_unpack,cell_area_um2,2238.9
