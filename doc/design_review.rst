@@ -278,13 +278,23 @@ partition passed and the top failed only its routing and record checks.
      - Each slot is written at a constant offset under its own enable. The
        old and new queues were proved equivalent with Yosys.
      - sign-off mutant check, make bench, make check-top-mutants
-     - Passing. The flattened RTL passes all eleven runs, and the check
-       passes with 29 of 30 mutants caught over all modules and 18 of 20 in
-       control logic. A lost release behind a full release register is caught
-       by the boundary run (releases held back by a burst of header writes).
-       The three survivors change only the cycle in which a refused reference
-       retries or a vertex is decoded, or a slot number that every command
-       start loads again, and no primitive, request or register value.
+     - Passing. The flattened RTL passes all eleven runs. The partition's
+       check catches 28 of 30 mutants over all modules and 20 of 20 in control
+       logic, and the top's 29 of 30 and 17 of 20. A lost release behind a
+       full release register is caught by the boundary run (releases held
+       back by a burst of header writes). So are a header copy that also
+       answers for the page 16 above its own (a header copy of a refilled page
+       answers only for its own page) and a triangle past nv that loses its
+       readiness in the cycle in which the last vertex is written (a triangle
+       past nv behind a held output, around the write of the last vertex).
+       Five survivors change no primitive, request, register value or cycle
+       that the specification fixes, as the Cheboygan-MCS specification gives
+       for each in its section Verification and sign-off. The sixth, the write-now term of the triangle issue
+       stuck at 1 in ``u_unpack1``, does change primitives. A command whose
+       first index line is back before its vertex 0 is written, on a partition
+       whose last decode has ended, issues its first triangle at once. With
+       the mutant in every partition the workload, random and fetch runs
+       fail, but no phase yet brings that case to ``u_unpack1``.
 
 Model checking
 ==============

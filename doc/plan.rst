@@ -880,7 +880,9 @@ stand. Its runs are:
      - Partition port cases, one release, five commands to one busy partition,
        two partitions alternating short clusters, short and long references
        back to back in one partition, releases held back by a burst of header
-       writes
+       writes, a triangle past nv reached by the merge in each cycle around the
+       write of the last vertex, and a header copy of a refilled page against
+       hits on the page 16 above it
    * - registers
      - Every register, unmapped addresses, reads during traffic
    * - resets
@@ -899,6 +901,73 @@ sit in two different partitions, both dispatched with every page valid, and
 must be at most 20. Every run passes on the frozen RTL in both simulators
 used by the project, with the same cycle counts, and from random and all-ones
 start states.
+
+Of the mutants that the sign-off mutant check leaves, five cannot be caught by
+any testbench run, because none of them changes a primitive, a request, a
+register value or a cycle that this specification fixes. With each of them planted in a copy of
+the RTL, the logs of all eleven runs are identical to those of the RTL, every
+primitive in the same cycle, except with the first, which moves some
+primitives by a cycle and ends the workload and boundary runs 16 cycles later
+and the resets run 5 cycles later, with no window cycle lost. At workload
+seeds 1 to 24 it gives the same ``prim_rate_pct`` as the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports do not show it
+   * - ``delta_active`` of the decoder inverted (partition)
+     - The flop reads its own output through its hold path, so it toggles in
+       every cycle that no start, finish or reset loads it. A decode then asks
+       for delta lines only in alternate cycles, and a refused delta read is
+       retried two cycles later instead of one. The buffer of three lines
+       hides this, since the decoder takes at most one line in five cycles,
+       except at the start of a command without widths, whose header read
+       takes the pair of its first delta line in the start cycle. That
+       command's vertices and primitives then come a cycle later. The
+       Throughput bound counts from a start with widths and gives no cycle for
+       a start with a header read or a decoder held by the staging pool, and
+       the hits that the latency bound covers carry widths. No line is
+       read outside a decode. After a finish every line up to the last delta
+       bit has been requested, and during a reset the flop reads 1, so its
+       one request moves the line count off zero while the returned data is
+       dropped.
+   * - ``passing2`` stuck at 1 in ``bypass`` of the triangle issue (partition)
+     - The bypass flag of corner 2 is then set whenever that corner is neither
+       written nor done. A triangle is issued only when every corner is
+       written, passing or coming, and a coming corner takes the write data
+       whatever the bypass flag says, or when the last vertex is at most two
+       stages from its write, which within the image rules leaves every corner
+       written, passing or coming. Only a corner 2 that names a vertex past nv
+       changes, and the interface specification leaves the primitives of such
+       an image unspecified.
+   * - ``wait_laq`` of the lookup inverted (top)
+     - The flop toggles while it holds, and only the retry of a refused
+       reference reads it. A reference refused at a full lookahead queue then
+       retries in alternate cycles while the queue is still full and is
+       refused again, which writes nothing, and one refused for a way or the
+       fetch queue retries a cycle later only while the lookahead queue is
+       full. Only the cycle in which a refused reference enters a full
+       lookahead queue moves, which the queue ahead of it hides from the
+       primitive port, and its order against a release or header write of its
+       entry, which the interface specification leaves free. A retry clears
+       the wake flag, but a search starts from the bitmaps as they are, so no
+       free run is lost.
+   * - Reset of ``cur_slot`` of the decoder lost (top, ``u_unpack3``)
+     - The slot number is read only by the descriptor load, the field stage
+       and the end of a decode, all of which follow a command start, and every
+       start loads it from ``start_slot``, which still resets.
+   * - ``first_vertex`` stuck at 1 in ``line_here`` of the decoder (top,
+       ``u_unpack0``)
+     - After vertex 0 the line buffer can be empty only when the previous
+       vertex ended exactly on a line boundary, because a field that crosses a
+       boundary needs both lines. The next vertex then goes in the cycle in
+       which its line returns and takes bits [63:0] of that line, the same
+       bits that the window gives a cycle later. Only the cycle of that vertex
+       moves, and only when delta reads were held off until the buffer ran
+       dry, which no run reaches and for which this specification gives no
+       cycle.
 
 The residency and fill protocol and the lookup pipeline are model-checked in
 Murphi at the smallest sizes at which requests collide, and each

@@ -31,6 +31,25 @@
     return image;
   endfunction
 
+  // every triangle uses vertices 0 to 2, except that the last one may name a vertex past nv; the index list
+  // follows the deltas, so that the decoder's timing does not depend on the seed
+  function automatic int flat_cluster(int nv, int nt, int last_index);
+    int image;
+    image = new_cluster(make_shape(2, nv, nt, 6, 6, 4, 1, STYLE_RANDOM));
+    images[image].lines[1][20:14] = 7'(2 + ceil_div(nv * 16, 256));
+    images[image].decode();
+    for (int t = 0; t < nt; t++) begin
+      bit [17:0] triangle;
+      triangle = {6'd2, 6'd1, 6'd0};
+      if (t == nt - 1) begin
+        triangle[17:12] = 6'(last_index);
+      end
+      put_bits(images[image].lines, images[image].index_line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'(triangle), 18);
+    end
+    images[image].decode();
+    return image;
+  endfunction
+
   function automatic int long_cluster(int pages, int nt);
     int wx;
     int wy;
@@ -881,6 +900,27 @@
     report_rate("an index past nv in the last triangle of a reference paced by its decoder", 1'b1);
     clear_records();
 
+    // the reference waits behind another partition's output with three triangles issued, and the merge
+    // reaches it a cycle later in each round; with 41 triangles ahead the triangle before the one past nv
+    // issues as the last vertex is two stages from its write, and the rounds cover that cycle and the seven after it
+    phase("a triangle past nv behind a held output, around the write of the last vertex");
+    round_trip = 40;
+    beat_order = ORDER_IN_ORDER;
+    recording = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      int ahead;
+      int waiting;
+      ahead = flat_cluster(3, 41 + i, 2);
+      waiting = flat_cluster(40, 5, 50);
+      send(ahead);
+      send(waiting);
+      send(long_cluster(1, 10));
+      drain();
+    end
+    recording = 1'b0;
+    report_rate("a triangle past nv behind a held output, around the write of the last vertex", 1'b1);
+    clear_records();
+
     // header writes of first pages returned round robin come every cycle and hold releases back at the top,
     // so a partition's release register must keep its release while the next one is ready
     // each round places 49 clusters, so the allocator moves the held cluster one partition on per round
@@ -929,6 +969,41 @@
       if (held_runs != -1) begin
         fail($sformatf("cluster %08h was not fetched again after all its references had finished", image_cid[held]));
       end
+    end
+
+    // after a reset the first miss goes to partition 0, whose four header copies are filled in turn; its 16 pages
+    // and the 3 of the next cluster there, at page 16, leave the last copy to page 0 when a later cluster fills it
+    // again, and the hits on the cluster at page 16, looked up before its header arrived, start only after that fill
+    phase("a header copy of a refilled page answers only for its own page");
+    reset_core(CORE_RESET_MIN);
+    wait_quiet();
+    begin
+      int freed;
+      int upper;
+      int refill;
+      sink_mode = SINK_CLOSED;
+      freed = new_cluster(make_shape(16, 12, 10, 6, 6, 4, 1, STYLE_STRIP));
+      upper = new_cluster(make_shape(3, 20, 30, 1, 1, 1, 0, STYLE_STRIP));
+      refill = new_cluster(make_shape(1, 8, 6, 16, 16, 16, 0, STYLE_STRIP));
+      send(freed);
+      for (int i = 0; i < 3; i++) begin
+        send(short_cluster(1));
+      end
+      for (int i = 0; i < 4; i++) begin
+        send(upper);
+      end
+      for (int i = 0; i < 3; i++) begin
+        send(short_cluster(1));
+      end
+
+      // the first cluster's release comes with its only index line, although its triangles cannot leave
+      wait_valid(8);
+      cycles(100);
+      send(refill);
+      wait_valid(9);
+      cycles(20);
+      sink_mode = SINK_OPEN;
+      drain();
     end
     check_idle_counters();
   endtask
