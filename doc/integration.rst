@@ -141,7 +141,40 @@ Resets
 at any time and independently, and are synchronized inside the block. Both
 clocks must run while either reset is low.
 
-==============  ==================================  =======================
+==============  ==================================  ==============================
+Reset           Minimum length                      Domain
+==============  ==================================  ==============================
+``rst_core_n``  2 ``clk_core`` cycles (1.875 ns)    Core logic and the partitions
+``rst_reg_n``   2 ``clk_reg`` cycles (10 ns)        Register port and ``QUIET``
+==============  ==================================  ==============================
+
+A port may still complete a transfer at the first two edges of its clock
+after its reset pin falls, or the first three if the fall meets the setup
+window of the first, and at no later edge while the reset is low. The
+partitions enter and leave reset two ``clk_core`` edges after the top. At
+power-up ``rst_reg_n`` must be asserted no later than ``rst_core_n`` is
+released.
+
+A reset of one domain alone leaves the other domain running. After a core
+reset the block makes no fetch request for the quiet time set in ``QUIET``
+(512 cycles unless programmed) and drops every fill beat that arrives in that
+time. ``QUIET`` must therefore exceed the memory's longest time from a request
+to its last beat, counting four beats for each of the |fetch_tags| tags that
+can be outstanding. An access on the register port that the core has seen
+completes with the data read before a core reset, and a new one waits until
+the core leaves reset. A register-port reset alone abandons the access in
+progress and returns ``QUIET`` to 512. The interface specification, section
+"Resets", gives the behaviour of every port under each reset.
+
+To leave shift, hold both resets low and set ``scan_en`` to 0. After at least
+two edges of each clock lower ``test_mode``, then keep the resets low for at
+least their minimum lengths before releasing them. The clocks may change to
+their functional periods at any time while the resets are low.
+
+The fill runs at one beat per cycle while |fetch_tags| tags cover the
+memory's round trip, as the Cheboygan-MCS specification derives in section
+"Tag coverage".
+
 Power
 =====
 
@@ -170,7 +203,31 @@ chains of its own on ``clk_core`` and one on ``clk_reg``. No chain crosses
 clock domains. The ASAP7 scan flop has only an inverted output, so a chain
 with an odd number of inversions delivers its data inverted.
 
-==========================  ==================================
+==========================  =========================================
+Port                        Use
+==========================  =========================================
+``scan_en``                 1 in shift, 0 in ``func``
+``test_mode``               1 in shift, static, bypasses the reset
+                            synchronizers
+``scan_in[20:0]``           Chain inputs
+``scan_out[20:0]``          Chain outputs, numbered as ``scan_in``
+==========================  =========================================
+
+Both clocks shift at 100 MHz. Chain 20 shifts on ``clk_reg`` and the others
+on ``clk_core``. The chains below were traced on the routed netlists by
+``make check-scan-shift``, which also shifts a pattern through each.
+
+.. include:: generated/scan.rst
+
+Timing
+======
+
+Sign-off times each level alone at SS, TT and FF with extracted parasitics
+and 5% on-chip variation, the top with the partitions by their timing views.
+``make top-flat`` times both levels flat.
+
+.. include:: generated/timing.rst
+
 Estimates
 =========
 
