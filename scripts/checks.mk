@@ -22,11 +22,11 @@ check-scan-shift-unpack:
 	$(SCAN_SHIFT) mcs_unpack $(UNPACK_BUILD)/route.v
 
 check-scan-shift-top:
-	$(SCAN_SHIFT) mcs_top $(TOP_BUILD)/route.v $(UNPACK_BUILD)/route.v
+	$(SCAN_SHIFT) mcs_top $(TOP_BUILD)/final/$(TOP).v $(UNPACK_BUILD)/route.v
 
 check-design-stats:
 	PNR="$(PNR)" scripts/design_stats.sh $(CHECKS_BUILD) $(UNPACK_BUILD)/floorplan.odb $(UNPACK_BUILD)/route.odb \
-	    $(TOP_BUILD)/route.odb
+	    $(TOP_BUILD)/eco.odb
 
 check-top-mutants:
 	BENCH_SIM="$(BENCH_SIM)" scripts/top_mutants.sh tests/cases/top_mutations.txt $(CHECKS_BUILD)/top-mutants
