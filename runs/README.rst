@@ -425,7 +425,8 @@ as the RTL that the runs before 00:31 synthesized.
        row was removed. The ECO stage added 453 hold buffers and resized 108
        cells (hold at its extraction +3.6 to +10.4 ps). Own checks pass: flat
        setup +29.3 ps, hold +9.9 ps, cross-level hold +35.0 ps, copies within
-       6.7 ps, longest insertion 361.8 ps, skew 25.2 ps.
+       6.7 ps, longest insertion 361.8 ps, skew 25.2 ps. See "Closure of
+       both levels at 64 fetch tags".
 
 Open items
 ==========
