@@ -277,10 +277,12 @@ partition passed and the top failed only its routing and record checks.
      - Medium
      - Each slot is written at a constant offset under its own enable. The
        old and new queues were proved equivalent with Yosys.
-     - sign-off mutant check, make bench, make check-top-mutants
+     - sign-off mutant check, make bench, make check-top-mutants, residency
+       (a decode in partition 1 starting while the next cluster there is
+       filled)
      - Passing. The flattened RTL passes all eleven runs. The partition's
        check catches 28 of 30 mutants over all modules and 20 of 20 in control
-       logic, and the top's 29 of 30 and 17 of 20. A lost release behind a
+       logic, and the top's 29 of 30 and 18 of 20. A lost release behind a
        full release register is caught by the boundary run (releases held
        back by a burst of header writes). So are a header copy that also
        answers for the page 16 above its own (a header copy of a refilled page
@@ -289,12 +291,14 @@ partition passed and the top failed only its routing and record checks.
        past nv behind a held output, around the write of the last vertex).
        Five survivors change no primitive, request, register value or cycle
        that the specification fixes, as the Cheboygan-MCS specification gives
-       for each in its section Verification and sign-off. The sixth, the write-now term of the triangle issue
-       stuck at 1 in ``u_unpack1``, does change primitives. A command whose
-       first index line is back before its vertex 0 is written, on a partition
-       whose last decode has ended, issues its first triangle at once. With
-       the mutant in every partition the workload, random and fetch runs
-       fail, but no phase yet brings that case to ``u_unpack1``.
+       for each in its section Verification and sign-off. The write-now term
+       of the triangle issue stuck at 1 in ``u_unpack1`` does change
+       primitives. A command whose first index line is back before its vertex
+       0 is written, on a partition whose last decode has ended, issues its
+       first triangle at once with vertices left from the slot's previous
+       reference. The residency run brings that case to ``u_unpack1``, by
+       starting a decode there at each beat of the fill of the next cluster
+       placed there, and catches it in 6 of its 16 rounds at seeds 1 to 8.
 
 Model checking
 ==============

@@ -872,7 +872,9 @@ stand. Its runs are:
    * - residency
      - Set conflicts, full sets, fragmented pools, releases during a search,
        refusals with a younger reference behind them, releases racing their
-       entry's header write, and the model-checking counterexamples
+       entry's header write, the model-checking counterexamples, and a
+       decode in partition 1 that starts at each beat of the fill of the next
+       cluster placed there
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
        whole-page returns, beats for tags not outstanding

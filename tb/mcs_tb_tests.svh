@@ -537,6 +537,53 @@
       fill_hold = 1'b0;
       drain();
     end
+
+    // after a reset the misses go to partitions 0 to 3 in turn, so the second and sixth of each round land in
+    // partition 1. The seventh reference in partition 0 waits for a command credit until the output opens, which
+    // holds the second miss back, and each round opens the output a cycle later, so that the second miss starts
+    // its decode at each beat of the sixth miss's fill, whose writes take the staging port ahead of the decoder
+    phase("a decode in partition 1 starting while the next cluster there is filled");
+    reset_core(CORE_RESET_MIN);
+    wait_quiet();
+    round_trip = 40;
+    for (int d = 0; d < 16; d++) begin
+      int held;
+      int started;
+      int filling;
+      bit filling_seen;
+      held = short_cluster(8);
+      started = short_cluster(4);
+      filling = long_cluster(32, 40);
+      sink_mode = SINK_CLOSED;
+      for (int i = 0; i < 7; i++) begin
+        send(held);
+      end
+      send(started);
+      for (int i = 0; i < 3; i++) begin
+        send(short_cluster(1));
+      end
+      send(filling);
+
+      // two more misses bring the next round back to partition 0
+      for (int i = 0; i < 2; i++) begin
+        send(short_cluster(1));
+      end
+
+      filling_seen = 1'b0;
+      for (int wait_cycles = 0; !filling_seen; wait_cycles++) begin
+        foreach (runs[r]) begin
+          filling_seen |= runs[r].cid == image_cid[filling] && runs[r].beats > 0;
+        end
+        if (wait_cycles > 4000) begin
+          fail($sformatf("cluster %08h was never filled", image_cid[filling]));
+          break;
+        end
+        @(posedge clk_core);
+      end
+      cycles(8 + d);
+      sink_mode = SINK_OPEN;
+      drain();
+    end
     check_idle_counters();
   endtask
 
