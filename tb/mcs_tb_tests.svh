@@ -475,14 +475,18 @@
       int blocked;
       int after;
       int held;
+      int set_used[int];
+      int c;
       held = runs.size();
       sink_mode = SINK_CLOSED;
       round_trip = 30;
-      for (int i = 0; i < 4; i++) begin
-        send(long_cluster(12, 256));
-      end
-      for (int i = 0; i < 12; i++) begin
-        send(long_cluster(32, 256));
+      // a third cluster in one set would wait for a way and hold up the rest, so no set gets more than two
+      for (int i = 0; i < 16; i++) begin
+        do begin
+          c = long_cluster(i < 4 ? 12 : 32, 256);
+        end while (set_used.exists(set_of(image_cid[c])) && set_used[set_of(image_cid[c])] >= 2);
+        set_used[set_of(image_cid[c])] = set_used.exists(set_of(image_cid[c])) ? set_used[set_of(image_cid[c])] + 1 : 1;
+        send(c);
       end
       blocked = long_cluster(32, 40);
       after = long_cluster(20, 40);
