@@ -19,8 +19,8 @@ runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 project's checks (``make check-four-state``, ``make check-scan-shift``,
 ``make check-design-stats``). The status says whether these pass on the
 frozen RTL or what is still open, and name the run of `runs/` that gives
-each figure. Run R20 is ``make signoff`` from a clean checkout, in which the
-partition passed and the top failed only its routing and record checks.
+each figure. Run R27 is the release run, ``make signoff handoff`` with
+``--release`` from a fresh clone of commit 2b41466.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ partition passed and the top failed only its routing and record checks.
      - residency (stale entries after a reset, then a reference in the first
        cycle after it), make check-four-state (power-up and after a scan
        shift), model run protocol_no_valid_flops
-     - Passing in R20.
+     - Passing in R27.
    * - R2
      - A miss waits for the allocator while a younger hit already in the read
        stage writes the lookahead queue first, so list order breaks. Two misses
@@ -57,7 +57,7 @@ partition passed and the top failed only its routing and record checks.
      - residency (miss followed by the same cluster, full set, fragmented pool,
        releases landing while the waiting miss searches), model runs pipeline,
        pipeline_no_squash and pipeline_lost_wake
-     - Passing in R20.
+     - Passing in R27.
    * - R3
      - A reference looked up before its cluster's header arrived is dispatched
        with stale field widths and every vertex is decoded wrongly.
@@ -67,7 +67,7 @@ partition passed and the top failed only its routing and record checks.
        residency entry and a first-page flag.
      - residency (a miss then an immediate hit, with widths unlike the entry's
        last occupant)
-     - Passing in R20.
+     - Passing in R27.
    * - R4
      - After a core reset alone, a late beat for a reissued tag is written into
        another page. A register read in flight is acknowledged with cleared
@@ -78,7 +78,7 @@ partition passed and the top failed only its routing and record checks.
        acknowledge and read data while the synchronized request is high.
      - resets (tags outstanding when the core is reset, a core reset in each
        core cycle of a register read), model run protocol_no_quiet_time
-     - Passing in R20.
+     - Passing in R27.
    * - R5
      - The second synchronizer stage, as a scan flop without a clear, keeps
        ``tl_ready`` high for an edge after reset and a reference is lost.
@@ -91,7 +91,7 @@ partition passed and the top failed only its routing and record checks.
      - reset_phase (assertion at random phases with traffic on every port),
        make check-four-state (leaving shift by the sequence of the
        specification)
-     - Passing in R20.
+     - Passing in R27.
    * - R6
      - With ready registered on both sides of the partition boundary a release
        is taken twice, commands sent before a late ready falls are lost, and
@@ -102,7 +102,7 @@ partition passed and the top failed only its routing and record checks.
        partition, returned by a one-cycle ``cmd_ready`` pulse.
      - workload and boundary (two partitions alternating short clusters, a
        single release, five commands to one busy partition)
-     - Passing in R20, ``prim_rate_pct`` 100.
+     - Passing in R27, ``prim_rate_pct`` 100.
    * - R7
      - 250 ps in the partition, 300 ps of trunk and 25 ps of port driver give
        575 ps, 604 ps with derate, over the 595 ps limit. The derate on about
@@ -114,8 +114,8 @@ partition passed and the top failed only its routing and record checks.
        flops and the partitions' mean.
      - make unpack and make top (clock tree stages), make top-flat and make
        top-clock-report, sign-off of both levels
-     - Passing in R20. The clock report gives 366.3 ps longest insertion,
-       24.8 ps of skew across both levels and the four copies within 7.1 ps,
+     - Passing in R27. The clock report gives 361.8 ps longest insertion,
+       25.2 ps of skew across both levels and the four copies within 6.7 ps,
        and both levels pass the sign-off clock and slack checks.
    * - R8
      - The partitions draw about 1.4 W/mm², and one feed point per bump at a 50
@@ -125,9 +125,9 @@ partition passed and the top failed only its routing and record checks.
      - Feed points on the straps under each 16 um bump pad, 1.6 um M8 and M9
        straps, and M7 straps crossing the partitions' M6 straps.
      - make top-power, top sign-off IR drop at most 2.0%
-     - Passing in R20. With each copy loaded by the partition's signed-off
-       53.3 mW, the top's sign-off IR drop is 1.85% and the partition's own
-       0.77%.
+     - Passing in R27. With each copy loaded by the partition's signed-off
+       53.4 mW, the top's sign-off IR drop is 1.79% and the partition's own
+       0.76%.
    * - R9
      - A fixed 60 ps hold minimum on the top's side needs about five buffers on
        each of the inner partitions' 268 outputs, about 3,200 in all, or 14 to
@@ -137,10 +137,9 @@ partition passed and the top failed only its routing and record checks.
        20 ps, and the partition carries the rest of the margin.
      - make check-design-stats, make top-flat (hold at FF on every cross-level
        path)
-     - Passing in R20 and R25. Hold buffers are 5.3% of the partition's cell
-       area after the decode-start change (R24) and 6.3% of the top's in R20,
-       and flat hold at FF is met on every cross-level path (+28.3 ps worst in
-       R20).
+     - Passing in R27. Hold buffers are 5.3% of the partition's cell area and
+       7.0% of the top's, and flat hold at FF is met on every cross-level path
+       (+35.0 ps worst).
    * - R10
      - A reference that is still being fetched behind a finished one leaves
        about 200 idle cycles in the throughput window, and the figure falls to
@@ -150,7 +149,7 @@ partition passed and the top failed only its routing and record checks.
        order queue and the next one sit in different partitions, both
        dispatched with every page valid, with ``prim_ready`` high.
      - workload (a miss at the head of the order, mixed clusters)
-     - Passing in R20, ``prim_rate_pct`` 100.
+     - Passing in R27, ``prim_rate_pct`` 100.
    * - R11
      - A tag lives the round trip plus the design's own cycles, so at a
        124-cycle round trip 32 tags carry 128 of 131 beats, about 98%.
@@ -159,7 +158,7 @@ partition passed and the top failed only its routing and record checks.
        250 cycles at 64 tags (58 at the 16 first chosen, see F3).
      - fetch (covered round trip: one beat per cycle, one more cycle costs a
        cycle in every tag period)
-     - Passing. At 64 tags 250 cycles give no idle cycle in 1,536 beats and 251
+     - Passing in R27. At 64 tags 250 cycles give no idle cycle in 1,536 beats and 251
        give exactly the 5 that C = 6 predicts.
    * - S1
      - X hits in the update stage but the full lookahead queue refuses it,
@@ -170,7 +169,7 @@ partition passed and the top failed only its routing and record checks.
        reference in the read stage is squashed and both reissue in order.
      - residency (a hit refused by a full lookahead queue keeps its place),
        model run pipeline_squash_on_miss
-     - Passing in R20.
+     - Passing in R27.
    * - S2
      - ``rst_core_n`` falls 30 ps before an edge with ``fetch_valid`` and
        ``fetch_ready`` high, and the asynchronously gated ``fetch_valid`` falls
@@ -184,7 +183,7 @@ partition passed and the top failed only its routing and record checks.
        the minimum reset length.
      - reset_phase (assertion at random phases with traffic on every port and
        register accesses), sign-off crossing check
-     - Passing in R20. reset_phase passes, and so does the top's sign-off
+     - Passing in R27. reset_phase passes, and so does the top's sign-off
        crossing check.
    * - S3
      - The top's IR analysis had no load for the four partitions, whose macros
@@ -196,7 +195,7 @@ partition passed and the top failed only its routing and record checks.
        fails if that load is missing.
      - make top-power, which fails without the partitions' power report and was
        seen to fail over 2.0%, top sign-off IR drop
-     - Passing in R20, 1.85% with 53.3 mW in each copy.
+     - Passing in R27, 1.79% with 53.4 mW in each copy.
    * - S4
      - With round-robin fill returns (beat 0 of every page, then beat 1 and so
        on) every beat 0 is an even line, so one staging pair takes every fill
@@ -207,7 +206,7 @@ partition passed and the top failed only its routing and record checks.
        of the sustained workload.
      - workload (mixed clusters, beat-interleaved fills), fetch (whole-page and
        interleaved returns)
-     - Passing in R20, ``prim_rate_pct`` 100.
+     - Passing in R27, ``prim_rate_pct`` 100.
    * - F1
      - Three references in one partition, two of 8 triangles and 9 vertices and
        then one of 141 triangles, with the next reference in another partition.
@@ -221,7 +220,8 @@ partition passed and the top failed only its routing and record checks.
        its header line read early.
      - boundary (two short references then a long one in one partition),
        workload
-     - Passing in R20, 2,312 in 2,312 cycles, and workload seed 5 at 100.
+     - Passing in R27, 2,312 in 2,312 cycles. Workload seed 5 later fell to
+       99 at 64 tags, for the cause of F3.
    * - F2
      - Two long references in a row in one partition after a third. A
        one-triangle last index line leaves the two-line index buffer empty for
@@ -230,7 +230,7 @@ partition passed and the top failed only its routing and record checks.
      - Medium
      - The index buffer's request counts a line popped in the same cycle.
      - boundary (long references two in a row in one partition after a third)
-     - Passing in R20, 4,593 in 4,593 cycles.
+     - Passing in R27, 4,593 in 4,593 cycles.
    * - F3
      - With 64 fetch tags, workload seeds 5, 11, 19 and 22 of 1 to 24. A fresh
        miss of 6 triangles and 8 vertices reaches the head of the order while
@@ -264,8 +264,8 @@ partition passed and the top failed only its routing and record checks.
        round trip of 256 cycles at 64 tags.
      - fetch (covered round trip: one beat per cycle, one more cycle costs a
        cycle in every tag period), make top-synth
-     - Passing in the testbench, 20,371 top cells. The top's layout and
-       sign-off have not yet been repeated at 64 tags.
+     - Passing in R27, in which both levels are signed off at 64 tags with
+       20,364 top cells.
    * - F5
      - The sign-off mutant check fails every testbench run with no mutant on
        ("fetch of page 00000000 that holds no cluster" at cycle 540 of the
@@ -280,7 +280,7 @@ partition passed and the top failed only its routing and record checks.
      - sign-off mutant check, make bench, make check-top-mutants, residency
        (a decode in partition 1 starting while the next cluster there is
        filled)
-     - Passing. The flattened RTL passes all eleven runs. The partition's
+     - Passing in R27. The flattened RTL passes all eleven runs. The partition's
        check catches 28 of 30 mutants over all modules and 20 of 20 in control
        logic, and the top's 29 of 30 and 18 of 20. A lost release behind a
        full release register is caught by the boundary run (releases held
@@ -328,7 +328,7 @@ the testbench phases that repeat the cases are named in the table.
      - The quiet time of R4.
      - resets (tags outstanding when the core is reset, beats returned after
        it), model run protocol_no_quiet_time
-     - Passing in R20 and in ``make model``.
+     - Passing in R27 and in ``make model``.
    * - M2
      - Without the valid flops, A's entry survives a core reset while its pages
        are free, so the next reference to A waits forever or A's pages go to
@@ -337,7 +337,7 @@ the testbench phases that repeat the cases are named in the table.
      - The valid flops of R1.
      - residency (stale entries after a reset, then a reference in the first
        cycle after it), model run protocol_no_valid_flops
-     - Passing in R20 and in ``make model``.
+     - Passing in R27 and in ``make model``.
    * - M3
      - A is dispatched without field widths, and its release is handled before
        A's queued header write and frees the entry. The header write then
@@ -357,7 +357,7 @@ the testbench phases that repeat the cases are named in the table.
        zero.
      - residency (releases landing while the waiting miss searches), model runs
        pipeline_lost_wake and protocol_lost_wake
-     - Passing in R20 and in ``make model``.
+     - Passing in R27 and in ``make model``.
    * - M5
      - Without the squash, the second of three back-to-back references to a
        cluster that is not resident also misses from the read stage, and the
@@ -366,7 +366,7 @@ the testbench phases that repeat the cases are named in the table.
      - The squash of R2.
      - residency (miss followed by the same cluster), model run
        pipeline_no_squash
-     - Passing in R20 and in ``make model``.
+     - Passing in R27 and in ``make model``.
    * - M6
      - With the squash only behind a miss, B is refused at a full fetch queue
        while a later reference to A in the read stage hits and writes the
@@ -385,7 +385,7 @@ the testbench phases that repeat the cases are named in the table.
      - The squash behind every refusal of S1.
      - residency (a hit refused by a full lookahead queue keeps its place),
        model run pipeline_squash_on_miss
-     - Passing in R20 and in ``make model``.
+     - Passing in R27 and in ``make model``.
    * - M8
      - Without the bypass, the third of four back-to-back references to one
        cluster reads the set that the second is writing and compares X.

@@ -49,8 +49,7 @@ frozen RTL, with the top's partitions as black boxes. The partition's function
 is complete at 10,819 cells, and it is neither padded nor cut to reach its
 estimate. The whole design is therefore about 64,000 cells at synthesis. After
 layout (``make unpack`` and ``make top``) the partition has 14,226 cells and the
-top 31,765, about 89,000 in all. The top's layout figures in this document were
-taken at 16 fetch tags and have not yet been repeated at 64.
+top 34,404 after its ECO stage, about 91,000 in all (release run R27).
 
 The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
 to 41,000, twice the corrected planned sizes (10,457 measured for the
@@ -701,24 +700,22 @@ Top
 The partitions stand in a row along the north edge in orientation R0, above
 a 45 um logic strip along the south edge and one channel. The planned figures
 assumed a 142 um partition block (the 140 um core and its margin). The
-measured ones use the 125.82 um block of the partition before the
-decode-start change and are rounded up to the site (0.054 um) and row
-(0.27 um) grid. The floorplan script takes the block's width from its LEF, so
-with the 126.36 um block the die becomes about 561.5 by 191.4 um, which the top
-has not yet been rebuilt with.
+measured ones use the 126.36 um block of the partition and are rounded up to
+the site (0.054 um) and row (0.27 um) grid, since the floorplan script takes
+the block's size from its LEF.
 
 =======  =========================================  ==========================================
 Axis     Planned (um)                               Measured (um)
 =======  =========================================  ==========================================
-Width    4 × 142 + 3 × 12 + 2 × 6 (ends) = 616      4 × 125.82 + 3 × 12 + 2 × 10 = 559.33
-Height   9 + 45 + 142 + 9 (margins) = 205           45 + 12 + 125.82 + 8 (north margin) = 190.89
+Width    4 × 142 + 3 × 12 + 2 × 6 (ends) = 616      4 × 126.36 + 3 × 12 + 2 × 10 = 561.49
+Height   9 + 45 + 142 + 9 (margins) = 205           45 + 12 + 126.36 + 8 (north margin) = 191.43
 =======  =========================================  ==========================================
 
-The planned top was three times as wide as tall. The measured die is 559.33 by
-190.89 um (``make top``), 2.93 times as wide as tall, with a 12 um channel
-between the strip and the partitions and no margin below the strip. The partitions are placed at a step of 137.808 um, rounded
+The planned top was three times as wide as tall. The measured die is 561.49 by
+191.43 um (``make top``), 107,486 um² and 2.93 times as wide as tall, with a 12 um channel
+between the strip and the partitions and no margin below the strip. The partitions are placed at a step of 138.24 um, rounded
 down to the 0.432 um grid that both the sites and the M5 tracks share, so
-every partition pin lands on a top track and the channels are 11.99 um wide.
+every partition pin lands on a top track and the channels are 11.88 um wide.
 
 The tile-list input, residency banks, lookahead queue, prefetcher, fill
 router and merge sit in the middle of the strip. The residency banks face
@@ -741,7 +738,7 @@ the middle logic. Two partitions' outputs (2 × 268), their inputs (fill bus,
 command bus, enables and reset, about 340) and the register block's link to
 the core (about 65) give about 940 wires. The strip's horizontal layers M4 and
 M6 offer 937 and 703 tracks in 45 um, so the cut uses about 57% of them and
-leaves M2 to the cells. The routed top's 31,765 cells take 4,361 um², so the
+leaves M2 to the cells. The top's 34,404 cells after its ECO stage take 4,716 um², so the
 strip's height is set by routing, not area. The router finishes with no
 violations.
 
