@@ -248,9 +248,8 @@ The figures below rest on models, and must be read as estimates.
 Open items
 ==========
 
-The top is not signed off. These items were open in |run|: the checks of the
-top's sign-off report that did not pass, and the project's list of pending
-misses.
+These items were open in |run|: any check of either level's sign-off report
+that did not pass, and the project's list of pending misses.
 
 .. include:: generated/open_items.rst
 

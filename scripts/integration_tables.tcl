@@ -247,11 +247,13 @@ write_table abstracts [list_table {Level "Size (um)" "Signal pins" "Supply pins"
 
 # open items: sign-off checks that did not pass, and the pending list
 set rows {}
-dict for {name check} [dict get $top checks] {
-    foreach item [dict get $check items] {
-        if {[dict get $item status] in {pass n/a}} continue
-        set text [regsub -all {/var/cache/\S+|/\S+/build/\S+} [dict get $item text] {(log)}]
-        lappend rows [list "``mcs_top`` sign-off, $name" [dict get $item status] $text]
+foreach {level report} [list mcs_top $top mcs_unpack $partition] {
+    dict for {name check} [dict get $report checks] {
+        foreach item [dict get $check items] {
+            if {[dict get $item status] in {pass n/a}} continue
+            set text [regsub -all {/var/cache/\S+|/\S+/build/\S+} [dict get $item text] {(log)}]
+            lappend rows [list "``$level`` sign-off, $name" [dict get $item status] $text]
+        }
     }
 }
 foreach line [split [slurp $input(pending)] \n] {
