@@ -139,7 +139,7 @@ each figure. Run R27 is the release run, ``make signoff handoff`` with
        path)
      - Passing in R27. Hold buffers are 5.3% of the partition's cell area and
        7.0% of the top's, and flat hold at FF is met on every cross-level path
-       (+35.0 ps worst).
+       (+33.4 ps worst in flat timing).
    * - R10
      - A reference that is still being fetched behind a finished one leaves
        about 200 idle cycles in the throughput window, and the figure falls to

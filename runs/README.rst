@@ -428,13 +428,27 @@ as the RTL that the runs before 00:31 synthesized.
        6.7 ps, longest insertion 361.8 ps, skew 25.2 ps. See "Closure of
        both levels at 64 fetch tags".
 
+   * - R27
+     - 06:25 to 07:31
+     - 2b41466 (v1.0)
+     - both
+     - ``make signoff handoff`` with ``--release`` from a fresh clone
+     - +48.4 / +52.4
+     - —
+     - +6.0 / +10.2
+     - —
+     - PASS / PASS
+     - 2,238.9 / 4,715.9
+     - sign-off
+     - Release 1.0. mcs_unpack SIGNOFF PASS (29 checks) and mcs_top SIGNOFF
+       PASS (30 checks), both with ``--release``; every recorded figure equals
+       that of R26. Own checks pass, and the hand-off wrote 32 views, all matching
+       their records. 65 min 42 s. See "Release 1.0".
+
 Open items
 ==========
 
-The partition is signed off (R16, again in R20, and after the decode-start
-change in R25). The top is not: in R20
-its routing check failed on three router markers and its record check on
-figures recorded before the last fixes, and its mutant check stands open as a
-fault of the command, with the project's own planted-mutation check in its
-place. A scripted reroute of the two nets on the routed database and a run
-with ``--record`` are the next steps.
+Both levels are signed off, in the release run R27 from a fresh clone of
+2b41466. One miss stays on the pending list: ``make bench-seeds`` gives 99
+primitives in 100 window cycles at workload seeds 5, 11, 19 and 22, at the
+bound that the specification derives in its section Throughput bound.

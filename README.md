@@ -8,85 +8,90 @@ point, assembles triangles and merges the four streams in list order onto a
 256-bit primitive port at one primitive per cycle. It is built in ASAP7 at
 1.0667 GHz (0.9375 ns) as two levels: the partition `mcs_unpack` (seven SRAM
 macros) is hardened once and placed four times in the top `mcs_top` (three more
-macros), 31 macros in all.
+macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-## Status
-
-The figures below come from one `make signoff` run from a clean checkout of
-commit 82d37b0 (run R20 in [runs/README.rst](runs/README.rst)), which
-rebuilt both levels from RTL to GDS and ran the sign-off command and the
-project's own checks.
-
-The partition `mcs_unpack` is signed off: SIGNOFF PASS, every check passed.
-
-The top `mcs_top` is not signed off. Its whole run ended in SIGNOFF FAIL with 27 checks passed: timing in both modes at every corner, clocks, electrical, crossings, equivalence, gatesim, coverage, power, IR drop, DRC, LVS and levels passed, and routing (3 router markers) and record (figures recorded before the last fixes) failed. Its mutant check cannot run,
-because the sign-off command's re-read of the RTL fails the workload with no
-mutant on while the RTL as written, the synthesized netlist and the routed
-netlist all pass; it stands in `signoff/pending` as a fault of the command, and
-`make check-top-mutants` (18 planted one-line mutations, all caught) stands in
-for it.
-
-Open items, each listed in `signoff/pending`:
-
-- the top's mutant check, as above;
-- the top's routing check: 3 end-of-line keep-out markers on M5 between two
-  nets beside the `u_resid0` pin edge;
-- the workload gives `prim_rate_pct` 99 on four of seeds 1 to 24 (5, 11, 19
-  and 22), one or two cycles each, where a just-dispatched reference waits on
-  its own decode at the limit of one vertex per cycle into the vertex macros
-  (see the specification, section Throughput bound); sign-off runs seed 1,
-  which gives 100.
-
-The synthesized design is smaller than the estimates: 10,819 cells in the
-partition and 18,033 in the top, about 61,000 with four partitions, against
-about 110,000. The partition's function is complete, and it is neither padded
-nor cut. The RTL is frozen (see the specification, section RTL freeze).
-
 ## Targets and results
 
-Figures are the sign-off command's from R20 unless marked "own", which are the
-project's scripts run on the same layouts (`make checks top-flat
-top-clock-report`).
+Figures are the sign-off command's from the release run R27 on
+commit 2b41466 (tag `v1.0`) ([runs/README.rst](runs/README.rst)), `make signoff handoff`
+with `--release` from a fresh clone, unless marked "own", which are the
+project's scripts run on the same layouts in the same run.
 
-| Target | Limit | Partition | Top | Flat, both levels (own) |
+| Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +46.5 ps setup slack | +45.6 ps | +30.5 ps setup slack |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.1 ps | +8.6 ps | +8.1 ps; cross-level paths +28.3 ps at FF |
-| Scan shift | 10 ns | met | met | +129.7 ps setup at SS |
-| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | sdc and slack PASS | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 186 ps | 335 ps | 366.3 ps |
-| Skew across both levels | 100 ps | 17.7 ps | 12.6 ps | 24.8 ps |
-| Partition latency equal across instances | 20 ps | | | pins 6.3 ps, port registers and memories 7.1 ps |
-| Hold buffers (own) | under 10% of cell area | 4.5% | 6.3% | |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +48.4 ps setup slack | +52.4 ps | +29.3 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +6.0 ps | +10.2 ps | +9.9 ps; cross-level paths +33.4 ps at FF (+35.0 ps in the clock report) |
+| Scan shift | 10 ns | met | met | +143.5 ps setup at SS |
+| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 181 ps | 330 ps | 361.8 ps |
+| Skew across both levels | 100 ps | 15.0 ps | 15.6 ps | 25.2 ps |
+| Partition latency equal across instances (own) | 20 ps | | | pins 6.4 ps, port registers and memories 6.7 ps |
+| Hold buffers (own) | under 10% of cell area | 5.3% | 7.0% | |
 | Starting utilization of the partition (own) | 53% | 53.0% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
-| Static IR drop | 1.0% partition, 2.0% top | 0.77% | 1.85% | |
-| Primitives per 100 cycles, sustained | 100 | 100 (bench, seed 1) | 100 | |
-| First primitive of a resident hit | 20 cycles | 15 | 15 | |
-| DRC, LVS | clean | PASS | DRC and LVS PASS; routing check 3 markers | |
-| Scan chains (own) | every chain shifts | 4 chains of 798 | 16 through the partitions, 4 on clk_core, 1 on clk_reg | |
-| Power on the workload | estimate | 53.3 mW | 243.0 mW, with the four partitions | |
+| Static IR drop | 1.0% partition, 2.0% top | 0.76% | 1.79% | |
+| Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | |
+| First primitive of a resident hit | 20 cycles | 14 | 14 | |
+| Cells after synthesis | 21,000 / 41,000 | 10,819 | 20,364 | 63,640 |
+| Die area | 15,650 to 16,000 / at most 108,500 um² | 15,967 | 107,486 | |
+| DRC, LVS, routing | clean | PASS | PASS | |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | 96.7%, 90% | |
+| Power on the workload | estimate | 53.4 mW | 244.0 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
 
-## Using the repository
+## Status
+
+Release 1.0 is commit 2b41466, tagged `v1.0`. Both levels are signed off:
+`mcs_unpack` and `mcs_top` each gave SIGNOFF PASS with `--release` in run R27,
+`make signoff handoff` from a fresh clone of that commit, which took 65
+minutes 42 seconds and wrote every hand-off view with its manifest in
+`build/handoff/`.
+
+Both levels were rebuilt from RTL to GDS in that run, and the project's own
+checks passed on the same layouts: four-state simulation, scan shift through
+all 4 partition chains and all 21 top chains, design statistics, the 18
+planted top mutations, the hand-off checks on their bad inputs, flat timing
+of both levels in both modes at SS and FF, the clock report and the pin-order
+check.
+
+Open, and listed in `signoff/pending`:
+
+- `workload-seeds`: `make bench-seeds` runs the workload at seeds 1 to 24, and
+  seeds 5, 11, 19 and 22 give 99 primitives in 100 window cycles (5 cycles
+  lost in all). A fresh miss whose triangles need vertex 7 or above sooner than
+  one vertex per cycle can be written leaves a gap, which no design within the
+  specified vertex memories removes (the specification, section Throughput
+  bound). Sign-off runs seed 1, which gives 100.
+
+Known weaknesses, not on the list because no check fails on them: the
+partition's hold slack at FF is +6.0 ps; five mutants survive that no port
+shows, each with its reason in the specification's verification section;
+release_passes_header, a model counterexample, has no testbench phase; the
+top's SPEF is one extraction for all corners, since the kit has one RC set.
+
+## Rebuilding
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted top mutations, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
-| `make unpack`, `make top` | Each level from RTL to routed layout and hand-off views |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs |
-| `make top-flat`, `make top-clock-report` | Flat timing across both levels and the clock report |
+| `make bench-seeds` | The workload at seeds 1 to 24 (fails on the seeds above) |
+| `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
+| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs |
+| `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
-| `make check-handoff-faults` | Each hand-off check on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the residency protocol (outside CI; needs the Debian package rumur) |
 | `make pictures` | Layout pictures in `doc/images/` |
+
+The hand-off views, where make writes each and the command that builds it,
+are listed in the integration notes, section Views.
 
 The project needs the sign-off command `signoff` (version 1.6d was used), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout
