@@ -9,7 +9,8 @@ revised plan. Rows F1 and F2 were found by the testbench's boundary run after
 the RTL was written, and were fixed in the partition. Row F3 was found by the
 workload run at seeds that sign-off does not run, row F4 after the RTL freeze
 by checking the tag count against the memory rate, and row F5 by the sign-off
-mutant check. Each fix is part of the Cheboygan-MCS specification.
+mutant check. Row F6 was found by the routing check of the top's sign-off.
+Each fix is part of the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase) and their phases,
@@ -299,6 +300,22 @@ each figure. Run R27 is the release run, ``make signoff handoff`` with
        reference. The residency run brings that case to ``u_unpack1``, by
        starting a decode there at each beat of the fill of the next cluster
        placed there, and catches it in 6 of its 16 rounds at seeds 1 to 8.
+   * - F6
+     - Run R20 of the top left three end-of-line keep-out markers on M5 at the
+       pin edge of ``u_resid0``. The register file pins are reached through
+       the one M5 track 4 nm outside the pin edge, where a via clears the
+       supply bars, so the router stacks hundreds of short stubs end to end
+       on that track (348 at ``u_resid0``, 305 at ``u_laq``), and two of them
+       fell closer than the keep-out.
+     - Medium
+     - No change to the floorplan was made, because the R20 layout was not
+       kept and the markers could not be read again. The 64-tag layouts route
+       clean, and the top's new ECO stage mends any marker that the router's
+       own check finds on the routed database before the final views are
+       written.
+     - sign-off routing check of the top, ECO stage (``reports/eco.changes``)
+     - Passing in R22, R23, R26 and R27. The ECO stage has not yet met a
+       marker, so its repair of one is not yet seen.
 
 Model checking
 ==============

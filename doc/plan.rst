@@ -908,7 +908,13 @@ the RTL, the logs of all eleven runs are identical to those of the RTL, every
 primitive in the same cycle, except with the first, which moves some
 primitives by a cycle and ends the workload and boundary runs 16 cycles later
 and the resets run 5 cycles later, with no window cycle lost. At workload
-seeds 1 to 24 it gives the same ``prim_rate_pct`` as the RTL.
+seeds 1 to 24 it gives the same ``prim_rate_pct`` as the RTL. The logs were
+compared before the last two changes to the residency run (the decode in
+partition 1 during the next cluster's fill, and at most two clusters in one
+set in the fragmented-pool case). After the first of them it was repeated
+for the three survivors of the top's draw, whose residency logs were
+unchanged. It was not repeated for the partition's two survivors, nor after
+the second change, and the release run R27 left the same five survivors.
 
 .. list-table::
    :header-rows: 1
