@@ -10,7 +10,12 @@ the RTL was written, and were fixed in the partition. Row F3 was found by the
 workload run at seeds that sign-off does not run, row F4 after the RTL freeze
 by checking the tag count against the memory rate, and row F5 by the sign-off
 mutant check. Row F6 was found by the routing check of the top's sign-off.
-Each fix is part of the Cheboygan-MCS specification.
+Rows R13 to R17 come from a review of the release 1.1 change (decode follows
+the fill) in one reading, given the requirements, the plan and the released
+specification. Row D1 is a departure of the release 1.1 RTL from that change's
+plan, and rows D2 to D8 come from a review of that departure in one reading,
+given the requirements and the specification. Each fix is part of the
+Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase) and their phases,
@@ -21,7 +26,14 @@ project's checks (``make check-four-state``, ``make check-scan-shift``,
 ``make check-design-stats``). The status says whether these pass on the
 frozen RTL or what is still open, and name the run of `runs/` that gives
 each figure. Run R27 is the release run, ``make signoff handoff`` with
-``--release`` from a fresh clone of commit 2b41466.
+``--release`` from a fresh clone of commit 2b41466. The status of rows R13 to
+D8 is that of the release 1.1 RTL, whose figures are in the run record
+"Release 1.1: decode follows the fill". The planted mutations are those of
+``make check-top-mutants``, and the simulation check is the one in
+``mcs_top`` that no page of a free run receives its last beat. The results of
+the model runs protocol_no_header_mark (a copy used without its header line's
+mark) and protocol_no_orphan_drop (no orphan marks) are given in Residency
+model checking.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +261,9 @@ each figure. Run R27 is the release run, ``make signoff handoff`` with
      - workload at seeds 1 to 24 (run record "Partition: workload seeds and decode start"), boundary
        (an index past nv in the last triangle of a reference paced by its
        decoder)
-     - Open, on the pending list. Seeds 11, 19 and 22 lose one cycle each and
-       seed 5 two (5 cycles in all), hit latency 14 cycles.
+     - Open in R27, on the pending list. Seeds 11, 19 and 22 lose one cycle
+       each and seed 5 two (5 cycles in all), hit latency 14 cycles. Closed by
+       release 1.1 (row R17), which gives 100 at every seed.
    * - F4
      - At 16 tags the fill runs at one beat per cycle only up to a round trip
        of 58 cycles (54 ns), short for a memory at 8,533 MT/s. A round trip of
@@ -316,6 +329,195 @@ each figure. Run R27 is the release run, ``make signoff handoff`` with
      - sign-off routing check of the top, ECO stage (``reports/eco.changes``)
      - Passing in R22, R23, R26 and R27. The ECO stage has not yet met a
        marker, so its repair of one is not yet seen.
+   * - R13
+     - A freed run's header-width copy still matches the next cluster placed
+       on its base page. That cluster's command reaches the idle decoder long
+       before its header lands, takes the old widths without a header read
+       and decodes every vertex with the wrong stride.
+     - High
+     - A copy serves a command only while the header line of the command's
+       base page is marked written in the record. The free clears the mark,
+       and the refill's header line replaces the copy and sets the mark at the
+       same edge.
+     - workload (planted mutation "header copy used without its line
+       written"), boundary (a header copy of a refilled page answers only for
+       its own page), residency (a decode in partition 1 starting while the
+       next cluster there is filled), model run protocol_no_header_mark
+     - Passing in the testbench. All eleven runs pass and the mutation is
+       caught. The model run's result is given in Residency model checking.
+   * - R14
+     - A reference finishes its reads while trailing beats of its run's last
+       page are still on their way, and its release frees the run. The late
+       beats then write the old cluster's data into the next cluster's lines
+       and mark them written.
+     - High
+     - The run is freed at the release as in release 1.0, and the release
+       registers drive the partition's free pins. With the release the
+       prefetcher marks the freed cluster's outstanding tags as orphaned and
+       cancels its queued allocations, matched by residency entry, which no
+       other live cluster can carry in the cycle after the release. An
+       orphaned tag stays outstanding until its fourth beat, and its beats
+       are dropped with no staging write, header write or page-valid bit and
+       are not counted in ``DROPPED``. A beat looked up in the release's own
+       cycle is written at the record's clear edge, where the clear wins (D6).
+     - The simulation check, residency (planted mutations "late beat of a
+       freed cluster written", caught by the simulation check, and "beats of
+       freed clusters counted as drops"), model run protocol_no_orphan_drop
+     - Passing in the testbench, and both mutations are caught. The model
+       run's result is given in Residency model checking. No run frees a
+       cluster while requests of its run are still queued, so the mutation
+       that keeps issuing them survives all eleven runs and is not planted.
+       That case stays on the pending list (freed-allocation-requests).
+   * - R15
+     - An image whose page count is below its index line, or whose vertex data
+       runs past its pages, makes the partition read a line outside its run.
+       That line is never filled, so the read waits forever and the merge
+       waits on the partition.
+     - Medium
+     - A delta or index read of a line outside the command's run (base page to
+       base page plus page count minus 1, both in the command) does not wait.
+       Header and descriptor reads lie on the base page and always wait.
+     - random (an image that does not fit its pages, then normal traffic),
+       workload (planted mutations "delta read before its line is written"
+       and "index read before its line is written")
+     - Open. All eleven runs pass, but the line that the random run's image
+       reads outside its run has been written by another run, so the
+       mutations that make such reads wait survive all eleven runs and are not
+       planted. The case needs a boundary phase whose page count lies below
+       the index line, and stays on the pending list (outside-run-reads).
+   * - R16
+     - At 53% the partition's die-area goal of at most 16,000 um² leaves room
+       for about 140 more cells. With the record of written lines the
+       partition has 14,251 cells and a die of 129.924 by 130.140 um
+       (16,908 um²), and the top grows to 575.748 by 195.210 um (112,392 um²) against at most
+       108,500 um².
+     - Medium
+     - Not met. The record is the smallest one that loses no window cycle
+       (per line, 3,432 cells over release 1.0, 2,070 over a per-page one).
+       The goals are the release 1.0 outlines at 53%, which does not change,
+       and are derived again from the release 1.1 netlists before the
+       release.
+     - The outline derivation in the Cheboygan-MCS specification, section
+       Floorplan, and the die-area goals of both levels' sign-off
+     - Open, on the pending list with the derivation.
+   * - R17
+     - With the descriptor read at V + 2 and the first delta line at V + 3,
+       vertex i of a one-page reference is written at V + 7 + i, and a
+       triangle that waits on the decoder leaves its gap at V + 8 + i, inside
+       the window from vertex 9. The change moves the bound by two cycles
+       only.
+     - Low
+     - The bound is stated in the specification's section Throughput bound.
+       The decoder bypass of the fill data, worth one more cycle, was not
+       built, because the workload gives 100 at every seed without it.
+     - ``make bench-seeds`` (workload at seeds 1 to 24)
+     - Passing, ``prim_rate_pct`` 100 at seeds 1 to 24.
+   * - D1
+     - The plan of the release 1.1 change dispatches the head whenever its
+       partition has a credit. During a stall of the fill return a partition
+       then takes up to a full queue of commands that wait for their fills,
+       besides the one started, so the tile list backs up later than in
+       release 1.0. The residency run's phase of a hit refused by a full
+       lookahead queue sends 142 references with the fills held. The design
+       could hold 143 there (4 in the input queue, 130 in the lookahead queue
+       and 9 in the partitions), so all 142 were taken and the phase failed
+       with the lookahead queue never filled.
+     - Medium
+     - A command whose run is not yet filled goes only to a partition with all
+       four credits back, so it starts next there. A filled one is dispatched
+       as in release 1.0. While no run in flight is filled a partition holds
+       its started references and one queued command, so the tile list backs
+       up after 4 + 130 + 2 or 3 per partition (D4).
+     - residency (a hit refused by a full lookahead queue keeps its place,
+       planted mutation "unfilled command to a busy partition"),
+       ``make bench-seeds``
+     - Passing. Reviewed in one reading given the requirements and the
+       specification, findings D2 to D8.
+   * - D2
+     - In the design first reviewed, the allocator held a freed run in a queue
+       until its last beats had landed, and the lookup took a release only
+       while that queue held at most one run. One run held for trailing beats
+       that no reference needs, plus one more free, closed that gate. Every
+       release and every lookup then waited for those beats, so throughput
+       was bounded only by the memory and hit latency went far past 20.
+     - Medium
+     - The queue of held runs was replaced by the orphan marks of R14. No
+       release is ever refused for a free.
+     - residency (planted mutation "late beat of a freed cluster written"),
+       ``make bench-seeds``
+     - Passing, ``prim_rate_pct`` 100 at seeds 1 to 24.
+   * - D3
+     - An unfilled head for a partition with commands queued blocks dispatch
+       to the other partitions until that queue empties or the head's run
+       fills. G1 and G2 have started in partition 0 and Q is queued there, H
+       is a fresh one-page miss for partition 0, and K behind it is resident
+       in partition 1 with 14 triangles that each need three new vertices. H
+       waits for partition 0 to drain, K is dispatched only once H's run is
+       filled and loses 22 window cycles, as in release 1.0. Dispatch on a
+       credit alone loses none there.
+     - Medium
+     - None. Dispatch on a credit alone lets a stall of every fill draw a full
+       queue of commands into each partition, so the tile list backs up 9
+       references later than in release 1.0 and the residency phase of D1
+       fails. The loss is stated as a known limitation in the Cheboygan-MCS
+       specification, section Dispatch, decode and merge.
+     - ``make bench-seeds`` (workload at seeds 1 to 24)
+     - Known limitation, not reached at seeds 1 to 24, ``prim_rate_pct`` 100
+       at each.
+   * - D4
+     - The specification put the back-up of the tile list within two
+       references per partition of release 1.0. That holds only while no run
+       in flight is filled. With resident clusters mixed in, commands with
+       filled runs still follow an unfilled one up to the four credits, so a
+       partition can hold six references.
+     - Low
+     - The specification states both depths, 4 + 130 + 2 or 3 per partition
+       while no run is filled and at most 4 + 130 + 24 = 158 with filled runs
+       mixed in, as with dispatch on a credit alone.
+     - residency (a hit refused by a full lookahead queue keeps its place)
+     - Passing for the depth while no run is filled. No run checks the depth
+       of 158.
+   * - D5
+     - With the queue of held runs the free came at V + 3, not V + 4, so the
+       record's clear followed the run's last write by one edge, not by the
+       two that the specification stated.
+     - Low
+     - Moot. The free comes at the release as in release 1.0, and a beat
+       looked up in the release's cycle is written at the clear edge, where
+       the clear wins (D6). The specification gives the cycles from the
+       release in one table, in section Freeing a run.
+     - residency (planted mutation "late beat of a freed cluster written"),
+       model run protocol_no_orphan_drop
+     - Passing in the testbench.
+   * - D6
+     - The record let a write win over a clear of the same line at one edge.
+       A write at the clear edge can only be a beat of the freed run, so the
+       rule protected the wrong case and left a stale line marked written for
+       the next run on the page.
+     - Low
+     - The clear wins.
+     - residency (planted mutation "late beat of a freed cluster written")
+     - Passing in the testbench. No planted mutation reverses the record's
+       rule itself, so no run is shown to reach a write at the clear edge.
+   * - D7
+     - The header copies' page fields have no stated reset, so a start from
+       all ones could leave four copies of page 127.
+     - Low
+     - No change to the RTL. Each copy has a valid flop that the partition's
+       reset clears, and a copy serves only when it is valid and its page's
+       header line is marked written. The specification now states it.
+     - The sign-off's netlist simulations from all-ones and random starts,
+       ``make check-four-state``
+     - Stated. These checks of the release 1.1 netlists come with its
+       sign-off run.
+   * - D8
+     - The throughput bound named a one-page run only, but its gap also
+       applies to a longer run whose base page returns last.
+     - Low
+     - The bound is stated for any run whose base page's first lines are
+       among its last beats.
+     - ``make bench-seeds`` (workload at seeds 1 to 24)
+     - Passing, ``prim_rate_pct`` 100 at seeds 1 to 24.
 
 Model checking
 ==============

@@ -50,7 +50,8 @@ places the south pins on M5 at every eleventh track (0.528 um), with
 ``clk_core`` on the track nearest the middle of the die, and the west pins on
 M4 at every seventh track (0.336 um) from 3 um above the south-west corner.
 The register port and scan on the west edge are not part of the crossbar's
-order.
+order. The free message that release 1.1 adds to the partitions runs inside
+the block, so the block's pins and the pin-order file are unchanged.
 
 ``make top-pin-check`` holds the routed top's DEF to the file: every listed
 port must be placed once and no other signal pin, each on its edge and layer,
@@ -121,11 +122,19 @@ from a partition port, and the partition 40% (375 ps). Both shares count from
 the mean clock arrival at the partition's registers. For hold, the top's side
 counts as the cross-level clock skew at FF, 20 ps, so an input changes no
 sooner than 20 ps after the mean arrival and an output must hold for 20 ps
-after it. The partition carries any hold margin beyond that. The hand-off
-holds these budgets as one SDC a mode (``mcs_unpack.budget.func.sdc``,
-``mcs_unpack.budget.shift.sdc``) with a line for each port bit. The table
-below is written from the same figures. "Top" and "Partition" are the two
-shares of the period, and "Hold" the assumption at the boundary.
+after it. The partition carries any hold margin beyond that. The
+partition's inputs are the fill write (``fw_valid``, ``fw_line[8:0]``,
+``fw_data[255:0]``), the command (``cmd_valid``, ``cmd_data[63:0]``), the free
+message (``free_valid``, ``free_base[6:0]``, ``free_last[6:0]``), the reset,
+the load enables ``po_ready`` and ``rel_ready`` and scan, and its outputs are
+``cmd_ready``, the primitive and release groups and scan. The free message
+has the same budget as the other data inputs, and all ports stand on the
+partition's south edge, the free message between the command and the
+primitive pins. The hand-off holds these budgets as one SDC a mode
+(``mcs_unpack.budget.func.sdc``, ``mcs_unpack.budget.shift.sdc``) with a line
+for each port bit. The table below is written from the same figures. "Top"
+and "Partition" are the two shares of the period, and "Hold" the assumption at
+the boundary.
 
 .. include:: generated/partition_budget.rst
 

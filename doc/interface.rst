@@ -200,7 +200,9 @@ Bits       Field
 
 A placed cluster's pages are requested in increasing order, page k of the run
 at address cluster ID + k. Allocations are requested in the order in which
-they were placed. A tag is used only while it is not outstanding, and it stays
+they were placed. When a cluster's last reference is released before every
+page of its run has been requested, the pages not yet requested are not
+requested at all. A tag is used only while it is not outstanding, and it stays
 outstanding from its request until its fourth beat has been received. The
 number of outstanding tags can be read in ``TAGS``.
 
@@ -216,11 +218,13 @@ the round trip is covered by the tags, as given in the Cheboygan-MCS
 specification, section "Tag coverage".
 
 A beat whose tag is not outstanding is dropped and counted in ``DROPPED``. So
-is every beat that arrives during the quiet time after a core reset. A dropped
-beat writes no staging line, no header and no page-valid bit. Every beat owed
-for a request transferred before a core reset must arrive before the quiet
-time after that reset ends, so ``QUIET`` must exceed the memory's longest time
-from a request to its last beat.
+is every beat that arrives during the quiet time after a core reset. The beats
+of a request whose cluster has been freed while the request was outstanding
+are also dropped, but not counted, and its tag stays outstanding until the
+fourth of them. A dropped beat writes no staging line, no header and no
+page-valid bit. Every beat owed for a request transferred before a core reset
+must arrive before the quiet time after that reset ends, so ``QUIET`` must
+exceed the memory's longest time from a request to its last beat.
 
 Cluster image
 =============
@@ -340,9 +344,11 @@ are ignored, except as stated for ``DROPPED``.
      - ``DROPPED``
      - RO, write clears
      - 0 (core)
-     - Fill beats dropped since the core reset. A write of any value clears
-       it, and a beat dropped in the cycle of the write is kept, so the count
-       then reads 1.
+     - Fill beats dropped since the core reset because their tag was not
+       outstanding or they arrived in the quiet time. Beats of a freed
+       cluster's requests are dropped without being counted. A write of any
+       value clears it, and a beat dropped in the cycle of the write is kept,
+       so the count then reads 1.
    * - 0x00C
      - ``REFS``
      - RO
@@ -426,6 +432,18 @@ from a flop.
      - 1
      - out
      - One-cycle pulse for each command that leaves the partition's queue
+   * - ``free_valid``
+     - 1
+     - in
+     - A run of this partition is freed, one cycle per run
+   * - ``free_base``
+     - 7
+     - in
+     - First page of the freed run, one bus shared by the four partitions
+   * - ``free_last``
+     - 7
+     - in
+     - Last page of the freed run, shared like ``free_base``
    * - ``po_valid``
      - 1
      - out
@@ -475,6 +493,25 @@ pulse, so the partition's four-entry queue never overflows. Fill lines have no
 ready, and the partition writes one in every cycle in which ``fw_valid`` is
 high.
 
+A command can arrive before the fill lines of its run. The partition reads a
+line of the run only once it has written that line since the last free of
+its page, so no order between commands and fill lines is needed. The top sends a
+command whose run is not yet filled only while the partition has all four
+credits back, so that the command is the next to start.
+
+The top sends one free message for every run of the partition whose last
+reference has been released, in the cycle after that release's update, with
+``free_valid`` high for one cycle and ``free_base`` and ``free_last`` naming
+the run's first and last pages. The partition registers the
+message at the edge at which ``free_valid`` is high and marks every line of
+those pages as not written at the next edge. A fill line of the freed run can
+still be at the partition's pins in the cycle of the message. It is written at
+the edge of the clear, where the clear wins, so the line is left unmarked.
+No fill line of the freed run comes later, because the top drops the beats
+still owed for it. The clear comes before any command or fill line of a
+run placed later on those pages, as the Cheboygan-MCS specification gives in
+section "Freeing a run". A core reset marks every line as not written.
+
 The partition handles its commands in order. Each yields its primitives with
 ``po_last`` on the last, and one release, also in command order. The release
 may come before the last primitive has left, since it is sent after the
@@ -499,10 +536,19 @@ Bits       Field
 When [12] is clear the partition takes the widths from its copy of the first
 lines of the last four pages filled into it, or else reads the header line
 itself, while the command waits at the head of its queue if the descriptor
-read port is free, and otherwise when the command starts. Either way the
-widths are those of the staging line, so the primitives do not depend on
+read port is free, and otherwise when the command starts. A copy is used only
+while the header line of the command's base page is marked written, and the
+header read waits for that line. Either way the widths are those of the
+staging line of the command's own run, so the primitives do not depend on
 which is used. The release carries the command's residency entry on
 ``rel_entry``.
+
+The partition uses the base page and the page count to tell which lines
+belong to the run. Header, descriptor, delta and index reads of a line in
+pages [6:0] to [6:0] + [11:7] wait until the line is written. A delta or index
+line outside those pages, which only an image that breaks the image rules
+names, is read at once and gives unspecified data, so such an image still
+never hangs the streamer.
 
 Shared addresses and resources
 ==============================
@@ -538,9 +584,42 @@ statement that the order is free and what each order gives.
        not read from the macro and takes the written word instead. A slot is
        written again only after its last triangle has been read.
    * - Fill write and read on one staging pair
-     - The fill write takes the pair's port and the read waits a cycle. A read
-       never targets a line that is still being filled, because a run is read
-       only after all its pages are valid.
+     - The fill write keeps its priority, takes the pair's port and the read
+       waits a cycle. A read of a line of the command's run also waits until
+       that line is written, so it is granted from the cycle after the write
+       at the earliest. A read outside the run does not wait.
+   * - Free against a beat of the freed run looked up in the release's update
+       cycle
+     - The beat is written. Its line reaches the partition's pins with the
+       free message, and the write and the record's clear meet at one edge,
+       where the clear wins, so the line is left unmarked. A page's
+       last beat sets its page-valid bit at the edge of the allocator's clear
+       of that bit, and the clear wins there too.
+   * - Late beat of a freed cluster against the next cluster on the same
+       pages
+     - The beat is dropped. The freed cluster's outstanding tags are marked
+       orphaned in the cycle after the release, matched by residency entry,
+       and stay outstanding until their fourth beats, so none is reissued to
+       the next cluster. Their beats write no staging line, no header and no
+       page-valid bit, and are not counted in ``DROPPED``.
+   * - Free against a queued allocation of the same cluster
+     - The allocation is cancelled and later discarded without a request. An
+       allocation being issued stops, and its remaining pages are not
+       requested.
+   * - Free against the next command on the same pages
+     - The free is first. The record is cleared before the command of a run
+       placed later on those pages reaches the partition's pins, as the
+       Cheboygan-MCS specification gives in section "Freeing a run", so the
+       command never finds a line of the freed run marked written.
+   * - Header copy against a refill of its page
+     - A copy serves a command only while the header line of the command's
+       base page is marked written. The free of the old run clears the mark,
+       and the refill's header line replaces the copy and sets the mark at
+       the same edge, so a command gets the widths of its own run's header,
+       from the copy or from a header read once the line is written. A first
+       line of the freed run written at the clear edge replaces a copy but
+       leaves the mark clear, so that copy does not serve either. Each copy
+       has a valid flop that the partition's reset clears.
    * - Release against a reference to the same cluster
      - The order is free. If the reference's update comes first it hits, the
        count rises and the release only lowers it. If the release comes first

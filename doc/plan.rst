@@ -30,14 +30,14 @@ Levels
        prefetcher and fill router, dispatch, primitive merge, register port,
        four partition instances ``u_unpack0`` to ``u_unpack3``
      - 14,000
-     - 20,371
+     - 21,584
      - 3
    * - Partition
      - ``mcs_unpack``
      - Fill write, staging pool, vertex decoder, index fetch, triangle
        assembly, primitive output
      - 24,000
-     - 10,819
+     - 14,251
      - 7
 
 The partition is synthesized, placed and signed off once. The top places four
@@ -45,11 +45,13 @@ copies of its abstract in one orientation and treats them as black boxes under
 the budgets given in `Timing budgets`_. The estimates put the whole design at
 about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
 cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
-frozen RTL, with the top's partitions as black boxes. The partition's function
-is complete at 10,819 cells, and it is neither padded nor cut to reach its
-estimate. The whole design is therefore about 64,000 cells at synthesis. After
-layout (``make unpack`` and ``make top``) the partition has 14,226 cells and the
-top 34,404 after its ECO stage, about 91,000 in all (release run R27).
+release 1.1 RTL, with the top's partitions as black boxes. The partition's
+function is complete at 14,251 cells, 10,819 in release 1.0 before the record
+of written lines (see `Record of written lines`_), and it is neither padded nor
+cut to reach its estimate. The top synthesizes to 21,584 cells. In release
+1.0, after layout
+(``make unpack`` and ``make top``), the partition had 14,226 cells and the top
+34,404 after its ECO stage, about 91,000 in all (release run R27).
 
 The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
 to 41,000, twice the corrected planned sizes (10,457 measured for the
@@ -57,6 +59,9 @@ partition, about 20,500 expected for the top at 64 fetch tags). Synthesis
 settings alone move a count by half, so the figure is a ceiling. The limits
 also set outline goals on the die area: 15,650 to 16,000 um² for the partition,
 which is the 53% starting utilization, and at most 108,500 um² for the top.
+These goals are the release 1.0 outlines. The release 1.1 outlines derived in
+`Floorplan`_ exceed them, and they stay listed as open until the goals are
+derived again from the release 1.1 netlists before the release.
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
 tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32, set to
@@ -78,12 +83,15 @@ run's pages from memory.
 Fill beats return in any order of tags. The fill router writes each beat into
 the staging pool of the partition that owns the run, and the last beat of a
 page marks the page valid. The head of the lookahead queue is dispatched as a
-command to its partition when every page of its run is valid. The partition
-decodes the vertices, reads the local indices, assembles triangles and sends
-them to the top's merge, then sends a release that decrements the cluster's
-count. The merge takes primitives from the partitions in list order and drives
-the primitive port. A cluster whose count reaches zero is freed, and its pages
-return to the allocator.
+command to its partition without waiting for its pages, and the partition
+reads each staging line of the run only once its fill has been written. The
+partition decodes the vertices, reads the local indices, assembles triangles
+and sends them to the top's merge, then sends a release that decrements the
+cluster's count. The merge takes primitives from the partitions in list order
+and drives the primitive port. A cluster whose count reaches zero is freed.
+Its pages return to the allocator, the partition's record of their written
+lines is cleared, and beats of its run that are still on their way are
+dropped.
 
 Clocks, resets and modes
 ========================
@@ -299,6 +307,9 @@ write of one address in the same cycle, so the design never issues one (see
 the Cheboygan-MCS interface specification, section "Shared addresses and
 resources"). The
 single-port ``fakeram_256x128`` does a read or a write in a cycle, never both.
+The partition's record of written lines is kept in 512 flops rather than in a
+macro, because a free clears up to 128 of its lines at one edge and the
+decoder and the index fetch look up several lines in every cycle.
 
 Macro timing comes from abstract views at the typical corner only and is an
 estimate. Both macros give 218 ps from clock to output and need 50 ps of
@@ -416,10 +427,93 @@ The allocator keeps a 128-bit free-page bitmap and a 128-bit page-valid
 bitmap for each partition in flops. A search looks for the lowest run of free
 pages of the requested length, trying the partitions in turn from the one
 after the partition last chosen, and probes one partition per cycle. Runs never
-wrap past page 127. A search uses the bitmaps as they are when it starts and
-does not see runs freed during it. A release that brings a count to zero
-frees the run and clears its page-valid bits in the cycle after the release's
-update, before any later search starts.
+wrap past page 127. A search reads each partition's bitmap in the cycle in
+which it probes that partition, so it sees every run freed before it starts,
+and a run freed during it only if the run's partition is probed later. The
+wake flag covers a run that it does not see.
+
+Freeing a run
+-------------
+
+A release that brings a count to zero clears its way's valid flop in the
+update stage and loads the allocator's release registers with the run's
+partition, first page and last page. The registers are high in the next
+cycle, and at its end the run's pages are marked free and their page-valid
+bits are cleared, before any later search starts, as in release 1.0.
+
+The release registers also drive the partitions' free inputs, ``free_valid``
+of the run's partition and the ``free_base`` and ``free_last`` buses shared by
+the four partitions. These signals have no other use. The partition registers
+the message at its pins and clears its record of written lines for the run at
+the next edge (see `Record of written lines`_). Counting from the cycle S in
+which the release is in the update stage, a free and the next run placed on
+the same pages follow each other as below. R is the round trip of
+`Tag coverage`_.
+
+===========  ==================================================================
+Cycle        Event
+===========  ==================================================================
+S            Count reaches zero, way's valid flop and release registers
+             loaded at the end of the cycle, freed entry passed to the
+             prefetcher
+S + 1        Release registers and ``free_valid``, ``free_base`` and
+             ``free_last`` high, orphan marks and cancels made (see
+             `Late beats of a freed run`_), bitmaps updated at the end of the
+             cycle
+S + 2        Message in the partition's pin register, record cleared at the
+             end of the cycle, the edge of the last possible write of a line
+             of the freed run. First probe of a search started in S + 1,
+             which sees the pages free
+S + 4        Search result for a run on these pages, at the earliest
+S + 7        Placement of that run in the update stage, at the earliest
+S + 9        Its command at the partition's pins, at the earliest
+S + 10       Its first start and its first fetch request on the fetch port, at
+             the earliest
+S + 13 + R   Its first fill line written at the end of the cycle, at the
+             earliest
+===========  ==================================================================
+
+The record of the freed run is therefore clear from S + 3, before any command
+or fill write of a run placed later on those pages, and no line of the freed
+run is written after the clear.
+
+Late beats of a freed run
+-------------------------
+
+Dispatch no longer waits for the whole run, so a reference can finish its
+staging reads and be released while beats of its run are still on their way,
+or while pages of its run have not been requested yet. Such beats must not
+land in a run that is free or already given to the next cluster. The release
+that brings the count to zero therefore also passes the freed cluster's
+residency entry ``{way, set}`` to the prefetcher, which registers it. In
+S + 1 the prefetcher acts on every tag and allocation that carries that entry:
+
+* Each outstanding tag is marked orphaned, and a lookup in S + 1 already
+  treats it as orphaned.
+* Each allocation in the fetch queue is marked cancelled and is discarded
+  without a request when it reaches the head. An allocation being issued
+  stops.
+
+An orphaned tag stays outstanding until its fourth beat, so it is never
+reissued while beats are owed for it, and its reissue clears the mark. The
+fill router drops the beats of an orphaned tag, which write no staging line,
+no header and no page-valid bit. They are not counted in ``DROPPED``, which
+counts only beats whose tag is not outstanding and every beat in the quiet
+time.
+
+The match by residency entry is exact. Every tag and every queued allocation
+carries the residency entry of its run. A new cluster can take the entry only
+once the way is freed in S, at the earliest by a placement in the update stage
+of S + 1, and that placement's allocation enters the fetch queue at the end
+of S + 1. In S + 1 every tag and allocation with the entry therefore belongs
+to the freed cluster, or to an earlier holder of the entry that was freed
+before and is already marked.
+
+A beat looked up in S, before the marks, is handled as usual. Its line is
+written into the partition at the end of S + 2, the edge at which the record
+is cleared, and the clear wins (see `Record of written lines`_). A last beat
+looked up in S would set its page-valid bit at the end of S + 1, where the
+release's clear of the same bit wins.
 
 Fetch and fill
 ==============
@@ -433,7 +527,9 @@ first beat of a run's first page is the header, whose field widths the router
 also sends to the residency entry as a header write. The last beat of a page
 sets its page-valid bit and frees the tag. A beat whose tag is not
 outstanding, and every beat in the quiet time, is dropped and counted in
-``DROPPED``.
+``DROPPED``. The beats of a tag orphaned by the free of its cluster are
+dropped without being counted, and an allocation cancelled by that free makes
+no further request (see `Late beats of a freed run`_).
 
 Tag coverage
 ------------
@@ -468,7 +564,9 @@ L[0] XOR L[2] at address L[8:1] within the pair. Consecutive beats of a page
 alternate pairs through L[0], and the same beat of consecutive pages
 alternates pairs through L[2], the page's bit 0, so whole-page returns and
 beat-interleaved (round-robin) returns both spread over the two pairs. A fill
-write always takes its pair's port, and a read of that pair waits a cycle. An
+write always takes its pair's port, and a read of that pair waits a cycle. A
+read also waits until its line has been written, as given in
+`Record of written lines`_. An
 interleaving in which one partition receives the same beat number of pages
 with equal bit 0 in consecutive cycles can still hold one pair, which costs
 throughput but never data.
@@ -478,19 +576,66 @@ Dispatch, decode and merge
 
 The lookahead queue holds references in list order with their partition, run,
 field widths, tile ID, end-of-tile flag and residency entry. Its head is
-dispatched when every page of the run is valid, the top holds a command
-credit for the partition and the order queue has room, and the partition
-number is pushed to the order queue in the same cycle. A command carries the
-field widths only when the entry had them at lookup, which a fresh miss never
-does. Otherwise the partition takes the widths from a copy of bits [11:0] of
-the first line of each of the last four pages filled into it. Every fill of a
-page's first line replaces that page's copy, or the oldest copy when the page
-has none, so a copy always equals the staging line. When the copy holds no
-entry for the command's base page, the partition reads the header line
-itself. It does so while the command waits at the head of its queue, whenever
-the decoder's descriptor port is idle, and the command then starts like one
-with widths. Commands flow on four credits per partition, and ``cmd_ready``
-returns one as a one-cycle pulse when a command leaves the partition's queue.
+dispatched when the top holds a command credit for the partition and the order
+queue has room, and the partition number is pushed to the order queue in the
+same cycle. Dispatch does not wait for page validity, with one restriction. A
+head whose run still has a page without its page-valid bit goes only to a
+partition that has all four credits back, which has no command waiting in its
+queue, so the head is the next command to start there. A head whose run has
+every page valid is dispatched as in release 1.0, up to the four credits.
+Commands flow on four credits per partition, and ``cmd_ready`` returns one as
+a one-cycle pulse when a command leaves the partition's queue.
+
+A command that starts holds the decoder until its last vertex is decoded, and
+a start needs an idle decoder and a free slot. While no run in flight is
+filled, as during a stall of every fill, a partition therefore takes only the
+command that starts next. It holds the references that have started, one
+decoding and possibly one more that has finished its decode and waits for an
+index line on a later page, and one queued command. The tile list then backs
+up after the 4 references of the input queue, the 130 of the lookahead queue
+and its output registers and 2 or 3 in each partition, where release 1.0 took
+no reference into a partition before its fill. When resident clusters are
+mixed in, commands whose runs are filled still follow an unfilled one up to
+the four credits, so a partition can hold six references, two in its slots and
+four in its queue. The tile list then backs up after at most
+4 + 130 + 4 × 6 = 158 references, the same bound as with dispatch on a credit
+alone.
+
+The restriction keeps the back-up during a stall of every fill within 2 or 3
+references per partition of release 1.0, while the command that starts next
+is already in its partition when its fill arrives. Dispatch on a credit alone
+lets such a stall draw a full queue of waiting commands into every partition
+besides the ones started. The residency run's phase of a hit refused by a full
+lookahead queue sends 142 references with every fill held, and on a credit
+alone the partitions take 9 of them, so the lookahead queue is never filled
+and the phase fails.
+
+The restriction has a known cost. An unfilled head whose partition still has a
+command queued holds up dispatch to every other partition until that queue
+empties or the head's run is filled, as every unfilled head did in release
+1.0. For example, G1 and G2 have started in partition 0 and Q is queued there.
+H, a fresh one-page miss for partition 0, waits at the head until partition 0
+drains, and K behind it, resident in partition 1 with 14 triangles that each
+need three new vertices, is dispatched only once H's run is filled. K's
+triangles then wait on its decoder inside the window, where dispatch on a
+credit alone would have sent K at once. The workload loses no window cycle to
+this at seeds 1 to 24.
+
+A command carries the field widths only when the entry had them at lookup,
+which a fresh miss never does. Otherwise the partition takes the widths from a
+copy of bits [11:0] of the first line of each of the last four pages filled
+into it. Every fill of a page's first line replaces that page's copy, or the
+oldest copy when the page has none, so a copy always equals the staging line.
+A copy serves a command only while the header line of the command's base page
+(line 4 × base) is marked written in the record. The free of a run clears that
+mark, so a copy left from a freed run is never used for the next cluster
+placed on its page, and the refill's header line replaces the copy and sets
+the mark at the same edge. A copy's page and widths are not cleared, but each
+copy has a valid flop that the partition's reset clears, and a copy serves
+only while it is valid. When no copy serves the command's base page, the
+partition reads the header line itself once it is written. It does so while
+the command waits at the head of its queue, whenever the decoder's descriptor
+port is idle, and the command then starts like one with widths.
 
 The partition reads the descriptor line, decodes the packed vertex deltas at
 one vertex per cycle into slot A or B of all three vertex macros, reads the
@@ -508,13 +653,13 @@ the reference's last delta line and last index line have returned from the
 staging pool, so the release can come before the last primitive has left.
 
 A slot is freed in the cycle in which its last triangle reads the vertex
-macros, once its release has been sent and all its vertices are written. It
-is not held until that triangle leaves the partition. The next command starts
-one cycle later and writes its first vertex four cycles after its start, so
-no write meets a read of the earlier reference. With two slots, a partition
-that holds three references A, B and C back to back starts C at A's last
-triangle read and gives C's first triangle six cycles later, so B must have
-at least five triangles for the partition's output to have no gap.
+macros, once its release has been sent and all its vertices are written. It is
+not held until that triangle leaves the partition. The next command starts one
+cycle later and writes its first vertex four cycles after its start at the
+earliest, so no write meets a read of the earlier reference. With two slots, a
+partition that holds three references A, B and C back to back starts C at A's
+last triangle read and gives C's first triangle six cycles later, so B must
+have at least five triangles for the partition's output to have no gap.
 
 The merge takes primitives from the partition at the head of the order queue
 until ``po_last``, then moves to the next partition without a bubble. Its
@@ -524,6 +669,80 @@ two partitions holding dispatched references the primitive port carries one
 primitive per cycle, except where a partition's decoder falls behind, as
 given below.
 
+Record of written lines
+-----------------------
+
+Each partition keeps a record of the staging lines written in their current
+run, one flop per 256-bit line, 512 flops for the 128 pages of four lines
+(``mcs_up_record``). A line's flop is set by the partition's own fill write of
+the line, at the edge that writes the macro. The flops of every line of pages
+``free_base`` to ``free_last`` are cleared at the edge after the free message
+is registered at the partition's pins. A clear wins over a write of the same
+line at one edge. Such a write can only be a beat of the freed run looked up
+in the release's own update cycle, before the prefetcher marked its tag,
+because a run placed later on those pages writes its first line long after
+the clear (see `Freeing a run`_). The line stays unmarked, so no read takes
+its stale data, and the next run's own fill overwrites it before any read of
+that run. The partition's registered reset clears the whole record, and the
+quiet time after a core reset is unchanged.
+
+A staging read waits until its line is marked written. A read that waits is
+not raised, and its unit asks again in every cycle. The fill write keeps its
+priority on the staging pair, so a line can be read from the cycle after its
+write at the earliest. Which reads wait:
+
+* The header read, the descriptor read and the header read-ahead for a
+  waiting command always wait, because they lie on the command's base page.
+* A delta line or index line waits only when its page lies in the command's
+  run, from the base page to the base page plus the page count minus 1, both
+  carried by the command. A line outside the run, which only an image that
+  breaks the image rules names, is read at once and returns whatever the macro
+  holds. Such an image therefore never hangs the streamer, because every line
+  of a run is filled and no other line is waited for.
+
+Commands still start in order, and a start waits only for a free slot and an
+idle decoder. The merge order and the rule for reusing a slot are unchanged.
+
+The record is kept per line because a coarser one leaves window cycles. The
+partition was synthesized with each record by the same synthesis script and
+constraints, and the workload was run at seeds 1 to 24 with the same
+dispatch rule. Cells are counted as in `Levels`_. The areas are those of the
+synthesized netlist that the floorplan reads, without and with the seven
+macros, and the die follows at 53% starting utilization as in `Floorplan`_:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 14 12 20
+
+   * - Record
+     - Cells
+     - Standard cells (um²)
+     - Netlist (um²)
+     - Die (um²)
+     - Window cycles lost at seeds 1 to 24
+   * - None, dispatch waits for page validity (release 1.0)
+     - 10,819
+     - 1,710.5
+     - 8,171.1
+     - 15,967
+     - 5, at seeds 5 (2), 11, 19 and 22
+   * - Per page, 128 flops, a page marked when its line 3 is written
+     - 12,181
+     - 1,894.8
+     - 8,355.4
+     - 16,351
+     - 4, one each at seeds 11, 18, 19 and 22
+   * - Per line, 512 flops
+     - 14,251
+     - 2,188.7
+     - 8,649.3
+     - 16,908
+     - 0
+
+The line-granular record is the only one that loses no window cycle, so it is
+used. It costs 3,432 cells and 478.2 um² of standard cells over release 1.0
+(28% more), and 2,070 cells and 293.9 um² over a page-granular record.
+
 Throughput bound
 ----------------
 
@@ -531,34 +750,47 @@ Each vertex macro has one write port and each of the three copies must hold
 every vertex, so the decoder writes at most one vertex per cycle. A reference
 whose triangles need new vertices faster than one per triangle leaves gaps in
 its own output once the output has caught up with the decoder. These gaps fall
-inside the measured window when the reference has just been dispatched.
+inside the measured window when the reference's run has just been filled.
 
-Let V be the edge at which the last beat of a reference's run is taken at the
-fill pins. The reference is dispatched at V + 3, its command is on the
-partition's pins at V + 4, and it starts at V + 5 when the decoder is free,
-reading the descriptor and first delta line. Vertex 0 is written at V + 9 and
-vertex i at V + 9 + i. A triangle whose highest vertex is i is issued at
-V + 8 + i at the earliest and is on the primitive port at V + 11 + i. The
-window of ``prim_rate_pct`` opens 16 cycles after the earliest dispatch, at
-V + 17. A triangle that waits on the decoder leaves a gap in the cycle before
-it, at V + 10 + i or later, which lies in the window when i is 7 or more.
+Let V be the cycle in which the last beat of a one-page reference's run is at
+the fill pins, with the four beats in consecutive cycles and the command
+already waiting at the head of its partition's queue. A line is written at the
+end of the third cycle after its beat is at the pins. The header line (beat 0,
+at the pins in cycle V − 3) is therefore written at the end of V, and the
+widths come at V + 1 from the header read or from the copy. The descriptor is
+read at V + 2 and the first delta line at V + 3. Vertex 0 is written at V + 7
+and vertex i at V + 7 + i. A triangle whose highest vertex is i is issued at
+V + 6 + i at the earliest and is on the primitive port at V + 9 + i, so the
+first triangle, whose highest vertex is 2, is issued at V + 8. The window of
+``prim_rate_pct`` opens at V + 17 (see `Verification and sign-off`_). A
+triangle that waits on the decoder leaves a gap in the cycle before it, at
+V + 8 + i or later, which lies in the window when i is 9 or more. In release
+1.0 the command started only at V + 5 and the gap reached the window from
+vertex 7.
 
-The bound follows from the memories. Dispatch waits until every page is
-valid, the command crosses registered ports, the descriptor and delta lines
-come from single-port staging macros in which a fill write takes the port
-first, and the vertex macros take one vertex per cycle. A decoder that ran
-ahead of the writes would need the vertices it is ahead by in flops beside the
-macros, up to 32 vertices of 64 bits, which is a second vertex store. Within
-the specified memories the gap therefore stays, and the workload run passes
-only at seeds whose freshly dispatched references stay below that limit.
+The same cycles, and the same gap, hold for a run of any length whose base
+page's first lines are among its last beats, for example a longer run whose
+base page returns last. A run whose base page lands earlier begins to decode
+once the first three lines of that page are written, that many cycles before
+V.
 
-The workload run measured these cases at seeds 1 to 24. Seeds 11, 19 and 22
-lose one cycle each at the same point, a freshly dispatched reference of 6
-triangles and 8 vertices. Its triangle that first needs vertex 7 follows one
-that needed vertex 5 at most, so the gap before it falls on the window's first
-cycle (V + 17). Seed 5 loses two cycles at a freshly dispatched reference of
-120 triangles whose seventh triangle needs vertex 10 right after the sixth
-needed vertex 7. Every other seed gives ``prim_rate_pct`` 100.
+A decoder that took the descriptor and delta lines from the fill data as they
+are written would gain one more cycle. It is not built, because the
+line-granular record already gives ``prim_rate_pct`` 100 at every seed.
+
+The rest of the bound follows from the fill path and the memories. A fill line
+reaches its single-port staging macro through registered ports three cycles
+after the pins, a fill write takes the macro's port first, and the vertex
+macros take one vertex per cycle. A decoder that ran ahead of the writes would
+need the vertices it is ahead by in flops beside the macros, up to 32 vertices
+of 64 bits, which is a second vertex store. Within the specified memories the
+gap therefore stays for a freshly filled reference whose base page's first
+lines are among its run's last beats and whose triangles need vertex 9 or
+above faster than one per triangle.
+
+The workload run gives ``prim_rate_pct`` 100 at every seed from 1 to 24
+(``make bench-seeds``). The figures of each seed are in the run record
+"Release 1.1: decode follows the fill".
 
 Latency
 =======
@@ -617,17 +849,19 @@ A path through a partition port gets 60% of the period (562.5 ps) on the top's
 side and 40% (375 ps) on the partition's side. The partition's constraints set
 562.5 ps as the external delay on every input and output. Both levels apply
 their own 30 ps of setup uncertainty. Every partition input is registered
-inside except ``po_ready`` and ``rel_ready``, which are the load enables of
-the partition's ``po`` output register (258 flops and the entries behind it)
-and ``rel`` output register (9 flops), and every output comes straight from a
-flop. The 375 ps therefore holds a flop's clock-to-output and output wiring,
-or an input's wiring and setup, except on the two enables. ``cmd_valid`` and
+inside except ``po_ready`` and ``rel_ready``, which are the load enables of the
+partition's ``po`` output register (258 flops and the entries behind it) and
+``rel`` output register (9 flops), and every output comes straight from a flop.
+The 375 ps therefore holds a flop's clock-to-output and output wiring, or an
+input's wiring and setup, except on the two enables. ``cmd_valid`` and
 ``fw_valid`` also pass a few gates to clock-gate enables and to the command
 queue's count, and ``po_ready`` reaches a clock-gate enable. Those gates are
 clocked about 100 ps before the registers, so these port paths have that much
-less than 375 ps. They meet after routing, where the partition's worst path
-has +39.9 ps. The top's
-562.5 ps holds the wire from the outer partitions to the middle of the top.
+less than 375 ps. They meet after routing, where the partition's worst path has
++39.9 ps (+36.8 ps in the first layout of release 1.1). ``free_valid`` is the
+load enable of the 14 flops that hold ``free_base`` and ``free_last``. The
+top's 562.5 ps holds the wire from the outer partitions to the middle of the
+top.
 
 For hold, the top's side of each partition port is credited with 20 ps of
 minimum delay, the cross-level clock skew at FF. The partition's constraints
@@ -655,9 +889,10 @@ Partition
 ---------
 
 Utilization is standard-cell area plus macro area over core area, measured on
-the synthesized netlist at the floorplan, and starts at 53%. The core is
-square, with the side sqrt((6,460.6 + N × a) / 0.53) for N cells of average
-area a, rounded to an even number of sites and rows.
+the synthesized netlist at the floorplan, and starts at 53%. The core's width
+and height are both sqrt((6,460.6 + N × a) / 0.53) for N cells of average
+area a, rounded to an even number of sites (0.054 um) and of rows (0.27 um).
+The figures below are those of the release 1.1 netlist.
 
 ==============================  ===========================  ==============
 Item                            Arithmetic                   Area (um²)
@@ -667,16 +902,24 @@ Four staging macros             4 × 1,404.5                  5,617.9
 ``fakeregfile_128x64``          8.36 × 33.6                  280.9
 Three vertex macros             3 × 280.9                    842.7
 Macros                                                       6,460.6
-Standard cells, measured        10,819 × 0.158               1,710.5
-Cells and macros                                             8,171.1
-Core side                       sqrt(8,171.1 / 0.53)         124.17
+Standard cells, measured        14,251 × 0.15358             2,188.7
+Cells and macros                                             8,649.3
+Core side                       sqrt(8,649.3 / 0.53)         127.75
+Core, rounded                   127.764 × 127.980            16,351.2
+Die, with 1.08 um margins       129.924 × 130.140            16,908.3
 ==============================  ===========================  ==============
 
 The plan assumed 24,000 cells, which gave a core of 140 um. The synthesized
-partition (``make unpack``) has 10,819 cells of 0.158 um² on average, and its
-core is 124.2 by 124.2 um at 53.0% after rounding to an even number of sites
-and rows, inside a block of 126.36 by 126.36 um with a margin of 1.08 um. The macros take 42% of the core, and the cells fill
-about 18% of the area left beside them.
+partition (``make unpack``) has 14,251 cells of 0.154 um² on average, and its
+core of 127.764 by 127.980 um (2,366 sites by 474 rows) is at 53.0%, inside a
+block of 129.924 by 130.140 um. The macros take 39% of the core, and the cells
+fill about 22% of the area left beside them. In release 1.0 the partition had
+10,819 cells and a block of 126.36 by 126.36 um (15,967 um²).
+
+The block of 16,908 um² exceeds the limits' die-area goal of 15,650 to
+16,000 um², which is the release 1.0 outline at 53%, and stays listed as open
+until the goal is derived again from the release 1.1 netlist before the
+release. The utilization of 53% does not change.
 
 The four staging macros stand along the north edge in orientations MY, R0, MY
 and R0, so that the two macros of each pair face each other with their pin
@@ -689,8 +932,12 @@ Each macro has a keep-out of 2 um. Macro pin edges are kept midway between
 pairs of M5 straps, with the pin centres between two M5 tracks, so that the
 router enters every macro pin on M4.
 
-All 612 ports are on the south edge on M5: the fill inputs in the west half,
-the primitive outputs in the east half and the clock pin in the middle.
+All 627 ports are on the south edge on M5: the fill inputs in the west half,
+the primitive outputs in the east half and the clock pin in the middle. The
+command inputs, reset and scan inputs share the region west of the clock pin.
+The region east of it holds ``cmd_ready``, the free inputs, the release
+outputs and the scan outputs, so the free inputs stand between the command
+inputs and the primitive outputs, among the release pins.
 Signals route on M1 to M6. The power straps on M5 and M6 carry the supply,
 and the partition's supply pins are its M6 straps.
 
@@ -700,22 +947,35 @@ Top
 The partitions stand in a row along the north edge in orientation R0, above
 a 45 um logic strip along the south edge and one channel. The planned figures
 assumed a 142 um partition block (the 140 um core and its margin). The
-measured ones use the 126.36 um block of the partition and are rounded up to
-the site (0.054 um) and row (0.27 um) grid, since the floorplan script takes
-the block's size from its LEF.
+measured ones use the partition's block as built and are rounded up to the
+site (0.054 um) and row (0.27 um) grid, since the floorplan script takes the
+block's size from its LEF.
 
-=======  =========================================  ==========================================
-Axis     Planned (um)                               Measured (um)
-=======  =========================================  ==========================================
-Width    4 × 142 + 3 × 12 + 2 × 6 (ends) = 616      4 × 126.36 + 3 × 12 + 2 × 10 = 561.49
-Height   9 + 45 + 142 + 9 (margins) = 205           45 + 12 + 126.36 + 8 (north margin) = 191.43
-=======  =========================================  ==========================================
+=======  ===================================  =====================================  =====================================
+Axis     Planned (um)                         Release 1.0 (um)                       Release 1.1 (um)
+=======  ===================================  =====================================  =====================================
+Width    4 × 142 + 3 × 12 + 2 × 6 = 616       4 × 126.36 + 3 × 12 + 2 × 10 = 561.49  4 × 129.924 + 3 × 12 + 2 × 10 = 575.75
+Height   9 + 45 + 142 + 9 = 205               45 + 12 + 126.36 + 8 = 191.43          45 + 12 + 130.14 + 8 = 195.21
+=======  ===================================  =====================================  =====================================
 
-The planned top was three times as wide as tall. The measured die is 561.49 by
-191.43 um (``make top``), 107,486 um² and 2.93 times as wide as tall, with a 12 um channel
-between the strip and the partitions and no margin below the strip. The partitions are placed at a step of 138.24 um, rounded
-down to the 0.432 um grid that both the sites and the M5 tracks share, so
-every partition pin lands on a top track and the channels are 11.88 um wide.
+The widths count four partitions, three channels and a margin at each end. The
+planned height counts a 9 um margin at the south and north edges, the strip and
+the partition, and the measured heights count the strip, the 12 um channel
+above it, the partition and an 8 um north margin. The planned top was three
+times as wide as tall. In release 1.0 the die was 561.49 by 191.43 um
+(``make top``), 107,486 um² and 2.93 times as wide as tall, with a 12 um
+channel between the strip and the partitions and no margin below the strip. The
+partitions are placed at a step of the block's width plus 12 um, rounded down
+to the 0.432 um grid that both the sites and the M5 tracks share, so every
+partition pin lands on a top track and no channel is wider than 12 um. The step
+was 138.24 um in release 1.0, with channels of 11.88 um, and is 141.696 um in
+release 1.1, with channels of 11.77 um.
+
+The release 1.1 die is 575.748 by 195.210 um (``make top``), 112,392 um² and
+2.95 times as wide as tall. The limits' die-area goal of at
+most 108,500 um² is the release 1.0 outline, so the release 1.1 die exceeds
+it, and the goal stays listed as open until it is derived again from the
+release 1.1 netlists before the release.
 
 The tile-list input, residency banks, lookahead queue, prefetcher, fill
 router and merge sit in the middle of the strip. The residency banks face
@@ -735,12 +995,12 @@ on M4, at every seventh track (0.336 um) from 3 um above the south edge.
 
 The strip's capacity is set by its busiest vertical cut, at the west side of
 the middle logic. Two partitions' outputs (2 × 268), their inputs (fill bus,
-command bus, enables and reset, about 340) and the register block's link to
-the core (about 65) give about 940 wires. The strip's horizontal layers M4 and
-M6 offer 937 and 703 tracks in 45 um, so the cut uses about 57% of them and
-leaves M2 to the cells. The top's 34,404 cells after its ECO stage take 4,716 um², so the
-strip's height is set by routing, not area. The router finishes with no
-violations.
+command bus, free message, enables and reset, about 355) and the register
+block's link to the core (about 65) give about 955 wires. The strip's
+horizontal layers M4 and M6 offer 937 and 703 tracks in 45 um, so the cut uses
+about 58% of them and leaves M2 to the cells. In release 1.0 the top's 34,404
+cells after its ECO stage took 4,716 um², so the strip's height is set by
+routing, not area. The router finished with no violations in release 1.0.
 
 Clock tree
 ==========
@@ -839,9 +1099,9 @@ after the first global placement, and no chain crosses clock domains.
 ===================  ==============================  ===========
 
 ``scan_out`` uses the same numbering. The partition has four chains on its
-``scan_in[3:0]`` and ``scan_out[3:0]``, and its 3,280 scan flops form four
-chains of 820 (``make unpack``). The top's chains are stitched the same way
-and balanced within one flop.
+``scan_in[3:0]`` and ``scan_out[3:0]``. In release 1.0 its 3,280 scan flops
+formed four chains of 820 (``make unpack``). The top's chains are stitched the
+same way and balanced within one flop.
 
 Verification and sign-off
 =========================
@@ -895,11 +1155,70 @@ stand. Its runs are:
 
 ``prim_rate_pct`` is the number of primitives per 100 cycles, counted over the
 cycles in which the reference at the head of the order queue and the next one
-sit in two different partitions, both dispatched with every page valid, and
-``prim_ready`` is high. Its goal is at least 100. ``hit_latency_cycles``
-must be at most 20. Every run passes on the frozen RTL in both simulators
-used by the project, with the same cycle counts, and from random and all-ones
-start states.
+sit in two different partitions, each is at least 16 cycles past its fill
+bound, and ``prim_ready`` is high. A reference's fill bound is the later of the
+cycle after the last beat of its run was at the fill pins and the second cycle
+after its tile-list transfer, taken over the reference and every one before it
+in the list. The window therefore opens 17 cycles after the last beat (V + 17
+in `Throughput bound`_). Its goal is at least 100. ``hit_latency_cycles`` must
+be at most 20. Every run passes on the frozen RTL in both simulators used by
+the project, with the same cycle counts, and from random and all-ones start
+states.
+
+Release 1.1 is checked with the testbench, reference model and run list of
+release 1.0, unchanged. All eleven runs pass on the release 1.1 RTL, and
+``make bench-seeds`` gives 100 at every seed from 1 to 24. One simulation check
+in ``mcs_top`` guards the free. Whenever the fill router sets a page-valid
+bit, the allocator's free map must show the page allocated, so no page of a
+free run receives its last beat. The check is gated by the reset pin as well
+as by the synchronized reset, because from an arbitrary start state the
+synchronized reset reaches the logic only a few edges after the pin falls. The
+partition's record has no such check, because the sign-off's netlist
+simulations start from arbitrary and all-ones states in which the partition's
+own reset is not yet known.
+
+``make check-top-mutants`` plants 24 one-line mutations in the RTL, and all 24
+are caught. Those that remove a rule of release 1.1, or that the check above
+catches, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Mutation
+     - Caught by
+   * - Late beat of a freed cluster written (the lookup ignores the orphan
+       mark)
+     - residency, by the simulation check
+   * - Beats of freed clusters counted as drops
+     - residency, ``DROPPED`` reads 268 at rest against 0
+   * - Page valid on every beat
+     - workload, by the simulation check
+   * - Unfilled command to a busy partition
+     - residency
+   * - Descriptor read before its line is written
+     - workload
+   * - Delta read before its line is written
+     - workload
+   * - Index read before its line is written
+     - workload
+   * - Header copy used without its line written
+     - workload
+
+The other 16 are mutations of release 1.0, among them "last release no longer
+wakes the head" and "released runs never freed", and all of them are caught
+again. Two rules of release 1.1 are reached by no run, so their mutations
+survive all eleven runs and are not among the planted ones:
+
+* Reads outside the run. A delta or index read outside the command's run that
+  is made to wait for its line is not seen, because no run reads a line
+  outside its run that no run has written.
+* Requests of a freed allocation. Issuing the rest of a cancelled allocation
+  is not seen, because no run frees a cluster while requests of its run are
+  still queued, which needs an image whose last pages hold none of its lines.
+
+Both stay open on the pending list, as ``outside-run-reads`` and
+``freed-allocation-requests``.
 
 Of the mutants that the sign-off mutant check leaves, five cannot be caught by
 any testbench run, because none of them changes a primitive, a request, a
@@ -1020,7 +1339,7 @@ either level.
      - Still unmeasured with the partitions' signed-off power
    * - ``prim_rate_pct``
      - at least 100
-     - 100 (workload run, seed 1), 99 at seeds 5, 11, 19 and 22 of 1 to 24
+     - 100 at every seed from 1 to 24 (``make bench-seeds``)
    * - ``hit_latency_cycles``
      - at most 20
      - 14 (latency run)
@@ -1028,7 +1347,9 @@ either level.
 Routed setup and hold slack, worst over SS and FF, is +39.9 ps and +9.0 ps in
 the partition and +42.0 ps and +9.9 ps in the top (``make unpack`` and
 ``make top``, the top with the partitions' timing views from before the
-decode-start change of the workload-seeds run record).
+decode-start change of the workload-seeds run record). The first layout of
+the release 1.1 partition gives +36.8 ps of setup and +9.9 ps of hold slack
+after routing and no DRC violation (flow figures, ``make unpack``).
 
 Measured cell counts
 ====================
@@ -1071,6 +1392,13 @@ The whole-design column counts four partitions of 10,819 cells, the count
 after the decode-start change of the workload-seeds run record (10,457 before
 it).
 
+Release 1.1 brings the partition to 14,251 cells (``make unpack-synth``) with
+the record of written lines and the gating of its staging reads. The top at
+64 tags has 21,584 cells (``make top-synth``) with the prefetcher's orphan
+marks and cancels, the free pins and the new dispatch rule. The whole design
+at synthesis is then 4 × 14,251 = 57,004 partition cells and the top's
+21,584, 78,588 in all.
+
 RTL freeze
 ==========
 
@@ -1100,3 +1428,16 @@ Verilator evaluates with the wrong bits, so every word written to slots 1 to 3
 was lost. The first fetch request then named page 00000000 ("fetch of page
 00000000 that holds no cluster" at cycle 540 of the workload run). With
 constant offsets the flattened RTL passes all eleven runs.
+
+Release 1.1 lets dispatch go ahead of the fill. The changes are the dispatch
+rule of `Dispatch, decode and merge`_, the partition's record of written lines
+and the gating of its staging reads, the free message on three new partition
+inputs (``free_valid``, ``free_base[6:0]`` and ``free_last[6:0]``) driven by
+the allocator's release registers, the prefetcher's orphan marks and cancels
+of `Late beats of a freed run`_, and the header-width copies gated by their
+header line's mark. The top's ports do not change. The reason is the check
+``make bench-seeds``, which failed in release 1.0 (pending row
+``workload-seeds``, ``prim_rate_pct`` 99 at seeds 5, 11, 19 and 22) and now
+passes at every seed from 1 to 24, as the run record "Release 1.1: decode
+follows the fill" gives. The partition synthesizes to 14,251 cells and the top
+to 21,584, as given in `Measured cell counts`_.
