@@ -58,5 +58,5 @@ reason = "the primitive format keeps bits 255 to 210 at zero"
 
 [[allow]]
 what = "unread_input"
-names = ["cmd_data[5*]", "cmd_data[6*]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]"]
-reason = "bits 63 to 50 of a command are reserved, and the page count is not needed inside the partition because the cluster image gives every line it reads"
+names = ["cmd_data[5*]", "cmd_data[6*]"]
+reason = "bits 63 to 50 of a command are reserved"

@@ -15,6 +15,10 @@ module mcs_alloc (
     input  wire [6:0]   free_base,
     input  wire [4:0]   free_count_m1,
 
+    output wire [3:0]   part_free_valid,
+    output wire [6:0]   part_free_base,
+    output wire [6:0]   part_free_last,
+
     input  wire         pv_set,
     input  wire [1:0]   pv_part,
     input  wire [6:0]   pv_page,
@@ -230,6 +234,7 @@ module mcs_alloc (
     end
 
     // runs freed by a release, applied a cycle later
+    // the release registers also drive the partitions' free pins
     always @(posedge clk_core) begin
         if (rst) begin
             release_pending <= 1'b0;
@@ -254,6 +259,10 @@ module mcs_alloc (
 
     assign commit_mask = page_range(search_base, commit_last);
     assign release_mask = page_range(release_first, release_last);
+
+    assign part_free_valid = {4{release_pending}} & (4'b0001 << release_part);
+    assign part_free_base = release_first;
+    assign part_free_last = release_last;
 
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin

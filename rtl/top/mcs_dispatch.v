@@ -26,6 +26,7 @@ module mcs_dispatch (
 
     wire [1:0]   part;
     wire         part_credit;
+    wire         part_idle;
     wire         go;
     wire [3:0]   spent;
 
@@ -37,8 +38,11 @@ module mcs_dispatch (
     assign run_base = head_data[6:0];
     assign run_end = head_data[58:52];
 
+    // a command whose run is still being filled goes only to a partition that has every credit back,
+    // so that it starts next; the partition reads each staging line only once it is written
     assign part_credit = credits[4 * part];
-    assign go = head_valid & run_valid & part_credit & ord_ready;
+    assign part_idle = credits[4 * part + 3];
+    assign go = head_valid & part_credit & ord_ready & (run_valid | part_idle);
     assign pop = go;
     assign spent = go ? (4'b0001 << part) : 4'b0000;
 

@@ -15,6 +15,7 @@ module mcs_fill (
     input  wire [8:0]   lookup_line,
     input  wire [7:0]   lookup_entry,
     input  wire         lookup_first,
+    input  wire         lookup_known,
 
     output reg  [3:0]   fw_valid,
     output reg  [8:0]   fw_line,
@@ -106,7 +107,7 @@ module mcs_fill (
         end else begin
             hdr_valid <= lookup_hit & header_beat;
             pv_set <= lookup_hit & last_beat;
-            drop_pulse <= beat_valid & !lookup_hit;
+            drop_pulse <= beat_valid & !lookup_known;
         end
     end
 

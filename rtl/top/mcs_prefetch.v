@@ -25,6 +25,10 @@ module mcs_prefetch #(
     output wire [8:0]   lookup_line,
     output wire [7:0]   lookup_entry,
     output wire         lookup_first,
+    output wire         lookup_known,
+
+    input  wire         cluster_freed,
+    input  wire [7:0]   cluster_freed_entry,
 
     output reg  [6:0]   tags_busy
 );
@@ -37,6 +41,7 @@ module mcs_prefetch #(
     reg  [1:0]   queue_rd;
     reg  [2:0]   queue_used;
     reg  [53:0]  queue_head;
+    reg  [3:0]   queue_cancel;
 
     // allocation being issued
     reg        cur_valid;
@@ -46,9 +51,16 @@ module mcs_prefetch #(
     reg [4:0]  cur_left;
     reg [7:0]  cur_entry;
     reg        cur_first;
+    reg        cur_cancel;
+
+    // cluster freed in the previous cycle
+    reg        freed_q;
+    reg [7:0]  freed_entry_q;
 
     // tag table
     reg  [FETCH_TAGS-1:0]    tag_busy;
+    reg  [FETCH_TAGS-1:0]    tag_orphan;
+    reg  [FETCH_TAGS-1:0]    orphan_now;
     reg  [1:0]               tag_beat [0:FETCH_TAGS-1];
     wire [FETCH_TAGS*18-1:0] tag_word;
 
@@ -69,12 +81,31 @@ module mcs_prefetch #(
     wire                  issue;
     wire                  cur_done;
     wire                  cur_load;
+    wire                  cur_drop;
+    wire                  head_freed;
+    wire                  hit_drop;
     reg  [FETCH_TAGS-1:0] hit_vec;
     reg  [17:0]           hit_word;
     reg  [1:0]            hit_beat;
     wire                  hit_last;
     wire                  release_tag;
     wire                  request_clk;
+
+    // a cluster freed with pages still to come keeps its tags until their beats return, and those
+    // beats are dropped, so that none lands in a run that is free or given to the next cluster
+    always @(posedge clk_core) begin
+        if (rst) begin
+            freed_q <= 1'b0;
+        end else begin
+            freed_q <= cluster_freed;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (cluster_freed) begin
+            freed_entry_q <= cluster_freed_entry;
+        end
+    end
 
     // queue control
     assign queue_push = fq_push & fq_ready;
@@ -119,6 +150,15 @@ module mcs_prefetch #(
             end
 
             assign queue_word[g*54 +: 54] = word;
+
+            // an allocation of a freed cluster that is still queued is dropped when it is reached
+            always @(posedge clk_core) begin
+                if (queue_push & (queue_wr == g)) begin
+                    queue_cancel[g] <= 1'b0;
+                end else if (freed_q & (word[7:0] == freed_entry_q)) begin
+                    queue_cancel[g] <= 1'b1;
+                end
+            end
         end
     endgenerate
 
@@ -146,11 +186,14 @@ module mcs_prefetch #(
     end
 
     // issue decision
-    assign can_issue = cur_valid & free_any & !quiet;
+    // the rest of a freed cluster's allocation is dropped without a request
+    assign cur_drop = cur_valid & (cur_cancel | (freed_q & (cur_entry == freed_entry_q)));
+    assign can_issue = cur_valid & !cur_drop & free_any & !quiet;
     assign out_free = !fetch_valid | fetch_ready;
     assign issue = can_issue & out_free;
-    assign cur_done = issue & (cur_left == 5'd0);
+    assign cur_done = (issue & (cur_left == 5'd0)) | cur_drop;
     assign cur_load = (!cur_valid | cur_done) & queue_any;
+    assign head_freed = queue_cancel[queue_rd] | (freed_q & (queue_head[7:0] == freed_entry_q));
 
     always @(posedge clk_core) begin
         if (rst) begin
@@ -173,6 +216,7 @@ module mcs_prefetch #(
             cur_page <= queue_head[19:13];
             cur_entry <= queue_head[7:0];
             cur_first <= 1'b1;
+            cur_cancel <= head_freed;
         end else if (issue) begin
             cur_addr <= cur_addr + 32'd1;
             cur_page <= cur_page + 7'd1;
@@ -217,13 +261,22 @@ module mcs_prefetch #(
         end
     end
 
-    assign lookup_hit = |hit_vec;
+    // beats of a freed cluster's tags are dropped, and only beats of no outstanding tag are counted
+    always @(*) begin
+        for (i = 0; i < FETCH_TAGS; i = i + 1) begin
+            orphan_now[i] = freed_q & tag_busy[i] & (tag_word[i*18+1 +: 8] == freed_entry_q);
+        end
+    end
+
+    assign hit_drop = |(hit_vec & (tag_orphan | orphan_now));
+    assign lookup_known = |hit_vec;
+    assign lookup_hit = lookup_known & !hit_drop;
     assign lookup_part = hit_word[17:16];
     assign lookup_line = {hit_word[15:9], hit_beat};
     assign lookup_entry = hit_word[8:1];
     assign lookup_first = hit_word[0];
     assign hit_last = hit_beat == 2'd3;
-    assign release_tag = lookup_hit & hit_last;
+    assign release_tag = lookup_known & hit_last;
 
     // tag state
     always @(posedge clk_core) begin
@@ -231,6 +284,14 @@ module mcs_prefetch #(
             tag_busy <= {FETCH_TAGS{1'b0}};
         end else begin
             tag_busy <= (tag_busy & ~(hit_vec & {FETCH_TAGS{hit_last}})) | (free_low & {FETCH_TAGS{issue}});
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            tag_orphan <= {FETCH_TAGS{1'b0}};
+        end else begin
+            tag_orphan <= (tag_orphan | orphan_now) & ~(free_low & {FETCH_TAGS{issue}});
         end
     end
 

@@ -53,6 +53,7 @@ module mcs_resid (
     output wire [1:0]   free_part,
     output wire [6:0]   free_base,
     output wire [4:0]   free_count_m1,
+    output wire [7:0]   free_entry,
 
     input  wire         laq_room,
     output wire         laq_push,
@@ -408,6 +409,7 @@ module mcs_resid (
     assign free_part = target_run[1:0];
     assign free_base = target_run[8:2];
     assign free_count_m1 = target_run[13:9];
+    assign free_entry = {s2_way, s2_set};
 
     assign ref_pop = lookup_take | place_take;
     assign ref_rewind = squash;

@@ -55,6 +55,12 @@ module mcs_resid_core (
     input  wire [31:0]  rel_entry,
     output wire [3:0]   rel_ready,
 
+    output wire         cluster_freed,
+    output wire [7:0]   cluster_freed_entry,
+    output wire [3:0]   part_free_valid,
+    output wire [6:0]   part_free_base,
+    output wire [6:0]   part_free_last,
+
     output wire         ref_accept,
     output wire         miss
 );
@@ -195,6 +201,7 @@ module mcs_resid_core (
         .free_part          (free_part),
         .free_base          (free_base),
         .free_count_m1      (free_count_m1),
+        .free_entry         (cluster_freed_entry),
         .laq_room           (laq_room),
         .laq_push           (laq_push),
         .laq_push_data      (laq_push_data),
@@ -222,6 +229,9 @@ module mcs_resid_core (
         .free_part       (free_part),
         .free_base       (free_base),
         .free_count_m1   (free_count_m1),
+        .part_free_valid (part_free_valid),
+        .part_free_base  (part_free_base),
+        .part_free_last  (part_free_last),
         .pv_set          (pv_set),
         .pv_part         (pv_part),
         .pv_page         (pv_page),
@@ -230,6 +240,8 @@ module mcs_resid_core (
         .run_end         (run_end),
         .run_valid       (run_valid)
     );
+
+    assign cluster_freed = free_valid;
 
     mcs_laq u_lookahead (
         .clk_core   (clk_core),

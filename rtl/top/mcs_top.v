@@ -92,6 +92,11 @@ module mcs_top #(
     wire [3:0]    rel_valid;
     wire [31:0]   rel_entry;
     wire [3:0]    rel_ready;
+    wire          cluster_freed;
+    wire [7:0]    cluster_freed_entry;
+    wire [3:0]    free_valid;
+    wire [6:0]    free_base;
+    wire [6:0]    free_last;
     wire [3:0]    po_valid;
     wire [3:0]    po_ready;
     wire [3:0]    po_last;
@@ -110,6 +115,7 @@ module mcs_top #(
     wire [8:0]   lookup_line;
     wire [7:0]   lookup_entry;
     wire         lookup_first;
+    wire         lookup_known;
     wire [6:0]   tags_busy;
     wire         drop_pulse;
 
@@ -206,6 +212,11 @@ module mcs_top #(
         .rel_valid    (rel_valid),
         .rel_entry    (rel_entry),
         .rel_ready    (rel_ready),
+        .cluster_freed       (cluster_freed),
+        .cluster_freed_entry (cluster_freed_entry),
+        .part_free_valid (free_valid),
+        .part_free_base  (free_base),
+        .part_free_last  (free_last),
         .ref_accept   (ref_accept),
         .miss         (miss)
     );
@@ -265,6 +276,9 @@ module mcs_top #(
         .lookup_line  (lookup_line),
         .lookup_entry (lookup_entry),
         .lookup_first (lookup_first),
+        .lookup_known (lookup_known),
+        .cluster_freed       (cluster_freed),
+        .cluster_freed_entry (cluster_freed_entry),
         .tags_busy    (tags_busy)
     );
 
@@ -283,6 +297,7 @@ module mcs_top #(
         .lookup_line  (lookup_line),
         .lookup_entry (lookup_entry),
         .lookup_first (lookup_first),
+        .lookup_known (lookup_known),
         .fw_valid     (fw_valid),
         .fw_line      (fw_line),
         .fw_data      (fw_data),
@@ -363,6 +378,9 @@ module mcs_top #(
         .cmd_valid  (cmd_valid[0]),
         .cmd_ready  (cmd_ready[0]),
         .cmd_data   (cmd_data),
+        .free_valid (free_valid[0]),
+        .free_base  (free_base),
+        .free_last  (free_last),
         .po_valid   (po_valid[0]),
         .po_ready   (po_ready[0]),
         .po_last    (po_last[0]),
@@ -384,6 +402,9 @@ module mcs_top #(
         .cmd_valid  (cmd_valid[1]),
         .cmd_ready  (cmd_ready[1]),
         .cmd_data   (cmd_data),
+        .free_valid (free_valid[1]),
+        .free_base  (free_base),
+        .free_last  (free_last),
         .po_valid   (po_valid[1]),
         .po_ready   (po_ready[1]),
         .po_last    (po_last[1]),
@@ -405,6 +426,9 @@ module mcs_top #(
         .cmd_valid  (cmd_valid[2]),
         .cmd_ready  (cmd_ready[2]),
         .cmd_data   (cmd_data),
+        .free_valid (free_valid[2]),
+        .free_base  (free_base),
+        .free_last  (free_last),
         .po_valid   (po_valid[2]),
         .po_ready   (po_ready[2]),
         .po_last    (po_last[2]),
@@ -426,6 +450,9 @@ module mcs_top #(
         .cmd_valid  (cmd_valid[3]),
         .cmd_ready  (cmd_ready[3]),
         .cmd_data   (cmd_data),
+        .free_valid (free_valid[3]),
+        .free_base  (free_base),
+        .free_last  (free_last),
         .po_valid   (po_valid[3]),
         .po_ready   (po_ready[3]),
         .po_last    (po_last[3]),
@@ -437,6 +464,15 @@ module mcs_top #(
         .scan_in    (scan_in[15:12]),
         .scan_out   (scan_out[15:12])
     );
+
+    // simulation check: no page of a free run receives its last beat
+    // it is gated by the reset pin, because from an arbitrary start state the synchronized reset
+    // reaches the logic only a few edges after the pin falls
+    always @(posedge clk_core) begin
+        if (rst_core_n & !rst_core & pv_set) begin
+            assert (!u_resid_core.u_alloc.free_map[{pv_part, pv_page}]);
+        end
+    end
 
     // top chains are stitched after placement
     assign scan_out[20:16] = 5'd0;

@@ -7,6 +7,9 @@ module mcs_unpack (
     input  wire         cmd_valid,
     output wire         cmd_ready,
     input  wire [63:0]  cmd_data,
+    input  wire         free_valid,
+    input  wire [6:0]   free_base,
+    input  wire [6:0]   free_last,
     output wire         po_valid,
     input  wire         po_ready,
     output wire         po_last,
@@ -29,11 +32,11 @@ module mcs_unpack (
     // chains are stitched after placement
     assign scan_out = 4'd0;
 
-    // scan inputs, page count and reserved command bits are not used here
-    wire unused_inputs = &{1'b0, scan_in, cmd_data[63:50], cmd_data[11:7]};
+    // scan inputs and reserved command bits are not used here
+    wire unused_inputs = &{1'b0, scan_in, cmd_data[63:50]};
 
     wire         head_valid;
-    wire [44:0]  head;
+    wire [49:0]  head;
     wire         start;
     wire         start_slot;
     wire         desc_load;
@@ -56,6 +59,9 @@ module mcs_unpack (
     wire [8:0]   write_line;
     wire         copy_hit;
     wire [11:0]  copy_widths;
+    wire [511:0] written;
+    wire         head_header_written;
+    wire [6:0]   start_last;
 
     wire [1:0]   pair_ce;
     wire [1:0]   pair_we;
@@ -94,6 +100,7 @@ module mcs_unpack (
     wire [1:0]   index_ok;
     wire [1:0]   all_written;
     wire [13:0]  slot_base;
+    wire [13:0]  slot_last;
     wire [13:0]  slot_index_line;
     wire [15:0]  slot_nt_m1;
     wire [31:0]  slot_tile;
@@ -128,7 +135,7 @@ module mcs_unpack (
         .rst        (rst),
         .scan_en    (scan_en),
         .cmd_valid  (cmd_valid),
-        .cmd_fields ({cmd_data[49:12], cmd_data[6:0]}),
+        .cmd_fields ({cmd_data[11:7], cmd_data[49:12], cmd_data[6:0]}),
         .cmd_ready  (cmd_ready),
         .pop        (start),
         .head_valid (head_valid),
@@ -192,6 +199,18 @@ module mcs_unpack (
         .rdata (pair1_rdata[255:128])
     );
 
+    // staging lines written in each run
+    mcs_up_record u_record (
+        .clk         (clk_core),
+        .rst         (rst),
+        .free_valid  (free_valid),
+        .free_base   (free_base),
+        .free_last   (free_last),
+        .write_valid (write_valid),
+        .write_line  (write_line),
+        .written     (written)
+    );
+
     // header lines as they are filled
     mcs_up_headers u_headers (
         .clk         (clk_core),
@@ -200,6 +219,7 @@ module mcs_unpack (
         .fill_line   (write_line),
         .fill_widths (pair_wdata[11:0]),
         .page        (head[6:0]),
+        .page_written (head_header_written),
         .hit         (copy_hit),
         .widths      (copy_widths)
     );
@@ -211,6 +231,10 @@ module mcs_unpack (
         .scan_en        (scan_en),
         .head_valid     (head_valid),
         .head           (head[19:0]),
+        .head_count_m1  (head[49:45]),
+        .written        (written),
+        .head_header_written (head_header_written),
+        .start_last     (start_last),
         .copy_hit       (copy_hit),
         .copy_widths    (copy_widths),
         .slot_busy      (busy),
@@ -292,6 +316,7 @@ module mcs_unpack (
         .start           (start),
         .start_slot      (start_slot),
         .head            ({head[44:20], head[6:0]}),
+        .start_last      (start_last),
         .desc_load       (desc_load),
         .desc_slot       (cur_slot),
         .desc_fields     (desc_fields),
@@ -310,6 +335,7 @@ module mcs_unpack (
         .index_ok        (index_ok),
         .all_written     (all_written),
         .slot_base       (slot_base),
+        .slot_last       (slot_last),
         .slot_index_line (slot_index_line),
         .slot_nt_m1      (slot_nt_m1),
         .slot_tile       (slot_tile),
@@ -329,6 +355,8 @@ module mcs_unpack (
         .desc_ok         (desc_ok),
         .index_ok        (index_ok),
         .slot_base       (slot_base),
+        .slot_last       (slot_last),
+        .written         (written),
         .slot_index_line (slot_index_line),
         .slot_nt_m1      (slot_nt_m1),
         .req             (index_req),

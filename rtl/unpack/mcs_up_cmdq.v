@@ -3,17 +3,17 @@ module mcs_up_cmdq (
     input  wire        rst,
     input  wire        scan_en,
     input  wire        cmd_valid,
-    input  wire [44:0] cmd_fields,
+    input  wire [49:0] cmd_fields,
     output reg         cmd_ready,
     input  wire        pop,
     output reg         head_valid,
-    output reg  [44:0] head
+    output reg  [49:0] head
 );
 
     // head register plus three entries behind it
-    reg  [44:0] entry0;
-    reg  [44:0] entry1;
-    reg  [44:0] entry2;
+    reg  [49:0] entry0;
+    reg  [49:0] entry1;
+    reg  [49:0] entry2;
     reg  [1:0]  wr_ptr;
     reg  [1:0]  rd_ptr;
     reg  [1:0]  count;
@@ -35,7 +35,7 @@ module mcs_up_cmdq (
         .gated_clk   (head_clk)
     );
 
-    wire [44:0] oldest = rd_ptr[1] ? entry2 : (rd_ptr[0] ? entry1 : entry0);
+    wire [49:0] oldest = rd_ptr[1] ? entry2 : (rd_ptr[0] ? entry1 : entry0);
 
     always @(posedge head_clk) begin
         head <= behind ? oldest : cmd_fields;

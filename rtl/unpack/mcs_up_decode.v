@@ -4,6 +4,10 @@ module mcs_up_decode (
     input  wire         scan_en,
     input  wire         head_valid,
     input  wire [19:0]  head,
+    input  wire [4:0]   head_count_m1,
+    input  wire [511:0] written,
+    output wire         head_header_written,
+    output wire [6:0]   start_last,
     input  wire         copy_hit,
     input  wire [11:0]  copy_widths,
     input  wire [1:0]   slot_busy,
@@ -41,6 +45,12 @@ module mcs_up_decode (
 
     wire [6:0]  head_base = head[6:0];
 
+    // lines of the head's base page
+    assign head_header_written = written[{head_base, 2'b00}];
+    wire head_desc_written = written[{head_base, 2'b01}];
+    wire head_delta_written = written[{head_base, 2'b10}];
+    assign start_last = head_base + {2'b00, head_count_m1};
+
     reg         early_ok;
     reg         early_back;
     reg  [11:0] early_widths;
@@ -53,6 +63,7 @@ module mcs_up_decode (
 
     reg         active;
     reg  [6:0]  cur_base;
+    reg  [6:0]  cur_last;
 
     reg         desc_pending;
     reg         desc_header;
@@ -103,6 +114,7 @@ module mcs_up_decode (
     always @(posedge clk) begin
         if (start) begin
             cur_base <= head_base;
+            cur_last <= start_last;
         end
     end
 
@@ -112,7 +124,10 @@ module mcs_up_decode (
     wire own_req = start | desc_pending;
     wire early_req = head_valid & !head_wv & !early_back & !own_req;
 
-    assign desc_req = own_req | early_req;
+    // header and descriptor lie on the base page, so they always wait for their fill
+    wire desc_written = desc_pending ? written[desc_line] : (head_wv ? head_desc_written : head_header_written);
+
+    assign desc_req = (own_req | early_req) & desc_written;
     assign desc_req_line = desc_pending ? desc_line : {head_base, 1'b0, head_wv};
     wire desc_req_hdr = start ? !head_wv : desc_header;
 
@@ -291,7 +306,11 @@ module mcs_up_decode (
     wire [2:0] lines_used = {1'b0, line_count} + {2'd0, delta_ret};
     wire delta_allowed = (delta_count == 4'd0) | (last_ok & ({delta_count, 8'd0} <= last_pos));
 
-    assign delta_req = start | (delta_active & delta_allowed & (lines_used < 3'd3));
+    // a delta line past the run's last page, from a malformed image, is read without waiting
+    wire delta_in_run = (delta_line[8:2] >= cur_base) & (delta_line[8:2] <= cur_last);
+    wire delta_written = start ? head_delta_written : (written[delta_line] | !delta_in_run);
+
+    assign delta_req = (start | (delta_active & delta_allowed & (lines_used < 3'd3))) & delta_written;
     assign delta_req_line = start ? {head_base, 2'b10} : delta_line;
 
     always @(posedge clk) begin

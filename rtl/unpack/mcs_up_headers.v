@@ -5,6 +5,7 @@ module mcs_up_headers (
     input  wire [8:0]   fill_line,
     input  wire [11:0]  fill_widths,
     input  wire [6:0]   page,
+    input  wire         page_written,
     output wire         hit,
     output wire [11:0]  widths
 );
@@ -74,7 +75,9 @@ module mcs_up_headers (
     assign found[2] = valid[2] & (page2 == page);
     assign found[3] = valid[3] & (page3 == page);
 
-    assign hit = (found != 4'd0);
+    // a copy serves only once the page's header line is written in its current run, because the free
+    // of the run clears that mark and a copy can outlive its run
+    assign hit = (found != 4'd0) & page_written;
     assign widths = ({12{found[0]}} & widths0) | ({12{found[1]}} & widths1) | ({12{found[2]}} & widths2) | ({12{found[3]}} & widths3);
 
 endmodule

@@ -6,6 +6,8 @@ module mcs_up_index (
     input  wire [1:0]   desc_ok,
     input  wire [1:0]   index_ok,
     input  wire [13:0]  slot_base,
+    input  wire [13:0]  slot_last,
+    input  wire [511:0] written,
     input  wire [13:0]  slot_index_line,
     input  wire [15:0]  slot_nt_m1,
     output wire         req,
@@ -34,6 +36,7 @@ module mcs_up_index (
     reg  [1:0]  count;
 
     wire [6:0] base = index_slot ? slot_base[13:7] : slot_base[6:0];
+    wire [6:0] last = index_slot ? slot_last[13:7] : slot_last[6:0];
     wire [6:0] first_line = index_slot ? slot_index_line[13:7] : slot_index_line[6:0];
     wire [7:0] nt_m1 = index_slot ? slot_nt_m1[15:8] : slot_nt_m1[7:0];
 
@@ -49,8 +52,12 @@ module mcs_up_index (
     wire [8:0] covered_now = active ? covered : 9'd13;
     wire final_line = (covered_now >= {1'b0, nt_m1});
 
-    assign req = (active | begin_slot) & (used < 3'd2);
+    // an index line outside the run, from a malformed image, is read without waiting
     assign req_line = active ? next_line : first_addr;
+    wire in_run = (req_line[8:2] >= base) & (req_line[8:2] <= last);
+    wire line_written = written[req_line] | !in_run;
+
+    assign req = (active | begin_slot) & (used < 3'd2) & line_written;
     assign index_done = ret & last_out;
 
     always @(posedge clk) begin

@@ -4,6 +4,7 @@ module mcs_up_slots (
     input  wire         start,
     input  wire         start_slot,
     input  wire [31:0]  head,
+    input  wire [6:0]   start_last,
     input  wire         desc_load,
     input  wire         desc_slot,
     input  wire [14:0]  desc_fields,
@@ -22,6 +23,7 @@ module mcs_up_slots (
     output wire [1:0]   index_ok,
     output wire [1:0]   all_written,
     output wire [13:0]  slot_base,
+    output wire [13:0]  slot_last,
     output wire [13:0]  slot_index_line,
     output wire [15:0]  slot_nt_m1,
     output wire [31:0]  slot_tile,
@@ -69,6 +71,7 @@ module mcs_up_slots (
             localparam [0:0] SLOT = s;
 
             reg  [6:0]  base;
+            reg  [6:0]  last;
             reg  [6:0]  index_line;
             reg  [7:0]  nt_m1;
             reg  [15:0] tile;
@@ -95,6 +98,7 @@ module mcs_up_slots (
             always @(posedge clk) begin
                 if (here_start) begin
                     base <= head[6:0];
+                    last <= start_last;
                     tile <= head[22:7];
                     eot <= head[23];
                     entry <= head[31:24];
@@ -165,6 +169,7 @@ module mcs_up_slots (
             assign all_written[s] = is_written;
             assign released[s] = is_released;
             assign slot_base[7*s +: 7] = base;
+            assign slot_last[7*s +: 7] = last;
             assign slot_index_line[7*s +: 7] = index_line;
             assign slot_nt_m1[8*s +: 8] = nt_m1;
             assign slot_tile[16*s +: 16] = tile;
