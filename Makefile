@@ -34,7 +34,7 @@ UNPACK_VIEWS := $(UNPACK_BUILD)/final
 UNPACK_LAYOUT = BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null
 
 .PHONY: unpack-synth unpack-floorplan unpack-place unpack-cts unpack-route unpack-views
-.PHONY: unpack-check unpack-picture unpack-equiv unpack-shift
+.PHONY: unpack-check unpack-picture unpack-equiv unpack-shift unpack-record-paths
 
 unpack: unpack-route unpack-views unpack-check
 unpack-synth: $(UNPACK_NETLIST)
@@ -96,6 +96,14 @@ $(UNPACK_VIEWS)/$(UNPACK).gds: $(UNPACK_VIEWS)/$(UNPACK).lef flow/common/gds.py
 
 unpack-shift: $(UNPACK_BUILD)/route.odb
 	MODE=shift $(call UNPACK_LAYOUT,route_shift,flow/common/mode.tcl)
+
+# routed paths of the record of written lines and of the free pins, at SS and FF
+unpack-record-paths: $(UNPACK_BUILD)/route.odb
+	@mkdir -p $(UNPACK_BUILD)/reports
+	for corner in SS FF; do \
+	    CORNER=$$corner $(call UNPACK_LAYOUT,record_paths_$$corner,scripts/record_paths.tcl) || exit 1; \
+	    grep -v -e '^\[INFO' -e '^read ' -e '^generated-by' $(UNPACK_BUILD)/logs/record_paths_$$corner.log > $(UNPACK_BUILD)/reports/record_paths_$$corner.rpt; \
+	done
 
 unpack-check: $(UNPACK_BUILD)/place.odb
 	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=floorplan $(PNR) scripts/check_floorplan.tcl

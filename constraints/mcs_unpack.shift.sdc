@@ -17,7 +17,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # drivers and loads
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set data_inputs [get_ports {rst_core_n fw_* cmd_valid cmd_data* po_ready rel_ready}]
+set data_inputs [get_ports {rst_core_n fw_* cmd_valid cmd_data* free_* po_ready rel_ready}]
 set data_outputs [get_ports {cmd_ready po_valid po_last po_data* rel_valid rel_entry*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs

@@ -28,6 +28,7 @@ step() {
 step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,bench,coverage,mutants --out $out/function-unpack.signoff -j $jobs
 step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants --out $out/function-top.signoff -j $jobs
 step mutants-top make check-top-mutants
+step bench-seeds make bench-seeds
 
 # hand-off checks on their bad inputs
 step handoff-faults make check-handoff-faults

@@ -168,7 +168,7 @@ place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle 
 # each half is shared out by pin count
 set fill [port_names {fw_*}]
 set west_inner [port_names {cmd_valid cmd_data* rst_core_n scan_en scan_in*}]
-set east_inner [port_names {cmd_ready rel_* scan_out*}]
+set east_inner [port_names {cmd_ready free_* rel_* scan_out*}]
 set primitives [port_names {po_*}]
 set half [expr {$middle - 3.0}]
 set fill_end [expr {2.0 + $half * [llength $fill] / double([llength $fill] + [llength $west_inner])}]
