@@ -31,7 +31,7 @@ D8 is that of the release 1.1 RTL, whose figures are in the run record
 "Release 1.1: decode follows the fill". The planted mutations are those of
 ``make check-top-mutants``, and the simulation check is the one in
 ``mcs_top`` that no page of a free run receives its last beat. The results of
-the model runs protocol_no_header_mark (a copy used without its header line's
+the model runs protocol_copy_without_mark (a copy used without its header line's
 mark) and protocol_no_orphan_drop (no orphan marks) are given in Residency
 model checking.
 
@@ -342,7 +342,7 @@ model checking.
      - workload (planted mutation "header copy used without its line
        written"), boundary (a header copy of a refilled page answers only for
        its own page), residency (a decode in partition 1 starting while the
-       next cluster there is filled), model run protocol_no_header_mark
+       next cluster there is filled), model run protocol_copy_without_mark
      - Passing in the testbench. All eleven runs pass and the mutation is
        caught. The model run's result is given in Residency model checking.
    * - R14
@@ -522,7 +522,7 @@ model checking.
 Model checking
 ==============
 
-Rows M1 to M8 are the counterexamples of the Murphi models of the residency
+Rows M1 to M12 are the counterexamples of the Murphi models of the residency
 and fill protocol and of the lookup pipeline. Each was found with one fix
 taken out of a model, and its model run reproduces it on every ``make model``.
 The model runs and their results are listed in Residency model checking, and
@@ -614,3 +614,39 @@ the testbench phases that repeat the cases are named in the table.
        model run pipeline_no_bypass
      - Passing. The testbench sends three back-to-back references to one
        cluster, not four.
+   * - M9
+     - Without the orphan marks, B (two pages, three image lines) is
+       dispatched before its run is valid, decodes, releases and is freed
+       while the last beat of its second page is still owed, and that beat
+       lands in a free page.
+     - High
+     - The orphan marks of R14.
+     - model run protocol_no_orphan_drop, residency (planted mutation "late
+       beat of a freed cluster written")
+     - Passing in R31 and in ``make model``.
+   * - M10
+     - Without the cancels, C (three pages, image ending on its second) is
+       released while its third page is still queued in the prefetcher, which
+       then requests a free page.
+     - High
+     - The cancels of R14.
+     - model run protocol_no_cancel
+     - Model passing. No testbench phase has an image whose last page holds
+       none of its lines, so the case stays on the pending list
+       (freed-allocation-requests).
+   * - M11
+     - A free that leaves the record set lets B, placed on A's freed page and
+       dispatched at once, read A's lines.
+     - High
+     - The free message of R14 clears the run in the record.
+     - model run protocol_free_keeps_record, workload
+     - Passing in R31 and in ``make model``.
+   * - M12
+     - A read outside its command's run that waits for its line, from an
+       image whose index line lies past its pages, never returns, and the
+       merge stalls.
+     - Medium
+     - The outside-run rule of R15.
+     - model run protocol_outside_read_waits
+     - Model passing. No testbench phase reaches the case, which stays on the
+       pending list (outside-run-reads).

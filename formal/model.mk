@@ -12,13 +12,17 @@ model.protocol_three_ways.source := residency_protocol
 model.protocol_three_ways.edits := WAYS=3
 model.protocol_three_ways.expect := pass
 
+model.protocol_malformed_image.source := residency_protocol
+model.protocol_malformed_image.edits := MALFORMED=true
+model.protocol_malformed_image.expect := pass
+
 model.pipeline.source := lookup_pipeline
 model.pipeline.expect := pass
 
 # the fixes taken out one at a time, each must reproduce its counterexample
 model.protocol_no_quiet_time.source := residency_protocol
 model.protocol_no_quiet_time.edits := QUIET_TIME=false
-model.protocol_no_quiet_time.expect := invariant "entry widths are its own header" failed
+model.protocol_no_quiet_time.expect := invariant "written line holds data of its own cluster" failed
 
 model.protocol_no_valid_flops.source := residency_protocol
 model.protocol_no_valid_flops.edits := VALID_FLOPS=false
@@ -31,6 +35,26 @@ model.protocol_release_passes_header.expect := header write to a free residency 
 model.protocol_lost_wake.source := residency_protocol
 model.protocol_lost_wake.edits := WAYS=3 STICKY_WAKE=false
 model.protocol_lost_wake.expect := liveness property "every accepted reference completes" violated
+
+model.protocol_no_orphan_drop.source := residency_protocol
+model.protocol_no_orphan_drop.edits := ORPHAN_DROP=false
+model.protocol_no_orphan_drop.expect := fill beat for a free page
+
+model.protocol_no_cancel.source := residency_protocol
+model.protocol_no_cancel.edits := CANCEL=false
+model.protocol_no_cancel.expect := fetch request for a free page
+
+model.protocol_free_keeps_record.source := residency_protocol
+model.protocol_free_keeps_record.edits := FREE_CLEARS_RECORD=false
+model.protocol_free_keeps_record.expect := invariant "written line holds data of its own cluster" failed
+
+model.protocol_copy_without_mark.source := residency_protocol
+model.protocol_copy_without_mark.edits := COPY_NEEDS_MARK=false
+model.protocol_copy_without_mark.expect := decode uses field widths of another cluster
+
+model.protocol_outside_read_waits.source := residency_protocol
+model.protocol_outside_read_waits.edits := MALFORMED=true OUTSIDE_READ_NO_WAIT=false
+model.protocol_outside_read_waits.expect := liveness property "every accepted reference completes" violated
 
 model.pipeline_no_squash.source := lookup_pipeline
 model.pipeline_no_squash.edits := SQUASH=0
@@ -48,8 +72,10 @@ model.pipeline_lost_wake.source := lookup_pipeline
 model.pipeline_lost_wake.edits := STICKY_WAKE=false
 model.pipeline_lost_wake.expect := liveness property "pipeline drains" violated
 
-MODEL_RUNS := protocol_two_ways protocol_three_ways pipeline \
+MODEL_RUNS := protocol_two_ways protocol_three_ways protocol_malformed_image pipeline \
   protocol_no_quiet_time protocol_no_valid_flops protocol_release_passes_header protocol_lost_wake \
+  protocol_no_orphan_drop protocol_no_cancel protocol_free_keeps_record protocol_copy_without_mark \
+  protocol_outside_read_waits \
   pipeline_no_squash pipeline_squash_on_miss pipeline_no_bypass pipeline_lost_wake
 
 .PHONY: model $(MODEL_RUNS:%=model-%)

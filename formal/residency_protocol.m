@@ -6,29 +6,38 @@ const
   MAX_RUN : 3;
   TAGS : 2;
   BEATS : 2;
-  REFERENCES : 4;
+  REFERENCES : 3;
   INPUT_DEPTH : 2;
   LOOKAHEAD_DEPTH : 2;
   FETCH_DEPTH : 1;
-  CREDITS : 1;
+  CREDITS : 2;
   HEADER_DEPTH : 4;
-  ALLOCATOR_DEPTH : WAYS + 1;
   MEMORY_DEPTH : 2;
+
+  -- cluster 0's index line lies on the page after its run
+  MALFORMED : false;
 
   -- fixes, each set to false by make model to show the failure it prevents
   QUIET_TIME : true;
   VALID_FLOPS : true;
   STICKY_WAKE : true;
   HEADER_BEFORE_RELEASE : true;
+  ORPHAN_DROP : true;
+  CANCEL : true;
+  FREE_CLEARS_RECORD : true;
+  COPY_NEEDS_MARK : true;
+  OUTSIDE_READ_NO_WAIT : true;
 
 type
   cluster_t : 0..CLUSTERS-1;
+  widths_t : 0..CLUSTERS;
   way_t : scalarset(WAYS);
   tag_t : scalarset(TAGS);
   part_t : 0..PARTS-1;
   page_t : 0..PAGES-1;
   run_t : 0..MAX_RUN-1;
   beat_t : 0..BEATS-1;
+  offset_t : 0..MAX_RUN*BEATS;
   seq_t : 0..REFERENCES;
 
   line_t : record
@@ -43,7 +52,7 @@ type
     part : part_t;
     base : page_t;
     widths_valid : boolean;
-    widths : cluster_t;
+    widths : widths_t;
     count : 0..REFERENCES;
   end;
 
@@ -59,7 +68,7 @@ type
     part : part_t;
     base : page_t;
     widths_valid : boolean;
-    widths : cluster_t;
+    widths : widths_t;
   end;
 
   allocation_t : record
@@ -68,6 +77,7 @@ type
     base : page_t;
     entry : way_t;
     issued : 0..MAX_RUN;
+    cancelled : boolean;
   end;
 
   tag_entry_t : record
@@ -77,6 +87,7 @@ type
     beat : beat_t;
     entry : way_t;
     first : boolean;
+    orphan : boolean;
   end;
 
   request_t : record
@@ -92,15 +103,7 @@ type
 
   header_t : record
     entry : way_t;
-    widths : cluster_t;
-  end;
-
-  allocator_message_t : enum { ALLOCATE, FREE };
-  allocator_request_t : record
-    kind : allocator_message_t;
-    cluster : cluster_t;
-    part : part_t;
-    base : page_t;
+    widths : widths_t;
   end;
 
   reply_t : enum { NO_REPLY, PLACED, REFUSED };
@@ -112,7 +115,7 @@ type
     entry : way_t;
     base : page_t;
     widths_valid : boolean;
-    widths : cluster_t;
+    widths : widths_t;
   end;
 
 var
@@ -131,8 +134,8 @@ var
   header_count : 0..HEADER_DEPTH;
   header_queue : array [0..HEADER_DEPTH-1] of header_t;
 
-  allocator_count : 0..ALLOCATOR_DEPTH;
-  allocator_queue : array [0..ALLOCATOR_DEPTH-1] of allocator_request_t;
+  search_valid : boolean;
+  search_cluster : cluster_t;
   reply : reply_t;
   reply_part : part_t;
   reply_base : page_t;
@@ -147,10 +150,15 @@ var
   fetch_queue : array [0..FETCH_DEPTH-1] of allocation_t;
   tags : array [tag_t] of tag_entry_t;
   memory : array [tag_t] of memory_t;
+
   staging : array [part_t] of array [page_t] of array [beat_t] of line_t;
+  written : array [part_t] of array [page_t] of array [beat_t] of boolean;
+  copies : array [part_t] of array [page_t] of line_t;
 
   command_count : array [part_t] of 0..CREDITS;
   commands : array [part_t] of array [0..CREDITS-1] of command_t;
+  active_valid : array [part_t] of boolean;
+  active : array [part_t] of command_t;
   output_valid : array [part_t] of boolean;
   output_seq : array [part_t] of seq_t;
   release_valid : array [part_t] of boolean;
@@ -166,9 +174,47 @@ begin
   return (WAYS = 2) ? c + 1 : (c + 3) / 2 + 1;
 end;
 
-function header_of(c : cluster_t) : cluster_t;
+-- cluster 1's image ends one line before its run and cluster 2's one page before it, so a last
+-- beat and a whole last page are never read
+function image_lines(c : cluster_t) : 1..MAX_RUN*BEATS;
+begin
+  if c = 0 then
+    return run_length(c) * BEATS;
+  elsif c = 1 then
+    return run_length(c) * BEATS - 1;
+  end;
+  return (run_length(c) - 1) * BEATS;
+end;
+
+-- line 0 is the header, read only by a command without field widths
+function reads(c : cluster_t; k : offset_t) : boolean;
+begin
+  return (k >= 1 & k < image_lines(c)) | (MALFORMED & c = 0 & k = run_length(0) * BEATS);
+end;
+
+function in_run(c : cluster_t; k : offset_t) : boolean;
+begin
+  return k / BEATS < run_length(c);
+end;
+
+-- line addresses wrap at the top of the pool
+function line_page(b : page_t; k : offset_t) : page_t;
+begin
+  return (b + k / BEATS) % PAGES;
+end;
+
+function header_of(c : cluster_t) : widths_t;
 begin
   return c;
+end;
+
+-- a line that is not a header gives widths of no cluster
+function widths_in(l : line_t) : widths_t;
+begin
+  if l.index = 0 & l.beat = 0 then
+    return header_of(l.cluster);
+  end;
+  return CLUSTERS;
 end;
 
 function run_free(p : part_t; b : page_t; n : 1..MAX_RUN) : boolean;
@@ -224,11 +270,39 @@ begin
         n := n + 1;
       end;
     end;
+    if active_valid[p] & active[p].entry = w then
+      n := n + 1;
+    end;
     if release_valid[p] & release_entry[p] = w then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- resident entries and a placement not yet taken
+function owners(p : part_t; g : page_t) : 0..WAYS+1;
+var n : 0..WAYS+1;
+begin
+  n := 0;
+  for w : way_t do
+    if entries[w].valid & entries[w].part = p & entries[w].base <= g
+       & g < entries[w].base + run_length(entries[w].cluster) then
+      n := n + 1;
+    end;
+  end;
+  if reply = PLACED & reply_part = p & reply_base <= g
+     & g < reply_base + run_length(input_queue[0].cluster) then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function line_ready(p : part_t; c : cluster_t; b : page_t; k : offset_t) : boolean;
+begin
+  return !reads(c, k)
+         | (OUTSIDE_READ_NO_WAIT & !in_run(c, k))
+         | written[p][line_page(b, k)][k % BEATS];
 end;
 
 procedure pop_input();
@@ -262,29 +336,6 @@ begin
   end;
   undefine header_queue[header_count - 1];
   header_count := header_count - 1;
-end;
-
-procedure pop_allocator();
-begin
-  for i := 0 to ALLOCATOR_DEPTH - 1 do
-    if i + 1 < allocator_count then
-      allocator_queue[i] := allocator_queue[i + 1];
-    end;
-  end;
-  undefine allocator_queue[allocator_count - 1];
-  allocator_count := allocator_count - 1;
-end;
-
-procedure push_allocator(kind : allocator_message_t; c : cluster_t; p : part_t; b : page_t);
-begin
-  assert allocator_count < ALLOCATOR_DEPTH "allocator queue overflow";
-  allocator_queue[allocator_count].kind := kind;
-  allocator_queue[allocator_count].cluster := c;
-  if kind = FREE then
-    allocator_queue[allocator_count].part := p;
-    allocator_queue[allocator_count].base := b;
-  end;
-  allocator_count := allocator_count + 1;
 end;
 
 procedure pop_fetch();
@@ -336,6 +387,7 @@ begin
   order_count := order_count - 1;
 end;
 
+-- the old data stays in the macros, and an undefined line stands for it
 procedure free_run(p : part_t; b : page_t; n : 1..MAX_RUN);
 begin
   for k := 0 to n - 1 do
@@ -345,6 +397,11 @@ begin
     free_pages[p][b + k] := true;
     page_valid[p][b + k] := false;
     undefine staging[p][b + k];
+    if FREE_CLEARS_RECORD then
+      for beat : beat_t do
+        written[p][b + k][beat] := false;
+      end;
+    end;
   end;
 end;
 
@@ -365,8 +422,8 @@ begin
   end;
   header_count := 0;
   undefine header_queue;
-  allocator_count := 0;
-  undefine allocator_queue;
+  search_valid := false;
+  undefine search_cluster;
   reply := NO_REPLY;
   undefine reply_part;
   undefine reply_base;
@@ -375,6 +432,9 @@ begin
     for g : page_t do
       free_pages[p][g] := true;
       page_valid[p][g] := false;
+      for b : beat_t do
+        written[p][g][b] := false;
+      end;
     end;
   end;
   lookahead_count := 0;
@@ -388,10 +448,14 @@ begin
     undefine tags[t].beat;
     undefine tags[t].entry;
     undefine tags[t].first;
+    undefine tags[t].orphan;
   end;
   undefine staging;
+  undefine copies;
   for p : part_t do
     command_count[p] := 0;
+    active_valid[p] := false;
+    undefine active[p];
     output_valid[p] := false;
     undefine output_seq[p];
     release_valid[p] := false;
@@ -459,7 +523,9 @@ begin
   elsif !free_way_exists() then
     core_state := SLEEPING;
   elsif lookahead_count < LOOKAHEAD_DEPTH & fetch_count < FETCH_DEPTH then
-    push_allocator(ALLOCATE, c, 0, 0);
+    assert !search_valid "second search while one is open";
+    search_valid := true;
+    search_cluster := c;
     core_state := SEARCHING;
   end;
 end;
@@ -499,6 +565,7 @@ ruleset w : way_t do
       fetch_queue[fetch_count].base := reply_base;
       fetch_queue[fetch_count].entry := w;
       fetch_queue[fetch_count].issued := 0;
+      fetch_queue[fetch_count].cancelled := false;
       fetch_count := fetch_count + 1;
 
       pop_input();
@@ -537,6 +604,8 @@ begin
   pop_header();
 end;
 
+-- the last release frees the way and the run, and in the same step the prefetcher marks the
+-- cluster's tags orphaned and cancels its queued allocation
 ruleset p : part_t do
   rule "release"
     release_valid[p] & !(HEADER_BEFORE_RELEASE & header_pending(release_entry[p]))
@@ -549,7 +618,22 @@ ruleset p : part_t do
     end;
     entries[w].count := entries[w].count - 1;
     if entries[w].count = 0 then
-      push_allocator(FREE, entries[w].cluster, entries[w].part, entries[w].base);
+      cover "run released before its last beat"
+        !run_valid(entries[w].part, entries[w].base, run_length(entries[w].cluster));
+      free_run(entries[w].part, entries[w].base, run_length(entries[w].cluster));
+
+      for t : tag_t do
+        if tags[t].busy & tags[t].entry = w then
+          tags[t].orphan := true;
+        end;
+      end;
+      for i := 0 to FETCH_DEPTH - 1 do
+        if CANCEL & i < fetch_count & fetch_queue[i].entry = w then
+          cover "queued allocation cancelled" true;
+          fetch_queue[i].cancelled := true;
+        end;
+      end;
+
       entries[w].valid := false;
       undefine entries[w].cluster;
       undefine entries[w].part;
@@ -568,58 +652,66 @@ end;
 
 -- allocator
 
-rule "allocator"
-  allocator_count > 0 & reply = NO_REPLY
+rule "allocator search"
+  search_valid & reply = NO_REPLY
 ==>
 var n : 1..MAX_RUN;
     p : part_t;
     found : boolean;
 begin
-  n := run_length(allocator_queue[0].cluster);
-  if allocator_queue[0].kind = FREE then
-    free_run(allocator_queue[0].part, allocator_queue[0].base, n);
-  else
-    found := false;
-    for i := 1 to PARTS do
-      if !found then
-        p := (last_part + i) % PARTS;
-        for b : page_t do
-          if !found & run_free(p, b, n) then
-            found := true;
-            reply_part := p;
-            reply_base := b;
-          end;
+  n := run_length(search_cluster);
+  found := false;
+  for i := 1 to PARTS do
+    if !found then
+      p := (last_part + i) % PARTS;
+      for b : page_t do
+        if !found & run_free(p, b, n) then
+          found := true;
+          reply_part := p;
+          reply_base := b;
         end;
       end;
     end;
-    if found then
-      for k := 0 to n - 1 do
-        free_pages[reply_part][reply_base + k] := false;
-      end;
-      last_part := reply_part;
-      reply := PLACED;
-    else
-      reply := REFUSED;
-    end;
   end;
-  pop_allocator();
+  if found then
+    for k := 0 to n - 1 do
+      free_pages[reply_part][reply_base + k] := false;
+    end;
+    last_part := reply_part;
+    reply := PLACED;
+  else
+    reply := REFUSED;
+  end;
+  search_valid := false;
+  undefine search_cluster;
 end;
 
 -- prefetch and memory
 
+rule "cancelled allocation dropped"
+  fetch_count > 0 & fetch_queue[0].cancelled
+==>
+begin
+  pop_fetch();
+end;
+
 ruleset t : tag_t do
   rule "fetch request"
-    fetch_count > 0 & !quiet & !tags[t].busy
+    fetch_count > 0 & !fetch_queue[0].cancelled & !quiet & !tags[t].busy
   ==>
   var i : run_t;
   begin
     i := fetch_queue[0].issued;
+    if free_pages[fetch_queue[0].part][fetch_queue[0].base + i] then
+      error "fetch request for a free page";
+    end;
     tags[t].busy := true;
     tags[t].part := fetch_queue[0].part;
     tags[t].page := fetch_queue[0].base + i;
     tags[t].beat := 0;
     tags[t].entry := fetch_queue[0].entry;
     tags[t].first := i = 0;
+    tags[t].orphan := false;
 
     assert memory[t].count < MEMORY_DEPTH "memory holds too many requests for one tag";
     memory[t].queue[memory[t].count].cluster := fetch_queue[0].cluster;
@@ -659,6 +751,19 @@ ruleset t : tag_t do
       if QUIET_TIME then
         error "fill beat for a tag that is not outstanding";
       end;
+    elsif ORPHAN_DROP & tags[t].orphan then
+      cover "beat of a freed cluster dropped" true;
+      if tags[t].beat = BEATS - 1 then
+        tags[t].busy := false;
+        undefine tags[t].part;
+        undefine tags[t].page;
+        undefine tags[t].beat;
+        undefine tags[t].entry;
+        undefine tags[t].first;
+        undefine tags[t].orphan;
+      else
+        tags[t].beat := tags[t].beat + 1;
+      end;
     else
       p := tags[t].part;
       g := tags[t].page;
@@ -666,7 +771,21 @@ ruleset t : tag_t do
       if free_pages[p][g] then
         error "fill beat for a free page";
       end;
+      if written[p][g][b] then
+        error "fill write to a line that is already written";
+      end;
+      cover "beat lands while a command waits for it"
+        (active_valid[p] & active[p].base <= g
+         & g < active[p].base + run_length(active[p].cluster))
+        | exists i : 0..CREDITS-1 do
+            i < command_count[p] & commands[p][i].base <= g
+            & g < commands[p][i].base + run_length(commands[p][i].cluster)
+          end;
       staging[p][g][b] := data;
+      written[p][g][b] := true;
+      if !COPY_NEEDS_MARK & b = 0 then
+        copies[p][g] := data;
+      end;
 
       if tags[t].first & b = 0 then
         if header_count = HEADER_DEPTH then
@@ -688,6 +807,7 @@ ruleset t : tag_t do
         undefine tags[t].beat;
         undefine tags[t].entry;
         undefine tags[t].first;
+        undefine tags[t].orphan;
       else
         tags[t].beat := b + 1;
       end;
@@ -697,16 +817,19 @@ end;
 
 -- dispatch, partitions and merge
 
+-- a head whose run is not yet valid goes only to a partition with every credit back
 rule "dispatch"
-  lookahead_count > 0
-  & run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster))
-  & command_count[lookahead[0].part] < CREDITS
+  lookahead_count > 0 & command_count[lookahead[0].part] < CREDITS
+  & (run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster))
+     | command_count[lookahead[0].part] = 0)
 ==>
 var p : part_t;
     i : 0..CREDITS;
 begin
   p := lookahead[0].part;
   i := command_count[p];
+  cover "command dispatched before its run is filled"
+    !run_valid(p, lookahead[0].base, run_length(lookahead[0].cluster));
   commands[p][i].cluster := lookahead[0].cluster;
   commands[p][i].seq := lookahead[0].seq;
   commands[p][i].entry := lookahead[0].entry;
@@ -722,44 +845,76 @@ begin
 end;
 
 ruleset p : part_t do
+  -- with the mark, a copy equals the header line whenever it may be used, so only the run
+  -- without the mark keeps the copies
+  rule "widths from the copy"
+    !COPY_NEEDS_MARK & command_count[p] > 0 & !commands[p][0].widths_valid
+    & !isundefined(copies[p][commands[p][0].base].cluster)
+  ==>
+  begin
+    commands[p][0].widths_valid := true;
+    commands[p][0].widths := widths_in(copies[p][commands[p][0].base]);
+  end;
+
+  -- the start returns the command's credit, whatever the state of its run
+  rule "start"
+    command_count[p] > 0 & !active_valid[p]
+  ==>
+  begin
+    active_valid[p] := true;
+    active[p] := commands[p][0];
+    pop_command(p);
+  end;
+
   rule "decode"
-    command_count[p] > 0 & !output_valid[p] & !release_valid[p]
+    active_valid[p] & !output_valid[p] & !release_valid[p]
+    & (active[p].widths_valid | written[p][active[p].base][0])
+    & forall k : offset_t do
+        line_ready(p, active[p].cluster, active[p].base, k)
+      end
   ==>
   var c : cluster_t;
       b : page_t;
-      widths : cluster_t;
+      g : page_t;
+      widths : widths_t;
+      outside : boolean;
   begin
-    c := commands[p][0].cluster;
-    b := commands[p][0].base;
-    for k := 0 to run_length(c) - 1 do
-      for beat : beat_t do
-        if isundefined(staging[p][b + k][beat].cluster) then
-          error "decode reads a staging line that was never filled";
-        end;
-        if staging[p][b + k][beat].cluster != c
-           | staging[p][b + k][beat].index != k
-           | staging[p][b + k][beat].beat != beat then
-          error "decode reads another cluster's data";
+    c := active[p].cluster;
+    outside := false;
+    b := active[p].base;
+    for k : offset_t do
+      if reads(c, k) | (k = 0 & !active[p].widths_valid) then
+        g := line_page(b, k);
+        if !in_run(c, k) then
+          outside := true;
+        elsif isundefined(staging[p][g][k % BEATS].cluster)
+              | staging[p][g][k % BEATS].cluster != c
+              | staging[p][g][k % BEATS].index != k / BEATS
+              | staging[p][g][k % BEATS].beat != k % BEATS then
+          error "decode reads a line of another cluster";
         end;
       end;
     end;
 
-    if commands[p][0].widths_valid then
+    cover "read outside the run" !MALFORMED | outside;
+
+    if active[p].widths_valid then
       cover "command carries field widths" true;
-      widths := commands[p][0].widths;
+      widths := active[p].widths;
     else
       cover "partition reads the header line" true;
-      widths := header_of(staging[p][b][0].cluster);
+      widths := widths_in(staging[p][b][0]);
     end;
     if widths != header_of(c) then
       error "decode uses field widths of another cluster";
     end;
 
     output_valid[p] := true;
-    output_seq[p] := commands[p][0].seq;
+    output_seq[p] := active[p].seq;
     release_valid[p] := true;
-    release_entry[p] := commands[p][0].entry;
-    pop_command(p);
+    release_entry[p] := active[p].entry;
+    active_valid[p] := false;
+    undefine active[p];
   end;
 end;
 
@@ -807,9 +962,6 @@ end;
 cover "release waits for its header write"
   exists p : part_t do release_valid[p] & header_pending(release_entry[p]) end;
 
-cover "release frees a run during a search"
-  core_state = SEARCHING & allocator_count > 1;
-
 cover "miss finds a full set"
   WAYS = 3 | (core_state = SLEEPING & !free_way_exists());
 
@@ -817,16 +969,29 @@ cover "allocator finds no run"
   WAYS = 2 | reply = REFUSED;
 
 cover "two partitions hold commands"
-  forall p : part_t do command_count[p] > 0 end;
+  forall p : part_t do command_count[p] > 0 | active_valid[p] end;
+
+cover "command waits behind one that waits for its fill"
+  exists p : part_t do
+    active_valid[p] & command_count[p] > 0 & !output_valid[p] & !release_valid[p]
+    & !written[p][active[p].base][0]
+  end;
+
+cover "unfilled head waits for a partition with a command queued"
+  lookahead_count > 0 & command_count[lookahead[0].part] > 0
+  & command_count[lookahead[0].part] < CREDITS
+  & !run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster));
+
+cover "orphaned tag while its page is given to another cluster"
+  exists t : tag_t do
+    tags[t].busy & tags[t].orphan & !free_pages[tags[t].part][tags[t].page]
+  end;
 
 -- ownership
 
 invariant "no page owned by two clusters"
-  forall v : way_t do forall w : way_t do
-    (v != w & entries[v].valid & entries[w].valid & entries[v].part = entries[w].part)
-    ->
-    (entries[v].base + run_length(entries[v].cluster) <= entries[w].base
-     | entries[w].base + run_length(entries[w].cluster) <= entries[v].base)
+  forall p : part_t do forall g : page_t do
+    owners(p, g) <= 1
   end end;
 
 invariant "no cluster in two entries"
@@ -842,20 +1007,43 @@ invariant "resident run is allocated"
       end
   end;
 
+invariant "no page leaks"
+  forall p : part_t do forall g : page_t do
+    !free_pages[p][g] -> owners(p, g) > 0
+  end end;
+
 invariant "page valid only on an allocated page"
   forall p : part_t do forall g : page_t do
     page_valid[p][g] -> !free_pages[p][g]
   end end;
+
+invariant "valid page has every line written"
+  forall p : part_t do forall g : page_t do
+    page_valid[p][g] -> forall b : beat_t do written[p][g][b] end
+  end end;
+
+invariant "tag that is not orphaned belongs to a resident run"
+  forall t : tag_t do
+    (tags[t].busy & !tags[t].orphan) ->
+      (entries[tags[t].entry].valid & entries[tags[t].entry].part = tags[t].part
+       & entries[tags[t].entry].base <= tags[t].page
+       & tags[t].page < entries[tags[t].entry].base + run_length(entries[tags[t].entry].cluster))
+  end;
 
 invariant "no reference to a freed entry"
   (forall i : 0..LOOKAHEAD_DEPTH-1 do
      i < lookahead_count ->
        (entries[lookahead[i].entry].valid & entries[lookahead[i].entry].cluster = lookahead[i].cluster)
    end)
-  & (forall p : part_t do forall i : 0..CREDITS-1 do
-     i < command_count[p] ->
-       (entries[commands[p][i].entry].valid & entries[commands[p][i].entry].cluster = commands[p][i].cluster)
-   end end);
+  & (forall p : part_t do
+       (forall i : 0..CREDITS-1 do
+          i < command_count[p] ->
+            (entries[commands[p][i].entry].valid
+             & entries[commands[p][i].entry].cluster = commands[p][i].cluster)
+        end)
+       & (active_valid[p] ->
+            (entries[active[p].entry].valid & entries[active[p].entry].cluster = active[p].cluster))
+     end);
 
 invariant "count equals outstanding references"
   forall w : way_t do
@@ -864,11 +1052,11 @@ invariant "count equals outstanding references"
 
 -- data
 
-invariant "valid page holds its own cluster's data"
+invariant "written line holds data of its own cluster"
   forall w : way_t do
     entries[w].valid ->
       forall k : run_t do forall b : beat_t do
-        (k < run_length(entries[w].cluster) & page_valid[entries[w].part][entries[w].base + k])
+        (k < run_length(entries[w].cluster) & written[entries[w].part][entries[w].base + k][b])
         ->
         (!isundefined(staging[entries[w].part][entries[w].base + k][b].cluster)
          & staging[entries[w].part][entries[w].base + k][b].cluster = entries[w].cluster
@@ -886,8 +1074,10 @@ invariant "entry widths are its own header"
 
 liveness "every accepted reference completes"
   sent = REFERENCES & input_count = 0 & core_state = IDLE & lookahead_count = 0
-  & order_count = 0 & header_count = 0 & allocator_count = 0 & fetch_count = 0
-  & (forall p : part_t do command_count[p] = 0 & !output_valid[p] & !release_valid[p] end)
+  & order_count = 0 & header_count = 0 & !search_valid & fetch_count = 0
+  & (forall p : part_t do
+       command_count[p] = 0 & !active_valid[p] & !output_valid[p] & !release_valid[p]
+     end)
   & (forall t : tag_t do !tags[t].busy & memory[t].count = 0 end)
   & (forall w : way_t do !entries[w].valid end)
   & !quiet;
