@@ -27,13 +27,10 @@ project's checks (``make check-four-state``, ``make check-scan-shift``,
 frozen RTL or what is still open, and name the run of `runs/` that gives
 each figure. Run R27 is the release run, ``make signoff handoff`` with
 ``--release`` from a fresh clone of commit 2b41466. The status of rows R13 to
-D8 is that of the release 1.1 RTL, whose figures are in the run record
-"Release 1.1: decode follows the fill". The planted mutations are those of
+D8 is that of the release 1.1 candidate, run R31 on commit b112827, whose
+figures are in the run record "Release 1.1: decode follows the fill". The planted mutations are those of
 ``make check-top-mutants``, and the simulation check is the one in
-``mcs_top`` that no page of a free run receives its last beat. The results of
-the model runs protocol_copy_without_mark (a copy used without its header line's
-mark) and protocol_no_orphan_drop (no orphan marks) are given in Residency
-model checking.
+``mcs_top`` that no page of a free run receives its last beat. The model runs of release 1.1 are rows M9 to M12 below.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +341,8 @@ model checking.
        its own page), residency (a decode in partition 1 starting while the
        next cluster there is filled), model run protocol_copy_without_mark
      - Passing in the testbench. All eleven runs pass and the mutation is
-       caught. The model run's result is given in Residency model checking.
+       caught, and the model run protocol_copy_without_mark reproduces its
+       counterexample.
    * - R14
      - A reference finishes its reads while trailing beats of its run's last
        page are still on their way, and its release frees the run. The late
@@ -364,7 +362,8 @@ model checking.
        freed cluster written", caught by the simulation check, and "beats of
        freed clusters counted as drops"), model run protocol_no_orphan_drop
      - Passing in the testbench, and both mutations are caught. The model
-       run's result is given in Residency model checking. No run frees a
+       runs protocol_no_orphan_drop and protocol_no_cancel reproduce their
+       counterexamples (rows M9 and M10). No run frees a
        cluster while requests of its run are still queued, so the mutation
        that keeps issuing them survives all eleven runs and is not planted.
        That case stays on the pending list (freed-allocation-requests).
@@ -508,8 +507,7 @@ model checking.
        header line is marked written. The specification now states it.
      - The sign-off's netlist simulations from all-ones and random starts,
        ``make check-four-state``
-     - Stated. These checks of the release 1.1 netlists come with its
-       sign-off run.
+     - Passing in R31 (gatesim 22 of 22 at both levels, four-state run).
    * - D8
      - The throughput bound named a one-page run only, but its gap also
        applies to a longer run whose base page returns last.

@@ -1220,7 +1220,26 @@ survive all eleven runs and are not among the planted ones:
 Both stay open on the pending list, as ``outside-run-reads`` and
 ``freed-allocation-requests``.
 
-Of the mutants that the sign-off mutant check leaves, five cannot be caught by
+In the release 1.1 candidate run R31 the partition's draw catches 24 of 30
+mutants (80%, against the bar of 85%), which stays open on the pending list.
+Its six survivors are single-line changes inside the record of written lines
+(one line's set term without the write enable, with bit 8 of the line
+inverted or with its compare inverted, and one line's clear bound with bit 1
+of the last page inverted), one bit of a header copy's page stuck at 1, and
+the lower bound of the outside-run test for delta lines. The released
+testbench reaches none of them at random seeds 3 to 8, workload seeds 2 and 3
+or seed 2 of residency, boundary and fetch. Each needs a phase in which a read
+meets the fill of that very line, or a malformed image. The top's draw catches
+28 of 30 and 17 of 20 in control logic. Its survivors are one bit of the
+dispatch head's run check (``run_filled[3]`` inverted, which only changes
+when an unfilled command of partition 3 may leave), ``wait_laq`` inverted and
+the reset of the decoder's ``cur_slot`` as in release 1.0, the decoder's
+``first_vertex`` term as in release 1.0, and the reset of the header copies'
+victim pointer in ``u_unpack2``, which picks which copy a new page replaces
+and no primitive shows. No log comparison was made for the release 1.1
+survivors.
+
+Of the mutants that the sign-off mutant check left in release 1.0, five cannot be caught by
 any testbench run, because none of them changes a primitive, a request, a
 register value or a cycle that this specification fixes. With each of them planted in a copy of
 the RTL, the logs of all eleven runs are identical to those of the RTL, every
@@ -1307,8 +1326,9 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
 against this floorplan and the scan plan. The targets that these check, and
-the figures measured so far, are below. No sign-off run has completed yet at
-either level.
+the figures of the release 1.1 candidate run R31 (commit b112827), are
+below. Release 1.0's figures, from run R27, are in the run record "Release
+1.0".
 
 .. list-table::
    :header-rows: 1
@@ -1319,24 +1339,25 @@ either level.
      - Measured
    * - Insertion delay
      - 595 ps at SS with derate
-     - 362.5 ps at the top's clock tree stage. 375 ps in flat timing on the
-       previous partition layout.
+     - 349.6 ps in flat timing (partition 180 ps, top 316 ps at sign-off)
    * - Skew across both levels
      - 100 ps, instances within 20 ps
-     - 29 ps, instances within 10.4 ps, flat timing on the previous
-       partition layout
+     - 32.5 ps, instances within 7.7 ps (clock report)
+   * - Cross-level hold
+     - met at FF
+     - +22.8 ps in flat timing, +25.6 ps in the clock report
    * - Hold buffers
      - under 10% of cell area, each level
-     - 5.3% in the partition and 5.6% in the top after routing
+     - 3.2% in the partition and 5.9% in the top
    * - Utilization of the partition
      - 53% at the floorplan
-     - 53.0%
+     - 52.9%
    * - SLVT cells
      - at most 28% of cells
      - 0% at both levels
    * - Static IR drop
      - 3% per rail, 1.0% partition, 2.0% top
-     - Still unmeasured with the partitions' signed-off power
+     - 0.74% in the partition, 1.48% in the top with each partition's power
    * - ``prim_rate_pct``
      - at least 100
      - 100 at every seed from 1 to 24 (``make bench-seeds``)
@@ -1344,12 +1365,9 @@ either level.
      - at most 20
      - 14 (latency run)
 
-Routed setup and hold slack, worst over SS and FF, is +39.9 ps and +9.0 ps in
-the partition and +42.0 ps and +9.9 ps in the top (``make unpack`` and
-``make top``, the top with the partitions' timing views from before the
-decode-start change of the workload-seeds run record). The first layout of
-the release 1.1 partition gives +36.8 ps of setup and +9.9 ps of hold slack
-after routing and no DRC violation (flow figures, ``make unpack``).
+At sign-off the setup slack at SS is +43.1 ps in the partition and +44.1 ps in
+the top, and the hold slack +8.0 ps and +7.5 ps. Flat timing across both levels
+gives +31.7 ps of setup at SS and +7.4 ps of hold at FF.
 
 Measured cell counts
 ====================

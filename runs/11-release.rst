@@ -3,7 +3,7 @@ Release 1.0
 ===========
 
 R27 is the release run: ``make signoff handoff SIGNOFF_ARGS=--release`` in a
-fresh clone of commit 2b41466 (tag ``v1.0``), with its build folder empty at
+fresh clone of commit 2b41466, with its build folder empty at
 the start. It rebuilt both levels from RTL to GDS, ECO stage included, ran the
 sign-off command with ``--release`` on each level, the project's own checks,
 flat timing, the clock report and the pin-order check, and wrote the hand-off.

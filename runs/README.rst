@@ -29,7 +29,9 @@ tree at the time of the run. They landed later: the RTL of both levels in
 0be5e8c, the partition's layout scripts in 5b8a8f1, the flat timing and clock
 report scripts in 131fbbf, the top's layout scripts in 8fe4053 and the
 testbench in bcce23c. The partition RTL of 0be5e8c is the same file for file
-as the RTL that the runs before 00:31 synthesized.
+as the RTL that the runs before 00:31 synthesized. The release 1.1 inputs of
+R28 to R30 landed in 7fd4b6a (RTL) and b112827 (layout and checks); R28 and
+R29 ran earlier versions of that RTL, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +432,7 @@ as the RTL that the runs before 00:31 synthesized.
 
    * - R27
      - 06:25 to 07:31
-     - 2b41466 (v1.0)
+     - 2b41466 (release 1.0)
      - both
      - ``make signoff handoff`` with ``--release`` from a fresh clone
      - +48.4 / +52.4
@@ -445,10 +447,75 @@ as the RTL that the runs before 00:31 synthesized.
        that of R26. Own checks pass, and the hand-off wrote 32 views, all matching
        their records. 65 min 42 s. See "Release 1.0".
 
+   * - R28
+     - 23 Dec 08:43 to 08:55
+     - 91ecc00+
+     - both
+     - Route and ECO stage, first release 1.1 RTL (queue of held runs)
+     - +36.8 / +21.4
+     - 0.0
+     - +9.9 / +10.1
+     - —
+     - 0 / 0
+     - 2,805.3 / 4,836.6
+     - flow
+     - Partition 17,886 cells, die 130.032 x 130.140 um at 53%; top die
+       576.18 x 195.21 um. Record paths read at SS: +88.1 ps from the record.
+       See "Release 1.1: decode follows the fill".
+   * - R29
+     - 08:56 to 09:10
+     - 91ecc00+
+     - partition
+     - Sign-off, whole (working tree copy)
+     - +51.4
+     - —
+     - +9.7
+     - —
+     - PASS
+     - 2,805.3
+     - sign-off
+     - SIGNOFF FAIL: gatesim failed every run from the all-ones start on the
+       allocator's simulation assertion, judged before the reset had reached
+       the logic; mutants 80%; goals (die area). The assertion moved to mcs_top,
+       gated by the reset pin.
+   * - R30
+     - 09:24 to 10:15
+     - 91ecc00+
+     - both
+     - Sign-off, whole, with ``--record`` (working tree copy, orphan marks)
+     - +43.1 / +44.1
+     - —
+     - +8.0 / +7.5
+     - —
+     - PASS / PASS
+     - 2,772.4 / 4,869.0
+     - sign-off
+     - Partition: mutants 80% (not yet on the pending list), goals open.
+       Top: every check passed but levels (partition not PASS) and goals.
+   * - R31
+     - 10:35 to 11:28
+     - b112827
+     - both
+     - ``make signoff handoff`` with ``--record`` from a fresh clone
+     - +43.1 / +44.1
+     - —
+     - +8.0 / +7.5
+     - —
+     - PASS / PASS
+     - 2,772.4 / 4,869.0
+     - sign-off
+     - Release 1.1 candidate. SIGNOFF OPEN for both levels (partition: mutants
+       and goals open; top: levels and goals open); every recorded figure
+       equals R30. Own checks pass; the hand-off check failed on the stale
+       committed budget table, passed after ``make doc-tables``. 52 min 58 s.
+       See "Release 1.1: decode follows the fill".
+
 Open items
 ==========
 
-Both levels are signed off, in the release run R27 from a fresh clone of
-2b41466. One miss stays on the pending list: ``make bench-seeds`` gives 99
-primitives in 100 window cycles at workload seeds 5, 11, 19 and 22, at the
-bound that the specification derives in its section Throughput bound.
+Release 1.0 is signed off, in the release run R27 from a fresh clone of
+2b41466. The release 1.1 candidate (R31, b112827) is not: the die-area goals
+of both levels, which are the 1.0 outlines, and the partition's mutant draw
+(80% against 85%) stay on the pending list, with two release 1.1 cases that
+the released testbench cannot reach. ``make bench-seeds`` gives 100 at every
+seed from 1 to 24.

@@ -14,63 +14,83 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ## Targets and results
 
-Figures are the sign-off command's from the release run R27 on
-commit 2b41466 (tag `v1.0`) ([runs/README.rst](runs/README.rst)), `make signoff handoff`
-with `--release` from a fresh clone, unless marked "own", which are the
-project's scripts run on the same layouts in the same run.
+Figures are the sign-off command's from run R31 on commit b112827, the
+release 1.1 candidate, `make signoff handoff` with `--record` from a fresh
+clone ([runs/README.rst](runs/README.rst)), unless marked "own", which are the
+project's scripts run on the same layouts in the same run. Release 1.0
+(commit 2b41466, run R27) has its figures in the run record "Release 1.0".
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +48.4 ps setup slack | +52.4 ps | +29.3 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +6.0 ps | +10.2 ps | +9.9 ps; cross-level paths +33.4 ps at FF (+35.0 ps in the clock report) |
-| Scan shift | 10 ns | met | met | +143.5 ps setup at SS |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +44.1 ps | +31.7 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +7.5 ps | +7.4 ps; cross-level paths +22.8 ps at FF (+25.6 ps in the clock report) |
+| Scan shift | 10 ns | met | met | +179.8 ps setup at SS |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 181 ps | 330 ps | 361.8 ps |
-| Skew across both levels | 100 ps | 15.0 ps | 15.6 ps | 25.2 ps |
-| Partition latency equal across instances (own) | 20 ps | | | pins 6.4 ps, port registers and memories 6.7 ps |
-| Hold buffers (own) | under 10% of cell area | 5.3% | 7.0% | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | 316 ps | 349.6 ps |
+| Skew across both levels | 100 ps | 17.0 ps | 29.5 ps | 32.5 ps |
+| Partition latency equal across instances (own) | 20 ps | | | pins 7.3 ps, port registers and memories 7.7 ps |
+| Hold buffers (own) | under 10% of cell area | 3.2% | 5.9% | |
 | Starting utilization of the partition (own) | 53% | 53.0% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
-| Static IR drop | 1.0% partition, 2.0% top | 0.76% | 1.79% | |
-| Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | |
+| Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | |
+| Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | 100% at seeds 1 to 24 (own, `make bench-seeds`) |
 | First primitive of a resident hit | 20 cycles | 14 | 14 | |
-| Cells after synthesis | 21,000 / 41,000 | 10,819 | 20,364 | 63,640 |
-| Die area | 15,650 to 16,000 / at most 108,500 um² | 15,967 | 107,486 | |
+| Cells after synthesis | 21,000 / 41,000 | 14,251 | 21,584 | 78,588 |
+| Die area goal | 15,650 to 16,000 / at most 108,500 um² | 16,908 (open) | 112,392 (open) | |
 | DRC, LVS, routing | clean | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | 96.7%, 90% | |
-| Power on the workload | estimate | 53.4 mW | 244.0 mW with the four partitions | |
+| Mutants caught, all and control | 85%, 70% | 80% (open), 100% | 93.3%, 85% | |
+| Power on the workload | estimate | 54.3 mW | 247.7 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
 
 ## Status
 
-Release 1.0 is commit 2b41466, tagged `v1.0`. Both levels are signed off:
-`mcs_unpack` and `mcs_top` each gave SIGNOFF PASS with `--release` in run R27,
-`make signoff handoff` from a fresh clone of that commit, which took 65
-minutes 42 seconds and wrote every hand-off view with its manifest in
-`build/handoff/`.
+Release 1.0 is commit 2b41466. Both of its levels are signed off: `mcs_unpack`
+and `mcs_top` each gave SIGNOFF PASS with `--release` in run R27, and that
+commit still builds. It is the release.
 
-Both levels were rebuilt from RTL to GDS in that run, and the project's own
-checks passed on the same layouts: four-state simulation, scan shift through
-all 4 partition chains and all 21 top chains, design statistics, the 18
-planted top mutations, the hand-off checks on their bad inputs, flat timing
-of both levels in both modes at SS and FF, the clock report and the pin-order
-check.
+Commit b112827 is the release 1.1 candidate, "decode follows the fill". The
+partition reads each staging line once its fill has been written, so a command
+no longer waits at the top for its whole run, and a freed cluster's late beats
+are dropped at the fill router. The workload gives one primitive per cycle at
+every seed from 1 to 24, where release 1.0 lost 5 window cycles at seeds 5, 11,
+19 and 22. In run R31 the sign-off command gave SIGNOFF OPEN for both levels:
+every check passed except the items on the pending list below, so release 1.1
+is not signed off. The project's own checks passed on the same layouts
+(four-state simulation, scan shift through all 4 partition chains and all 21 top chains, design statistics, the 24 planted mutations, the hand-off checks on their bad inputs, flat timing of both levels in both modes at SS and FF, the clock report and the pin-order check). The run's hand-off check
+failed once, on the committed partition budget table that the new free pins
+had made stale; the integration tables were written again from R31
+(`make doc-tables`), and `make handoff` then passed with 32 views, all
+matching their records.
 
 Open, and listed in `signoff/pending`:
 
-- `workload-seeds`: `make bench-seeds` runs the workload at seeds 1 to 24, and
-  seeds 5, 11, 19 and 22 give 99 primitives in 100 window cycles (5 cycles
-  lost in all). A fresh miss whose triangles need vertex 7 or above sooner than
-  one vertex per cycle can be written leaves a gap, which no design within the
-  specified vertex memories removes (the specification, section Throughput
-  bound). Sign-off runs seed 1, which gives 100.
+- `mcs_unpack:goals:die_area_um2/max` and `mcs_top:goals:die_area_um2`: the
+  die-area goals are the release 1.0 outlines. With the record of written
+  lines (512 flops) the partition's netlist gives a die of 129.924 by
+  130.140 um (16,908 um²) at the specified 53% starting utilization, and the
+  top 575.748 by 195.210 um (112,392 um²). The goals are to be derived again
+  from the release 1.1 netlists before 1.1 can be released.
+- `mcs_unpack:mutants:all`: 24 of 30 drawn mutants caught (80%, bar 85%). The
+  six survivors are single-line changes inside the record of written lines,
+  one bit of a header copy's page, and the lower bound of the outside-run test.
+  The released testbench is held fixed for this change, and no seed of it
+  reaches them.
+- The top's `levels` check is open only because the partition's report is
+  OPEN, not PASS.
+- `outside-run-reads` and `freed-allocation-requests`: two release 1.1 rules
+  that no bench case reaches (a read outside the command's run of a line that
+  no run has written; a cluster freed while requests of its run are still
+  queued). The messages model checks both; each needs a testbench phase once
+  the testbench is opened.
 
-Known weaknesses, not on the list because no check fails on them: the
-partition's hold slack at FF is +6.0 ps; five mutants survive that no port
-shows, each with its reason in the specification's verification section;
+Known weaknesses, not on the list because no check fails on them: an
+unfilled command for a partition that still has a command queued holds up
+dispatch to the other partitions, which can cost window cycles that dispatch
+on a credit alone would not (review finding D3; no loss at seeds 1 to 24);
+the partition's hold slack at FF is +8.0 ps and the top's +7.5 ps;
 release_passes_header, a model counterexample, has no testbench phase; the
 top's SPEF is one extraction for all corners, since the kit has one RC set.
 
@@ -78,16 +98,17 @@ top's SPEF is one extraction for all corners, since the kit has one RC set.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted top mutations, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
-| `make bench-seeds` | The workload at seeds 1 to 24 (fails on the seeds above) |
+| `make bench-seeds` | The workload at seeds 1 to 24 |
 | `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
 | `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs |
 | `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
-| `make model` | The Murphi models of the residency protocol (outside CI; needs the Debian package rumur) |
+| `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI; needs the Debian package rumur) |
+| `make unpack-record-paths` | The routed paths of the partition's record of written lines and free pins at SS and FF |
 | `make pictures` | Layout pictures in `doc/images/` |
 
 The hand-off views, where make writes each and the command that builds it,
