@@ -298,6 +298,11 @@ staging macro's address +81.3 ps. The free pins have +127.3 ps of setup and
 +32.8 ps of hold. These paths touch the staging macros' abstract, typical-only
 timing and are estimates.
 
+CI (``make ci``, 12 steps, ``make bench-seeds`` among them) passed in a fresh
+clone of 581ee28 with an empty HOME in 16 minutes 32 seconds. The models ran
+outside it: ``make model`` gave 17 runs as expected in 16.5 minutes (Residency
+model checking).
+
 Not met or not checked
 ======================
 
