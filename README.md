@@ -30,7 +30,7 @@ project's scripts run on the same layouts in the same run. Release 1.0
 | Skew across both levels | 100 ps | 17.0 ps | 29.5 ps | 32.5 ps |
 | Partition latency equal across instances (own) | 20 ps | | | pins 7.3 ps, port registers and memories 7.7 ps |
 | Hold buffers (own) | under 10% of cell area | 3.2% | 5.9% | |
-| Starting utilization of the partition (own) | 53% | 53.0% | | |
+| Starting utilization of the partition (own) | 53% | 52.9% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
 | Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | |
 | Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | 100% at seeds 1 to 24 (own, `make bench-seeds`) |
