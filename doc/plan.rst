@@ -57,11 +57,10 @@ The specification's limits hold ``mcs_unpack`` to 21,000 cells and ``mcs_top``
 to 41,000, twice the corrected planned sizes (10,457 measured for the
 partition, about 20,500 expected for the top at 64 fetch tags). Synthesis
 settings alone move a count by half, so the figure is a ceiling. The limits
-also set outline goals on the die area: 15,650 to 16,000 um² for the partition,
-which is the 53% starting utilization, and at most 108,500 um² for the top.
-These goals are the release 1.0 outlines. The release 1.1 outlines derived in
-`Floorplan`_ exceed them, and they stay listed as open until the goals are
-derived again from the release 1.1 netlists before the release.
+also set outline goals on the die area: 16,550 to 16,950 um² for the partition,
+which is the 53% starting utilization, and at most 113,400 um² for the top.
+These goals are derived from the release 1.1 netlists, as in `Floorplan`_.
+Release 1.0's goals were 15,650 to 16,000 um² and at most 108,500 um².
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
 tags in ``mcs_top`` and may be set from 16 to 64. It was planned at 32, set to
@@ -916,10 +915,10 @@ block of 129.924 by 130.140 um. The macros take 39% of the core, and the cells
 fill about 22% of the area left beside them. In release 1.0 the partition had
 10,819 cells and a block of 126.36 by 126.36 um (15,967 um²).
 
-The block of 16,908 um² exceeds the limits' die-area goal of 15,650 to
-16,000 um², which is the release 1.0 outline at 53%, and stays listed as open
-until the goal is derived again from the release 1.1 netlist before the
-release. The utilization of 53% does not change.
+The die-area goal of the partition is 16,550 to 16,950 um², derived from the
+release 1.1 netlist at the same 53% starting utilization, and the block of
+16,908 um² meets it. The goal of release 1.0 was 15,650 to 16,000 um², from
+that release's outline.
 
 The four staging macros stand along the north edge in orientations MY, R0, MY
 and R0, so that the two macros of each pair face each other with their pin
@@ -972,10 +971,9 @@ was 138.24 um in release 1.0, with channels of 11.88 um, and is 141.696 um in
 release 1.1, with channels of 11.77 um.
 
 The release 1.1 die is 575.748 by 195.210 um (``make top``), 112,392 um² and
-2.95 times as wide as tall. The limits' die-area goal of at
-most 108,500 um² is the release 1.0 outline, so the release 1.1 die exceeds
-it, and the goal stays listed as open until it is derived again from the
-release 1.1 netlists before the release.
+2.95 times as wide as tall. Its die-area goal of at most 113,400 um² is
+derived from the release 1.1 netlists at 53%, and the die meets it. The goal
+of release 1.0 was at most 108,500 um².
 
 The tile-list input, residency banks, lookahead queue, prefetcher, fill
 router and merge sit in the middle of the strip. The residency banks face

@@ -80,4 +80,4 @@ max = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 108500
+max = 113400

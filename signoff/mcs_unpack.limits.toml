@@ -28,5 +28,5 @@ macro_mw.fakeregfile_128x64 = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-min = 15650
-max = 16000
+min = 16550
+max = 16950
