@@ -9,7 +9,7 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
     MACRO_MODELS="$(MACRO_MODELS)" scripts/scan_shift.sh $(CHECKS_BUILD)
 
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
-.PHONY: check-top-mutants check-handoff-faults
+.PHONY: check-top-mutants check-handoff-faults check-survivor-logs
 
 checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults
 
@@ -34,3 +34,13 @@ check-top-mutants:
 # the hand-off checks on their bad inputs from tests/cases; needs no layout
 check-handoff-faults:
 	scripts/handoff_faults.sh $(CHECKS_BUILD)/handoff-faults
+
+# after a sign-off run: every bench run with each surviving mutant of both levels' draws, compared with
+# the design as written; SIGNOFF_DIR names the run's sign-off folder
+SIGNOFF_DIR ?= build/signoff
+
+check-survivor-logs:
+	@failed=0; \
+	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_unpack/mutants designs/mcs_unpack.json || failed=1; \
+	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_top/mutants designs/mcs_top.json || failed=1; \
+	exit $$failed

@@ -1282,6 +1282,30 @@ module mcs_tb;
     record_cycle.delete();
   endfunction
 
+  // port trace for comparing runs cycle by cycle
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk_core) begin
+    if (trace) begin
+      if (tl_valid && tl_ready === 1'b1) begin
+        $display("TRACE %0d tile list %016h", cycle, tl_data);
+      end
+      if (fetch_valid === 1'b1 && fetch_ready) begin
+        $display("TRACE %0d fetch %016h", cycle, fetch_data);
+      end
+      if (prim_valid === 1'b1 && prim_ready) begin
+        $display("TRACE %0d primitive %064h", cycle, prim_data);
+      end
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (trace && reg_req && reg_ack === 1'b1) begin
+      $display("TRACE %0t register %03h %08h", $realtime, reg_addr, reg_rdata);
+    end
+  end
+
   `include "mcs_tb_tests.svh"
 
   initial begin
