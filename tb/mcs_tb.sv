@@ -246,6 +246,7 @@ module mcs_tb;
     longint valid_at;
     int part;
     bit part_known;
+    bit cut;
   } run_t;
 
   ref_t refs[$];
@@ -368,6 +369,7 @@ module mcs_tb;
     run.valid_at = NEVER;
     run.part = -1;
     run.part_known = 1'b0;
+    run.cut = 1'b0;
 
     // the design freed the cluster before the model's late release
     way = shadow.lookup(run.cid);
@@ -423,6 +425,51 @@ module mcs_tb;
   int quiet_high = QUIET_RESET;
   longint last_fetch = 0;
 
+  // lines of the image, from the header to the last delta or index line
+  function automatic int image_lines(int image);
+    int deltas;
+    int indices;
+    deltas = 2 + ceil_div(images[image].nv * (images[image].wx + images[image].wy + images[image].wz), 256);
+    indices = images[image].index_line + ceil_div(images[image].nt, TRIS_PER_LINE);
+    return deltas > indices ? deltas : indices;
+  endfunction
+
+  // pages of the run not requested yet hold none of its image
+  function automatic bit rest_unused(int r);
+    return runs[r].requested * 4 >= image_lines(refs[runs[r].reference].image);
+  endfunction
+
+  // every reference that can hold the run has left, and its release has surely been taken by then
+  function automatic bit surely_freed(int r, longint at);
+    bit any;
+    any = 1'b0;
+    for (int i = runs[r].reference; i < refs.size(); i++) begin
+      if (refs[i].cid == runs[r].cid) begin
+        if (!refs[i].done || refs[i].last_prim + RELEASE_MARGIN >= at) begin
+          return 1'b0;
+        end
+        any = 1'b1;
+      end
+    end
+    return any;
+  endfunction
+
+  // a freed cluster's pages not yet requested are never requested
+  function automatic void cut_run(int r);
+    runs[r].pages = runs[r].requested;
+    runs[r].cut = 1'b1;
+    if (runs[r].beats >= runs[r].pages * 4 && runs[r].valid_at == NEVER) begin
+      runs[r].valid_at = cycle;
+    end
+    if (verbose) begin
+      $display("cycle %0d: run of cluster %08h ends after %0d pages", cycle, runs[r].cid, runs[r].requested);
+    end
+  endfunction
+
+  // cycle in which the request now offered on the fetch port was first offered
+  longint fetch_offered = 0;
+  bit fetch_offer_open = 1'b0;
+
   function automatic void on_fetch(bit [63:0] data);
     bit [31:0] page;
     int tag;
@@ -430,6 +477,14 @@ module mcs_tb;
     page = data[31:0];
     tag = int'(data[37:32]);
     last_fetch = cycle;
+
+    if (open_run >= 0 && page != runs[open_run].cid + runs[open_run].requested && rest_unused(open_run)) begin
+      cut_run(open_run);
+      open_run = -1;
+    end
+    if (open_run >= 0 && surely_freed(open_run, fetch_offered)) begin
+      fail($sformatf("fetch of page %08h (page %0d of cluster %08h) offered at cycle %0d, after the cluster's last reference had left", page, runs[open_run].requested, runs[open_run].cid, fetch_offered));
+    end
 
     if (data[63:38] != 0) begin
       fail($sformatf("fetch request %016h has reserved bits set", data));
@@ -851,8 +906,19 @@ module mcs_tb;
       accept_reference(tl_queue.pop_front());
       tl_valid <= 1'b0;
     end
+    if (fetch_valid === 1'b1 && !fetch_offer_open) begin
+      fetch_offered = cycle;
+      fetch_offer_open = 1'b1;
+    end
     if (fetch_fire && reset_acted) begin
       on_fetch(fetch_data);
+    end
+    if (fetch_fire || fetch_valid !== 1'b1) begin
+      fetch_offer_open = 1'b0;
+    end
+    if (open_run >= 0 && fetch_valid !== 1'b1 && rest_unused(open_run) && surely_freed(open_run, cycle)) begin
+      cut_run(open_run);
+      open_run = -1;
     end
     if (prim_fire && reset_acted) begin
       on_primitive(prim_data);

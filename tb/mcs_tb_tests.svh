@@ -50,6 +50,18 @@
     return image;
   endfunction
 
+  // the whole image lies on the first page, so the rest of the run holds none of its lines
+  function automatic int first_page_cluster(int pages, int nt);
+    int image;
+    image = new_cluster(make_shape(pages, nt + 2, nt, 6, 6, 4, 1, STYLE_RANDOM));
+    images[image].lines[1][20:14] = 7'd3;
+    for (int t = 0; t < nt; t++) begin
+      put_bits(images[image].lines, 3, 18 * t, 32'({6'(t + 2), 6'(t + 1), 6'(t)}), 18);
+    end
+    images[image].decode();
+    return image;
+  endfunction
+
   function automatic int long_cluster(int pages, int nt);
     int wx;
     int wy;
@@ -694,6 +706,37 @@
       fetch_ready_percent = 100;
       sink_mode = SINK_OPEN;
       drain();
+    end
+
+    // the request in the request register may still go after the release, but no later page of the run
+    phase("a cluster released while the rest of its run waits for the fetch port");
+    round_trip = 40;
+    beat_order = ORDER_IN_ORDER;
+    for (int d = 0; d < 4; d++) begin
+      int spare;
+      int first;
+      int run;
+      int wait_cycles;
+      spare = first_page_cluster(8 + 8 * d, 4 + 3 * d);
+      first = refs.size();
+      run = runs.size();
+      send(spare);
+      for (wait_cycles = 0; runs.size() <= run && wait_cycles < 2000; wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      fetch_ready_percent = 0;
+      for (wait_cycles = 0; !(refs.size() > first && refs[first].done) && wait_cycles < 2000; wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      if (runs.size() <= run || !refs[first].done) begin
+        fail($sformatf("cluster %08h did not finish with its fetch port held", image_cid[spare]));
+      end
+      cycles(RELEASE_MARGIN + 20 + d);
+      fetch_ready_percent = 100;
+      drain();
+      if (runs.size() > run && runs[run].requested >= images[spare].pages) begin
+        fail($sformatf("all %0d pages of cluster %08h were requested although it was freed after %0d", images[spare].pages, image_cid[spare], image_lines(spare) / 4 + 1));
+      end
     end
 
     phase("stray beats mixed into traffic, with fetch back-pressure");
