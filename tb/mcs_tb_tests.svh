@@ -534,21 +534,40 @@
       drain();
     end
 
+    // with every fill held a partition takes its started command and one queued one, so the list backs up after
+    // 4 + 130 + 2 references of each partition in use; 156 references fill the lookahead queue even with a
+    // full queue of commands in every partition
     phase("a hit refused by a full lookahead queue keeps its place");
     for (int d = 0; d < 4; d++) begin
       int a;
       int b;
+      int first;
+      int taken;
+      int blocked;
       a = short_cluster(2);
       b = short_cluster(2);
       fill_hold = 1'b1;
+      first = refs.size();
       send(b);
       send(a);
-      for (int i = 0; i < 140; i++) begin
+      for (int i = 0; i < 154; i++) begin
         send(i % 3 == 0 ? b : a);
       end
-      cycles(500 + d);
+      blocked = 0;
+      for (int k = 0; k < 500 + d; k++) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+      end
+      taken = refs.size() - first;
+      $display("full lookahead queue: %0d references taken, tl_ready low for the last %0d cycles", taken, blocked);
       if (tl_queue.size() == 0) begin
         fail("the lookahead queue never filled while fills were held");
+      end
+      if (blocked < 100) begin
+        fail($sformatf("tl_ready low for only the last %0d cycles while fills were held", blocked));
+      end
+      if (taken > 4 + 130 + 2 * 3) begin
+        fail($sformatf("%0d references taken with every fill held, at most %0d", taken, 4 + 130 + 2 * 3));
       end
       fill_hold = 1'b0;
       drain();
