@@ -138,7 +138,7 @@ include flow/common/pictures.mk
 FORCE:
 
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
-.PHONY: unpack-gate bench bench-seeds model signoff signoff-unpack signoff-top ci handoff
+.PHONY: unpack-gate bench bench-seeds bench-head-blocking model signoff signoff-unpack signoff-top ci handoff
 unpack-gate: $(UNPACK_BUILD)/place.odb
 	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
 
@@ -169,6 +169,15 @@ bench-seeds: bench
 	    echo "seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
 	    [ "$$rate" = 100 ] || failed=1; \
 	done; exit $$failed
+
+# an unfilled head for a busy partition with a resident reference behind it; fails below one primitive per window cycle
+bench-head-blocking: bench
+	@log=$(BENCH_BUILD)/head_blocking.log; \
+	$(BENCH_BUILD)/obj/Vmcs_tb +test=head_blocking +seed=1 +period_ns=0.9375 > $$log 2>&1; \
+	rate=$$(sed -n 's/^FIGURE prim_rate_pct //p' $$log); \
+	echo "head_blocking: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
+	grep '^head blocking:' $$log; \
+	[ "$$rate" = 100 ]
 
 # model checking of the residency protocol, outside CI
 include formal/model.mk

@@ -570,6 +570,10 @@ module mcs_tb;
 
   int round_trip = 40;
   order_t beat_order = ORDER_IN_ORDER;
+
+  // beats of one page kept in memory while set
+  bit page_held = 1'b0;
+  bit [31:0] held_page = '0;
   int fill_idle_percent = 0;
   bit fill_hold = 1'b0;
   int fetch_ready_percent = 100;
@@ -608,7 +612,7 @@ module mcs_tb;
     pick = -1;
     eligible.delete();
     foreach (outstanding[i]) begin
-      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1) begin
+      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1 && !(page_held && outstanding[i].page == held_page)) begin
         eligible.push_back(i);
       end
     end
@@ -1372,6 +1376,7 @@ module mcs_tb;
       "registers": test_registers();
       "resets": test_resets();
       "reset_phase": test_reset_phase();
+      "head_blocking": test_head_blocking();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -1320,3 +1320,100 @@
     cycles(200);
     check_idle_counters();
   endtask
+
+  // an unfilled head for a partition with a command queued holds back a resident reference behind it
+  task automatic test_head_blocking();
+    int w;
+    int k;
+    int x;
+    int y;
+    int h;
+    int first;
+    int q;
+    int hit;
+    longint from;
+    power_up();
+    wait_quiet();
+    round_trip = 100;
+    sink_mode = SINK_CLOSED;
+
+    // triangle t uses vertices 3t to 3t + 2, so each needs three new ones
+    k = new_cluster(make_shape(2, 42, 14, 6, 6, 4, 1, STYLE_RANDOM));
+    images[k].lines[1][20:14] = 7'd5;
+    for (int t = 0; t < 14; t++) begin
+      put_bits(images[k].lines, 5, 18 * t, 32'({6'(3 * t + 2), 6'(3 * t + 1), 6'(3 * t)}), 18);
+    end
+    images[k].decode();
+
+    // the misses go to partitions 0 to 3 in turn, so W and H land in partition 0 and K in partition 1;
+    // G1, G2 and Q are hits on W, which partition 0 holds with the output closed
+    w = short_cluster(6);
+    x = short_cluster(4);
+    y = short_cluster(4);
+    h = short_cluster(4);
+    first = refs.size();
+    send(w);
+    send(k);
+    send(x);
+    send(y);
+    for (int i = 0; i < 3; i++) begin
+      send(w);
+    end
+    q = first + 6;
+    held_page = image_cid[h];
+    page_held = 1'b1;
+    send(h);
+    hit = first + 8;
+    send(k);
+    send(x);
+    send(y);
+
+    // every run but H's is filled and decoded while the output is closed
+    for (int wait_cycles = 0; runs.size() < 5 || refs.size() < first + 11; wait_cycles++) begin
+      if (wait_cycles > 4000) begin
+        fail($sformatf("only %0d of 5 clusters fetched", runs.size()));
+        break;
+      end
+      @(posedge clk_core);
+    end
+    cycles(400);
+
+    // H's fill lands after W's slot has gone to G2 and while Q still waits in partition 0 for G1's slot
+    phase("an unfilled head for a busy partition, with a resident reference behind it");
+    recording = 1'b1;
+    from = cycle;
+    sink_mode = SINK_OPEN;
+    for (int wait_cycles = 0; refs[first + 2].first_prim == NEVER; wait_cycles++) begin
+      if (wait_cycles > 4000) begin
+        fail("the output never reached X");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    page_held = 1'b0;
+    drain();
+    recording = 1'b0;
+    if (verbose) begin
+      dump_references(first);
+    end
+
+    if (refs[hit].miss || !refs[hit].part_known || refs[hit].part != 1) begin
+      fail("K was not a hit on partition 1");
+    end
+    for (int i = first; i <= q + 1; i++) begin
+      if (i != first + 1 && i != first + 2 && i != first + 3 && (!refs[i].part_known || refs[i].part != 0)) begin
+        fail($sformatf("reference %0d is not in partition 0", i));
+      end
+    end
+
+    measure_rate(from, cycle);
+    $display("head blocking: %0d primitives in %0d window cycles, %0d window cycles lost", window_prims, window_cycles, window_cycles - window_prims);
+    if (window_cycles == 0) begin
+      fail("no window cycle");
+    end else begin
+      $display("FIGURE prim_rate_pct %0d", window_prims * 100 / window_cycles);
+      if (window_prims != window_cycles) begin
+        fail($sformatf("%0d primitives in %0d window cycles, expected one per cycle", window_prims, window_cycles));
+      end
+    end
+  endtask
