@@ -571,9 +571,10 @@ module mcs_tb;
   int round_trip = 40;
   order_t beat_order = ORDER_IN_ORDER;
 
-  // beats of one page kept in memory while set
-  bit page_held = 1'b0;
-  bit [31:0] held_page = '0;
+  // pages whose beats the memory keeps back, and a page that alone is returned while solo is set
+  bit held_pages[bit [31:0]];
+  bit solo = 1'b0;
+  bit [31:0] solo_page = '0;
   int fill_idle_percent = 0;
   bit fill_hold = 1'b0;
   int fetch_ready_percent = 100;
@@ -612,7 +613,7 @@ module mcs_tb;
     pick = -1;
     eligible.delete();
     foreach (outstanding[i]) begin
-      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1 && !(page_held && outstanding[i].page == held_page)) begin
+      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1 && !held_pages.exists(outstanding[i].page) && (!solo || outstanding[i].page == solo_page)) begin
         eligible.push_back(i);
       end
     end

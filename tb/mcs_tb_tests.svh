@@ -1119,6 +1119,84 @@
       drain();
     end
     check_idle_counters();
+
+    // header writes of first pages in consecutive cycles hold the releases of a stream of short references back at
+    // the top; the last header write is that of A, a one-page miss alone in partition 3, whose beats follow at once,
+    // and the releases that piled up keep the top busy until A's own release is offered
+    phase("a release offered while its cluster's header write waits");
+    for (int d = 0; d < 6; d++) begin
+      int stream[3];
+      int a;
+      int burst[$];
+      bit [31:0] last;
+      int a_index;
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      round_trip = 10;
+      beat_order = ORDER_ROUND_ROBIN;
+      sink_mode = SINK_CLOSED;
+      foreach (stream[i]) begin
+        stream[i] = short_cluster(1);
+      end
+      a = short_cluster(1);
+      for (int i = 0; i < 10; i++) begin
+        burst.push_back(short_cluster(1));
+        held_pages[image_cid[burst[i]]] = 1'b1;
+      end
+      held_pages[image_cid[a]] = 1'b1;
+
+      // misses after the reset go to partitions 0 to 3 in turn and the stream is made of hits
+      for (int i = 0; i < 60; i++) begin
+        send(stream[i % 3]);
+      end
+      a_index = refs.size() + tl_queue.size();
+      send(a);
+      foreach (burst[i]) begin
+        send(burst[i]);
+      end
+
+      // every page of A and the burst is requested before the output opens, and the first pages of the burst are let
+      // go with 14 + 3d references of the stream left ahead of A
+      for (int wait_cycles = 0; outstanding.size() < 11; wait_cycles++) begin
+        if (wait_cycles > 4000) begin
+          fail("the burst was never requested");
+          break;
+        end
+        @(posedge clk_core);
+      end
+      cycles(round_trip + 4);
+      sink_mode = SINK_OPEN;
+      for (int wait_cycles = 0; head < a_index - 14 - 3 * d; wait_cycles++) begin
+        if (wait_cycles > 4000) begin
+          fail("the stream never reached the burst");
+          break;
+        end
+        @(posedge clk_core);
+      end
+      foreach (burst[i]) begin
+        held_pages.delete(image_cid[burst[i]]);
+      end
+      last = image_cid[burst[burst.size() - 1]];
+      for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
+        bit sent;
+        sent = 1'b0;
+        foreach (outstanding[k]) begin
+          sent |= outstanding[k].page == last && outstanding[k].beats > 0;
+        end
+        if (sent) begin
+          break;
+        end
+        @(posedge clk_core);
+      end
+      held_pages.delete(image_cid[a]);
+      solo_page = image_cid[a];
+      solo = 1'b1;
+      cycles(4);
+      solo = 1'b0;
+      drain();
+      beat_order = ORDER_IN_ORDER;
+    end
+    check_idle_counters();
   endtask
 
   // register port
@@ -1360,8 +1438,7 @@
       send(w);
     end
     q = first + 6;
-    held_page = image_cid[h];
-    page_held = 1'b1;
+    held_pages[image_cid[h]] = 1'b1;
     send(h);
     hit = first + 8;
     send(k);
@@ -1390,7 +1467,7 @@
       end
       @(posedge clk_core);
     end
-    page_held = 1'b0;
+    held_pages.delete(image_cid[h]);
     drain();
     recording = 1'b0;
     if (verbose) begin
