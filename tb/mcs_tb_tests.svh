@@ -3,7 +3,7 @@
   endfunction
 
   // one draw per statement, because simulators differ in the order in which they evaluate arguments
-  function automatic int short_cluster(int nt);
+  function automatic int short_cluster(int nt, int set_wanted = -1);
     int wx;
     int wy;
     int wz;
@@ -12,7 +12,7 @@
     wy = rng.range(4, 10);
     wz = rng.range(2, 8);
     shift = rng.range(0, 6);
-    return new_cluster(make_shape(1, nt + 2, nt, wx, wy, wz, shift, STYLE_STRIP));
+    return new_cluster(make_shape(1, nt + 2, nt, wx, wy, wz, shift, STYLE_STRIP), set_wanted);
   endfunction
 
   // triangle t uses vertices t to t + 2, so the decoder writes each vertex just as its first triangle is issued
@@ -1130,17 +1130,20 @@
       int burst[$];
       bit [31:0] last;
       int a_index;
+      int base_set;
       reset_core(CORE_RESET_MIN);
       wait_quiet();
       round_trip = 10;
       beat_order = ORDER_ROUND_ROBIN;
       sink_mode = SINK_CLOSED;
+      // one set each, so that no miss waits for a way
+      base_set = rng.range(0, 127);
       foreach (stream[i]) begin
-        stream[i] = short_cluster(1);
+        stream[i] = short_cluster(1, (base_set + i) % SETS);
       end
-      a = short_cluster(1);
+      a = short_cluster(1, (base_set + 3) % SETS);
       for (int i = 0; i < 10; i++) begin
-        burst.push_back(short_cluster(1));
+        burst.push_back(short_cluster(1, (base_set + 4 + i) % SETS));
         held_pages[image_cid[burst[i]]] = 1'b1;
       end
       held_pages[image_cid[a]] = 1'b1;
