@@ -246,7 +246,6 @@ module mcs_tb;
     longint valid_at;
     int part;
     bit part_known;
-    bit cut;
   } run_t;
 
   ref_t refs[$];
@@ -369,7 +368,6 @@ module mcs_tb;
     run.valid_at = NEVER;
     run.part = -1;
     run.part_known = 1'b0;
-    run.cut = 1'b0;
 
     // the design freed the cluster before the model's late release
     way = shadow.lookup(run.cid);
@@ -457,7 +455,6 @@ module mcs_tb;
   // a freed cluster's pages not yet requested are never requested
   function automatic void cut_run(int r);
     runs[r].pages = runs[r].requested;
-    runs[r].cut = 1'b1;
     if (runs[r].beats >= runs[r].pages * 4 && runs[r].valid_at == NEVER) begin
       runs[r].valid_at = cycle;
     end

@@ -534,9 +534,9 @@
       drain();
     end
 
-    // with every fill held a partition takes its started command and one queued one, so the list backs up after
-    // 4 + 130 + 2 references of each partition in use; 156 references fill the lookahead queue even with a
-    // full queue of commands in every partition
+    // with every fill held a partition takes only the command that starts next, so the list backs up after
+    // 4 + 130 + 2 or 3 references of each partition in use; 156 references fill the lookahead queue even where
+    // every partition holds its four credits and the started command
     phase("a hit refused by a full lookahead queue keeps its place");
     for (int d = 0; d < 4; d++) begin
       int a;
