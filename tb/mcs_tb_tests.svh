@@ -3,7 +3,7 @@
   endfunction
 
   // one draw per statement, because simulators differ in the order in which they evaluate arguments
-  function automatic int short_cluster(int nt);
+  function automatic int short_cluster(int nt, int set_wanted = -1);
     int wx;
     int wy;
     int wz;
@@ -12,7 +12,7 @@
     wy = rng.range(4, 10);
     wz = rng.range(2, 8);
     shift = rng.range(0, 6);
-    return new_cluster(make_shape(1, nt + 2, nt, wx, wy, wz, shift, STYLE_STRIP));
+    return new_cluster(make_shape(1, nt + 2, nt, wx, wy, wz, shift, STYLE_STRIP), set_wanted);
   endfunction
 
   // triangle t uses vertices t to t + 2, so the decoder writes each vertex just as its first triangle is issued
@@ -45,6 +45,18 @@
         triangle[17:12] = 6'(last_index);
       end
       put_bits(images[image].lines, images[image].index_line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'(triangle), 18);
+    end
+    images[image].decode();
+    return image;
+  endfunction
+
+  // the whole image lies on the first page, so the rest of the run holds none of its lines
+  function automatic int first_page_cluster(int pages, int nt);
+    int image;
+    image = new_cluster(make_shape(pages, nt + 2, nt, 6, 6, 4, 1, STYLE_RANDOM));
+    images[image].lines[1][20:14] = 7'd3;
+    for (int t = 0; t < nt; t++) begin
+      put_bits(images[image].lines, 3, 18 * t, 32'({6'(t + 2), 6'(t + 1), 6'(t)}), 18);
     end
     images[image].decode();
     return image;
@@ -522,21 +534,40 @@
       drain();
     end
 
+    // with every fill held a partition takes only the command that starts next, so the list backs up after
+    // 4 + 130 + 2 or 3 references of each partition in use; 156 references fill the lookahead queue even where
+    // every partition holds its four credits and the started command
     phase("a hit refused by a full lookahead queue keeps its place");
     for (int d = 0; d < 4; d++) begin
       int a;
       int b;
+      int first;
+      int taken;
+      int blocked;
       a = short_cluster(2);
       b = short_cluster(2);
       fill_hold = 1'b1;
+      first = refs.size();
       send(b);
       send(a);
-      for (int i = 0; i < 140; i++) begin
+      for (int i = 0; i < 154; i++) begin
         send(i % 3 == 0 ? b : a);
       end
-      cycles(500 + d);
+      blocked = 0;
+      for (int k = 0; k < 500 + d; k++) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+      end
+      taken = refs.size() - first;
+      $display("full lookahead queue: %0d references taken, tl_ready low for the last %0d cycles", taken, blocked);
       if (tl_queue.size() == 0) begin
         fail("the lookahead queue never filled while fills were held");
+      end
+      if (blocked < 100) begin
+        fail($sformatf("tl_ready low for only the last %0d cycles while fills were held", blocked));
+      end
+      if (taken > 4 + 130 + 2 * 3) begin
+        fail($sformatf("%0d references taken with every fill held, at most %0d", taken, 4 + 130 + 2 * 3));
       end
       fill_hold = 1'b0;
       drain();
@@ -694,6 +725,37 @@
       fetch_ready_percent = 100;
       sink_mode = SINK_OPEN;
       drain();
+    end
+
+    // the request in the request register may still go after the release, but no later page of the run
+    phase("a cluster released while the rest of its run waits for the fetch port");
+    round_trip = 40;
+    beat_order = ORDER_IN_ORDER;
+    for (int d = 0; d < 4; d++) begin
+      int spare;
+      int first;
+      int run;
+      int wait_cycles;
+      spare = first_page_cluster(8 + 8 * d, 4 + 3 * d);
+      first = refs.size();
+      run = runs.size();
+      send(spare);
+      for (wait_cycles = 0; runs.size() <= run && wait_cycles < 2000; wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      fetch_ready_percent = 0;
+      for (wait_cycles = 0; !(refs.size() > first && refs[first].done) && wait_cycles < 2000; wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      if (runs.size() <= run || !refs[first].done) begin
+        fail($sformatf("cluster %08h did not finish with its fetch port held", image_cid[spare]));
+      end
+      cycles(RELEASE_MARGIN + 20 + d);
+      fetch_ready_percent = 100;
+      drain();
+      if (runs.size() > run && runs[run].requested >= images[spare].pages) begin
+        fail($sformatf("all %0d pages of cluster %08h were requested although it was freed after %0d", images[spare].pages, image_cid[spare], image_lines(spare) / 4 + 1));
+      end
     end
 
     phase("stray beats mixed into traffic, with fetch back-pressure");
@@ -1057,6 +1119,87 @@
       drain();
     end
     check_idle_counters();
+
+    // header writes of first pages in consecutive cycles hold the releases of a stream of short references back at
+    // the top; the last header write is that of A, a one-page miss alone in partition 3, whose beats follow at once,
+    // and the releases that piled up keep the top busy until A's own release is offered
+    phase("a release offered while its cluster's header write waits");
+    for (int d = 0; d < 6; d++) begin
+      int stream[3];
+      int a;
+      int burst[$];
+      bit [31:0] last;
+      int a_index;
+      int base_set;
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      round_trip = 10;
+      beat_order = ORDER_ROUND_ROBIN;
+      sink_mode = SINK_CLOSED;
+      // one set each, so that no miss waits for a way
+      base_set = rng.range(0, 127);
+      foreach (stream[i]) begin
+        stream[i] = short_cluster(1, (base_set + i) % SETS);
+      end
+      a = short_cluster(1, (base_set + 3) % SETS);
+      for (int i = 0; i < 10; i++) begin
+        burst.push_back(short_cluster(1, (base_set + 4 + i) % SETS));
+        held_pages[image_cid[burst[i]]] = 1'b1;
+      end
+      held_pages[image_cid[a]] = 1'b1;
+
+      // misses after the reset go to partitions 0 to 3 in turn and the stream is made of hits
+      for (int i = 0; i < 60; i++) begin
+        send(stream[i % 3]);
+      end
+      a_index = refs.size() + tl_queue.size();
+      send(a);
+      foreach (burst[i]) begin
+        send(burst[i]);
+      end
+
+      // every page of A and the burst is requested before the output opens, and the first pages of the burst are let
+      // go with 14 + 3d references of the stream left ahead of A
+      for (int wait_cycles = 0; outstanding.size() < 11; wait_cycles++) begin
+        if (wait_cycles > 4000) begin
+          fail("the burst was never requested");
+          break;
+        end
+        @(posedge clk_core);
+      end
+      cycles(round_trip + 4);
+      sink_mode = SINK_OPEN;
+      for (int wait_cycles = 0; head < a_index - 14 - 3 * d; wait_cycles++) begin
+        if (wait_cycles > 4000) begin
+          fail("the stream never reached the burst");
+          break;
+        end
+        @(posedge clk_core);
+      end
+      foreach (burst[i]) begin
+        held_pages.delete(image_cid[burst[i]]);
+      end
+      last = image_cid[burst[burst.size() - 1]];
+      for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
+        bit sent;
+        sent = 1'b0;
+        foreach (outstanding[k]) begin
+          sent |= outstanding[k].page == last && outstanding[k].beats > 0;
+        end
+        if (sent) begin
+          break;
+        end
+        @(posedge clk_core);
+      end
+      held_pages.delete(image_cid[a]);
+      solo_page = image_cid[a];
+      solo = 1'b1;
+      cycles(4);
+      solo = 1'b0;
+      drain();
+      beat_order = ORDER_IN_ORDER;
+    end
+    check_idle_counters();
   endtask
 
   // register port
@@ -1257,4 +1400,100 @@
     sink_mode = SINK_OPEN;
     cycles(200);
     check_idle_counters();
+  endtask
+
+  // an unfilled head for a partition with a command queued holds back a resident reference behind it
+  task automatic test_head_blocking();
+    int w;
+    int k;
+    int x;
+    int y;
+    int h;
+    int first;
+    int q;
+    int hit;
+    longint from;
+    power_up();
+    wait_quiet();
+    round_trip = 100;
+    sink_mode = SINK_CLOSED;
+
+    // triangle t uses vertices 3t to 3t + 2, so each needs three new ones
+    k = new_cluster(make_shape(2, 42, 14, 6, 6, 4, 1, STYLE_RANDOM));
+    images[k].lines[1][20:14] = 7'd5;
+    for (int t = 0; t < 14; t++) begin
+      put_bits(images[k].lines, 5, 18 * t, 32'({6'(3 * t + 2), 6'(3 * t + 1), 6'(3 * t)}), 18);
+    end
+    images[k].decode();
+
+    // the misses go to partitions 0 to 3 in turn, so W and H land in partition 0 and K in partition 1;
+    // G1, G2 and Q are hits on W, which partition 0 holds with the output closed
+    w = short_cluster(6);
+    x = short_cluster(4);
+    y = short_cluster(4);
+    h = short_cluster(4);
+    first = refs.size();
+    send(w);
+    send(k);
+    send(x);
+    send(y);
+    for (int i = 0; i < 3; i++) begin
+      send(w);
+    end
+    q = first + 6;
+    held_pages[image_cid[h]] = 1'b1;
+    send(h);
+    hit = first + 8;
+    send(k);
+    send(x);
+    send(y);
+
+    // every run but H's is filled and decoded while the output is closed
+    for (int wait_cycles = 0; runs.size() < 5 || refs.size() < first + 11; wait_cycles++) begin
+      if (wait_cycles > 4000) begin
+        fail($sformatf("only %0d of 5 clusters fetched", runs.size()));
+        break;
+      end
+      @(posedge clk_core);
+    end
+    cycles(400);
+
+    // H's fill lands after W's slot has gone to G2 and while Q still waits in partition 0 for G1's slot
+    phase("an unfilled head for a busy partition, with a resident reference behind it");
+    recording = 1'b1;
+    from = cycle;
+    sink_mode = SINK_OPEN;
+    for (int wait_cycles = 0; refs[first + 2].first_prim == NEVER; wait_cycles++) begin
+      if (wait_cycles > 4000) begin
+        fail("the output never reached X");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    held_pages.delete(image_cid[h]);
+    drain();
+    recording = 1'b0;
+    if (verbose) begin
+      dump_references(first);
+    end
+
+    if (refs[hit].miss || !refs[hit].part_known || refs[hit].part != 1) begin
+      fail("K was not a hit on partition 1");
+    end
+    for (int i = first; i <= q + 1; i++) begin
+      if (i != first + 1 && i != first + 2 && i != first + 3 && (!refs[i].part_known || refs[i].part != 0)) begin
+        fail($sformatf("reference %0d is not in partition 0", i));
+      end
+    end
+
+    measure_rate(from, cycle);
+    $display("head blocking: %0d primitives in %0d window cycles, %0d window cycles lost", window_prims, window_cycles, window_cycles - window_prims);
+    if (window_cycles == 0) begin
+      fail("no window cycle");
+    end else begin
+      $display("FIGURE prim_rate_pct %0d", window_prims * 100 / window_cycles);
+      if (window_prims != window_cycles) begin
+        fail($sformatf("%0d primitives in %0d window cycles, expected one per cycle", window_prims, window_cycles));
+      end
+    end
   endtask
