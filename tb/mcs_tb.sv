@@ -520,6 +520,12 @@ module mcs_tb;
   int fetch_ready_percent = 100;
   int rr_last = -1;
   int stray_tags[$];
+
+  // pages whose beats are held back, and one partition's beats spaced out with the others between them
+  bit [31:0] held_pages[$];
+  int paced_part = -1;
+  int paced_gap = 16;
+  longint paced_next = 0;
   int beats_sent = 0;
   longint gap_cycles = 0;
   longint beat_cycles = 0;
@@ -547,14 +553,51 @@ module mcs_tb;
     end
   endfunction
 
+  function automatic bit page_held(bit [31:0] page);
+    foreach (held_pages[k]) begin
+      if (held_pages[k] == page) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int request_part(int i);
+    if (outstanding[i].epoch != epoch || outstanding[i].run < 0) begin
+      return -1;
+    end
+    return runs[outstanding[i].run].part;
+  endfunction
+
   always @(negedge clk_core) begin
     int pick;
     int eligible[$];
+    int paced[$];
+    int others[$];
     pick = -1;
     eligible.delete();
     foreach (outstanding[i]) begin
-      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1) begin
+      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1 && !page_held(outstanding[i].page)) begin
         eligible.push_back(i);
+      end
+    end
+
+    // the paced partition takes the first beat it is due, and the others fill the cycles between
+    if (paced_part >= 0) begin
+      paced.delete();
+      others.delete();
+      foreach (eligible[k]) begin
+        if (request_part(eligible[k]) == paced_part) begin
+          paced.push_back(eligible[k]);
+        end else begin
+          others.push_back(eligible[k]);
+        end
+      end
+      if (paced.size() > 0 && cycle >= paced_next) begin
+        eligible = '{paced[0]};
+        paced_next = cycle + paced_gap;
+      end else begin
+        eligible = others;
       end
     end
 
