@@ -53,7 +53,8 @@
       "+test=registers +seed=1",
       "+test=resets +seed=1",
       "+test=reset_phase +seed=1",
-      "+test=reset_phase +seed=2"
+      "+test=reset_phase +seed=2",
+      "+test=record +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

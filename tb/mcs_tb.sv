@@ -1349,6 +1349,7 @@ module mcs_tb;
       "registers": test_registers();
       "resets": test_resets();
       "reset_phase": test_reset_phase();
+      "record": test_record();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -1258,3 +1258,297 @@
     cycles(200);
     check_idle_counters();
   endtask
+
+  // index lines moved to the given line, so that the reference reads that line last
+  function automatic void move_index(int image, int line);
+    images[image].lines[1][20:14] = 7'(line);
+    for (int t = 0; t < images[image].nt; t++) begin
+      bit [17:0] triangle;
+      triangle = {images[image].corner[t][2], images[image].corner[t][1], images[image].corner[t][0]};
+      put_bits(images[image].lines, line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'(triangle), 18);
+    end
+    images[image].decode();
+  endfunction
+
+  // the index lines end the run, so the release waits for every page and no request of the run is cancelled
+  function automatic int tail_cluster(int pages, int nv, int nt);
+    int image;
+    int wx;
+    int wy;
+    int wz;
+    wx = rng.range(4, 12);
+    wy = rng.range(4, 12);
+    wz = rng.range(2, 10);
+    image = new_cluster(make_shape(pages, nv, nt, wx, wy, wz, 1, STYLE_STRIP), fresh_set());
+    move_index(image, pages * 4 - ceil_div(images[image].nt, TRIS_PER_LINE));
+    return image;
+  endfunction
+
+  // clusters of the record run take sets in turn, because held fills keep many of them resident at once
+  int next_set = 0;
+
+  function automatic int fresh_set();
+    next_set = (next_set + 1) % SETS;
+    return next_set;
+  endfunction
+
+  // after a reset every fourth miss goes to partition 0, so three one-page misses follow each of its clusters
+  function automatic void send_part0(int image);
+    send(image);
+    for (int i = 0; i < PARTS - 1; i++) begin
+      send(new_cluster(make_shape(1, 3, 1, 6, 6, 4, 1, STYLE_STRIP), fresh_set()));
+    end
+  endfunction
+
+  function automatic int run_beats(int image);
+    for (int r = runs.size() - 1; r >= 0; r--) begin
+      if (runs[r].cid == image_cid[image]) begin
+        return runs[r].beats;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_beats(int image, int beats);
+    longint start;
+    start = cycle;
+    while (run_beats(image) < beats) begin
+      @(posedge clk_core);
+      if (cycle - start > 20000) begin
+        fail($sformatf("cluster %08h got %0d of %0d beats", image_cid[image], run_beats(image), beats));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_page(bit [31:0] page);
+    foreach (held_pages[k]) begin
+      if (held_pages[k] == page) begin
+        held_pages.delete(k);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic int reference_of(int image);
+    for (int i = refs.size() - 1; i >= 0; i--) begin
+      if (refs[i].image == image) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_done(int image);
+    int index;
+    longint start;
+    start = cycle;
+    index = reference_of(image);
+    while (index < 0 || !refs[index].done) begin
+      @(posedge clk_core);
+      index = reference_of(image);
+      if (cycle - start > 20000) begin
+        fail($sformatf("reference to cluster %08h never finished", image_cid[image]));
+        return;
+      end
+    end
+  endtask
+
+  // eight clusters of eight pages that read every line they hold, on pages 0 to 63 of partition 0 or, behind two
+  // clusters kept resident by hits that follow each of them, on pages 64 to 127. Their beats are held until all are
+  // placed, so none is freed before the next is placed. Paced, partition 0 gets one line in 16 cycles, slower than
+  // its decoder takes delta and index lines, so every read waits for its line and meets the old contents of a line
+  // that is marked too early; unpaced, every write but the last is followed at once by the next line
+  task automatic read_pass(bit upper, bit paced);
+    int spacers[$];
+    int readers[$];
+    longint start;
+    if (upper) begin
+      for (int i = 0; i < 2; i++) begin
+        spacers.push_back(tail_cluster(32, 3, 1));
+        send_part0(spacers[$]);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      readers.push_back(new_cluster(make_shape(8, 64, 252, 16, 16, 16, 1, STYLE_STRIP), fresh_set()));
+      for (int p = 0; p < 8; p++) begin
+        held_pages.push_back(image_cid[readers[$]] + p);
+      end
+      send_part0(readers[$]);
+      foreach (spacers[k]) begin
+        send(spacers[k]);
+      end
+    end
+
+    // the held pages can take every tag, so the last cluster may be fetched only after the release, but it is
+    // placed as soon as the first pages are written, long before the first cluster is freed
+    start = cycle;
+    for (int i = 0; i < 7; i++) begin
+      while (!fetched(readers[i])) begin
+        @(posedge clk_core);
+        if (cycle - start > 20000) begin
+          fail($sformatf("cluster %08h was never fetched: %0d fetches outstanding, %0d references waiting", image_cid[readers[i]], outstanding.size(), tl_queue.size()));
+          break;
+        end
+      end
+    end
+    cycles(100);
+    held_pages.delete();
+    paced_part = paced ? 0 : -1;
+    paced_gap = 16;
+    paced_next = 0;
+    drain();
+    paced_part = -1;
+    cycles(RELEASE_MARGIN);
+  endtask
+
+  // record of written lines: reads that meet their line's fill, frees at a page edge, header copies, reads outside the run
+  task automatic test_record();
+    int edges[5] = '{61, 5, 32, 94, 124};
+    power_up();
+    wait_quiet();
+    round_trip = 40;
+
+    // old contents in every line of partition 0: its four clusters wait for their last pages until all are placed
+    phase("every line of partition 0 read as its fill arrives, over lines of earlier clusters");
+    for (int i = 0; i < 4; i++) begin
+      int old;
+      old = tail_cluster(32, 10, 8);
+      held_pages.push_back(image_cid[old] + 31);
+      send_part0(old);
+      if (i == 3) begin
+        wait_beats(old, 31 * 4);
+      end
+    end
+    held_pages.delete();
+    drain();
+    cycles(RELEASE_MARGIN);
+    read_pass(1'b0, 1'b1);
+    read_pass(1'b1, 1'b1);
+    read_pass(1'b0, 1'b0);
+    read_pass(1'b1, 1'b0);
+
+    // a free whose last page is just below page k, with page k written and read after the free; then a free
+    // whose run covers k, and a cluster placed at k that is dispatched before its fill
+    phase("frees whose runs end at a page edge, against a live page and a refilled one");
+    foreach (edges[e]) begin
+      int k;
+      int length;
+      int a;
+      int b;
+      int x;
+      int c;
+      int below[$];
+      k = edges[e];
+
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      for (int base = 0; base < k - 32; base += 32) begin
+        send_part0(tail_cluster(k - 32 - base < 32 ? k - 32 - base : 32, 10, 8));
+      end
+      length = k < 32 ? k : 32;
+      a = tail_cluster(length, 12, 40);
+      b = tail_cluster(2, 10, 10);
+      held_pages.push_back(image_cid[a] + length - 1);
+      held_pages.push_back(image_cid[b] + 1);
+      send_part0(a);
+      send_part0(b);
+      send(b);
+      wait_beats(a, (length - 1) * 4);
+      wait_beats(b, 4);
+      cycles(100);
+      release_page(image_cid[a] + length - 1);
+      cycles(300);
+      release_page(image_cid[b] + 1);
+      drain();
+
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      below.delete();
+      for (int base = 0; base < k; base += 32) begin
+        below.push_back(tail_cluster(k - base < 32 ? k - base : 32, 10, 8));
+        send_part0(below[$]);
+      end
+      a = tail_cluster(2, 10, 10);
+      x = tail_cluster(2, 10, 10);
+      held_pages.push_back(image_cid[x] + 1);
+      send_part0(a);
+      send_part0(x);
+      send(x);
+      foreach (below[i]) begin
+        send(below[i]);
+      end
+      wait_done(a);
+      cycles(RELEASE_MARGIN);
+      c = tail_cluster(1, 8, 10);
+      held_pages.push_back(image_cid[c]);
+      send(c);
+      cycles(50);
+      release_page(image_cid[x] + 1);
+      cycles(400);
+      release_page(image_cid[c]);
+      drain();
+    end
+
+    // after a reset partition 0 takes pages 0 to 15, then m pages from 16 and a cluster at 16 + m whose widths
+    // are all zero; page m is held back, so its first line is the (16 + m)th new copy and goes to slot m mod 4.
+    // The two clusters ahead wait for index lines on held pages, so the cluster at 16 + m starts from the copies
+    // only after that load
+    phase("a header copy loaded into each slot, against the page 16 above it");
+    for (int slot = 0; slot < 4; slot++) begin
+      int m;
+      int low;
+      int middle;
+      int upper;
+      m = 4 + slot;
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      low = new_cluster(make_shape(16, 6, 10, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      images[low].lines[4 * m][11:0] = 12'h5A7;
+      move_index(low, 4 * m + 1);
+      middle = tail_cluster(m, 6, 10);
+      upper = new_cluster(make_shape(1, 8, 12, 1, 1, 1, 0, STYLE_STRIP), fresh_set());
+      held_pages.push_back(image_cid[low] + m);
+      send_part0(low);
+      send_part0(middle);
+      send(upper);
+      wait_beats(middle, m * 4);
+      wait_beats(upper, 4);
+      cycles(50);
+      release_page(image_cid[low] + m);
+      drain();
+    end
+
+    // a line outside the run is read at once, so an image that names lines no run has written still ends
+    phase("outside-run-reads: index and delta lines past the run, never filled or cleared by a free");
+    for (int round = 0; round < 2; round++) begin
+      int index_past;
+      int delta_past;
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      if (round == 1) begin
+        send_part0(tail_cluster(8, 12, 20));
+        drain();
+        cycles(RELEASE_MARGIN + 8);
+      end
+      index_past = new_cluster(make_shape(1, 8, 10, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      images[index_past].lines[1][20:14] = 7'(round == 0 ? 100 : 20);
+      images[index_past].decode();
+      delta_past = new_cluster(make_shape(1, 8, 10, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      images[delta_past].lines[0][11:0] = 12'hFFF;
+      images[delta_past].lines[1][5:0] = 6'd63;
+
+      // every triangle needs the last vertex, so the reference cannot end while a delta line is held up
+      for (int t = 0; t < images[delta_past].nt; t++) begin
+        put_bits(images[delta_past].lines, images[delta_past].index_line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), {14'd0, 6'd63, 6'd62, 6'd61}, 18);
+      end
+      images[delta_past].decode();
+      send_part0(index_past);
+      send_part0(delta_past);
+      drain();
+    end
+    round_trip = 60;
+    traffic(40, 6, 20, 8, 1'b0);
+    drain();
+    check_idle_counters();
+  endtask
