@@ -61,11 +61,12 @@ for run in "${runs[@]}"; do
     for number in "${numbers[@]}"; do
         log=$out/$number.$name.log
         run_bench "$number" "$run" "$log"
-        if cmp -s "$reference" "$log"; then
+        # the simulator's own closing lines carry the wall time
+        if diff -q <(grep -v '^- ' "$reference") <(grep -v '^- ' "$log") > /dev/null; then
             echo "mutant $number, $name: identical ($traced trace lines)"
         else
-            changed=$(diff "$reference" "$log" | grep -c '^[<>] TRACE')
-            first=$(diff "$reference" "$log" | grep -m1 '^[<>]')
+            changed=$(diff <(grep -v '^- ' "$reference") <(grep -v '^- ' "$log") | grep -c '^[<>] TRACE')
+            first=$(diff <(grep -v '^- ' "$reference") <(grep -v '^- ' "$log") | grep -m1 '^[<>]')
             echo "mutant $number, $name: differs, $changed trace lines; first: $first"
             differ=1
         fi
