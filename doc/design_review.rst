@@ -18,17 +18,20 @@ given the requirements and the specification. Each fix is part of the
 Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
-residency, fetch, boundary, registers, resets, reset_phase) and their phases,
+residency, fetch, boundary, registers, resets, reset_phase, record, and the
+directed run head_blocking of ``make bench-head-blocking``) and their phases,
 the model
 runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 ``make top-flat``, ``make top-clock-report``, ``make top-power``) and the
 project's checks (``make check-four-state``, ``make check-scan-shift``,
 ``make check-design-stats``). The status says whether these pass on the
 frozen RTL or what is still open, and name the run of `runs/` that gives
-each figure. Run R27 is the release run, ``make signoff handoff`` with
-``--release`` from a fresh clone of commit 2b41466. The status of rows R13 to
-D8 is that of the release 1.1 candidate, run R31 on commit b112827, whose
-figures are in the run record "Release 1.1: decode follows the fill". The planted mutations are those of
+each figure. Run R27 is the release run of release 1.0, ``make signoff
+handoff`` with ``--release`` from a fresh clone of commit 2b41466. The status
+of rows R13 to D8 and M9 to M12 is that of release 1.1, whose release run R32
+was made in the same way from commit d8876fd (run record "Release 1.1").
+Every figure that it records equals that of the candidate run R31 on commit
+b112827 (run record "Release 1.1: decode follows the fill"). The planted mutations are those of
 ``make check-top-mutants``, and the simulation check is the one in
 ``mcs_top`` that no page of a free run receives its last beat. The model runs of release 1.1 are rows M9 to M12 below.
 
@@ -340,7 +343,7 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        written"), boundary (a header copy of a refilled page answers only for
        its own page), residency (a decode in partition 1 starting while the
        next cluster there is filled), model run protocol_copy_without_mark
-     - Passing in the testbench. All eleven runs pass and the mutation is
+     - Passing in the testbench. All twelve runs pass and the mutation is
        caught, and the model run protocol_copy_without_mark reproduces its
        counterexample.
    * - R14
@@ -360,13 +363,14 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        cycle is written at the record's clear edge, where the clear wins (D6).
      - The simulation check, residency (planted mutations "late beat of a
        freed cluster written", caught by the simulation check, and "beats of
-       freed clusters counted as drops"), model run protocol_no_orphan_drop
-     - Passing in the testbench, and both mutations are caught. The model
-       runs protocol_no_orphan_drop and protocol_no_cancel reproduce their
-       counterexamples (rows M9 and M10). No run frees a
-       cluster while requests of its run are still queued, so the mutation
-       that keeps issuing them survives all eleven runs and is not planted.
-       That case stays on the pending list (freed-allocation-requests).
+       freed clusters counted as drops"), fetch (a cluster released while the
+       rest of its run waits for the fetch port, planted mutation "requests
+       of a freed allocation issued"), model runs protocol_no_orphan_drop and
+       protocol_no_cancel
+     - Passing in the testbench, and all three mutations are caught. The
+       fetch phase holds ``fetch_ready`` low while a cluster whose image lies
+       on its first page of 8 to 32 decodes and is released, and no later
+       page of its run may be requested.
    * - R15
      - An image whose page count is below its index line, or whose vertex data
        runs past its pages, makes the partition read a line outside its run.
@@ -376,14 +380,16 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
      - A delta or index read of a line outside the command's run (base page to
        base page plus page count minus 1, both in the command) does not wait.
        Header and descriptor reads lie on the base page and always wait.
-     - random (an image that does not fit its pages, then normal traffic),
-       workload (planted mutations "delta read before its line is written"
-       and "index read before its line is written")
-     - Open. All eleven runs pass, but the line that the random run's image
-       reads outside its run has been written by another run, so the
-       mutations that make such reads wait survive all eleven runs and are not
-       planted. The case needs a boundary phase whose page count lies below
-       the index line, and stays on the pending list (outside-run-reads).
+     - record (outside-run-reads: index and delta lines past the run, never
+       filled or cleared by a free; planted mutations "outside-run delta read
+       waits" and "outside-run index read waits"), random (an image that does
+       not fit its pages), workload and record (planted mutations "delta read
+       before its line is written" and "index read before its line is
+       written")
+     - Passing in the testbench, and all four mutations are caught. The
+       lower bound of the delta test is reached only on the run's own pages,
+       because delta lines count up from the base page and a decode reads at
+       most 12 of them (mutant 24 of the partition's draw, below).
    * - R16
      - At 53% the partition's die-area goal of at most 16,000 um² leaves room
        for about 140 more cells. With the record of written lines the
@@ -398,7 +404,7 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        the partition and at most 113,400 um² for the top.
      - The outline derivation in the Cheboygan-MCS specification, section
        Floorplan, and the die-area goals of both levels' sign-off
-     - Met in R31 (16,908 and 112,392 um²) against the new goals.
+     - Met in R32 (16,908 and 112,392 um²) against the new goals.
    * - R17
      - With the descriptor read at V + 2 and the first delta line at V + 3,
        vertex i of a one-page reference is written at V + 7 + i, and a
@@ -417,7 +423,7 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        then takes up to a full queue of commands that wait for their fills,
        besides the one started, so the tile list backs up later than in
        release 1.0. The residency run's phase of a hit refused by a full
-       lookahead queue sends 142 references with the fills held. The design
+       lookahead queue sent 142 references with the fills held. The design
        could hold 143 there (4 in the input queue, 130 in the lookahead queue
        and 9 in the partitions), so all 142 were taken and the phase failed
        with the lookahead queue never filled.
@@ -426,12 +432,16 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        four credits back, so it starts next there. A filled one is dispatched
        as in release 1.0. While no run in flight is filled a partition holds
        its started references and one queued command, so the tile list backs
-       up after 4 + 130 + 2 or 3 per partition (D4).
-     - residency (a hit refused by a full lookahead queue keeps its place,
+       up after 4 + 130 + 2 or 3 per partition (D4). The phase now sends 156
+       references, which fill the lookahead queue under either rule.
+     - residency (a hit refused by a full lookahead queue keeps its place;
+       the tile list backs up at its stated depth while every fill is held,
        planted mutation "unfilled command to a busy partition"),
        ``make bench-seeds``
      - Passing. Reviewed in one reading given the requirements and the
-       specification, findings D2 to D8.
+       specification, findings D2 to D8. With dispatch on a credit alone the
+       full-lookahead phase also passes (143 references taken), and the depth
+       phase fails.
    * - D2
      - In the design first reviewed, the allocator held a freed run in a queue
        until its last beats had landed, and the lookup took a release only
@@ -451,18 +461,21 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        fills. G1 and G2 have started in partition 0 and Q is queued there, H
        is a fresh one-page miss for partition 0, and K behind it is resident
        in partition 1 with 14 triangles that each need three new vertices. H
-       waits for partition 0 to drain, K is dispatched only once H's run is
-       filled and loses 22 window cycles, as in release 1.0. Dispatch on a
-       credit alone loses none there.
+       waits for partition 0 to drain, and K is dispatched only once H's run
+       is filled.
      - Medium
-     - None. Dispatch on a credit alone lets a stall of every fill draw a full
-       queue of commands into each partition, so the tile list backs up 9
-       references later than in release 1.0 and the residency phase of D1
-       fails. The loss is stated as a known limitation in the Cheboygan-MCS
-       specification, section Dispatch, decode and merge.
-     - ``make bench-seeds`` (workload at seeds 1 to 24)
-     - Known limitation, not reached at seeds 1 to 24, ``prim_rate_pct`` 100
-       at each.
+     - None in release 1.1. Dispatch on a credit alone lets a stall of every
+       fill draw a full queue of commands into each partition, so the tile
+       list backs up 9 references later than in release 1.0 and the depth
+       phase of D1 fails. The loss is stated as a known limitation in the
+       Cheboygan-MCS specification, section Dispatch, decode and merge.
+     - head_blocking (``make bench-head-blocking``), ``make bench-seeds``
+     - Open, on the pending list as ``dispatch-head-blocking``. The directed
+       run gives ``prim_rate_pct`` 76 (15 window cycles lost, 13 with K at
+       the head and 2 with H waiting for Q's decode), at seeds 1 to 8. With
+       dispatch on a credit alone, in a scratch copy, it gives 96. The
+       workload is not reached at seeds 1 to 24 (100 at each). The run is out
+       of CI and is the measure for the next change to the dispatch rule.
    * - D4
      - The specification put the back-up of the tile list within two
        references per partition of release 1.0. That holds only while no run
@@ -473,9 +486,10 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
      - The specification states both depths, 4 + 130 + 2 or 3 per partition
        while no run is filled and at most 4 + 130 + 24 = 158 with filled runs
        mixed in, as with dispatch on a credit alone.
-     - residency (a hit refused by a full lookahead queue keeps its place)
-     - Passing for the depth while no run is filled. No run checks the depth
-       of 158.
+     - residency (the tile list backs up at its stated depth while every fill
+       is held)
+     - Passing for the depth while no run is filled (138 references taken in
+       two partitions, at most 140). No run checks the depth of 158.
    * - D5
      - With the queue of held runs the free came at V + 3, not V + 4, so the
        record's clear followed the run's last write by one edge, not by the
@@ -507,7 +521,7 @@ figures are in the run record "Release 1.1: decode follows the fill". The plante
        header line is marked written. The specification now states it.
      - The sign-off's netlist simulations from all-ones and random starts,
        ``make check-four-state``
-     - Passing in R31 (gatesim 22 of 22 at both levels, four-state run).
+     - Passing in R32 (gatesim 24 of 24 at both levels, four-state run).
    * - D8
      - The throughput bound named a one-page run only, but its gap also
        applies to a longer run whose base page returns last.
@@ -563,8 +577,17 @@ the testbench phases that repeat the cases are named in the table.
      - High
      - A release waits while the header queue holds a write to its entry, and
        the header write goes first.
-     - model run protocol_release_passes_header
-     - Model passing. No testbench phase targets this race yet.
+     - model run protocol_release_passes_header, boundary (a release offered
+       while its cluster's header write waits)
+     - Passing in the model and the testbench. The phase reaches the race in
+       each of its six rounds. With the rule taken out (planted in a scratch
+       list as "release passes a queued header write") the ports show
+       nothing, because no reference is issued while a release or a header
+       write is queued, and a header write that finds its entry invalid
+       writes nothing, so the same operations reach the banks in another
+       order. The mutation therefore survives and is not among the planted
+       ones. Its logs of the boundary run equal those of the RTL in every
+       port transfer and cycle.
    * - M4
      - C misses with too few pages free. B's release frees its run during the
        search, the search refuses C, and without a sticky wake flag C sleeps
@@ -621,30 +644,32 @@ the testbench phases that repeat the cases are named in the table.
      - The orphan marks of R14.
      - model run protocol_no_orphan_drop, residency (planted mutation "late
        beat of a freed cluster written")
-     - Passing in R31 and in ``make model``.
+     - Passing in R32 and in ``make model``.
    * - M10
      - Without the cancels, C (three pages, image ending on its second) is
        released while its third page is still queued in the prefetcher, which
        then requests a free page.
      - High
      - The cancels of R14.
-     - model run protocol_no_cancel
-     - Model passing. No testbench phase has an image whose last page holds
-       none of its lines, so the case stays on the pending list
-       (freed-allocation-requests).
+     - model run protocol_no_cancel, fetch (a cluster released while the rest
+       of its run waits for the fetch port)
+     - Passing in the model and the testbench. In the RTL a cluster is
+       released only once its decode is done, so its allocation is already
+       being issued, and the phase reaches the cancel of the allocation in
+       issue, not of one still queued.
    * - M11
      - A free that leaves the record set lets B, placed on A's freed page and
        dispatched at once, read A's lines.
      - High
      - The free message of R14 clears the run in the record.
      - model run protocol_free_keeps_record, workload
-     - Passing in R31 and in ``make model``.
+     - Passing in R32 and in ``make model``.
    * - M12
      - A read outside its command's run that waits for its line, from an
        image whose index line lies past its pages, never returns, and the
        merge stalls.
      - Medium
      - The outside-run rule of R15.
-     - model run protocol_outside_read_waits
-     - Model passing. No testbench phase reaches the case, which stays on the
-       pending list (outside-run-reads).
+     - model run protocol_outside_read_waits, record (outside-run-reads:
+       index and delta lines past the run, never filled or cleared by a free)
+     - Passing in the model and the testbench.

@@ -604,10 +604,10 @@ The restriction keeps the back-up during a stall of every fill within 2 or 3
 references per partition of release 1.0, while the command that starts next
 is already in its partition when its fill arrives. Dispatch on a credit alone
 lets such a stall draw a full queue of waiting commands into every partition
-besides the ones started. The residency run's phase of a hit refused by a full
-lookahead queue sends 142 references with every fill held, and on a credit
-alone the partitions take 9 of them, so the lookahead queue is never filled
-and the phase fails.
+besides the ones started. With every fill held and two partitions in use,
+the design takes 138 references before the tile list backs up, and on a
+credit alone it takes 143. The residency run checks the depth of at most
+4 + 130 + 2 × 3 = 140.
 
 The restriction has a known cost. An unfilled head whose partition still has a
 command queued holds up dispatch to every other partition until that queue
@@ -616,9 +616,10 @@ empties or the head's run is filled, as every unfilled head did in release
 H, a fresh one-page miss for partition 0, waits at the head until partition 0
 drains, and K behind it, resident in partition 1 with 14 triangles that each
 need three new vertices, is dispatched only once H's run is filled. K's
-triangles then wait on its decoder inside the window, where dispatch on a
-credit alone would have sent K at once. The workload loses no window cycle to
-this at seeds 1 to 24.
+triangles then wait on its decoder inside the window. The directed run of
+this case (``make bench-head-blocking``) loses 15 window cycles, against 2
+with dispatch on a credit alone. The workload loses no window cycle to this
+at seeds 1 to 24.
 
 A command carries the field widths only when the entry had them at lookup,
 which a fresh miss never does. Otherwise the partition takes the widths from a
@@ -1127,19 +1128,30 @@ stand. Its runs are:
    * - residency
      - Set conflicts, full sets, fragmented pools, releases during a search,
        refusals with a younger reference behind them, releases racing their
-       entry's header write, the model-checking counterexamples, and a
+       entry's header write, the model-checking counterexamples, a
        decode in partition 1 that starts at each beat of the fill of the next
-       cluster placed there
+       cluster placed there, and the depth at which the tile list backs up
+       while every fill is held
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
-       whole-page returns, beats for tags not outstanding
+       whole-page returns, beats for tags not outstanding, and a cluster
+       released while the rest of its run waits for the fetch port
    * - boundary
      - Partition port cases, one release, five commands to one busy partition,
        two partitions alternating short clusters, short and long references
        back to back in one partition, releases held back by a burst of header
-       writes, a triangle past nv reached by the merge in each cycle around the
+       writes, a release offered while its own cluster's header write waits,
+       a triangle past nv reached by the merge in each cycle around the
        write of the last vertex, and a header copy of a refilled page against
        hits on the page 16 above it
+   * - record
+     - Every line of partition 0's pool read as its fill arrives, over lines
+       of earlier clusters, paced so that each read waits for its line and
+       unpaced so that each write is followed by the next; frees whose runs
+       end at page edges, against a live page above them and a refilled
+       page; a header copy loaded into each slot against the page 16 above
+       it; index and delta lines past the run, never filled or cleared by a
+       free
    * - registers
      - Every register, unmapped addresses, reads during traffic
    * - resets
@@ -1163,9 +1175,23 @@ be at most 20. Every run passes on the frozen RTL in both simulators used by
 the project, with the same cycle counts, and from random and all-ones start
 states.
 
-Release 1.1 is checked with the testbench, reference model and run list of
-release 1.0, unchanged. All eleven runs pass on the release 1.1 RTL, and
-``make bench-seeds`` gives 100 at every seed from 1 to 24. One simulation check
+Release 1.1 keeps every phase and check of release 1.0's testbench and adds
+the record run and the phases named above. The phase of a hit refused by a
+full lookahead queue sends 156 references in place of 142, so that the queue
+fills under any dispatch rule that leaves each partition at most its four
+credits and the started command, and its check is unchanged. A run whose
+unrequested pages hold none of its image may end its requests at the release,
+and no request of a released cluster may be offered more than 64 cycles after
+its last reference finished. All twelve runs pass on the release 1.1 RTL, and
+``make bench-seeds`` gives 100 at every seed from 1 to 24.
+
+``make bench-head-blocking`` runs head_blocking, the case of review row D3
+built from the same testbench: partition 0 has two references started and
+one queued, H is a fresh one-page miss for partition 0, and K behind it is
+resident in partition 1 with 14 triangles that each need three new vertices.
+It measures ``prim_rate_pct`` over the case in the workload's way and fails
+below 100. It gives 76 (15 window cycles lost) and is not part of CI, since it
+measures a known limitation of the dispatch rule. One simulation check
 in ``mcs_top`` guards the free. Whenever the fill router sets a page-valid
 bit, the allocator's free map must show the page allocated, so no page of a
 free run receives its last beat. The check is gated by the reset pin as well
@@ -1175,7 +1201,7 @@ partition's record has no such check, because the sign-off's netlist
 simulations start from arbitrary and all-ones states in which the partition's
 own reset is not yet known.
 
-``make check-top-mutants`` plants 24 one-line mutations in the RTL, and all 24
+``make check-top-mutants`` plants 27 one-line mutations in the RTL, and all 27
 are caught. Those that remove a rule of release 1.1, or that the check above
 catches, are:
 
@@ -1202,21 +1228,22 @@ catches, are:
      - workload
    * - Header copy used without its line written
      - workload
+   * - Requests of a freed allocation issued
+     - fetch, by the bench's request check (the simulation check also
+       catches it)
+   * - Outside-run delta read waits
+     - record
+   * - Outside-run index read waits
+     - record
 
 The other 16 are mutations of release 1.0, among them "last release no longer
 wakes the head" and "released runs never freed", and all of them are caught
-again. Two rules of release 1.1 are reached by no run, so their mutations
-survive all eleven runs and are not among the planted ones:
-
-* Reads outside the run. A delta or index read outside the command's run that
-  is made to wait for its line is not seen, because no run reads a line
-  outside its run that no run has written.
-* Requests of a freed allocation. Issuing the rest of a cancelled allocation
-  is not seen, because no run frees a cluster while requests of its run are
-  still queued, which needs an image whose last pages hold none of its lines.
-
-Both stay open on the pending list, as ``outside-run-reads`` and
-``freed-allocation-requests``.
+again. "Unfilled command to a busy partition" is caught by the residency
+run's depth phase. One more mutation, a release that passes a queued header
+write of its entry, survives every run, and is not planted: no reference is
+issued while a release or a header write is queued, and a header write that
+finds its entry invalid writes nothing, so the ports show the same transfers
+in the same cycles (review row M3).
 
 In the release 1.1 candidate run R31 the partition's draw catches 24 of 30
 mutants (80%, against the bar of 85%), which stays open on the pending list.

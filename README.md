@@ -14,11 +14,12 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ## Targets and results
 
-Figures are the sign-off command's from run R31 on commit b112827, the
-release 1.1 candidate, `make signoff handoff` with `--record` from a fresh
-clone ([runs/README.rst](runs/README.rst)), unless marked "own", which are the
-project's scripts run on the same layouts in the same run. Release 1.0
-(commit 2b41466, run R27) has its figures in the run record "Release 1.0".
+Figures are the sign-off command's from run R32 on commit d8876fd, the
+release run of release 1.1, `make signoff handoff` with `--release` from a
+fresh clone ([runs/README.rst](runs/README.rst)), unless marked "own", which
+are the project's scripts run on the same layouts in the same run. Release 1.0
+(commit 2b41466, run R27) has its figures in the run record "Release 1.0", and
+the run record "Release 1.1" compares the two.
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
@@ -39,7 +40,7 @@ project's scripts run on the same layouts in the same run. Release 1.0
 | Die area goal | 16,550 to 16,950 / at most 113,400 um² | 16,908 | 112,392 | |
 | DRC, LVS, routing | clean | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
-| Mutants caught, all and control | 85%, 70% | 80% (open), 100% | 93.3%, 85% | |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 93.3%, 85% | |
 | Power on the workload | estimate | 54.3 mW | 247.7 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
@@ -47,47 +48,43 @@ figure through a memory is an estimate.
 
 ## Status
 
-Release 1.0 is commit 2b41466. Both of its levels are signed off: `mcs_unpack`
-and `mcs_top` each gave SIGNOFF PASS with `--release` in run R27, and that
-commit still builds. It is the release.
+Release 1.1 is commit d8876fd, "decode follows the fill". Both of its levels
+are signed off: `mcs_unpack` and `mcs_top` each gave SIGNOFF PASS with
+`--release` in run R32, a fresh clone with an empty build folder, and the
+project's own checks passed on the same layouts (four-state simulation, scan
+shift through all 4 partition chains and all 21 top chains, design
+statistics, the 27 planted mutations, the hand-off checks on their bad inputs,
+flat timing of both levels in both modes at SS and FF, the clock report and
+the pin-order check). `make handoff` wrote every view from that run. Release
+1.0 is commit 2b41466 (run R27), which still builds.
 
-Commit b112827 is the release 1.1 candidate, "decode follows the fill". The
-partition reads each staging line once its fill has been written, so a command
-no longer waits at the top for its whole run, and a freed cluster's late beats
-are dropped at the fill router. The workload gives one primitive per cycle at
-every seed from 1 to 24, where release 1.0 lost 5 window cycles at seeds 5, 11,
-19 and 22. In run R31 the sign-off command gave SIGNOFF OPEN for both levels:
-every check passed except the items on the pending list below, so release 1.1
-is not signed off. The die-area goals of both levels have since been derived
-again from the release 1.1 netlists, and R31's dies meet them. The project's own checks passed on the same layouts
-(four-state simulation, scan shift through all 4 partition chains and all 21 top chains, design statistics, the 24 planted mutations, the hand-off checks on their bad inputs, flat timing of both levels in both modes at SS and FF, the clock report and the pin-order check). The run's hand-off check
-failed once, on the committed partition budget table that the new free pins
-had made stale; the integration tables were written again from R31
-(`make doc-tables`), and `make handoff` then passed with 32 views, all
-matching their records.
+The partition reads each staging line once its fill has been written, so a
+command no longer waits at the top for its whole run, and a freed cluster's
+late beats are dropped at the fill router. The workload gives one primitive per
+cycle at every seed from 1 to 24, where release 1.0 lost 5 window cycles at
+seeds 5, 11, 19 and 22. The testbench keeps every phase and check of release
+1.0 and adds a twelfth run, record, and phases for the new rules. The
+partition's mutant draw catches 29 of 30; its survivor, the lower bound of the
+outside-run test for delta lines, cannot be reached, because delta lines never
+lie below the base page.
 
-Open, and listed in `signoff/pending`:
+Open, and listed in `signoff/pending` (the project's own key, no sign-off
+item):
 
-- `mcs_unpack:mutants:all`: 24 of 30 drawn mutants caught (80%, bar 85%). The
-  six survivors are single-line changes inside the record of written lines,
-  one bit of a header copy's page, and the lower bound of the outside-run test.
-  The released testbench is held fixed for this change, and no seed of it
-  reaches them.
-- The top's `levels` check is open only because the partition's report is
-  OPEN, not PASS.
-- `outside-run-reads` and `freed-allocation-requests`: two release 1.1 rules
-  that no bench case reaches (a read outside the command's run of a line that
-  no run has written; a cluster freed while requests of its run are still
-  queued). The messages model checks both; each needs a testbench phase once
-  the testbench is opened.
+- `dispatch-head-blocking`: an unfilled command goes only to a partition with
+  all four credits back, so an unfilled head for a partition that still has a
+  command queued holds up dispatch to the others (review finding D3).
+  `make bench-head-blocking` builds that case and gives `prim_rate_pct` 76
+  (15 window cycles lost). It is outside CI, and is the measure for the next
+  change to the dispatch rule. The workload loses nothing at seeds 1 to 24.
 
-Known weaknesses, not on the list because no check fails on them: an
-unfilled command for a partition that still has a command queued holds up
-dispatch to the other partitions, which can cost window cycles that dispatch
-on a credit alone would not (review finding D3; no loss at seeds 1 to 24);
-the partition's hold slack at FF is +8.0 ps and the top's +7.5 ps;
-release_passes_header, a model counterexample, has no testbench phase; the
-top's SPEF is one extraction for all corners, since the kit has one RC set.
+Known weaknesses, not on the list because no check fails on them: the
+partition's hold slack at FF is +8.0 ps and the top's +7.5 ps; the race of a
+release with its entry's header write (model counterexample
+release_passes_header) is reached by a boundary phase, but taking out the
+rule that orders them changes nothing at the ports, so no planted mutation
+shows that phase catching it; the top's SPEF is one extraction for all
+corners, since the kit has one RC set.
 
 ## Rebuilding
 
@@ -96,6 +93,8 @@ top's SPEF is one extraction for all corners, since the kit has one RC set.
 | `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
 | `make bench-seeds` | The workload at seeds 1 to 24 |
+| `make bench-head-blocking` | The directed run of a head that holds up dispatch (outside CI; fails below 100) |
+| `make check-survivor-logs` | After `make signoff`: every bench run with each surviving mutant of both levels' draws, compared with the design as written |
 | `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
