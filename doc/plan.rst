@@ -1245,24 +1245,56 @@ issued while a release or a header write is queued, and a header write that
 finds its entry invalid writes nothing, so the ports show the same transfers
 in the same cycles (review row M3).
 
-In the release 1.1 candidate run R31 the partition's draw catches 24 of 30
-mutants (80%, against the bar of 85%), which stays open on the pending list.
-Its six survivors are single-line changes inside the record of written lines
-(one line's set term without the write enable, with bit 8 of the line
-inverted or with its compare inverted, and one line's clear bound with bit 1
-of the last page inverted), one bit of a header copy's page stuck at 1, and
-the lower bound of the outside-run test for delta lines. The released
-testbench reaches none of them at random seeds 3 to 8, workload seeds 2 and 3
-or seed 2 of residency, boundary and fetch. Each needs a phase in which a read
-meets the fill of that very line, or a malformed image. The top's draw catches
-28 of 30 and 17 of 20 in control logic. Its survivors are one bit of the
-dispatch head's run check (``run_filled[3]`` inverted, which only changes
-when an unfilled command of partition 3 may leave), ``wait_laq`` inverted and
-the reset of the decoder's ``cur_slot`` as in release 1.0, the decoder's
-``first_vertex`` term as in release 1.0, and the reset of the header copies'
-victim pointer in ``u_unpack2``, which picks which copy a new page replaces
-and no primitive shows. No log comparison was made for the release 1.1
-survivors.
+In the release run R32 the partition's draw catches 29 of 30 mutants and 20 of
+20 in control logic. The record run catches the five survivors of the
+candidate run R31 that lie in the record of written lines and the header
+copies. The one survivor is the lower bound of the outside-run test for delta
+lines (``cur_base[0]`` stuck at 0), which matters only for a delta line on the
+page just below an odd base page. Delta lines count up from line 4 × base + 2,
+and a decode reads at most 12 of them, since it reads a line only while
+delta_count × 256 is at most last_pos (at most 63 × 48 + 47 = 3,071). They
+therefore lie on pages base to base + 3 modulo 128, never on base − 1, and no
+input reaches the mutant. The top's draw catches 28 of 30 and 17 of 20 in
+control logic. Its survivors are one bit of the dispatch head's run check
+(``run_filled[3]`` inverted), ``wait_laq`` inverted and the reset of the
+decoder's ``cur_slot`` as in release 1.0, the decoder's ``first_vertex`` term
+as in release 1.0, and the reset of the header copies' victim pointer in
+``u_unpack2``.
+
+``make check-survivor-logs`` repeats every bench run with each survivor of
+both draws on the sign-off's own mutant build, with the port trace on, and
+compares the logs with those of the design as written. At the release commit
+(run R32) it covered all twelve runs for the partition's survivor and the
+top's five. The partition's survivor and the top's ``cur_slot`` and
+``first_vertex`` survivors give logs identical to the design's in every run.
+The other three move transfers without changing any data or order, and the
+check fails on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant (top)
+     - What moves
+   * - ``run_filled[3]`` inverted
+     - Partition 3's filled commands are dispatched only when it has all four
+       credits back, and its unfilled ones on a credit alone. In the
+       residency run 22 tile-list transfers move (by −365 to +16 cycles), and
+       the depth phase takes 139 references instead of 138, within its bound
+       of 140. In the boundary run 10 primitives move by −2 to +5 cycles.
+   * - ``wait_laq`` inverted
+     - In the residency run 69 tile-list transfers come 1 to 4 cycles earlier,
+       while a refused reference retries at a full lookahead queue.
+   * - Reset of the victim pointer lost (``u_unpack2``)
+     - Which copy a new header replaces after reset changes, so some commands
+       read their header instead of taking a copy. In the boundary run 5,536
+       primitives come 2 to 18 cycles later, and in the residency run 180
+       come 3 cycles later.
+
+None of these cycles is fixed by this specification, and no window cycle of
+the workload is lost. The release 1.0 comparison below was made on copies of
+the RTL before the last changes to the residency run, and is kept for its
+reasons.
 
 Of the mutants that the sign-off mutant check left in release 1.0, five cannot be caught by
 any testbench run, because none of them changes a primitive, a request, a
@@ -1351,8 +1383,7 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
 against this floorplan and the scan plan. The targets that these check, and
-the figures of the release 1.1 candidate run R31 (commit b112827), are
-below. Release 1.0's figures, from run R27, are in the run record "Release
+the figures of the release run R32 (commit d8876fd), are below. Release 1.0's figures, from run R27, are in the run record "Release
 1.0".
 
 .. list-table::

@@ -509,13 +509,31 @@ R29 ran earlier versions of that RTL, as their rows say.
        equals R30. Own checks pass; the hand-off check failed on the stale
        committed budget table, passed after ``make doc-tables``. 52 min 58 s.
        See "Release 1.1: decode follows the fill".
+   * - R32
+     - 15:18 to 16:27
+     - d8876fd
+     - both
+     - ``make signoff handoff`` with ``--release`` from a fresh clone
+     - +43.1 / +44.1
+     - —
+     - +8.0 / +7.5
+     - —
+     - PASS / PASS
+     - 2,772.4 / 4,869.0
+     - sign-off
+     - Release 1.1. mcs_unpack SIGNOFF PASS (29 checks) and mcs_top SIGNOFF
+       PASS (30 checks), both with ``--release``; every recorded figure equals
+       R31's. Partition mutants 29 of 30. Own checks pass, the hand-off wrote
+       32 views, all matching their records; ``make check-survivor-logs``
+       afterwards fails for three top survivors. 68 min 45 s. See "Release
+       1.1".
 
 Open items
 ==========
 
-Release 1.0 is signed off, in the release run R27 from a fresh clone of
-2b41466. The release 1.1 candidate (R31, b112827) is not: the die-area goals
-of both levels, which are the 1.0 outlines, and the partition's mutant draw
-(80% against 85%) stay on the pending list, with two release 1.1 cases that
-the released testbench cannot reach. ``make bench-seeds`` gives 100 at every
-seed from 1 to 24.
+Release 1.1 is signed off, in the release run R32 from a fresh clone of
+d8876fd, and release 1.0 in R27 from 2b41466. The pending list holds two of
+the project's own items: ``dispatch-head-blocking`` (the directed run of review
+row D3 gives 76) and ``survivor-logs`` (three survivors of the top's draw move
+port transfers without changing their data or order). ``make bench-seeds``
+gives 100 at every seed from 1 to 24.

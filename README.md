@@ -29,7 +29,7 @@ the run record "Release 1.1" compares the two.
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
 | Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | 316 ps | 349.6 ps |
 | Skew across both levels | 100 ps | 17.0 ps | 29.5 ps | 32.5 ps |
-| Partition latency equal across instances (own) | 20 ps | | | pins 7.3 ps, port registers and memories 7.7 ps |
+| Partition latency equal across instances (own) | 20 ps | | | pins 7.4 ps, port registers and memories 7.7 ps |
 | Hold buffers (own) | under 10% of cell area | 3.2% | 5.9% | |
 | Starting utilization of the partition (own) | 53% | 52.9% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
@@ -68,7 +68,7 @@ partition's mutant draw catches 29 of 30; its survivor, the lower bound of the
 outside-run test for delta lines, cannot be reached, because delta lines never
 lie below the base page.
 
-Open, and listed in `signoff/pending` (the project's own key, no sign-off
+Open, and listed in `signoff/pending` (the project's own keys, no sign-off
 item):
 
 - `dispatch-head-blocking`: an unfilled command goes only to a partition with
@@ -77,6 +77,12 @@ item):
   `make bench-head-blocking` builds that case and gives `prim_rate_pct` 76
   (15 window cycles lost). It is outside CI, and is the measure for the next
   change to the dispatch rule. The workload loses nothing at seeds 1 to 24.
+- `survivor-logs`: `make check-survivor-logs`, run on R32's mutant builds,
+  fails for three of the five survivors of the top's draw. They move
+  tile-list transfers or primitives by up to 365 cycles, with the same data
+  in the same order, and no testbench check fixes those cycles. The
+  partition's survivor and the top's other two give logs identical to the
+  design's in all twelve runs.
 
 Known weaknesses, not on the list because no check fails on them: the
 partition's hold slack at FF is +8.0 ps and the top's +7.5 ps; the race of a
