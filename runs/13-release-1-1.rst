@@ -69,7 +69,9 @@ Own checks and hand-off
     manifest: 32 views in build/handoff
     hand-off: 32 views, 19 records, all match
 
-The hand-off check passed on the committed partition budget table. The
+``make pictures`` on this run's layouts gave the committed pictures of R31
+byte for byte. The hand-off check passed on the committed partition budget
+table. The
 integration tables were written again from this run's reports (``make
 doc-tables``) after it ended, and the budget table did not change.
 

@@ -12,6 +12,8 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
+The routed top of run R32, from `make pictures` on that run's layouts.
+
 ## Targets and results
 
 Figures are the sign-off command's from run R32 on commit d8876fd, the
