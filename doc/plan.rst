@@ -607,7 +607,8 @@ lets such a stall draw a full queue of waiting commands into every partition
 besides the ones started. With every fill held and two partitions in use,
 the design takes 138 references before the tile list backs up, and on a
 credit alone it takes 143. The residency run checks the depth of at most
-4 + 130 + 2 × 3 = 140.
+4 + 130 + 2 × 3 = 140. With one partition in use it checks at most
+4 + 130 + 3 = 137 in each partition in turn, and the design takes 136 there.
 
 The restriction has a known cost. An unfilled head whose partition still has a
 command queued holds up dispatch to every other partition until that queue
@@ -1131,7 +1132,8 @@ stand. Its runs are:
        entry's header write, the model-checking counterexamples, a
        decode in partition 1 that starts at each beat of the fill of the next
        cluster placed there, and the depth at which the tile list backs up
-       while every fill is held
+       while every fill is held, with two partitions in use and with each
+       partition alone
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
        whole-page returns, beats for tags not outstanding, and a cluster
@@ -1263,6 +1265,24 @@ the reset of the decoder's ``cur_slot`` as in release 1.0, the decoder's
 victim pointer in ``u_unpack2``, which picks which copy a new page replaces
 and no primitive shows. No log comparison was made for the release 1.1
 survivors.
+
+The residency phase with one partition in use was added after release 1.1
+and catches the first of these survivors. With ``run_filled[3]`` inverted, an
+unfilled command for partition 3 is dispatched up to the four credits, and the
+tile list backs up after 139 references with partition 3 alone, against 136
+on the RTL and the limit of 137. A filled command for partition 3 then waits
+for partition 3 to drain its queue, which no rate window of the testbench
+shows, because partition 3 still holds its two started references and one
+queued command. The victim pointer of ``u_unpack2`` with its reset condition
+inverted cannot be caught from this specification. The pointer then stays at
+copy 0 outside reset, so partition 2 keeps a copy of the last page filled
+only. A command whose copy is lost reads the header
+line itself, and the interface specification leaves it free which of the two
+gives the widths. The latency bound covers hits that carry widths, and the
+throughput bound gives the same cycle for a copy and for a header read of a
+waiting command. Only starts with a header read move, for which no cycle is
+given. With the mutant planted, the latency run gives 14 cycles and every rate
+window of the boundary run is unchanged.
 
 Of the mutants that the sign-off mutant check left in release 1.0, five cannot be caught by
 any testbench run, because none of them changes a primitive, a request, a

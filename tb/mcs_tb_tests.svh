@@ -637,6 +637,44 @@
       fill_hold = 1'b0;
       drain();
     end
+
+    // misses are placed in the partitions in turn, so one-page fillers bring the next miss to each partition
+    phase("the tile list backs up at its stated depth with one partition in use");
+    for (int p = 0; p < PARTS; p++) begin
+      int a;
+      int first;
+      int taken;
+      int blocked;
+      drain();
+      while ((shadow.last_part + 1) % PARTS != p) begin
+        send(short_cluster(1));
+        drain();
+      end
+      a = short_cluster(2);
+      fill_hold = 1'b1;
+      first = refs.size();
+      for (int i = 0; i < 150; i++) begin
+        send(a);
+      end
+      blocked = 0;
+      for (int k = 0; k < 500; k++) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+      end
+      taken = refs.size() - first;
+      $display("back-up depth in partition %0d: %0d references taken, tl_ready low for the last %0d cycles", refs[first].part, taken, blocked);
+      if (refs[first].part != p) begin
+        fail($sformatf("cluster %08h placed in partition %0d, expected %0d", image_cid[a], refs[first].part, p));
+      end
+      if (blocked < 100) begin
+        fail($sformatf("tl_ready low for only the last %0d cycles while fills were held", blocked));
+      end
+      if (taken > 4 + 130 + 3) begin
+        fail($sformatf("%0d references taken with every fill held in partition %0d, at most %0d", taken, p, 4 + 130 + 3));
+      end
+      fill_hold = 1'b0;
+      drain();
+    end
     check_idle_counters();
   endtask
 
