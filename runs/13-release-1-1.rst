@@ -233,6 +233,21 @@ each commit's testbench (the directed run exists from release 1.1 on).
      - 18 of 18
      - 27 of 27
 
+After the release
+=================
+
+A residency phase added after R32, "the tile list backs up at its stated
+depth with one partition in use", sends each partition in turn 150
+references to one new cluster with every fill held and checks at most
+4 + 130 + 3 = 137 taken. The design takes 136 in each partition. With the top's
+survivor 0 planted (``run_filled[3]`` inverted) the phase fails::
+
+    ERROR cycle 26270: 139 references taken with every fill held in partition 3, at most 137
+
+The phase passes at residency seeds 1 to 8, ``make bench`` passes all twelve
+runs and ``make bench-seeds`` gives 100 at seeds 1 to 24. It is not part of
+the release run, and the sign-off's mutant draw was not repeated with it.
+
 Not signed off or not run
 =========================
 

@@ -84,7 +84,9 @@ item):
   tile-list transfers or primitives by up to 365 cycles, with the same data
   in the same order, and no testbench check fixes those cycles. The
   partition's survivor and the top's other two give logs identical to the
-  design's in all twelve runs.
+  design's in all twelve runs. A residency phase added after the release
+  catches the first of the three (`run_filled[3]` inverted); the other two
+  change only cycles that the specification leaves free.
 
 Known weaknesses, not on the list because no check fails on them: the
 partition's hold slack at FF is +8.0 ps and the top's +7.5 ps; the race of a
