@@ -257,5 +257,6 @@ Not signed off or not run
 CI and stands on the pending list as ``dispatch-head-blocking``.
 ``make check-survivor-logs`` fails for three top survivors, as above. The
 Murphi models (``make model``) were not run in R32; their last run is that of
-the release 1.1 candidate. CI (``make ci``) is a separate run and is not part
-of this record.
+the release 1.1 candidate. CI (``.ci/run``, ``make ci``) passed all 12
+steps in a fresh clone of b0ad498, the commit of this record, in 17 minutes
+39 seconds, and is not part of the release run.
