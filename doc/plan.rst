@@ -1299,7 +1299,8 @@ the RTL before the last changes to the residency run, and is kept for its
 reasons.
 
 The residency phase with one partition in use was added after release 1.1
-and catches the first of these survivors. With ``run_filled[3]`` inverted, an
+and catches the first of these survivors, so the top's draw then catches 29
+of 30. With ``run_filled[3]`` inverted, an
 unfilled command for partition 3 is dispatched up to the four credits, and the
 tile list backs up after 139 references with partition 3 alone, against 136
 on the RTL and the limit of 137. A filled command for partition 3 then waits

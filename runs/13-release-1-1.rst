@@ -248,7 +248,11 @@ The phase passes at residency seeds 1 to 8, ``make bench`` passes all twelve
 runs and ``make bench-seeds`` gives 100 at seeds 1 to 24. It is not part of
 the release run. The sign-off's netlist simulations (``--only gatesim``) ran
 all twelve runs with it on R31's netlists, whose figures R32 repeats, and
-passed 24 of 24 at each level.
+passed 24 of 24 at each level. The top's mutant check alone
+(``--only mutants``) at commit d254f04, with the phase, catches 29 of 30
+mutants and 17 of 20 in control logic (R32: 28 of 30). Its survivors are
+``wait_laq`` inverted and, in control logic, the reset of ``cur_slot``, the
+``first_vertex`` term and the reset of the victim pointer, as in R32.
 
 Not signed off or not run
 =========================
@@ -256,7 +260,7 @@ Not signed off or not run
 ``make bench-head-blocking`` fails by design of the dispatch rule, is outside
 CI and stands on the pending list as ``dispatch-head-blocking``.
 ``make check-survivor-logs`` fails for three top survivors, as above. The
-Murphi models (``make model``) were not run in R32; their last run is that of
-the release 1.1 candidate. CI (``.ci/run``, ``make ci``) passed all 12
+Murphi models are not part of the release run. ``make model`` was run after
+it on the same model files and gave 17 runs as expected in 16 min 58 s. CI (``.ci/run``, ``make ci``) passed all 12
 steps in a fresh clone of b0ad498, the commit of this record, in 17 minutes
 39 seconds, and is not part of the release run.
