@@ -14,13 +14,18 @@ Rows R13 to R17 come from a review of the release 1.1 change (decode follows
 the fill) in one reading, given the requirements, the plan and the released
 specification. Row D1 is a departure of the release 1.1 RTL from that change's
 plan, and rows D2 to D8 come from a review of that departure in one reading,
-given the requirements and the specification. Each fix is part of the
-Cheboygan-MCS specification.
+given the requirements and the specification. Rows R18 to R21 come from a
+review of the release 1.2 change (a held command for each partition) in one
+reading, given the requirements, the plan and the released specification, RTL
+and testbench. It found the merge order, the delivery of every held command,
+the absence of a wait cycle among head, registers, order queue, credits and
+merge, the hit latency, the count bound and both back-up depths to hold. Each
+fix is part of the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase, record, and the
-directed run head_blocking of ``make bench-head-blocking``) and their phases,
-the model
+directed run head_blocking of ``make bench-head-blocking`` with its cycle
+monitor ``make bench-monitor``) and their phases, the model
 runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 ``make top-flat``, ``make top-clock-report``, ``make top-power``) and the
 project's checks (``make check-four-state``, ``make check-scan-shift``,
@@ -34,6 +39,9 @@ Every figure that it records equals that of the candidate run R31 on commit
 b112827 (run record "Release 1.1: decode follows the fill"). The planted mutations are those of
 ``make check-top-mutants``, and the simulation check is the one in
 ``mcs_top`` that no page of a free run receives its last beat. The model runs of release 1.1 are rows M9 to M12 below.
+The status of rows R18 to R21, and the release 1.2 figures of row D3, are
+those of the release 1.2 candidate RTL before its candidate run, and what only
+that run gives is open until the candidate run.
 
 .. list-table::
    :header-rows: 1
@@ -464,18 +472,30 @@ b112827 (run record "Release 1.1: decode follows the fill"). The planted mutatio
        waits for partition 0 to drain, and K is dispatched only once H's run
        is filled.
      - Medium
-     - None in release 1.1. Dispatch on a credit alone lets a stall of every
-       fill draw a full queue of commands into each partition, so the tile
-       list backs up 9 references later than in release 1.0 and the depth
-       phase of D1 fails. The loss is stated as a known limitation in the
-       Cheboygan-MCS specification, section Dispatch, decode and merge.
-     - head_blocking (``make bench-head-blocking``), ``make bench-seeds``
-     - Open, on the pending list as ``dispatch-head-blocking``. The directed
-       run gives ``prim_rate_pct`` 76 (15 window cycles lost, 13 with K at
-       the head and 2 with H waiting for Q's decode), at seeds 1 to 8. With
-       dispatch on a credit alone, in a scratch copy, it gives 96. The
-       workload is not reached at seeds 1 to 24 (100 at each). The run is out
-       of CI and is the measure for the next change to the dispatch rule.
+     - None in release 1.1, because dispatch on a credit alone lets a stall
+       of every fill draw a full queue of commands into each partition, so
+       the tile list backs up 9 references later than in release 1.0 and the
+       depth phase of D1 fails. Release 1.2 holds an unfilled head in its
+       partition's command register while the heads behind it for other
+       partitions go on (rows R18 to R21), and the back-up depths stay at
+       their checked bounds. A second unfilled command for the same
+       partition behind a held one still blocks the head, a known limitation
+       stated in the Cheboygan-MCS specification, section Dispatch, decode
+       and merge.
+     - head_blocking (``make bench-head-blocking`` at seeds 1 to 8, ``make
+       bench-monitor``), ``make bench-seeds``
+     - Open, on the pending list as ``dispatch-head-blocking``. In release
+       1.1 the directed run gave ``prim_rate_pct`` 76 at seeds 1 to 8 (15
+       window cycles lost, 13 with K at the head and 2 with H waiting for Q's
+       decode), and 96 with dispatch on a credit alone in a scratch copy. On
+       the release 1.2 candidate RTL it gives 96 at seeds 1 to 7 (50
+       primitives in 52 window cycles, cycles 1012 and 1013 lost) and 94 at
+       seed 8 (53 window cycles, 1012, 1013 and 1015 lost). The cycle monitor
+       places the loss in partition 0's decoder, which writes one vertex per
+       cycle and starts H only once Q's decode is done. The loss is not in
+       dispatch, and the dispatch rule stays as it is. The workload is not
+       reached at seeds 1 to 24 (100 at each). The run is out of CI, and its
+       release 1.2 figures are open until the candidate run.
    * - D4
      - The specification put the back-up of the tile list within two
        references per partition of release 1.0. That holds only while no run
@@ -489,7 +509,12 @@ b112827 (run record "Release 1.1: decode follows the fill"). The planted mutatio
      - residency (the tile list backs up at its stated depth while every fill
        is held)
      - Passing for the depth while no run is filled (138 references taken in
-       two partitions, at most 140). No run checks the depth of 158.
+       two partitions, at most 140). No run checks the depth of 158. Release
+       1.2 takes 140 there, and states the depth with filled runs mixed in as
+       at most 4 + 130 + 4 × 10 = 174, since a partition can also hold a
+       command in its register and three references whose last triangles wait
+       between the vertex read and its output pins, which the 158 left out.
+       No run checks that depth either.
    * - D5
      - With the queue of held runs the free came at V + 3, not V + 4, so the
        record's clear followed the run's last write by one edge, not by the
@@ -530,6 +555,87 @@ b112827 (run record "Release 1.1: decode follows the fill"). The planted mutatio
        among its last beats.
      - ``make bench-seeds`` (workload at seeds 1 to 24)
      - Passing, ``prim_rate_pct`` 100 at seeds 1 to 24.
+   * - R18
+     - In the released residency phase of a decode in partition 1 that starts
+       while the next cluster there is filled, the seventh reference to
+       "held" is a filled head for partition 0, which has all four credits in
+       use. In release 1.1 it waits at the head, and "started" behind it
+       reaches partition 1 only when the output opens, 8 + d cycles after the
+       next cluster's first beat. If every head could enter its register,
+       "started" would pass at once and decode about 30 cycles before that
+       beat at every d, so the phase would pass without reaching its case.
+     - Medium
+     - Only a head whose run still has a page without its page-valid bit is
+       held in its register. A filled head without a credit waits at the
+       head of the lookahead queue as in release 1.1.
+     - residency (a decode in partition 1 starting while the next cluster
+       there is filled), unchanged, with the cycle at which "started" reaches
+       partition 1 read from a trace (``make bench-boundary-started``), and
+       the mutation "filled head without a credit let into a register"
+     - ``make bench-boundary-started`` reads the cycle from the monitor's
+       trace of the residency run. On the release 1.2 candidate RTL "started"
+       reaches partition 1 19 to 34 cycles after the next cluster's first
+       beat, one cycle later in each of the 16 rounds, the same as on the
+       release 1.1 RTL. With the mutation it arrives 19 cycles before the
+       beat (24 in one round), and that target fails. The mutation survives
+       all twelve runs of the fixed testbench, which has no check on that
+       cycle, so it is listed as a weakness (pending row
+       ``held-filled-head``) until the testbench is opened again.
+   * - R19
+     - Register 0 holds H, and H's last page becomes valid at edge E. In cycle
+       E the head J, a filled hit for partition 0 with a credit, is admitted
+       because the register is sent in that cycle. At E + 1 ``cmd_valid[0]``
+       rises and the register loads J, so partition 0 takes J at E + 2 and
+       never H. The merge waits at H's order entry forever, and H's count is
+       never released.
+     - High
+     - A register is free only in a cycle in which it is empty or its
+       ``cmd_valid`` is high, never in the cycle in which its held command is
+       sent. A simulation assertion in the dispatch checks that a held
+       register is never loaded.
+     - workload (planted mutation "command register admits the head on its
+       send condition"), the assertion, the messages model's held-register
+       runs
+     - The mutation is caught on the release 1.2 candidate RTL by the
+       workload run, with a wrong primitive, and the assertion fails as well.
+       In ``make model`` the run with the held register passes
+       (``protocol_two_ways``), and ``protocol_register_free_on_send``, in
+       which the register is also free while its held command may be sent,
+       gives its counterexample "head written over a held command".
+   * - R20
+     - The interface specification gave one command bus for the four
+       partitions. H's last page becomes valid at edge E, and in cycle E the
+       head K is a resident hit for partition 1 with a credit. Both are sent,
+       so ``cmd_valid[0]`` and ``cmd_valid[1]`` are high in cycle E + 1 with
+       one data word, and one partition takes the other's base page. An
+       arbiter would instead delay the held command or the hit, and a
+       multiplexer after the registers would sit on the top's worst command
+       path.
+     - High
+     - Each register drives its own ``cmd_data`` bus to its partition, 64
+       bits with [63:50] tied to 0. The partition's port does not change, and
+       the interface specification gives one bus for each partition.
+     - head_blocking (K is dispatched to partition 1 while H waits in its
+       register), the sign-off's netlist simulations
+     - On the release 1.2 candidate RTL K is dispatched while H is held, and
+       its triangles leave without a gap (``make
+       bench-monitor``). The netlist simulations are open until
+       the candidate run.
+   * - R21
+     - The change's expected effect put the remaining loss of the directed
+       run on partition 0's two slots, with Q of four triangles. In the run Q
+       is a hit on W, a cluster of six triangles, so G1, G2 and Q each have at
+       least five and the slot rule gives partition 0 no gap. A pending row
+       built on that cause would name a bound that the run does not meet.
+     - Low
+     - No cause is claimed ahead of the run. The directed run's accounting by
+       cycle gives the cause, and the pending row names it.
+     - ``make bench-head-blocking`` (seeds 1 to 8, every window cycle without
+       a primitive listed) and its trace from ``make
+       bench-monitor``
+     - On the release 1.2 candidate RTL the listing and the trace place both
+       losses in partition 0's decoder, not in its slots or in dispatch (row
+       D3). Open until the candidate run gives the trace.
 
 Model checking
 ==============

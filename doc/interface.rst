@@ -427,7 +427,7 @@ from a flop.
    * - ``cmd_data``
      - 64
      - in
-     - Command, one bus shared by the four partitions
+     - Command, one bus for each partition, [63:50] tied to 0
    * - ``cmd_ready``
      - 1
      - out
@@ -489,9 +489,11 @@ A primitive or release transfers at an edge at which valid and ready are both
 high, and at that edge the partition loads its next one or clears valid.
 Commands flow on credits. The top starts with four for each partition, spends
 one for each ``cmd_valid`` pulse, and gets one back for each ``cmd_ready``
-pulse, so the partition's four-entry queue never overflows. Fill lines have no
-ready, and the partition writes one in every cycle in which ``fw_valid`` is
-high.
+pulse, so the partition's four-entry queue never overflows. Each partition's
+``cmd_valid`` and ``cmd_data`` come from its own command register in the top,
+so several partitions can take a command at the same edge, and each partition
+receives its commands in list order. Fill lines have no ready, and the
+partition writes one in every cycle in which ``fw_valid`` is high.
 
 A command can arrive before the fill lines of its run. The partition reads a
 line of the run only once it has written that line since the last free of
@@ -640,6 +642,16 @@ statement that the order is free and what each order gives.
      - The reference is refused, writes nothing, squashes the younger one and
        waits at the head of the input queue until any release. The count
        never wraps, and in use it stays below 170.
+   * - Commands for two partitions in one cycle
+     - Both are sent. Each partition has its own command register and
+       ``cmd_data`` bus, so a command held for one partition and the head of
+       the lookahead queue for another reach their partitions at the same
+       edge, each with its own data.
+   * - The head of the lookahead queue for a partition whose command register
+       holds a command
+     - The head waits until the register is empty or presents its command
+       (``cmd_valid`` high), so the held command is never overwritten. The
+       heads behind it wait as well.
    * - Releases from several partitions
      - Each partition holds one release at a time. The top takes them in
        round-robin order, one operation per cycle.

@@ -396,8 +396,9 @@ refused reference waits for the wake flag, which every release sets while
 such a refusal waits, because only a decrement lets it in. In use the count
 stays below 170 and this refusal is not reached, because a count never exceeds
 the number of places that can hold a reference to the entry (130 in the
-lookahead queue and its output registers, 16 in the partitions' command
-queues, 8 in their decode slots and 9 releases on their way).
+lookahead queue and its output registers, 4 in the top's command registers, 16
+in the partitions' command queues, 8 in their decode slots and 9 releases on
+their way).
 
 A miss goes to the allocator only when its set has a free way and both the
 lookahead queue and the fetch queue have room. No other reference issues
@@ -574,53 +575,140 @@ Dispatch, decode and merge
 ==========================
 
 The lookahead queue holds references in list order with their partition, run,
-field widths, tile ID, end-of-tile flag and residency entry. Its head is
-dispatched when the top holds a command credit for the partition and the order
-queue has room, and the partition number is pushed to the order queue in the
-same cycle. Dispatch does not wait for page validity, with one restriction. A
-head whose run still has a page without its page-valid bit goes only to a
-partition that has all four credits back, which has no command waiting in its
-queue, so the head is the next command to start there. A head whose run has
-every page valid is dispatched as in release 1.0, up to the four credits.
-Commands flow on four credits per partition, and ``cmd_ready`` returns one as
-a one-cycle pulse when a command leaves the partition's queue.
+field widths, tile ID, end-of-tile flag and residency entry. The top has one
+command register for each partition (``mcs_cmd_reg``), and each register
+drives its own ``cmd_valid`` and ``cmd_data`` to its partition, so more than
+one partition can take a command at the same edge. Commands flow on four
+credits per partition, and ``cmd_ready`` returns one as a one-cycle pulse when
+a command leaves the partition's queue. The head of the lookahead queue can
+leave it only when the order queue has room and its partition's register is
+free, and the partition number is pushed to the order queue in the cycle in
+which it leaves. Whether the head passes its register, is held in it or stays
+at the head depends on its run and on its partition's credits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Run of the head
+     - Credits of its partition
+     - Dispatch
+   * - Every page valid
+     - One or more
+     - Passes its register, as in release 1.1
+   * - A page without its page-valid bit
+     - All four back
+     - Passes its register, as in release 1.1
+   * - A page without its page-valid bit
+     - Fewer than four back
+     - Held in its register
+   * - Every page valid
+     - None
+     - Stays at the head of the lookahead queue
+
+A head that passes is presented to its partition at the next edge, in the same
+cycles as in release 1.1, so a resident hit keeps its latency. A command whose
+run is not yet filled goes to a partition only when all four credits are back,
+which leaves no command waiting in its queue, so it is the next command to
+start there. A held command is sent under the same rule. Its run is checked
+against its partition's page-valid bits in every cycle, so it is sent in the
+cycle after its last page is marked valid at the latest, when the partition
+has a credit. While a command is held, the heads behind it for other
+partitions go on.
+
+Each partition has one such range check, against its own 128 page-valid bits.
+It checks the held command's run while the register holds one, and otherwise
+the head's run, which needs it only while the register is free. Every
+page-valid bit then feeds one check, as in release 1.1, where the head's run
+was checked against all four partitions. Four separate checks of the held
+runs would read each bit twice, and in the first layout of release 1.2 they
+drew 221 more of the allocator's nets across the lookahead queue's macro,
+where global routing overflowed.
+
+A register is free in a cycle in which it is empty or presents its command to
+the partition (its ``cmd_valid`` is high). It is not free in the cycle in
+which its held command is sent, so a held command is never overwritten, and a
+partition can still take one command in every cycle. A head whose register is
+not free stays at the head. A filled head without a credit is not held either.
+It stops the heads behind it as in release 1.1, so the released testbench
+phases keep the cycles that they were written for. A core reset clears the
+registers. Commands still start in order in each partition, so the merge order
+and the rule for reusing a slot are unchanged. The residency entry of a held
+command keeps its count until the partition's release, so its run is never
+freed while the command is held.
+
+The order queue has 40 entries. Each partition has at most ten commands that
+have entered the order queue and not yet become current: one held in its
+register, four in its command queue (its credits), two in its slots and three
+whose last triangle has been read but not yet taken. There are at most three
+of these because the partition holds at most three triangles between the
+vertex read and its output pins and every reference has at least one triangle.
+Four partitions give 40, and the current command has left the queue, so at
+most 39 entries are used. ``ord_ready`` is registered from the count after the
+cycle's change, and two pushes can follow a cycle in which it is high, so it
+is high while at most 38 entries (the depth less two) are used. It therefore
+goes low only when 39 are used, when no register or credit is left anyway, and
+room in the order queue never holds back the head. Release 1.1 had 32 entries,
+with ``ord_ready`` high at 30 or fewer.
 
 A command that starts holds the decoder until its last vertex is decoded, and
 a start needs an idle decoder and a free slot. While no run in flight is
 filled, as during a stall of every fill, a partition therefore takes only the
-command that starts next. It holds the references that have started, one
-decoding and possibly one more that has finished its decode and waits for an
-index line on a later page, and one queued command. The tile list then backs
-up after the 4 references of the input queue, the 130 of the lookahead queue
-and its output registers and 2 or 3 in each partition, where release 1.0 took
-no reference into a partition before its fill. When resident clusters are
-mixed in, commands whose runs are filled still follow an unfilled one up to
-the four credits, so a partition can hold six references, two in its slots and
-four in its queue. The tile list then backs up after at most
-4 + 130 + 4 × 6 = 158 references, the same bound as with dispatch on a credit
-alone.
+command that starts next, and one more waits in its register. The partition
+and its register then hold the references that have started (one decoding and
+possibly one more that has finished its decode and waits for an index line on
+a later page), one queued command and one held command. With every fill held,
+the design takes 140 references before the tile list backs up with two
+partitions in use, and 137 in each partition in turn with one in use
+(residency run), where release 1.1 took 138 and 136. Each partition in use
+holds exactly one reference more than in release 1.1, the one in its register.
+The residency run checks at most 4 + 130 + 2 × 3 = 140 and 4 + 130 + 3 = 137
+references, counting the 4 of the input queue, the 130 of the lookahead queue
+and its output registers and 3 in each partition in use, so both depths equal
+their bounds with no margin. A change that takes more must be reworked,
+because the bounds are not raised. Dispatch on a credit alone would let such a
+stall draw a full queue of waiting commands into every partition besides the
+ones started, past both bounds.
 
-The restriction keeps the back-up during a stall of every fill within 2 or 3
-references per partition of release 1.0, while the command that starts next
-is already in its partition when its fill arrives. Dispatch on a credit alone
-lets such a stall draw a full queue of waiting commands into every partition
-besides the ones started. With every fill held and two partitions in use,
-the design takes 138 references before the tile list backs up, and on a
-credit alone it takes 143. The residency run checks the depth of at most
-4 + 130 + 2 × 3 = 140. With one partition in use it checks at most
-4 + 130 + 3 = 137 in each partition in turn, and the design takes 136 there.
+When resident clusters are mixed in, commands whose runs are filled still
+follow an unfilled one up to the four credits, and an unfilled head can then
+wait in the register. A partition can then hold the ten references counted for
+the order queue, so the tile list backs up after at most
+4 + 130 + 4 × 10 = 174 references. No run checks this depth. The bound of 158
+given for release 1.1 counted only the slots and the command queue.
 
-The restriction has a known cost. An unfilled head whose partition still has a
-command queued holds up dispatch to every other partition until that queue
-empties or the head's run is filled, as every unfilled head did in release
-1.0. For example, G1 and G2 have started in partition 0 and Q is queued there.
-H, a fresh one-page miss for partition 0, waits at the head until partition 0
-drains, and K behind it, resident in partition 1 with 14 triangles that each
-need three new vertices, is dispatched only once H's run is filled. K's
-triangles then wait on its decoder inside the window. The directed run of
-this case (``make bench-head-blocking``) loses 15 window cycles, against 2
-with dispatch on a credit alone. The workload loses no window cycle to this
-at seeds 1 to 24.
+One case still blocks the head. A register holds one command, so a second
+unfilled command for the same partition behind a held one waits at the head
+until the register is free, and every head behind it waits too, as in release
+1.1. For example, G1 and G2 have started in partition 0 and Q is queued there.
+H, a fresh one-page miss for partition 0, is held in register 0, and H2, a
+second fresh miss for partition 0, reaches the head. H2 waits until H leaves
+register 0, and K behind H2, resident in partition 1, is dispatched only after
+that. The workload loses no window cycle to this at seeds 1 to 24.
+
+The directed run ``make bench-head-blocking`` builds the case without H2, at
+seeds 1 to 8. G1 and G2 have started and Q is queued in partition 0, H is a
+fresh one-page miss for partition 0, and K behind it is resident in partition
+1 with 14 triangles that each need three new vertices. In release 1.1 H waited
+at the head until partition 0 drained, and the run gave 76 at every seed (15
+window cycles lost). On the release 1.2 candidate RTL K is dispatched to
+partition 1 while H is held, and its triangles leave without a gap. The run
+gives 96 at seeds 1 to 7 (50 primitives in 52 window cycles) and 94 at seed 8
+(53 window cycles).
+
+The remaining loss lies in partition 0's decoder, not in dispatch, as the
+cycle monitor of ``make bench-monitor`` shows. H is sent from
+its register at cycle 994, when its run is filled, and enters partition 0's
+queue behind Q. G1's last triangle is read at 996. Q starts in slot B at 997
+and holds the decoder until its eighth vertex (busy from 998 to 1005). Slot A
+is free from 1003, when G2's last triangle is read, but H starts only at 1006,
+when the decoder is idle. H's first triangle issues at 1011, three cycles
+after Q's last at 1008, so the output has no primitive at cycles 1012 and
+1013. At seed 8 H's second triangle also waits a cycle for its own vertex
+decode (issues at 1011, 1013, 1014 and 1015), which loses cycle 1015 as well.
+Both losses come from the decoder's rate of one vertex per cycle and from a
+start that waits for an idle decoder (see `Throughput bound`_), and the
+dispatch rule is kept as it is.
 
 A command carries the field widths only when the entry had them at lookup,
 which a fresh miss never does. Otherwise the partition takes the widths from a
@@ -813,8 +901,9 @@ across the output of holders of 15 and 29 triangles and prints the worst as
 ``hit_latency_cycles``. It measures 14 cycles against the bound of 20.
 
 The lookup takes edges 1 to 3 (input queue, residency read, then compare,
-update and lookahead write). The dispatch register drives ``cmd_valid`` from
-edge 4 and the partition takes the command at edge 5. The remaining nine edges
+update and lookahead write). The partition's command register in the top
+drives ``cmd_valid`` from edge 4 and the partition takes the command at
+edge 5. The remaining nine edges
 cover the descriptor and first delta line read, the decode of three vertices,
 the triangle read and assembly in the partition and the merge.
 
@@ -995,12 +1084,14 @@ on M4, at every seventh track (0.336 um) from 3 um above the south edge.
 
 The strip's capacity is set by its busiest vertical cut, at the west side of
 the middle logic. Two partitions' outputs (2 × 268), their inputs (fill bus,
-command bus, free message, enables and reset, about 355) and the register
-block's link to the core (about 65) give about 955 wires. The strip's
-horizontal layers M4 and M6 offer 937 and 703 tracks in 45 um, so the cut uses
-about 58% of them and leaves M2 to the cells. In release 1.0 the top's 34,404
-cells after its ECO stage took 4,716 um², so the strip's height is set by
-routing, not area. The router finished with no violations in release 1.0.
+a 50-bit command bus for each, free message, enables and reset, about 390) and
+the register block's link to the core (about 65) give about 990 wires. The
+strip's horizontal layers M4 and M6 offer 937 and 703 tracks in 45 um, so the
+cut uses about 60% of them and leaves M2 to the cells. With the one command
+bus of release 1.1 the cut carried about 955 wires (58%). In release 1.0 the
+top's 34,404 cells after its ECO stage took 4,716 um², so the strip's height
+is set by routing, not area. The router finished with no violations in release
+1.0.
 
 Clock tree
 ==========
@@ -1187,14 +1278,24 @@ and no request of a released cluster may be offered more than 64 cycles after
 its last reference finished. All twelve runs pass on the release 1.1 RTL, and
 ``make bench-seeds`` gives 100 at every seed from 1 to 24.
 
+Release 1.2 holds the testbench, the reference model and the run list fixed.
+On the release 1.2 candidate RTL all twelve runs pass, ``hit_latency_cycles``
+is 14 and ``make bench-seeds`` gives 100 at every seed from 1 to 24. Cases
+that the fixed testbench cannot reach stay listed until the testbench is
+opened again.
+
 ``make bench-head-blocking`` runs head_blocking, the case of review row D3
-built from the same testbench: partition 0 has two references started and
-one queued, H is a fresh one-page miss for partition 0, and K behind it is
-resident in partition 1 with 14 triangles that each need three new vertices.
-It measures ``prim_rate_pct`` over the case in the workload's way and fails
-below 100. It gives 76 (15 window cycles lost) and is not part of CI, since it
-measures a known limitation of the dispatch rule. One simulation check
-in ``mcs_top`` guards the free. Whenever the fill router sets a page-valid
+built from the same testbench, at seeds 1 to 8. The case and the run's figures
+are given in `Dispatch, decode and merge`_. The run measures
+``prim_rate_pct`` over the case in the workload's way, lists every window
+cycle without a primitive, and fails below 100 at any seed. It is not part of
+CI, since it measures a known limitation. ``make
+bench-monitor`` builds the testbench separately with a cycle
+monitor bound into it, which prints the command registers and the command
+queues, decoders, slots and outputs of partitions 0 and 1 in every cycle of a
+chosen range, and changes nothing that the testbench checks.
+
+One simulation check in ``mcs_top`` guards the free. Whenever the fill router sets a page-valid
 bit, the allocator's free map must show the page allocated, so no page of a
 free run receives its last beat. The check is gated by the reset pin as well
 as by the synchronized reset, because from an arbitrary start state the
@@ -1203,9 +1304,14 @@ partition's record has no such check, because the sign-off's netlist
 simulations start from arbitrary and all-ones states in which the partition's
 own reset is not yet known.
 
-``make check-top-mutants`` plants 27 one-line mutations in the RTL, and all 27
-are caught. Those that remove a rule of release 1.1, or that the check above
-catches, are:
+Release 1.2 adds simulation assertions in the dispatch that a held register is
+never loaded, that a credit is spent only while its partition has one and
+that a head is never both passed and held, and one in the merge that at most
+39 entries of the order queue are used.
+
+In release 1.1 ``make check-top-mutants`` planted 27 one-line mutations in
+the RTL, and all 27 were caught. Those that remove a rule of release 1.1, or
+that the free check above catches, are:
 
 .. list-table::
    :header-rows: 1
@@ -1246,6 +1352,34 @@ write of its entry, survives every run, and is not planted: no reference is
 issued while a release or a header write is queued, and a header write that
 finds its entry invalid writes nothing, so the ports show the same transfers
 in the same cycles (review row M3).
+
+Release 1.2 writes "partition credit stuck high" and "unfilled command to a
+busy partition" again for the new dispatch code and adds "command register
+admits the head on its send condition" (review row R19). On the release 1.2
+candidate RTL the workload run catches that mutation with a wrong primitive,
+and the assertion that a held register is never loaded fails as well. The run
+of the whole list on the release 1.2 RTL is open until the candidate run. The
+mutation "filled head without a credit let into a register" (review row R18)
+survives all twelve runs and is not planted. With it, the residency phase of a
+decode in partition 1 while the next cluster there is filled passes without
+reaching its case, because "started" reaches partition 1 19 cycles before the
+next cluster's first beat instead of 19 to 34 cycles after it, and the fixed
+testbench has no check on that cycle. ``make bench-boundary-started`` reads
+that cycle from the monitor's trace and fails on the mutation. The phase gets
+the check when the testbench is opened again (pending row
+``held-filled-head``).
+
+Two more mutations of the range check survive all twelve runs and the
+directed run head_blocking, and are not planted: the held command checked
+with the head's base page, or with the head's last page. A held command whose
+check reads another run is still sent once its partition has every credit
+back, and the partition's staging reads wait for their lines, so data and
+order do not change and only the cycle of the send moves, which no check of
+the fixed testbench fixes (pending row ``held-run-check``). The mutation that
+lets ``ord_ready`` stay high with 39 entries used, one more than the rule
+above, changes nothing reachable, because at most 39 entries are ever used and
+no push can follow, and the simulation assertion on the order queue checks
+that bound.
 
 In the release run R32 the partition's draw catches 29 of 30 mutants and 20 of
 20 in control logic. The record run catches the five survivors of the
@@ -1303,7 +1437,7 @@ and catches the first of these survivors, so the top's draw then catches 29
 of 30. With ``run_filled[3]`` inverted, an
 unfilled command for partition 3 is dispatched up to the four credits, and the
 tile list backs up after 139 references with partition 3 alone, against 136
-on the RTL and the limit of 137. A filled command for partition 3 then waits
+on the release 1.1 RTL and the limit of 137. A filled command for partition 3 then waits
 for partition 3 to drain its queue, which no rate window of the testbench
 shows, because partition 3 still holds its two started references and one
 queued command. The victim pointer of ``u_unpack2`` with its reset condition
@@ -1494,6 +1628,10 @@ marks and cancels, the free pins and the new dispatch rule. The whole design
 at synthesis is then 4 × 14,251 = 57,004 partition cells and the top's
 21,584, 78,588 in all.
 
+Release 1.2 leaves the partition as it is. On the release 1.2 candidate RTL
+the top synthesizes to 23,855 cells (``make top-synth``) with the four command
+registers, the range checks of their runs and the order queue of 40 entries.
+
 RTL freeze
 ==========
 
@@ -1536,3 +1674,16 @@ header line's mark. The top's ports do not change. The reason is the check
 passes at every seed from 1 to 24, as the run record "Release 1.1: decode
 follows the fill" gives. The partition synthesizes to 14,251 cells and the top
 to 21,584, as given in `Measured cell counts`_.
+
+Release 1.2 replaces the single dispatch register with one command register
+for each partition, so that an unfilled head can wait in its partition's
+register while the heads behind it for other partitions go on. The changes are
+the registers and the rule of `Dispatch, decode and merge`_, one command bus
+for each partition in place of the shared one, a check of each held command's
+run against its partition's page-valid bits, and an order queue of 40 entries
+in place of 32. The top's ports and the partition do not change. The reason is
+review row D3 (pending row ``dispatch-head-blocking``), in which an unfilled
+head for a busy partition holds up dispatch to every other partition. The
+directed run of that case and the cause of its remaining loss are given in
+`Dispatch, decode and merge`_, and the top's cell count in `Measured cell
+counts`_.

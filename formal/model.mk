@@ -16,6 +16,10 @@ model.protocol_malformed_image.source := residency_protocol
 model.protocol_malformed_image.edits := MALFORMED=true
 model.protocol_malformed_image.expect := pass
 
+model.protocol_release_1_1_dispatch.source := residency_protocol
+model.protocol_release_1_1_dispatch.edits := HELD_REGISTER=false
+model.protocol_release_1_1_dispatch.expect := pass
+
 model.pipeline.source := lookup_pipeline
 model.pipeline.expect := pass
 
@@ -56,6 +60,10 @@ model.protocol_outside_read_waits.source := residency_protocol
 model.protocol_outside_read_waits.edits := MALFORMED=true OUTSIDE_READ_NO_WAIT=false
 model.protocol_outside_read_waits.expect := liveness property "every accepted reference completes" violated
 
+model.protocol_register_free_on_send.source := residency_protocol
+model.protocol_register_free_on_send.edits := REGISTER_BUSY_ON_SEND=false
+model.protocol_register_free_on_send.expect := head written over a held command
+
 model.pipeline_no_squash.source := lookup_pipeline
 model.pipeline_no_squash.edits := SQUASH=0
 model.pipeline_no_squash.expect := younger reference misses ahead of the queue head
@@ -72,10 +80,11 @@ model.pipeline_lost_wake.source := lookup_pipeline
 model.pipeline_lost_wake.edits := STICKY_WAKE=false
 model.pipeline_lost_wake.expect := liveness property "pipeline drains" violated
 
-MODEL_RUNS := protocol_two_ways protocol_three_ways protocol_malformed_image pipeline \
+MODEL_RUNS := protocol_two_ways protocol_three_ways protocol_malformed_image \
+  protocol_release_1_1_dispatch pipeline \
   protocol_no_quiet_time protocol_no_valid_flops protocol_release_passes_header protocol_lost_wake \
   protocol_no_orphan_drop protocol_no_cancel protocol_free_keeps_record protocol_copy_without_mark \
-  protocol_outside_read_waits \
+  protocol_outside_read_waits protocol_register_free_on_send \
   pipeline_no_squash pipeline_squash_on_miss pipeline_no_bypass pipeline_lost_wake
 
 .PHONY: model $(MODEL_RUNS:%=model-%)

@@ -17,6 +17,9 @@ const
   -- cluster 0's index line lies on the page after its run
   MALFORMED : false;
 
+  -- one held command register per partition (release 1.2), false for the dispatch of release 1.1
+  HELD_REGISTER : true;
+
   -- fixes, each set to false by make model to show the failure it prevents
   QUIET_TIME : true;
   VALID_FLOPS : true;
@@ -27,6 +30,7 @@ const
   FREE_CLEARS_RECORD : true;
   COPY_NEEDS_MARK : true;
   OUTSIDE_READ_NO_WAIT : true;
+  REGISTER_BUSY_ON_SEND : true;
 
 type
   cluster_t : 0..CLUSTERS-1;
@@ -155,6 +159,8 @@ var
   written : array [part_t] of array [page_t] of array [beat_t] of boolean;
   copies : array [part_t] of array [page_t] of line_t;
 
+  held_valid : array [part_t] of boolean;
+  held : array [part_t] of command_t;
   command_count : array [part_t] of 0..CREDITS;
   commands : array [part_t] of array [0..CREDITS-1] of command_t;
   active_valid : array [part_t] of boolean;
@@ -270,6 +276,9 @@ begin
         n := n + 1;
       end;
     end;
+    if held_valid[p] & held[p].entry = w then
+      n := n + 1;
+    end;
     if active_valid[p] & active[p].entry = w then
       n := n + 1;
     end;
@@ -365,6 +374,12 @@ begin
   end;
 end;
 
+procedure push_command(p : part_t; command : command_t);
+begin
+  commands[p][command_count[p]] := command;
+  command_count[p] := command_count[p] + 1;
+end;
+
 procedure pop_command(p : part_t);
 begin
   for i := 0 to CREDITS - 1 do
@@ -453,6 +468,8 @@ begin
   undefine staging;
   undefine copies;
   for p : part_t do
+    held_valid[p] := false;
+    undefine held[p];
     command_count[p] := 0;
     active_valid[p] := false;
     undefine active[p];
@@ -817,31 +834,77 @@ end;
 
 -- dispatch, partitions and merge
 
--- a head whose run is not yet valid goes only to a partition with every credit back
+-- a credit, and either every page of the run valid or every credit back
+function may_send(p : part_t; c : cluster_t; b : page_t) : boolean;
+begin
+  return command_count[p] < CREDITS & (run_valid(p, b, run_length(c)) | command_count[p] = 0);
+end;
+
+function register_free(p : part_t) : boolean;
+begin
+  if !held_valid[p] then
+    return true;
+  end;
+  return !REGISTER_BUSY_ON_SEND & may_send(p, held[p].cluster, held[p].base);
+end;
+
+function unfilled_held(p : part_t) : boolean;
+begin
+  return held_valid[p] & command_count[p] > 0
+         & !run_valid(p, held[p].base, run_length(held[p].cluster));
+end;
+
+-- the head passes its register when it may be sent, and otherwise waits there while its run is
+-- unfilled. Its partition enters the order queue in both cases
 rule "dispatch"
-  lookahead_count > 0 & command_count[lookahead[0].part] < CREDITS
-  & (run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster))
-     | command_count[lookahead[0].part] = 0)
+  lookahead_count > 0 & register_free(lookahead[0].part)
+  & (may_send(lookahead[0].part, lookahead[0].cluster, lookahead[0].base)
+     | (HELD_REGISTER
+        & !run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster))))
 ==>
 var p : part_t;
-    i : 0..CREDITS;
+    filled : boolean;
+    command : command_t;
 begin
   p := lookahead[0].part;
-  i := command_count[p];
-  cover "command dispatched before its run is filled"
-    !run_valid(p, lookahead[0].base, run_length(lookahead[0].cluster));
-  commands[p][i].cluster := lookahead[0].cluster;
-  commands[p][i].seq := lookahead[0].seq;
-  commands[p][i].entry := lookahead[0].entry;
-  commands[p][i].base := lookahead[0].base;
-  commands[p][i].widths_valid := lookahead[0].widths_valid;
-  if lookahead[0].widths_valid then
-    commands[p][i].widths := lookahead[0].widths;
+  filled := run_valid(p, lookahead[0].base, run_length(lookahead[0].cluster));
+  if held_valid[p] then
+    error "head written over a held command";
   end;
-  command_count[p] := i + 1;
+
+  cover "resident head passes an unfilled held command"
+    !HELD_REGISTER | (filled & exists q : part_t do q != p & unfilled_held(q) end);
+
+  command.cluster := lookahead[0].cluster;
+  command.seq := lookahead[0].seq;
+  command.entry := lookahead[0].entry;
+  command.base := lookahead[0].base;
+  command.widths_valid := lookahead[0].widths_valid;
+  if lookahead[0].widths_valid then
+    command.widths := lookahead[0].widths;
+  end;
+  if may_send(p, lookahead[0].cluster, lookahead[0].base) then
+    cover "command dispatched before its run is filled" !filled;
+    push_command(p, command);
+  else
+    held_valid[p] := true;
+    held[p] := command;
+  end;
+
   order_queue[order_count] := p;
   order_count := order_count + 1;
   pop_lookahead();
+end;
+
+ruleset p : part_t do
+  rule "held command sent"
+    held_valid[p] & may_send(p, held[p].cluster, held[p].base)
+  ==>
+  begin
+    push_command(p, held[p]);
+    held_valid[p] := false;
+    undefine held[p];
+  end;
 end;
 
 ruleset p : part_t do
@@ -982,6 +1045,19 @@ cover "unfilled head waits for a partition with a command queued"
   & command_count[lookahead[0].part] < CREDITS
   & !run_valid(lookahead[0].part, lookahead[0].base, run_length(lookahead[0].cluster));
 
+cover "held command can go on a credit with its run filled"
+  !HELD_REGISTER
+  | exists p : part_t do
+      held_valid[p] & command_count[p] > 0 & may_send(p, held[p].cluster, held[p].base)
+    end;
+
+cover "held command can go unfilled to an emptied partition"
+  !HELD_REGISTER
+  | exists p : part_t do
+      held_valid[p] & command_count[p] = 0
+      & !run_valid(p, held[p].base, run_length(held[p].cluster))
+    end;
+
 cover "orphaned tag while its page is given to another cluster"
   exists t : tag_t do
     tags[t].busy & tags[t].orphan & !free_pages[tags[t].part][tags[t].page]
@@ -1041,6 +1117,8 @@ invariant "no reference to a freed entry"
             (entries[commands[p][i].entry].valid
              & entries[commands[p][i].entry].cluster = commands[p][i].cluster)
         end)
+       & (held_valid[p] ->
+            (entries[held[p].entry].valid & entries[held[p].entry].cluster = held[p].cluster))
        & (active_valid[p] ->
             (entries[active[p].entry].valid & entries[active[p].entry].cluster = active[p].cluster))
      end);
@@ -1076,7 +1154,8 @@ liveness "every accepted reference completes"
   sent = REFERENCES & input_count = 0 & core_state = IDLE & lookahead_count = 0
   & order_count = 0 & header_count = 0 & !search_valid & fetch_count = 0
   & (forall p : part_t do
-       command_count[p] = 0 & !active_valid[p] & !output_valid[p] & !release_valid[p]
+       !held_valid[p] & command_count[p] = 0 & !active_valid[p] & !output_valid[p]
+       & !release_valid[p]
      end)
   & (forall t : tag_t do !tags[t].busy & memory[t].count = 0 end)
   & (forall w : way_t do !entries[w].valid end)
