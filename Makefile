@@ -138,7 +138,7 @@ include flow/common/pictures.mk
 FORCE:
 
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
-.PHONY: unpack-gate bench bench-seeds bench-head-blocking model signoff signoff-unpack signoff-top ci handoff
+.PHONY: unpack-gate bench bench-seeds bench-head-blocking bench-monitor bench-boundary-started model signoff signoff-unpack signoff-top ci handoff
 unpack-gate: $(UNPACK_BUILD)/place.odb
 	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
 
@@ -170,14 +170,46 @@ bench-seeds: bench
 	    [ "$$rate" = 100 ] || failed=1; \
 	done; exit $$failed
 
-# an unfilled head for a busy partition with a resident reference behind it; fails below one primitive per window cycle
+# an unfilled head for a busy partition with a resident reference behind it, at seeds 1 to 8; prints every
+# window cycle without a primitive, and fails below one primitive per window cycle at any seed
+HEAD_BLOCKING_SEEDS ?= $(shell seq 1 8)
+
 bench-head-blocking: bench
-	@log=$(BENCH_BUILD)/head_blocking.log; \
-	$(BENCH_BUILD)/obj/Vmcs_tb +test=head_blocking +seed=1 +period_ns=0.9375 > $$log 2>&1; \
-	rate=$$(sed -n 's/^FIGURE prim_rate_pct //p' $$log); \
-	echo "head_blocking: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
-	grep '^head blocking:' $$log; \
-	[ "$$rate" = 100 ]
+	@failed=0; for seed in $(HEAD_BLOCKING_SEEDS); do \
+	    log=$(BENCH_BUILD)/head_blocking_seed$$seed.log; \
+	    $(BENCH_BUILD)/obj/Vmcs_tb +test=head_blocking +seed=$$seed +period_ns=0.9375 +verbose > $$log 2>&1; \
+	    rate=$$(sed -n 's/^FIGURE prim_rate_pct //p' $$log); \
+	    echo "head_blocking seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
+	    grep -E '^(head blocking:|window cycle)' $$log | sed 's/^/  /'; \
+	    [ "$$rate" = 100 ] || failed=1; \
+	done; exit $$failed
+
+# a bench run with a monitor of the command registers bound in, a separate binary for reading a run by
+# cycle: the registers, command queues, decoders and slots of partitions 0 and 1 from MONITOR_FROM to
+# MONITOR_TO, and every command that a partition takes with +monitor_commands in MONITOR_ARGS
+MONITOR_BUILD ?= build/bench-monitor
+MONITOR_TEST ?= head_blocking
+MONITOR_SEED ?= 1
+MONITOR_FROM ?= 990
+MONITOR_TO ?= 1020
+MONITOR_ARGS ?=
+
+bench-monitor:
+	@mkdir -p $(MONITOR_BUILD)
+	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v tests/monitor/dispatch_monitor.sv --top-module mcs_tb \
+	    -Mdir $(MONITOR_BUILD)/obj > $(MONITOR_BUILD)/build.log 2>&1 || (tail -20 $(MONITOR_BUILD)/build.log; false)
+	$(MONITOR_BUILD)/obj/Vmcs_tb +test=$(MONITOR_TEST) +seed=$(MONITOR_SEED) +period_ns=0.9375 +verbose \
+	    +monitor_from=$(MONITOR_FROM) +monitor_to=$(MONITOR_TO) $(MONITOR_ARGS) > $(MONITOR_BUILD)/$(MONITOR_TEST).log 2>&1 || true
+	@grep -E '^(MONITOR|COMMAND|window cycle|head blocking:|BENCH)' $(MONITOR_BUILD)/$(MONITOR_TEST).log
+	@grep -q '^BENCH' $(MONITOR_BUILD)/$(MONITOR_TEST).log
+
+# the residency run's phase of a decode in partition 1 that starts while the next cluster there is
+# filled: the started command must reach the partition after that cluster's first beat, a cycle later
+# in every round, which a filled head let into its register would break
+bench-boundary-started:
+	$(MAKE) --no-print-directory bench-monitor MONITOR_TEST=residency MONITOR_FROM=0 MONITOR_TO=0 \
+	    MONITOR_ARGS=+monitor_commands > /dev/null
+	python3 scripts/boundary_started.py $(MONITOR_BUILD)/residency.log
 
 # model checking of the residency protocol, outside CI
 include formal/model.mk

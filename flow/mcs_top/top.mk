@@ -270,7 +270,7 @@ doc-tables:
 	    partition_report=$(UNPACK_SIGNOFF)/report.json clock=$(HANDOFF)/$(TOP)/clock_report.figures \
 	    scan_top=$(CHECKS_BUILD)/scan_$(TOP)/chains.txt scan_partition=$(CHECKS_BUILD)/scan_$(UNPACK)/chains.txt \
 	    top_lef=$(HANDOFF)/$(TOP)/$(TOP).lef partition_lef=$(HANDOFF)/$(UNPACK)/$(UNPACK).lef \
-	    top_limits=signoff/$(TOP).limits.toml partition_limits=signoff/$(UNPACK).limits.toml pending=signoff/pending \
+	    top_limits=signoff/$(TOP).limits.toml partition_limits=signoff/$(UNPACK).limits.toml pending=tb/pending \
 	    pins_placed=$(HANDOFF)/$(TOP)/$(TOP).pins.placed top_rtl=rtl/top/$(TOP).v
 	cp $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst $(DOC_TABLES)/partition_budget.rst
 
@@ -282,3 +282,9 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# each partition's command register against its command pins, at COMMAND_STAGE
+COMMAND_STAGE ?= eco
+.PHONY: top-command-registers
+top-command-registers: $(TOP_BUILD)/$(COMMAND_STAGE).odb
+	$(TOP_ENV) STAGE=$(COMMAND_STAGE) $(PNR) scripts/command_registers.tcl

@@ -26,7 +26,12 @@ module mcs_alloc (
     input  wire [1:0]   run_part,
     input  wire [6:0]   run_base,
     input  wire [6:0]   run_end,
-    output wire         run_valid
+    output wire         run_valid,
+
+    input  wire [3:0]   held_valid,
+    input  wire [27:0]  held_base,
+    input  wire [27:0]  held_end,
+    output wire [3:0]   held_filled
 );
 
     reg  [511:0] free_map;
@@ -66,7 +71,8 @@ module mcs_alloc (
     reg  [6:0]   commit_last;
     wire [127:0] commit_mask;
     wire [127:0] release_mask;
-    wire [127:0] run_mask_bits;
+    reg  [6:0]   check_base;
+    reg  [6:0]   check_end;
     reg  [3:0]   run_filled;
 
     integer g;
@@ -283,15 +289,17 @@ module mcs_alloc (
         end
     end
 
-    // every page of the run filled
-    assign run_mask_bits = page_range(run_base, run_end);
-
+    // every page of a run filled, one check per partition against its own pages: the run held in its
+    // command register, else the head's run, which can enter only a free register
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
-            run_filled[p] = &(page_valid[128 * p +: 128] | ~run_mask_bits);
+            check_base = held_valid[p] ? held_base[7 * p +: 7] : run_base;
+            check_end = held_valid[p] ? held_end[7 * p +: 7] : run_end;
+            run_filled[p] = &(page_valid[128 * p +: 128] | ~page_range(check_base, check_end));
         end
     end
 
     assign run_valid = run_filled[run_part];
+    assign held_filled = run_filled;
 
 endmodule

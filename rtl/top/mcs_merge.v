@@ -19,10 +19,13 @@ module mcs_merge (
     output reg           prim_pulse
 );
 
-    // order queue
-    reg [1:0] order_part [0:31];
-    reg [4:0] order_wr;
-    reg [4:0] order_rd;
+    // order queue, 40 entries: each partition has at most ten commands that have entered it and not
+    // yet become current (one held in its command register, four in its command queue, two in its
+    // slots and three whose last triangle waits between the vertex read and the output pins)
+    localparam ORDER_DEPTH = 40;
+    reg [1:0] order_part [0:ORDER_DEPTH-1];
+    reg [5:0] order_wr;
+    reg [5:0] order_rd;
     reg [5:0] order_used;
 
     // partition at the head of the list
@@ -60,19 +63,19 @@ module mcs_merge (
     // dispatch samples ord_ready a cycle before its push, so two pushes may follow a high ord_ready
     always @(posedge clk_core) begin
         if (rst) begin
-            order_wr <= 5'd0;
-            order_rd <= 5'd0;
+            order_wr <= 6'd0;
+            order_rd <= 6'd0;
             order_used <= 6'd0;
             ord_ready <= 1'b0;
         end else begin
             if (ord_push) begin
-                order_wr <= order_wr + 5'd1;
+                order_wr <= (order_wr == ORDER_DEPTH - 1) ? 6'd0 : order_wr + 6'd1;
             end
             if (order_pop) begin
-                order_rd <= order_rd + 5'd1;
+                order_rd <= (order_rd == ORDER_DEPTH - 1) ? 6'd0 : order_rd + 6'd1;
             end
             order_used <= order_used_next;
-            ord_ready <= order_used_next <= 6'd30;
+            ord_ready <= order_used_next <= ORDER_DEPTH - 2;
         end
     end
 

@@ -44,7 +44,7 @@ module mcs_resid_core (
     input  wire [6:0]   pv_page,
 
     output wire [3:0]   cmd_valid,
-    output wire [63:0]  cmd_data,
+    output wire [255:0] cmd_data,
     input  wire [3:0]   cmd_ready,
 
     output wire         ord_push,
@@ -110,6 +110,10 @@ module mcs_resid_core (
     wire [6:0]   run_base;
     wire [6:0]   run_end;
     wire         run_valid;
+    wire [3:0]   held_valid;
+    wire [27:0]  held_base;
+    wire [27:0]  held_end;
+    wire [3:0]   held_filled;
 
     mcs_tl_queue u_tl_queue (
         .clk_core      (clk_core),
@@ -238,7 +242,11 @@ module mcs_resid_core (
         .run_part        (run_part),
         .run_base        (run_base),
         .run_end         (run_end),
-        .run_valid       (run_valid)
+        .run_valid       (run_valid),
+        .held_valid      (held_valid),
+        .held_base       (held_base),
+        .held_end        (held_end),
+        .held_filled     (held_filled)
     );
 
     assign cluster_freed = free_valid;
@@ -270,6 +278,10 @@ module mcs_resid_core (
         .run_base   (run_base),
         .run_end    (run_end),
         .run_valid  (run_valid),
+        .held_valid (held_valid),
+        .held_base  (held_base),
+        .held_end   (held_end),
+        .held_filled (held_filled),
         .cmd_valid  (cmd_valid),
         .cmd_data   (cmd_data),
         .cmd_ready  (cmd_ready),

@@ -84,7 +84,7 @@ module mcs_top #(
 
     // partition interfaces
     wire [3:0]    cmd_valid;
-    wire [63:0]   cmd_data;
+    wire [255:0]  cmd_data;
     wire [3:0]    cmd_ready;
     wire          ord_push;
     wire [1:0]    ord_part;
@@ -377,7 +377,7 @@ module mcs_top #(
         .fw_data    (fw_data),
         .cmd_valid  (cmd_valid[0]),
         .cmd_ready  (cmd_ready[0]),
-        .cmd_data   (cmd_data),
+        .cmd_data   (cmd_data[63:0]),
         .free_valid (free_valid[0]),
         .free_base  (free_base),
         .free_last  (free_last),
@@ -401,7 +401,7 @@ module mcs_top #(
         .fw_data    (fw_data),
         .cmd_valid  (cmd_valid[1]),
         .cmd_ready  (cmd_ready[1]),
-        .cmd_data   (cmd_data),
+        .cmd_data   (cmd_data[127:64]),
         .free_valid (free_valid[1]),
         .free_base  (free_base),
         .free_last  (free_last),
@@ -425,7 +425,7 @@ module mcs_top #(
         .fw_data    (fw_data),
         .cmd_valid  (cmd_valid[2]),
         .cmd_ready  (cmd_ready[2]),
-        .cmd_data   (cmd_data),
+        .cmd_data   (cmd_data[191:128]),
         .free_valid (free_valid[2]),
         .free_base  (free_base),
         .free_last  (free_last),
@@ -449,7 +449,7 @@ module mcs_top #(
         .fw_data    (fw_data),
         .cmd_valid  (cmd_valid[3]),
         .cmd_ready  (cmd_ready[3]),
-        .cmd_data   (cmd_data),
+        .cmd_data   (cmd_data[255:192]),
         .free_valid (free_valid[3]),
         .free_base  (free_base),
         .free_last  (free_last),
@@ -471,6 +471,18 @@ module mcs_top #(
     always @(posedge clk_core) begin
         if (rst_core_n & !rst_core & pv_set) begin
             assert (!u_resid_core.u_alloc.free_map[{pv_part, pv_page}]);
+        end
+    end
+
+    // simulation checks of dispatch, gated the same way: a held command is never overwritten, a
+    // credit is spent only while one is held, a head never both passes and waits in its register,
+    // and the order queue never holds more than its stated 39 entries
+    always @(posedge clk_core) begin
+        if (rst_core_n & !rst_core) begin
+            assert ((u_resid_core.u_dispatch.held & u_resid_core.u_dispatch.load) == 4'd0);
+            assert ((u_resid_core.u_dispatch.spent & ~u_resid_core.u_dispatch.credit) == 4'd0);
+            assert (!(u_resid_core.u_dispatch.pass & u_resid_core.u_dispatch.hold));
+            assert (u_merge.order_used <= 6'd39);
         end
     end
 
