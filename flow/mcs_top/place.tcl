@@ -6,6 +6,47 @@ source flow/mcs_top/scan.tcl
 load_top_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# command registers
+# Each partition's register sits in the channel under that partition's command pins, so that its
+# bus runs short and straight; the placer would otherwise pull all four towards the lookahead queue.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set part 0} {$part < 4} {incr part} {
+    set partition [$block findInst u_unpack$part]
+    set left {}
+    set right {}
+    set bottom {}
+    foreach iterm [$partition getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "cmd_valid" || [string match {cmd_data*} $pin]) && [$iterm getNet] ne "NULL"} {
+            set box [$iterm getBBox]
+            lappend left [$box xMin]
+            lappend right [$box xMax]
+            lappend bottom [$box yMin]
+        }
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$left] + [tcl::mathfunc::max {*}$right]) / 2}]
+    set top [expr {[tcl::mathfunc::min {*}$bottom] - round($macro_halo * $dbu)}]
+    set region [odb::dbRegion_create $block command_region$part]
+    odb::dbBox_create $region [expr {$centre - round($command_region_width * $dbu / 2)}] \
+        [expr {$top - round($command_region_height * $dbu)}] \
+        [expr {$centre + round($command_region_width * $dbu / 2)}] $top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region command_group$part]
+    set prefix "u_resid_core.u_dispatch.g_part\\\[$part\\\].u_cmd."
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {!$members} {
+        error "place: no cell of partition $part's command register"
+    }
+    puts "place: $members cells of partition $part's command register in command_region$part"
+}
+
 # first placement, for the chain order
 global_placement -density $place_density -skip_io
 

@@ -42,6 +42,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # placement and clock tree
 set place_density 0.60
+set command_region_width 24.0
+set command_region_height 8.1
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20

@@ -283,8 +283,19 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-# each partition's command register against its command pins, at COMMAND_STAGE
+# each partition's command register against its command pins, and the routed paths through the
+# registers at SS (setup) and FF (hold), one corner a session
 COMMAND_STAGE ?= eco
-.PHONY: top-command-registers
+.PHONY: top-command-registers top-command-paths
 top-command-registers: $(TOP_BUILD)/$(COMMAND_STAGE).odb
 	$(TOP_ENV) STAGE=$(COMMAND_STAGE) $(PNR) scripts/command_registers.tcl
+
+top-command-paths: $(TOP_BUILD)/$(COMMAND_STAGE).odb
+	@for corner in SS FF; do \
+	    mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
+	    CORNER=$$corner STAGE=$(COMMAND_STAGE) $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/command_paths_$$corner.log \
+	        scripts/command_paths.tcl > /dev/null || exit 1; \
+	    grep -v -e '^\[INFO' -e '^read ' -e '^generated-by' $(TOP_BUILD)/logs/command_paths_$$corner.log \
+	        > $(TOP_BUILD)/reports/command_paths_$$corner.rpt; \
+	    echo "$(TOP_BUILD)/reports/command_paths_$$corner.rpt"; \
+	done
