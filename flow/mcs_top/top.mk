@@ -42,7 +42,7 @@ top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/$(TOP).gds
 top-power: $(TOP_BUILD)/reports/power.summary
-top-picture: doc/images/$(TOP)_placed.png
+top-picture: doc/images/$(TOP)_placed.png doc/images/$(TOP)_strip.png
 
 # budget views
 $(TOP_BUDGET)/$(UNPACK)_%.lib: rtl/unpack/$(UNPACK).v flow/$(TOP)/budget_lib.tcl
@@ -279,6 +279,12 @@ doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) DEF=$(TOP_BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# the strip with the command register regions, from the routed layout
+doc/images/$(TOP)_strip.png: $(TOP_BUILD)/final/$(TOP).def flow/$(TOP)/strip_picture.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) DEF=$(TOP_BUILD)/final/$(TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/$(TOP)/strip_picture.tcl > $(TOP_BUILD)/logs/strip_picture.log 2>&1
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -478,7 +478,8 @@ module mcs_top #(
     // while one is held, a head never both passes and waits in its register, and the order queue
     // never holds more than its stated 39 entries. They start after the first edge with the
     // synchronized reset high, since the sign-off's netlist runs begin from all-ones and arbitrary
-    // states in which dispatch is not yet reset while the reset pin is already high.
+    // states in which dispatch is not yet reset while the reset pin is already high, and they hold
+    // in func mode only, since a shift loads the flops with scan data.
     bit dispatch_reset_seen = 1'b0;
 
     always @(posedge clk_core) begin
@@ -488,7 +489,7 @@ module mcs_top #(
     end
 
     always @(posedge clk_core) begin
-        if (dispatch_reset_seen & rst_core_n & !rst_core) begin
+        if (dispatch_reset_seen & rst_core_n & !rst_core & !scan_en & !test_mode) begin
             assert ((u_resid_core.u_dispatch.held & u_resid_core.u_dispatch.load) == 4'd0);
             assert ((u_resid_core.u_dispatch.spent & ~u_resid_core.u_dispatch.credit) == 4'd0);
             assert (!(u_resid_core.u_dispatch.pass & u_resid_core.u_dispatch.hold));
