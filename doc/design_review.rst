@@ -40,8 +40,8 @@ b112827 (run record "Release 1.1: decode follows the fill"). The planted mutatio
 ``make check-top-mutants``, and the simulation check is the one in
 ``mcs_top`` that no page of a free run receives its last beat. The model runs of release 1.1 are rows M9 to M12 below.
 The status of rows R18 to R21, and the release 1.2 figures of row D3, are
-those of the release 1.2 candidate RTL before its candidate run, and what only
-that run gives is open until the candidate run.
+those of commit a6334b7 and of its record run R37 (run record "Release
+1.2").
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +494,9 @@ that run gives is open until the candidate run.
        places the loss in partition 0's decoder, which writes one vertex per
        cycle and starts H only once Q's decode is done. The loss is not in
        dispatch, and the dispatch rule stays as it is. The workload is not
-       reached at seeds 1 to 24 (100 at each). The run is out of CI, and its
-       release 1.2 figures are open until the candidate run.
+       reached at seeds 1 to 24 (100 at each). The run is out of CI. The
+       figures are those of a6334b7, and the run record "Release 1.2" gives
+       the accounting by cycle.
    * - D4
      - The specification put the back-up of the tile list within two
        references per partition of release 1.0. That holds only while no run
@@ -573,7 +574,7 @@ that run gives is open until the candidate run.
        partition 1 read from a trace (``make bench-boundary-started``), and
        the mutation "filled head without a credit let into a register"
      - ``make bench-boundary-started`` reads the cycle from the monitor's
-       trace of the residency run. On the release 1.2 candidate RTL "started"
+       trace of the residency run. On the release 1.2 RTL "started"
        reaches partition 1 19 to 34 cycles after the next cluster's first
        beat, one cycle later in each of the 16 rounds, the same as on the
        release 1.1 RTL. With the mutation it arrives 19 cycles before the
@@ -617,10 +618,10 @@ that run gives is open until the candidate run.
        the interface specification gives one bus for each partition.
      - head_blocking (K is dispatched to partition 1 while H waits in its
        register), the sign-off's netlist simulations
-     - On the release 1.2 candidate RTL K is dispatched while H is held, and
+     - On the release 1.2 RTL K is dispatched while H is held, and
        its triangles leave without a gap (``make
-       bench-monitor``). The netlist simulations are open until
-       the candidate run.
+       bench-monitor``). Passing in R37's netlist simulations (24 of 24 at
+       each level, from all-ones and arbitrary start states).
    * - R21
      - The change's expected effect put the remaining loss of the directed
        run on partition 0's two slots, with Q of four triangles. In the run Q
@@ -633,9 +634,10 @@ that run gives is open until the candidate run.
      - ``make bench-head-blocking`` (seeds 1 to 8, every window cycle without
        a primitive listed) and its trace from ``make
        bench-monitor``
-     - On the release 1.2 candidate RTL the listing and the trace place both
+     - On the release 1.2 RTL the listing and the trace place both
        losses in partition 0's decoder, not in its slots or in dispatch (row
-       D3). Open until the candidate run gives the trace.
+       D3), with the trace of the candidate a6334b7 given by cycle in the
+       run record "Release 1.2".
 
 Model checking
 ==============

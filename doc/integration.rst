@@ -51,7 +51,9 @@ places the south pins on M5 at every eleventh track (0.528 um), with
 M4 at every seventh track (0.336 um) from 3 um above the south-west corner.
 The register port and scan on the west edge are not part of the crossbar's
 order. The free message that release 1.1 adds to the partitions runs inside
-the block, so the block's pins and the pin-order file are unchanged.
+the block, and so do the four command buses of release 1.2, one from each
+partition's command register in the top, so the block's pins and the
+pin-order file are unchanged.
 
 ``make top-pin-check`` holds the routed top's DEF to the file: every listed
 port must be placed once and no other signal pin, each on its edge and layer,

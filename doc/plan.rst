@@ -30,7 +30,7 @@ Levels
        prefetcher and fill router, dispatch, primitive merge, register port,
        four partition instances ``u_unpack0`` to ``u_unpack3``
      - 14,000
-     - 21,584
+     - 23,483
      - 3
    * - Partition
      - ``mcs_unpack``
@@ -45,10 +45,12 @@ copies of its abstract in one orientation and treats them as black boxes under
 the budgets given in `Timing budgets`_. The estimates put the whole design at
 about 110,000 cells and 31 SRAM macros. The synthesized counts are standard
 cells without macros, from ``make unpack-synth`` and ``make top-synth`` on the
-release 1.1 RTL, with the top's partitions as black boxes. The partition's
+release 1.2 RTL, with the top's partitions as black boxes. The partition's
 function is complete at 14,251 cells, 10,819 in release 1.0 before the record
 of written lines (see `Record of written lines`_), and it is neither padded nor
-cut to reach its estimate. The top synthesizes to 21,584 cells. In release
+cut to reach its estimate. The top synthesizes to 23,483 cells (21,584 in
+release 1.1), and after its ECO stage it has 39,782, about 110,000 with the
+four partitions of 17,559 each (record run R37). In release
 1.0, after layout
 (``make unpack`` and ``make top``), the partition had 14,226 cells and the top
 34,404 after its ECO stage, about 91,000 in all (release run R27).
@@ -691,7 +693,7 @@ seeds 1 to 8. G1 and G2 have started and Q is queued in partition 0, H is a
 fresh one-page miss for partition 0, and K behind it is resident in partition
 1 with 14 triangles that each need three new vertices. In release 1.1 H waited
 at the head until partition 0 drained, and the run gave 76 at every seed (15
-window cycles lost). On the release 1.2 candidate RTL K is dispatched to
+window cycles lost). On the release 1.2 RTL K is dispatched to
 partition 1 while H is held, and its triangles leave without a gap. The run
 gives 96 at seeds 1 to 7 (50 primitives in 52 window cycles) and 94 at seed 8
 (53 window cycles).
@@ -1279,7 +1281,7 @@ its last reference finished. All twelve runs pass on the release 1.1 RTL, and
 ``make bench-seeds`` gives 100 at every seed from 1 to 24.
 
 Release 1.2 holds the testbench, the reference model and the run list fixed.
-On the release 1.2 candidate RTL all twelve runs pass, ``hit_latency_cycles``
+On the release 1.2 RTL all twelve runs pass, ``hit_latency_cycles``
 is 14 and ``make bench-seeds`` gives 100 at every seed from 1 to 24. Cases
 that the fixed testbench cannot reach stay listed until the testbench is
 opened again.
@@ -1358,7 +1360,7 @@ busy partition" again for the new dispatch code and adds "command register
 admits the head on its send condition" (review row R19). On the release 1.2
 candidate RTL the workload run catches that mutation with a wrong primitive,
 and the assertion that a held register is never loaded fails as well. The run
-of the whole list on the release 1.2 RTL is open until the candidate run. The
+of the whole list, 29 mutations, catches all 29 (record run R37). The
 mutation "filled head without a credit let into a register" (review row R18)
 survives all twelve runs and is not planted. With it, the residency phase of a
 decode in partition 1 while the next cluster there is filled passes without
@@ -1628,9 +1630,11 @@ marks and cancels, the free pins and the new dispatch rule. The whole design
 at synthesis is then 4 × 14,251 = 57,004 partition cells and the top's
 21,584, 78,588 in all.
 
-Release 1.2 leaves the partition as it is. On the release 1.2 candidate RTL
-the top synthesizes to 23,855 cells (``make top-synth``) with the four command
-registers, the range checks of their runs and the order queue of 40 entries.
+Release 1.2 leaves the partition as it is. The top synthesizes to 23,483
+cells (sign-off's count in the record run R37) with the four command registers,
+the copies of their runs beside the page-valid bits, one range check per
+partition and the order queue of 40 entries, 1,899 more than release 1.1. The
+whole design at synthesis is then 57,004 + 23,483 = 80,487 cells.
 
 RTL freeze
 ==========

@@ -31,7 +31,9 @@ report scripts in 131fbbf, the top's layout scripts in 8fe4053 and the
 testbench in bcce23c. The partition RTL of 0be5e8c is the same file for file
 as the RTL that the runs before 00:31 synthesized. The release 1.1 inputs of
 R28 to R30 landed in 7fd4b6a (RTL) and b112827 (layout and checks); R28 and
-R29 ran earlier versions of that RTL, as their rows say.
+R29 ran earlier versions of that RTL, as their rows say. The release 1.2
+inputs of R33 to R36 landed in 1e6ba35 (RTL) and 321c342 (layout scripts); R33
+and R34 ran earlier versions of that RTL and placement, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -528,12 +530,83 @@ R29 ran earlier versions of that RTL, as their rows say.
        afterwards fails for three top survivors. 68 min 45 s. See "Release
        1.1".
 
+   * - R33
+     - 19:03 to 19:07
+     - 5bdfc00+
+     - top
+     - Route, release 1.2 RTL with four range checks of held runs, registers placed by the placer
+     - +68.3 (place)
+     - 0.0
+     - +8.0 (cts)
+     - 7,057
+     - 681
+     - —
+     - flow
+     - The four command registers 30 to 223 um from their pins on average; extraction refused the routed layout. See "Release 1.2".
+   * - R34
+     - 19:10 to 19:15
+     - 5bdfc00+
+     - top
+     - Route, command registers in regions under their partitions' pins
+     - +73.1 (place)
+     - 0.0
+     - +8.2 (cts)
+     - 17,492
+     - 345
+     - —
+     - flow
+     - Registers 11 to 19 um from their pins on average; the separate range checks drew 221 more allocator nets across the lookahead queue's macro. Extraction refused.
+   * - R35
+     - 19:22 to 19:26
+     - 5bdfc00+
+     - top
+     - ECO stage, one range check per partition
+     - +44.7
+     - 0.0
+     - +10.5
+     - 191
+     - 0
+     - 5,526.1
+     - flow
+     - The layout of release 1.2; R37 gives the same top DEF.
+   * - R36
+     - 19:47 to 20:01
+     - 5bdfc00+
+     - partition
+     - ``signoff run`` in the working build
+     - +43.1
+     - —
+     - +8.0
+     - —
+     - PASS
+     - 2,772.4
+     - sign-off
+     - SIGNOFF FAIL, gatesim 0 of 24: the dispatch assertions fired from all-ones start states; fixed in a6334b7.
+   * - R37
+     - 20:11 to 21:15
+     - a6334b7
+     - both
+     - ``make signoff handoff`` with ``--record`` from a fresh clone
+     - +43.1 / +54.0
+     - —
+     - +8.0 / +10.5
+     - — / 191
+     - PASS / PASS
+     - 2,772.4 / 5,526.1
+     - sign-off
+     - Release 1.2 record run. SIGNOFF PASS for both levels (28 and 29 checks). The own checks stopped at the four-state check (dispatch assertions in its shift phase); after 6e8d6f4 they passed on the same layouts, with the hand-off (32 views). See "Release 1.2".
+
 Open items
 ==========
 
-Release 1.1 is signed off, in the release run R32 from a fresh clone of
-d8876fd, and release 1.0 in R27 from 2b41466. The pending list holds two of
-the project's own items: ``dispatch-head-blocking`` (the directed run of review
-row D3 gives 76) and ``survivor-logs`` (three survivors of the top's draw move
-port transfers without changing their data or order). ``make bench-seeds``
-gives 100 at every seed from 1 to 24.
+Release 1.1 is signed off in the release run R32 from a fresh clone of
+d8876fd, and release 1.0 in R27 from 2b41466. Release 1.2 gave SIGNOFF PASS at
+both levels in its record run R37 from a fresh clone of a6334b7. The pending
+list (``tb/pending``) holds the locked row that lets items stand while the
+testbench is held fixed, and four of the project's own items:
+``dispatch-head-blocking`` (the directed run gives 96 and 94, the loss lying in
+partition 0's decoder), ``held-filled-head`` and ``held-run-check`` (mutations
+of the new dispatch that the fixed testbench does not catch) and
+``survivor-logs`` (two survivors of the top's draw move port transfers
+without changing their data or order). ``make bench-seeds`` gives 100 at
+every seed from 1 to 24.

@@ -12,89 +12,93 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-The routed top of run R32, from `make pictures` on that run's layouts.
+The routed top of run R37, from `make pictures` on that run's layouts. The
+strip under the partitions, with the four command register regions under their
+command pins, is `doc/images/mcs_top_strip.png`.
 
 ## Targets and results
 
-Figures are the sign-off command's from run R32 on commit d8876fd, the
-release run of release 1.1, `make signoff handoff` with `--release` from a
-fresh clone ([runs/README.rst](runs/README.rst)), unless marked "own", which
-are the project's scripts run on the same layouts in the same run. Release 1.0
-(commit 2b41466, run R27) has its figures in the run record "Release 1.0", and
-the run record "Release 1.1" compares the two.
+Figures are the sign-off command's from run R37 on commit a6334b7, the record
+run of release 1.2, `make signoff handoff` with `--record` from a fresh clone
+([runs/README.rst](runs/README.rst)), unless marked "own", which are the
+project's scripts run on the same layouts (at 6e8d6f4, whose netlists are the
+same). Release 1.1 (commit d8876fd, run R32) and release 1.0 (commit 2b41466,
+run R27) have their figures in the run records "Release 1.1" and "Release
+1.0", and the run record "Release 1.2" compares 1.1 and 1.2.
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +44.1 ps | +31.7 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +7.5 ps | +7.4 ps; cross-level paths +22.8 ps at FF (+25.6 ps in the clock report) |
-| Scan shift | 10 ns | met | met | +179.8 ps setup at SS |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +54.0 ps | +31.7 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report) |
+| Scan shift | 10 ns | met | met | +260.7 ps setup at SS |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | 316 ps | 349.6 ps |
-| Skew across both levels | 100 ps | 17.0 ps | 29.5 ps | 32.5 ps |
-| Partition latency equal across instances (own) | 20 ps | | | pins 7.4 ps, port registers and memories 7.7 ps |
-| Hold buffers (own) | under 10% of cell area | 3.2% | 5.9% | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | | 372.0 ps |
+| Skew across both levels | 100 ps | 17.0 ps | | 27.4 ps |
+| Partition latency equal across instances (own) | 20 ps | | | pins 10.0 ps, port registers and memories 9.4 ps |
+| Hold buffers (own) | under 10% of cell area | 3.2% | 6.7% | |
 | Starting utilization of the partition (own) | 53% | 52.9% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
 | Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | |
 | Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | 100% at seeds 1 to 24 (own, `make bench-seeds`) |
 | First primitive of a resident hit | 20 cycles | 14 | 14 | |
-| Cells after synthesis | 21,000 / 41,000 | 14,251 | 21,584 | 78,588 |
+| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,483 | 80,487 |
 | Die area goal | 16,550 to 16,950 / at most 113,400 um² | 16,908 | 112,392 | |
 | DRC, LVS, routing | clean | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 93.3%, 85% | |
-| Power on the workload | estimate | 54.3 mW | 247.7 mW with the four partitions | |
+| Power on the workload | estimate | 54.3 mW | 248.0 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
 
 ## Status
 
-Release 1.1 is commit d8876fd, "decode follows the fill". Both of its levels
-are signed off: `mcs_unpack` and `mcs_top` each gave SIGNOFF PASS with
-`--release` in run R32, a fresh clone with an empty build folder, and the
-project's own checks passed on the same layouts (four-state simulation, scan
-shift through all 4 partition chains and all 21 top chains, design
-statistics, the 27 planted mutations, the hand-off checks on their bad inputs,
-flat timing of both levels in both modes at SS and FF, the clock report and
-the pin-order check). `make handoff` wrote every view from that run. Release
-1.0 is commit 2b41466 (run R27), which still builds.
+Release 1.1 is commit d8876fd, "decode follows the fill", signed off with
+`--release` in run R32. Release 1.0 is commit 2b41466 (run R27), which still
+builds.
 
-The partition reads each staging line once its fill has been written, so a
-command no longer waits at the top for its whole run, and a freed cluster's
-late beats are dropped at the fill router. The workload gives one primitive per
-cycle at every seed from 1 to 24, where release 1.0 lost 5 window cycles at
-seeds 5, 11, 19 and 22. The testbench keeps every phase and check of release
-1.0 and adds a twelfth run, record, and phases for the new rules. The
-partition's mutant draw catches 29 of 30; its survivor, the lower bound of the
-outside-run test for delta lines, cannot be reached, because delta lines never
-lie below the base page.
+Release 1.2 is a candidate. It gives each partition a command register of its
+own in the top, so that an unfilled head waits in its partition's register
+while the heads behind it for other partitions go on. Its record run R37, a
+fresh clone of a6334b7 with an empty build folder, gave SIGNOFF PASS for
+`mcs_unpack` and for `mcs_top`. The project's own checks passed on R37's
+layouts after 6e8d6f4 (four-state simulation, scan shift through every chain
+of both levels, design statistics, the 29 planted mutations, the hand-off
+checks on their bad inputs, flat timing, the clock report and the pin check),
+and `make handoff` wrote all 32 views. The partition is rebuilt equal to
+release 1.1's, file for file. The directed run of the dispatch case
+(`make bench-head-blocking`) gives 96 where release 1.1 gave 76, the workload
+gives 100 at seeds 1 to 24, the hit latency stays at 14 and the back-up depths
+equal their checked bounds (137 and 140). The testbench is release 1.1's,
+held fixed for this change.
 
-Open, and listed in `signoff/pending` (the project's own keys, no sign-off
-item):
+Open, and listed in `tb/pending` beside the row that lets items stand while the
+testbench is held fixed (the project's own keys, no sign-off item):
 
-- `dispatch-head-blocking`: an unfilled command goes only to a partition with
-  all four credits back, so an unfilled head for a partition that still has a
-  command queued holds up dispatch to the others (review finding D3).
-  `make bench-head-blocking` builds that case and gives `prim_rate_pct` 76
-  (15 window cycles lost). It is outside CI, and is the measure for the next
-  change to the dispatch rule. The workload loses nothing at seeds 1 to 24.
-- `survivor-logs`: `make check-survivor-logs`, run on R32's mutant builds,
-  fails for three of the five survivors of the top's draw. They move
-  tile-list transfers or primitives by up to 365 cycles, with the same data
-  in the same order, and no testbench check fixes those cycles. The
-  partition's survivor and the top's other two give logs identical to the
-  design's in all twelve runs. A residency phase added after the release
-  catches the first of the three (`run_filled[3]` inverted); the other two
-  change only cycles that the specification leaves free.
+- `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7
+  and 94 at seed 8 (2 and 3 window cycles lost, 15 in release 1.1). The cycle
+  monitor (`make bench-monitor`) puts the loss in partition 0's decoder: the
+  reference ahead of H holds the decoder for its eight vertices, so H starts
+  three cycles after its slot is free. The dispatch rule is not changed for it.
+- `held-filled-head`: the mutation of review row R18 (a filled head without a
+  credit let into its register) survives the twelve bench runs. Only
+  `make bench-boundary-started`, which reads the phase's cycle from the
+  monitor's trace, catches it.
+- `held-run-check`: the held command checked with the head's base page or last
+  page survives the twelve runs and the directed run, because only the cycle
+  of the send moves.
+- `survivor-logs`: `make check-survivor-logs` on R37's draws fails for two of
+  the five survivors of the top's draw, which move port transfers with the
+  same data in the same order. The others, the partition's survivor among
+  them, give identical logs in all twelve runs.
 
 Known weaknesses, not on the list because no check fails on them: the
-partition's hold slack at FF is +8.0 ps and the top's +7.5 ps; the race of a
-release with its entry's header write (model counterexample
-release_passes_header) is reached by a boundary phase, but taking out the
-rule that orders them changes nothing at the ports, so no planted mutation
-shows that phase catching it; the top's SPEF is one extraction for all
-corners, since the kit has one RC set.
+partition's hold slack at FF is +8.0 ps; the race of a release with its
+entry's header write (model counterexample release_passes_header) is reached by
+a boundary phase, but taking out the rule that orders them changes nothing at
+the ports; the top's SPEF is one extraction for all corners, since the kit has
+one RC set; the top grows by 1,899 cells at synthesis for this change, against
+about 1,500 estimated.
 
 ## Rebuilding
 
@@ -103,7 +107,9 @@ corners, since the kit has one RC set.
 | `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
 | `make bench-seeds` | The workload at seeds 1 to 24 |
-| `make bench-head-blocking` | The directed run of a head that holds up dispatch (outside CI; fails below 100) |
+| `make bench-head-blocking` | The directed run of a head that holds up dispatch, at seeds 1 to 8, with every window cycle lost listed (outside CI; fails below 100) |
+| `make bench-monitor` | A bench run with a cycle monitor of the command registers bound in, for reading a run by cycle (`MONITOR_TEST`, `MONITOR_FROM`, `MONITOR_TO`) |
+| `make bench-boundary-started` | The cycle at which the started command of a residency phase reaches partition 1, against the next cluster's first beat, from the monitor's trace |
 | `make check-survivor-logs` | After `make signoff`: every bench run with each surviving mutant of both levels' draws, compared with the design as written |
 | `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
@@ -113,6 +119,7 @@ corners, since the kit has one RC set.
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
 | `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI; needs the Debian package rumur) |
 | `make unpack-record-paths` | The routed paths of the partition's record of written lines and free pins at SS and FF |
+| `make top-command-registers`, `make top-command-paths` | The command registers' places against their partitions' pins, and their routed paths at SS and FF |
 | `make pictures` | Layout pictures in `doc/images/` |
 
 The hand-off views, where make writes each and the command that builds it,
