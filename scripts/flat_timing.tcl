@@ -51,6 +51,25 @@ foreach corner {SS FF} {
     set crossing_misses [llength [lmap slack $crossing { if {$slack < 0} { set slack } else continue }]]
     append line [format " crossing_ends %d crossing_hold_wns %.1f crossing_hold_misses %d" \
         [llength $crossing] $worst_crossing $crossing_misses]
+
+    # the command buses on their own: every path through a partition's cmd_valid or cmd_data pins is
+    # also a crossing above, so a miss here fails the check there too; this reads the figure out
+    set command_pins [concat {*}[lmap partition $partitions { get_pins -quiet "$partition/cmd_valid $partition/cmd_data*" }]]
+    if {![llength $command_pins]} {
+        error "flat: no command bus pins on the partitions"
+    }
+    foreach delay {min max} name {hold setup} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay -through $command_pins -scenes $corner -format end \
+                -group_path_count 1000000 -endpoint_path_count 1
+        }
+        set slacks [end_slacks $text]
+        if {![llength $slacks]} {
+            error "flat: no path through the command bus pins at $corner"
+        }
+        append line [format " command_%s_ends %d command_%s_wns %.1f" $name [llength $slacks] $name \
+            [tcl::mathfunc::min {*}$slacks]]
+    }
     puts $line
     puts $out $line
 
