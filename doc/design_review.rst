@@ -41,7 +41,9 @@ b112827 (run record "Release 1.1: decode follows the fill"). The planted mutatio
 ``mcs_top`` that no page of a free run receives its last beat. The model runs of release 1.1 are rows M9 to M12 below.
 The status of rows R18 to R21, and the release 1.2 figures of row D3, are
 those of commit a6334b7 and of its record run R37 (run record "Release
-1.2").
+1.2"). The release run R38 of release 1.2, from a fresh clone of commit
+f2f3212 with ``--release``, gave every figure that R37 recorded, the same
+mutant survivors and the same results of the project's own checks.
 
 .. list-table::
    :header-rows: 1

@@ -20,6 +20,12 @@ the pin check and the hand-off were then run on R37's layouts in the same
 clone at 6e8d6f4 (``make checks top-flat top-clock-report top-pin-check
 handoff``, 3 min 16 s), and no layout stage ran again.
 
+R38 is the release run: ``make signoff handoff SIGNOFF_ARGS=--release
+THREADS=8`` in a fresh clone of commit f2f3212 with an empty build folder, on
+24 December from 02:48 to 03:26 UTC (37 min 21 s). Both levels gave SIGNOFF
+PASS with ``--release``, and the project's own checks, the pin check and the
+hand-off passed in the same run. See section Release run.
+
 Layout runs
 ===========
 
@@ -137,20 +143,88 @@ On R37's layouts, at 6e8d6f4::
 
 The cross-level endpoints include the command pins of all four partitions, so
 each command bus meets hold at FF across both levels by at least 20.6 ps in
-flat timing.
+flat timing. Read on its own in R38 (section Release run), the command buses'
+worst is +46.0 ps.
+
+Release run
+===========
+
+R38, from a fresh clone of f2f3212 with an empty build folder. Partition::
+
+    PASS  gatesim      24 of 24 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 437 s
+    PASS  mutants      2 of 2 items passed, 510 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_prim_rate_pct=100 bench_hit_latency_cycles=14 synth_cells=14251 die_area_um2=16908 core_area_um2=16351 cell_area_um2=2772.4 wire_length_um=1.8324e+05 power_mw=54.269 period_ns=0.9375 setup_slack_ns=0.04305 hold_slack_ns=0.00803 timed_endpoints=21318 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS mcs_unpack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    PASS  gatesim      24 of 24 items passed, 618 s
+    PASS  ir           2 of 2 items passed, 714 s
+    PASS  mutants      2 of 2 items passed, 1304 s
+    PASS  drc          3 of 3 items passed, 1446 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_prim_rate_pct=100 bench_hit_latency_cycles=14 synth_cells=23483 die_area_um2=1.1239e+05 core_area_um2=31593 cell_area_um2=5526.1 wire_length_um=5.9492e+05 power_mw=248.01 period_ns=0.9375 setup_slack_ns=0.053961 hold_slack_ns=0.01053 timed_endpoints=27002 exceptions=18 excepted_endpoints=520 max_delays_ns=0.9
+    SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared every figure that R37 wrote to ``runs/signoff.csv``
+and found each equal at both levels. The mutant draws left the same survivors
+as R37's (the partition's 24, the top's 9, 16, 93, 94 and 96). The top's
+global route left 191 tracks of excess in 179 places, 32 of them at x 300 to
+320 um, as in R35. In the same run::
+
+    four-state PASS
+    scan-shift mcs_unpack PASS
+    scan-shift mcs_top PASS
+    design-stats PASS
+    top mutants: 29 caught of 29
+    hand-off faults: every check failed on its bad input
+    func SS setup_wns 31.7 setup_tns 0.0 hold_wns 30.1 hold_tns 0.0 crossing_ends 2580 crossing_hold_wns 73.1 crossing_hold_misses 0
+    func FF setup_wns 235.6 setup_tns 0.0 hold_wns 9.3 hold_tns 0.0 crossing_ends 2580 crossing_hold_wns 20.6 crossing_hold_misses 0
+    shift SS setup_wns 260.7 setup_tns 0.0 hold_wns 30.1 hold_tns 0.0 crossing_ends 2580 crossing_hold_wns 73.1 crossing_hold_misses 0
+    pass port_registers latency within 9.4 ps across 4 copies
+    pass insertion 372.0 ps (at most 595)
+    pass skew 27.4 ps (at most 100)
+    pass cross-level hold at FF: worst 25.7 ps over 2580 endpoints
+    pin order: 780 ports follow constraints/mcs_top.pins
+    manifest: 32 views in build/handoff
+    hand-off: 32 views, 19 records, all match
+
+Flat timing ran again on R38's layouts at af46a4e (``make top-flat``, 13 s),
+which reads out the paths through the four partitions' ``cmd_valid`` and
+``cmd_data`` pins on their own (836 endpoints, all inside the partitions)::
+
+    func SS ... command_hold_ends 836 command_hold_wns 103.7 command_setup_ends 836 command_setup_wns 440.0
+    func FF ... command_hold_ends 836 command_hold_wns 46.0 command_setup_ends 836 command_setup_wns 679.1
+
+So the command buses meet hold at FF across both levels by 46.0 ps and setup
+at SS by 440.0 ps in flat timing; the worst crossing of all (+20.6 ps) lies on
+another bus. ``make check-survivor-logs SIGNOFF_DIR=build/signoff`` on R38's
+mutant builds gave the same result as on R37's: survivors 16 and 96 differ in
+the residency run (and 96 in the boundary run), the others are identical in all
+twelve runs, and the check fails. ``make doc-tables`` wrote the integration
+notes' tables from R38's reports.
 
 Command registers
 =================
 
-``make top-command-registers`` and ``make top-command-paths`` on the same
-layout (R35, the same top DEF as R37) give the registers' places and their
-routed paths at SS (setup) and FF (hold), each corner in a session of its
-own::
+``make top-command-registers`` and ``make top-command-paths`` on R38's
+layout after its ECO stage give the registers' places and their routed paths
+at SS (setup) and FF (hold), each corner in a session of its own::
 
-    partition 0:  51 flops, x 72.3 to 78.2, y 48.3 to 55.4, pins at (65.6, 58.4), mean 18.7, farthest 22.7
-    partition 1:  51 flops, x 197.4 to 214.5, y 48.3 to 51.3, pins at (207.3, 58.4), mean 13.3, farthest 19.7
-    partition 2:  51 flops, x 342.1 to 353.6, y 48.3 to 52.1, pins at (349.0, 58.4), mean 11.5, farthest 17.0
-    partition 3:  51 flops, x 480.8 to 487.3, y 48.3 to 55.4, pins at (490.7, 58.4), mean 15.4, farthest 20.0
+    partition 0:  51 flops, x 73.2 to 78.2, y 48.3 to 55.4, pins at (65.6, 58.4), mean 18.4, farthest 22.6
+    partition 1:  51 flops, x 197.4 to 219.9, y 48.3 to 51.3, pins at (207.3, 58.4), mean 14.7, farthest 22.6
+    partition 2:  51 flops, x 339.1 to 351.2, y 48.3 to 52.4, pins at (349.0, 58.4), mean 12.6, farthest 19.7
+    partition 3:  51 flops, x 480.8 to 487.4, y 48.3 to 55.4, pins at (490.7, 58.4), mean 15.5, farthest 20.0
+
+The same reports on R35's layout gave the same four slacks as the table
+below, with means of 18.7, 13.3, 11.5 and 15.4 um. The earlier reading does
+not record which stage it read, and the difference of up to 5.4 um in the
+flops' span was not traced further.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ Runs
 This folder keeps the layout and sign-off runs of ``mcs_unpack`` and
 ``mcs_top`` that reached a result worth keeping, in time order. The runs that
 decided something have a record of their own, named in the last column. Times
-are UTC on 22 and 23 December. ``runs/signoff.csv`` is written by the sign-off
+are UTC on 22, 23 and 24 December. ``runs/signoff.csv`` is written by the sign-off
 command with ``--record`` and is not edited by hand.
 
 Figures come from three sources, named in the "From" column. Flow figures are
@@ -595,13 +595,27 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,772.4 / 5,526.1
      - sign-off
      - Release 1.2 record run. SIGNOFF PASS for both levels (28 and 29 checks). The own checks stopped at the four-state check (dispatch assertions in its shift phase); after 6e8d6f4 they passed on the same layouts, with the hand-off (32 views). See "Release 1.2".
+   * - R38
+     - 24 Dec 02:48 to 03:26
+     - f2f3212
+     - both
+     - ``make signoff handoff`` with ``--release`` from a fresh clone
+     - +43.1 / +54.0
+     - —
+     - +8.0 / +10.5
+     - — / 191
+     - PASS / PASS
+     - 2,772.4 / 5,526.1
+     - sign-off
+     - Release run of release 1.2. SIGNOFF PASS for both levels (29 and 30 checks, the record check passing at both: every recorded figure equal to R37's). The own checks, the pin check and the hand-off (32 views) passed in the same run; flat timing again at af46a4e with the command bus figures. See "Release 1.2", section Release run.
 
 Open items
 ==========
 
-Release 1.1 is signed off in the release run R32 from a fresh clone of
-d8876fd, and release 1.0 in R27 from 2b41466. Release 1.2 gave SIGNOFF PASS at
-both levels in its record run R37 from a fresh clone of a6334b7. The pending
+Release 1.2 is signed off in the release run R38 from a fresh clone of
+f2f3212, after SIGNOFF PASS at both levels in its record run R37 from a fresh
+clone of a6334b7. Release 1.1 is signed off in the release run R32 from a
+fresh clone of d8876fd, and release 1.0 in R27 from 2b41466. The pending
 list (``tb/pending``) holds the locked row that lets items stand while the
 testbench is held fixed, and four of the project's own items:
 ``dispatch-head-blocking`` (the directed run gives 96 and 94, the loss lying in

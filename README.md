@@ -12,24 +12,26 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-The routed top of run R37, from `make pictures` on that run's layouts. The
+The routed top of release 1.2, from `make pictures` on the layouts of run R37;
+the same command on the release run R38's layouts gave the same files. The
 strip under the partitions, with the four command register regions under their
 command pins, is `doc/images/mcs_top_strip.png`.
 
 ## Targets and results
 
-Figures are the sign-off command's from run R37 on commit a6334b7, the record
-run of release 1.2, `make signoff handoff` with `--record` from a fresh clone
+Figures are the sign-off command's from run R38 on commit f2f3212, the release
+run of release 1.2, `make signoff handoff` with `--release` from a fresh clone
 ([runs/README.rst](runs/README.rst)), unless marked "own", which are the
-project's scripts run on the same layouts (at 6e8d6f4, whose netlists are the
-same). Release 1.1 (commit d8876fd, run R32) and release 1.0 (commit 2b41466,
-run R27) have their figures in the run records "Release 1.1" and "Release
-1.0", and the run record "Release 1.2" compares 1.1 and 1.2.
+project's scripts run in the same run on the same layouts. Every figure that
+the record run R37 (commit a6334b7) wrote is equal in R38. Release 1.1 (commit
+d8876fd, run R32) and release 1.0 (commit 2b41466, run R27) have their figures
+in the run records "Release 1.1" and "Release 1.0", and the run record
+"Release 1.2" compares 1.1 and 1.2.
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +54.0 ps | +31.7 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report) |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report), through the command pins +46.0 ps (at af46a4e) |
 | Scan shift | 10 ns | met | met | +260.7 ps setup at SS |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
 | Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | | 372.0 ps |
@@ -53,20 +55,22 @@ figure through a memory is an estimate.
 
 ## Status
 
-Release 1.1 is commit d8876fd, "decode follows the fill", signed off with
-`--release` in run R32. Release 1.0 is commit 2b41466 (run R27), which still
-builds.
+Release 1.2 is commit f2f3212, signed off with `--release` in run R38: `make
+signoff handoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build
+folder gave SIGNOFF PASS for `mcs_unpack` (29 checks) and for `mcs_top` (30
+checks), every recorded figure equal to the record run R37's. In the same run
+the project's own checks passed on the same layouts (four-state simulation,
+scan shift through every chain of both levels, design statistics, the 29
+planted mutations, the hand-off checks on their bad inputs, flat timing, the
+clock report and the pin check), and `make handoff` wrote all 32 views. The
+integration notes' tables come from R38. Release 1.1 is commit d8876fd
+("decode follows the fill", run R32), and release 1.0 is commit 2b41466 (run
+R27).
 
-Release 1.2 is a candidate. It gives each partition a command register of its
-own in the top, so that an unfilled head waits in its partition's register
-while the heads behind it for other partitions go on. Its record run R37, a
-fresh clone of a6334b7 with an empty build folder, gave SIGNOFF PASS for
-`mcs_unpack` and for `mcs_top`. The project's own checks passed on R37's
-layouts after 6e8d6f4 (four-state simulation, scan shift through every chain
-of both levels, design statistics, the 29 planted mutations, the hand-off
-checks on their bad inputs, flat timing, the clock report and the pin check),
-and `make handoff` wrote all 32 views. The partition is rebuilt equal to
-release 1.1's, file for file. The directed run of the dispatch case
+Release 1.2 gives each partition a command register of its own in the top, so
+that an unfilled head waits in its partition's register while the heads behind
+it for other partitions go on. The partition is rebuilt equal to release
+1.1's, file for file. The directed run of the dispatch case
 (`make bench-head-blocking`) gives 96 where release 1.1 gave 76, the workload
 gives 100 at seeds 1 to 24, the hit latency stays at 14 and the back-up depths
 equal their checked bounds (137 and 140). The testbench is release 1.1's,
@@ -87,7 +91,7 @@ testbench is held fixed (the project's own keys, no sign-off item):
 - `held-run-check`: the held command checked with the head's base page or last
   page survives the twelve runs and the directed run, because only the cycle
   of the send moves.
-- `survivor-logs`: `make check-survivor-logs` on R37's draws fails for two of
+- `survivor-logs`: `make check-survivor-logs` on R37's and R38's draws fails for two of
   the five survivors of the top's draw, which move port transfers with the
   same data in the same order. The others, the partition's survivor among
   them, give identical logs in all twelve runs.
@@ -98,7 +102,8 @@ entry's header write (model counterexample release_passes_header) is reached by
 a boundary phase, but taking out the rule that orders them changes nothing at
 the ports; the top's SPEF is one extraction for all corners, since the kit has
 one RC set; the top grows by 1,899 cells at synthesis for this change, against
-about 1,500 estimated.
+about 1,500 estimated; the top's hold buffers take 6.7% of its cell area (5.9%
+in release 1.1), 876 of them added by the ECO stage on extracted wires.
 
 ## Rebuilding
 
