@@ -209,6 +209,11 @@ the residency run (and 96 in the boundary run), the others are identical in all
 twelve runs, and the check fails. ``make doc-tables`` wrote the integration
 notes' tables from R38's reports.
 
+CI (``.ci/run``, which runs ``make ci``) in a fresh clone of af46a4e with an
+empty build folder and an empty home folder, after R38 and with no other run
+beside it, passed all twelve of its steps in 12 min 25 s (release 1.1's took
+17 min 39 s on the same kind of run; on this day R38 also took 37 min against R37's 64).
+
 Command registers
 =================
 
