@@ -62,7 +62,7 @@
     return image;
   endfunction
 
-  function automatic int long_cluster(int pages, int nt);
+  function automatic int long_cluster(int pages, int nt, int set_wanted = -1);
     int wx;
     int wy;
     int wz;
@@ -71,7 +71,7 @@
     wy = rng.range(4, 12);
     wz = rng.range(2, 10);
     shift = rng.range(0, 8);
-    return new_cluster(make_shape(pages, 64, nt, wx, wy, wz, shift, STYLE_STRIP));
+    return new_cluster(make_shape(pages, 64, nt, wx, wy, wz, shift, STYLE_STRIP), set_wanted);
   endfunction
 
   // references drawn from a sliding set of live clusters
@@ -569,22 +569,25 @@
       int started;
       int filling;
       bit filling_seen;
-      held = short_cluster(8);
-      started = short_cluster(4);
-      filling = long_cluster(32, 40);
+      // every cluster of the phase takes a residency set of its own. The bench's model frees a way later than
+      // the design, and a miss that finds both ways of its set taken in the model leaves the partition of
+      // every later run unknown
+      held = short_cluster(8, 8 * d);
+      started = short_cluster(4, 8 * d + 1);
+      filling = long_cluster(32, 40, 8 * d + 5);
       sink_mode = SINK_CLOSED;
       for (int i = 0; i < 7; i++) begin
         send(held);
       end
       send(started);
       for (int i = 0; i < 3; i++) begin
-        send(short_cluster(1));
+        send(short_cluster(1, 8 * d + 2 + i));
       end
       send(filling);
 
       // two more misses bring the next round back to partition 0
       for (int i = 0; i < 2; i++) begin
-        send(short_cluster(1));
+        send(short_cluster(1, 8 * d + 6 + i));
       end
 
       filling_seen = 1'b0;
