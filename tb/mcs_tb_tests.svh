@@ -678,6 +678,40 @@
       fill_hold = 1'b0;
       drain();
     end
+
+    // with the output closed a partition holds two references in its slots and four in its queue, and the
+    // filled head behind them has no credit, so it waits at the head of the lookahead queue and the list
+    // backs up after 4 + 130 + 6 references
+    phase("the tile list backs up at its stated depth behind a filled head without a credit");
+    begin
+      int a;
+      int first;
+      int taken;
+      int blocked;
+      a = short_cluster(8);
+      sink_mode = SINK_CLOSED;
+      first = refs.size();
+      send(a);
+      wait_valid(runs.size() + 1);
+      for (int i = 0; i < 150; i++) begin
+        send(a);
+      end
+      blocked = 0;
+      for (int k = 0; k < 500; k++) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+      end
+      taken = refs.size() - first;
+      $display("back-up depth behind a filled head in partition %0d: %0d references taken, tl_ready low for the last %0d cycles", refs[first].part, taken, blocked);
+      if (blocked < 100) begin
+        fail($sformatf("tl_ready low for only the last %0d cycles behind a filled head", blocked));
+      end
+      if (taken > 4 + 130 + 6) begin
+        fail($sformatf("%0d references taken behind a filled head without a credit, at most %0d", taken, 4 + 130 + 6));
+      end
+      sink_mode = SINK_OPEN;
+      drain();
+    end
     check_idle_counters();
   endtask
 
