@@ -43,7 +43,9 @@ The status of rows R18 to R21, and the release 1.2 figures of row D3, are
 those of commit a6334b7 and of its record run R37 (run record "Release
 1.2"). The release run R38 of release 1.2, from a fresh clone of commit
 f2f3212 with ``--release``, gave every figure that R37 recorded, the same
-mutant survivors and the same results of the project's own checks.
+mutant survivors and the same results of the project's own checks. Row R18's
+status is that of the testbench after release 1.2, on the unchanged release
+1.2 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -572,18 +574,22 @@ mutant survivors and the same results of the project's own checks.
        held in its register. A filled head without a credit waits at the
        head of the lookahead queue as in release 1.1.
      - residency (a decode in partition 1 starting while the next cluster
-       there is filled), unchanged, with the cycle at which "started" reaches
-       partition 1 read from a trace (``make bench-boundary-started``), and
-       the mutation "filled head without a credit let into a register"
-     - ``make bench-boundary-started`` reads the cycle from the monitor's
-       trace of the residency run. On the release 1.2 RTL "started"
-       reaches partition 1 19 to 34 cycles after the next cluster's first
-       beat, one cycle later in each of the 16 rounds, the same as on the
-       release 1.1 RTL. With the mutation it arrives 19 cycles before the
-       beat (24 in one round), and that target fails. The mutation survives
-       all twelve runs of the fixed testbench, which has no check on that
-       cycle, so it is listed as a weakness (pending row
-       ``held-filled-head``) until the testbench is opened again.
+       there is filled, each cluster in a residency set of its own, with the
+       cycle at which "started" reaches partition 1 read from a trace by
+       ``make bench-boundary-started``, and the depth behind a filled head
+       without a credit), the planted mutation "filled head without a credit
+       let into a register"
+     - "Started" reaches partition 1 19 to 34 cycles after the next
+       cluster's first beat, one cycle later in each of the 16 rounds, at
+       seeds 1 to 24. Before each cluster had a set of its own, the
+       bench's model lost the partitions at seeds 6 and 20, and the trace
+       check failed there (13 and 6 of 16 rounds found). With the mutation
+       "started" arrives 19 cycles before the beat in every round but round
+       6 (24 cycles) at seed 1, and ``make bench-boundary-started`` fails. The
+       depth phase takes 140 references at seeds 1 to 24 and 141 with the
+       mutation, which the residency run catches. The phase of the decode in
+       partition 1 does not check its own case, since only partition 1's
+       pins show it (pending row ``held-filled-head``).
    * - R19
      - Register 0 holds H, and H's last page becomes valid at edge E. In cycle
        E the head J, a filled hit for partition 0 with a credit, is admitted

@@ -672,6 +672,16 @@ because the bounds are not raised. Dispatch on a credit alone would let such a
 stall draw a full queue of waiting commands into every partition besides the
 ones started, past both bounds.
 
+A closed output stalls a partition with filled commands in the same way. When
+every reference is a hit on one filled cluster of eight triangles, the first
+keeps its slot, because the closed output lets only a few of its triangles be
+read. The second waits in the other slot and four wait in the queue. The next
+head is filled and has no credit, so it waits at the head of the lookahead
+queue and no register takes it. The tile list then backs up after
+4 + 130 + 6 = 140 references, which the residency run checks as a bound. The
+design takes exactly 140, and a filled head let into its register would make
+it 141.
+
 When resident clusters are mixed in, commands whose runs are filled still
 follow an unfilled one up to the four credits, and an unfilled head can then
 wait in the register. A partition can then hold the ten references counted for
@@ -1226,7 +1236,7 @@ stand. Its runs are:
        decode in partition 1 that starts at each beat of the fill of the next
        cluster placed there, and the depth at which the tile list backs up
        while every fill is held, with two partitions in use and with each
-       partition alone
+       partition alone, and behind a filled head without a credit
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
        whole-page returns, beats for tags not outstanding, and a cluster
@@ -1285,6 +1295,15 @@ On the release 1.2 RTL all twelve runs pass, ``hit_latency_cycles``
 is 14 and ``make bench-seeds`` gives 100 at every seed from 1 to 24. Cases
 that the fixed testbench cannot reach stay listed until the testbench is
 opened again.
+
+After release 1.2 the residency run adds the depth phase behind a filled head
+without a credit, and the phase of a decode in partition 1 during the next
+cluster's fill gives each of its 128 clusters a residency set of its own. The
+bench's model frees a way later than the design, and at seeds 6 and 20 a miss
+of that phase found both ways of its set still held in the model, which then
+lost the partition of every later run until the next reset. The design's
+cycles at seed 1 do not change. All twelve runs pass, the residency run passes
+at seeds 1 to 24 and ``make bench-seeds`` gives 100 at every seed.
 
 ``make bench-head-blocking`` runs head_blocking, the case of review row D3
 built from the same testbench, at seeds 1 to 8. The case and the run's figures
@@ -1360,15 +1379,21 @@ busy partition" again for the new dispatch code and adds "command register
 admits the head on its send condition" (review row R19). On the release 1.2
 candidate RTL the workload run catches that mutation with a wrong primitive,
 and the assertion that a held register is never loaded fails as well. The run
-of the whole list, 29 mutations, catches all 29 (record run R37). The
-mutation "filled head without a credit let into a register" (review row R18)
-survives all twelve runs and is not planted. With it, the residency phase of a
-decode in partition 1 while the next cluster there is filled passes without
-reaching its case, because "started" reaches partition 1 19 cycles before the
-next cluster's first beat instead of 19 to 34 cycles after it, and the fixed
-testbench has no check on that cycle. ``make bench-boundary-started`` reads
-that cycle from the monitor's trace and fails on the mutation. The phase gets
-the check when the testbench is opened again (pending row
+of the whole list, 29 mutations, catches all 29 (record run R37).
+
+The mutation "filled head without a credit let into a register" (review row
+R18) survives the twelve runs of the release 1.2 testbench. With it, the
+residency phase of a decode in partition 1 while the next cluster there is
+filled passes without reaching its case, because "started" reaches partition
+1 19 cycles before the next cluster's first beat instead of 19 to 34 cycles
+after it. The ports of the top show the same transfers in the same cycles in
+that phase, so only partition 1's command and fill pins show the case, and the
+testbench may not reach inside the design. ``make bench-boundary-started``
+reads that cycle from the monitor's trace and fails on the mutation. The
+mutation is planted since the depth phase behind a filled head without a
+credit was added. With the mutation that phase takes 141 references at seeds 1
+to 24, and the list of 30 mutations is caught in full. The phase of the decode
+in partition 1 still does not check its own case (pending row
 ``held-filled-head``).
 
 Two more mutations of the range check survive all twelve runs and the

@@ -84,10 +84,12 @@ testbench is held fixed (the project's own keys, no sign-off item):
   monitor (`make bench-monitor`) puts the loss in partition 0's decoder: the
   reference ahead of H holds the decoder for its eight vertices, so H starts
   three cycles after its slot is free. The dispatch rule is not changed for it.
-- `held-filled-head`: the mutation of review row R18 (a filled head without a
-  credit let into its register) survives the twelve bench runs. Only
-  `make bench-boundary-started`, which reads the phase's cycle from the
-  monitor's trace, catches it.
+- `held-filled-head`: the residency phase of a decode in partition 1 during
+  the next cluster's fill does not check its own case, which shows only at
+  partition 1's pins. `make bench-boundary-started` reads it from the
+  monitor's trace. The mutation of review row R18 (a filled head without a
+  credit let into its register), which takes the phase off its case, is
+  caught by the residency run's depth phase behind a filled head.
 - `held-run-check`: the held command checked with the head's base page or last
   page survives the twelve runs and the directed run, because only the cycle
   of the send moves.
