@@ -62,7 +62,7 @@
     return image;
   endfunction
 
-  function automatic int long_cluster(int pages, int nt);
+  function automatic int long_cluster(int pages, int nt, int set_wanted = -1);
     int wx;
     int wy;
     int wz;
@@ -71,7 +71,7 @@
     wy = rng.range(4, 12);
     wz = rng.range(2, 10);
     shift = rng.range(0, 8);
-    return new_cluster(make_shape(pages, 64, nt, wx, wy, wz, shift, STYLE_STRIP));
+    return new_cluster(make_shape(pages, 64, nt, wx, wy, wz, shift, STYLE_STRIP), set_wanted);
   endfunction
 
   // references drawn from a sliding set of live clusters
@@ -569,22 +569,25 @@
       int started;
       int filling;
       bit filling_seen;
-      held = short_cluster(8);
-      started = short_cluster(4);
-      filling = long_cluster(32, 40);
+      // every cluster of the phase takes a residency set of its own. The bench's model frees a way later than
+      // the design, and a miss that finds both ways of its set taken in the model leaves the partition of
+      // every later run unknown
+      held = short_cluster(8, 8 * d);
+      started = short_cluster(4, 8 * d + 1);
+      filling = long_cluster(32, 40, 8 * d + 5);
       sink_mode = SINK_CLOSED;
       for (int i = 0; i < 7; i++) begin
         send(held);
       end
       send(started);
       for (int i = 0; i < 3; i++) begin
-        send(short_cluster(1));
+        send(short_cluster(1, 8 * d + 2 + i));
       end
       send(filling);
 
       // two more misses bring the next round back to partition 0
       for (int i = 0; i < 2; i++) begin
-        send(short_cluster(1));
+        send(short_cluster(1, 8 * d + 6 + i));
       end
 
       filling_seen = 1'b0;
@@ -673,6 +676,40 @@
         fail($sformatf("%0d references taken with every fill held in partition %0d, at most %0d", taken, p, 4 + 130 + 3));
       end
       fill_hold = 1'b0;
+      drain();
+    end
+
+    // with the output closed a partition holds two references in its slots and four in its queue, and the
+    // filled head behind them has no credit, so it waits at the head of the lookahead queue and the list
+    // backs up after 4 + 130 + 6 references
+    phase("the tile list backs up at its stated depth behind a filled head without a credit");
+    begin
+      int a;
+      int first;
+      int taken;
+      int blocked;
+      a = short_cluster(8);
+      sink_mode = SINK_CLOSED;
+      first = refs.size();
+      send(a);
+      wait_valid(runs.size() + 1);
+      for (int i = 0; i < 150; i++) begin
+        send(a);
+      end
+      blocked = 0;
+      for (int k = 0; k < 500; k++) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+      end
+      taken = refs.size() - first;
+      $display("back-up depth behind a filled head in partition %0d: %0d references taken, tl_ready low for the last %0d cycles", refs[first].part, taken, blocked);
+      if (blocked < 100) begin
+        fail($sformatf("tl_ready low for only the last %0d cycles behind a filled head", blocked));
+      end
+      if (taken > 4 + 130 + 6) begin
+        fail($sformatf("%0d references taken behind a filled head without a credit, at most %0d", taken, 4 + 130 + 6));
+      end
+      sink_mode = SINK_OPEN;
       drain();
     end
     check_idle_counters();
