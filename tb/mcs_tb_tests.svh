@@ -1578,6 +1578,23 @@
     return image;
   endfunction
 
+  // 58 vertices of 16 bits on delta lines 2 to 5, and triangle t on vertices t to t + 2 from line 8, page 2
+  function automatic int line_edge_cluster();
+    int image;
+    image = new_cluster(make_shape(3, 58, 56, 6, 6, 4, 1, STYLE_RANDOM), fresh_set());
+    images[image].lines[1][20:14] = 7'd8;
+
+    // bases inside the screen, so that no coordinate saturates
+    images[image].lines[1][63:32] = rng.range(0, 1 << 20) << 1;
+    images[image].lines[1][95:64] = rng.range(0, 1 << 20) << 1;
+    images[image].lines[1][127:96] = rng.range(0, 1 << 14) << 1;
+    for (int t = 0; t < 56; t++) begin
+      put_bits(images[image].lines, 8 + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'({6'(t + 2), 6'(t + 1), 6'(t)}), 18);
+    end
+    images[image].decode();
+    return image;
+  endfunction
+
   // clusters of the record run take sets in turn, because held fills keep many of them resident at once
   int next_set = 0;
 
@@ -1845,4 +1862,28 @@
     traffic(40, 6, 20, 8, 1'b0);
     drain();
     check_idle_counters();
+
+    // after a reset the misses go to partitions 0 to 3 in turn. Page 1 of each cluster is held until page 2 has
+    // brought the index lines, so triangles 0 to 29 leave and triangle 30 waits for vertex 32, the first field of
+    // delta line 4, with the line buffer empty
+    phase("a vertex at the start of a delta line that is filled after the index lines");
+    reset_core(CORE_RESET_MIN);
+    wait_quiet();
+    for (int p = 0; p < PARTS; p++) begin
+      int image;
+      int index;
+      image = line_edge_cluster();
+      held_pages.push_back(image_cid[image] + 1);
+      send(image);
+      wait_beats(image, 8);
+      cycles(100);
+      index = reference_of(image);
+      if (index < 0 || !refs[index].part_known || refs[index].part != p) begin
+        fail($sformatf("cluster %08h is not known to be in partition %0d", image_cid[image], p));
+      end else if (refs[index].emitted != 30) begin
+        fail($sformatf("cluster %08h gave %0d primitives before its page 1 was filled, expected 30", image_cid[image], refs[index].emitted));
+      end
+      release_page(image_cid[image] + 1);
+      drain();
+    end
   endtask
