@@ -19,8 +19,11 @@ review of the release 1.2 change (a held command for each partition) in one
 reading, given the requirements, the plan and the released specification, RTL
 and testbench. It found the merge order, the delivery of every held command,
 the absence of a wait cycle among head, registers, order queue, credits and
-merge, the hit latency, the count bound and both back-up depths to hold. Each
-fix is part of the Cheboygan-MCS specification.
+merge, the hit latency, the count bound and both back-up depths to hold. Rows
+V1 to V3 are survivors of the sign-off mutant check on the release 1.2 RTL
+whose logs equaled the design's in every run, each worked through the RTL to
+the state in which it changes an output, where one exists. Each fix is part of
+the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase, record, and the
@@ -640,6 +643,48 @@ mutant survivors and the same results of the project's own checks.
        losses in partition 0's decoder, not in its slots or in dispatch (row
        D3), with the trace of the candidate a6334b7 given by cycle in the
        run record "Release 1.2".
+   * - V1
+     - Mutant 93 of the top's draw, the reset of ``cur_slot`` lost in
+       ``u_unpack3``'s decoder, survives every run. A core reset with
+       ``cur_slot`` at 1 leaves it at 1 until the next start.
+     - Low
+     - None. Every read of ``cur_slot`` (descriptor load, end of decode,
+       field tag) comes at least a cycle after a start that follows the
+       reset, and that start loads it from ``start_slot``, which still
+       resets. The argument is in the specification's verification section.
+     - resets (core reset alone in mid traffic) and reset_phase, whose core
+       resets find ``cur_slot`` at 1 in partition 3, and the mutant runs'
+       all-ones start
+     - Survives. Its logs equal the design's in all twelve runs.
+   * - V2
+     - Mutant 94 of the top's draw, ``first_vertex`` stuck at 1 in
+       ``line_here`` of ``u_unpack0``'s decoder, survives every run. No run
+       left the decoder at a line boundary with its buffer empty while a
+       triangle waited for the next vertex.
+     - Low
+     - The record run's phase of a vertex at the start of a delta line filled
+       after the index lines, in each partition. It fails unless exactly 30
+       primitives have left before the line's page is filled. The cycle that
+       the mutant moves is left free, as the specification's verification
+       section explains.
+     - record (a vertex at the start of a delta line that is filled after the
+       index lines), ``make check-survivor-logs``
+     - The phase passes at seeds 1 to 24 and reaches the state in every
+       partition. With the mutant, primitive 30 of partition 0's cluster and
+       every later transfer of the run come one cycle earlier with the same
+       data, and the run passes. The survivor stays listed (pending row
+       ``survivor-logs``).
+   * - V3
+     - Mutant 24 of the partition's draw, ``cur_base[0]`` stuck at 0 in the
+       lower bound of ``delta_in_run``, survives every run.
+     - Low
+     - None. A decode reads at most 12 delta lines from line 4 × base + 2,
+       because ``last_pos`` is at most 3,071, so every line it reads lies on
+       pages base to base + 3 modulo 128 and never on base − 1, the only page
+       that the mutant changes. The argument is in the specification's
+       verification section.
+     - The argument. No input reaches the mutant.
+     - Survives. Its logs equal the design's in all twelve runs.
 
 Model checking
 ==============

@@ -1246,7 +1246,8 @@ stand. Its runs are:
        end at page edges, against a live page above them and a refilled
        page; a header copy loaded into each slot against the page 16 above
        it; index and delta lines past the run, never filled or cleared by a
-       free
+       free; in each partition, a vertex at the start of a delta line that is
+       filled after the index lines
    * - registers
      - Every register, unmapped addresses, reads during traffic
    * - resets
@@ -1387,26 +1388,34 @@ In the release run R32 the partition's draw catches 29 of 30 mutants and 20 of
 20 in control logic. The record run catches the five survivors of the
 candidate run R31 that lie in the record of written lines and the header
 copies. The one survivor is the lower bound of the outside-run test for delta
-lines (``cur_base[0]`` stuck at 0), which matters only for a delta line on the
-page just below an odd base page. Delta lines count up from line 4 × base + 2,
-and a decode reads at most 12 of them, since it reads a line only while
-delta_count × 256 is at most last_pos (at most 63 × 48 + 47 = 3,071). They
-therefore lie on pages base to base + 3 modulo 128, never on base − 1, and no
-input reaches the mutant. The top's draw catches 28 of 30 and 17 of 20 in
-control logic. Its survivors are one bit of the dispatch head's run check
-(``run_filled[3]`` inverted), ``wait_laq`` inverted and the reset of the
-decoder's ``cur_slot`` as in release 1.0, the decoder's ``first_vertex`` term
-as in release 1.0, and the reset of the header copies' victim pointer in
-``u_unpack2``.
+lines (``cur_base[0]`` stuck at 0 in ``delta_in_run``), which changes the test
+only for a delta line on page base − 1 below an odd base page. No decode reads
+such a line. The test is used only while ``delta_active`` is set, outside a
+start cycle. A start loads ``cur_base`` and sets ``delta_line`` to
+4 × base + 2, and each granted delta read adds 1 to ``delta_line`` (9 bits,
+so pages count modulo 128) and to ``delta_count``. After the first read, a
+line is read only while ``last_ok`` is set and delta_count × 256 is at most
+``last_pos``, which is nv_m1 × vertex_bits + z_sign, at most
+63 × 48 + 47 = 3,071 and so below 12 × 256. The count therefore stops at 12,
+and the lines read are 4 × base + 2 to 4 × base + 13, on pages base to
+base + 3. Page base − 1 would be page base + 127, so no input reaches the
+mutant, and its logs equal the design's in all twelve runs. The top's draw
+catches 28 of 30 and 17 of 20 in control logic. Its survivors are one bit of
+the dispatch head's run check (``run_filled[3]`` inverted), ``wait_laq``
+inverted and the reset of the decoder's ``cur_slot`` as in release 1.0, the
+decoder's ``first_vertex`` term as in release 1.0, and the reset of the header
+copies' victim pointer in ``u_unpack2``.
 
 ``make check-survivor-logs`` repeats every bench run with each survivor of
 both draws on the sign-off's own mutant build, with the port trace on, and
 compares the logs with those of the design as written. At the release commit
 (run R32) it covered all twelve runs for the partition's survivor and the
 top's five. The partition's survivor and the top's ``cur_slot`` and
-``first_vertex`` survivors give logs identical to the design's in every run.
-The other three move transfers without changing any data or order, and the
-check fails on them:
+``first_vertex`` survivors gave logs identical to the design's in every run.
+The record run's phase of a vertex at the start of a late delta line, added
+after release 1.2, moves primitives with the ``first_vertex`` survivor as
+well, as given below. The other three move transfers without changing any data
+or order, and the check fails on them:
 
 .. list-table::
    :header-rows: 1
@@ -1453,6 +1462,25 @@ waiting command. Only starts with a header read move, for which no cycle is
 given. With the mutant planted, the latency run gives 14 cycles and every rate
 window of the boundary run is unchanged.
 
+The record run's phase of a vertex at the start of a delta line filled after
+the index lines was added after release 1.2. After a core reset it places one
+cluster in each partition in turn, with 58 vertices of 16 bits on delta lines
+2 to 5 and triangle t on vertices t to t + 2, whose index lines start at line
+8 on page 2. Page 1 is held back until page 2 is written, so triangles 0 to 29
+leave, and triangle 30 waits for vertex 32, the first field of line 4, with
+the decoder's line buffer empty. The phase fails unless exactly 30 primitives
+of the cluster have left when page 1 is released, and it reaches that state in
+every partition at seeds 1 to 24. The ``first_vertex`` survivor moves
+primitives there and nothing else, and this specification gives no cycle for a
+vertex whose delta line is filled after the decoder needs it. It does not fix
+one, because the fill's beat order and return times are free at the port, so
+the user of the primitive port cannot predict that cycle, and what the user
+relies on (data, order, one primitive per cycle over filled runs, and the hit
+latency) does not depend on it. A decoder that took the returning line for
+every vertex at a line boundary, as the mutant does, would be a cycle faster
+and as correct. The survivor therefore stays listed (pending row
+``survivor-logs``).
+
 Of the mutants that the sign-off mutant check left in release 1.0, five cannot be caught by
 any testbench run, because none of them changes a primitive, a request, a
 register value or a cycle that this specification fixes. With each of them planted in a copy of
@@ -1473,7 +1501,7 @@ the second change, and the release run R27 left the same five survivors.
    :widths: 30 70
 
    * - Mutant
-     - Why the ports do not show it
+     - Why no run catches it
    * - ``delta_active`` of the decoder inverted (partition)
      - The flop reads its own output through its hold path, so it toggles in
        every cycle that no start, finish or reset loads it. A decode then asks
@@ -1512,19 +1540,35 @@ the second change, and the release run R27 left the same five survivors.
        the wake flag, but a search starts from the bitmaps as they are, so no
        free run is lost.
    * - Reset of ``cur_slot`` of the decoder lost (top, ``u_unpack3``)
-     - The slot number is read only by the descriptor load, the field stage
-       and the end of a decode, all of which follow a command start, and every
-       start loads it from ``start_slot``, which still resets.
+     - ``cur_slot`` is read by the descriptor load into its slot
+       (``desc_load``), by the end of a decode through ``read_done_slot``
+       (with ``read_done``) and by the field tag (with ``go``). Each comes at
+       least a cycle after a start that follows the reset. ``go`` and
+       ``read_done`` need ``active``, and a descriptor load needs a descriptor
+       read, which is made only at a start or while ``desc_pending`` is set.
+       The reset clears ``active``, ``read_done``, ``desc_pending`` and the
+       staging pool's return flags, and only a start sets ``active`` or
+       ``desc_pending``. A header read-ahead before
+       the start returns with ``early_back`` set and loads no descriptor. The
+       first start loads ``cur_slot`` from ``start_slot``, which still
+       resets, so the lost reset changes ``cur_slot`` and ``read_done_slot``
+       only while nothing reads them. The resets run and both reset_phase
+       runs reset the core in mid-traffic with ``cur_slot`` at 1 in partition
+       3, and the mutant runs start from all ones, yet every port transfer of
+       the twelve runs keeps its cycle.
    * - ``first_vertex`` stuck at 1 in ``line_here`` of the decoder (top,
        ``u_unpack0``)
-     - After vertex 0 the line buffer can be empty only when the previous
-       vertex ended exactly on a line boundary, because a field that crosses a
-       boundary needs both lines. The next vertex then goes in the cycle in
-       which its line returns and takes bits [63:0] of that line, the same
-       bits that the window gives a cycle later. Only the cycle of that vertex
-       moves, and only when delta reads were held off until the buffer ran
-       dry, which no run reaches and for which this specification gives no
-       cycle.
+     - After vertex 0 the line buffer is empty only when the previous vertex
+       ended exactly on a line boundary, because a vertex that crosses a
+       boundary needs both lines (``need_high``). The next vertex then starts
+       at offset 0, and the mutant lets it go in the cycle in which its line
+       returns, with bits [63:0] of that line, the bits that the window gives
+       a cycle later. That vertex and the rest of its decode come a cycle
+       earlier with the same data. The record run's phase of a vertex at the
+       start of a delta line filled after the index lines reaches this state
+       in each partition. With the mutant, primitive 30 of partition 0's
+       cluster and every later transfer of the run come one cycle earlier
+       (cycle 38,438 against 38,439 at seed 1), and the run passes.
 
 The residency and fill protocol and the lookup pipeline are model-checked in
 Murphi at the smallest sizes at which requests collide, and each
