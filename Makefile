@@ -138,7 +138,7 @@ include flow/common/pictures.mk
 FORCE:
 
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
-.PHONY: unpack-gate bench bench-seeds bench-head-blocking bench-monitor bench-boundary-started model signoff signoff-unpack signoff-top ci handoff
+.PHONY: unpack-gate bench bench-seeds bench-head-blocking bench-held-run bench-monitor bench-boundary-started model signoff signoff-unpack signoff-top ci handoff
 unpack-gate: $(UNPACK_BUILD)/place.odb
 	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
 
@@ -182,6 +182,23 @@ bench-head-blocking: bench
 	    echo "head_blocking seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1) prim_rate_pct $${rate:-missing}"; \
 	    grep -E '^(head blocking:|window cycle)' $$log | sed 's/^/  /'; \
 	    [ "$$rate" = 100 ] || failed=1; \
+	done; exit $$failed
+
+# every bench run with the partition pins bound in for the held-run check, which the sign-off's bench cannot
+# hold because it may not reach inside the design; fails on a run that does not report its checked commands
+HELD_RUN_BUILD ?= build/bench-held-run
+
+bench-held-run:
+	@mkdir -p $(HELD_RUN_BUILD)
+	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v tests/monitor/partition_pins.sv --top-module mcs_tb \
+	    -Mdir $(HELD_RUN_BUILD)/obj > $(HELD_RUN_BUILD)/build.log 2>&1 || (tail -20 $(HELD_RUN_BUILD)/build.log; false)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    $(HELD_RUN_BUILD)/obj/Vmcs_tb $$args +period_ns=0.9375 > $(HELD_RUN_BUILD)/$$run.log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(HELD_RUN_BUILD)/$$run.log | tail -1); \
+	    held=$$(grep '^held commands checked' $(HELD_RUN_BUILD)/$$run.log); \
+	    echo "$$run: $$last, $${held:-held-run check missing}"; \
+	    [ "$$last" = "BENCH PASS" ] && [ -n "$$held" ] || failed=1; \
 	done; exit $$failed
 
 # a bench run with a monitor of the command registers bound in, a separate binary for reading a run by

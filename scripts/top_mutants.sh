@@ -8,6 +8,8 @@ cd "$(dirname "$script")/.."
 list=${1:-tests/cases/top_mutations.txt}
 build_dir=${2:-build/top-mutants}
 design=designs/mcs_top.json
+# partition pins for the held-run check, which the sign-off's bench cannot bind
+partition_pins=tests/monitor/partition_pins.sv
 parallel=4
 run_limit=60
 start_time=$SECONDS
@@ -18,7 +20,7 @@ if [ -z "${BENCH_SIM:-}" ]; then
     exit 1
 fi
 
-for file in "$list" "$design"; do
+for file in "$list" "$design" "$partition_pins"; do
     if [ ! -f "$file" ]; then
         echo "missing $file"
         echo "top mutants: FAIL"
@@ -161,7 +163,7 @@ build_bench() {
     for pattern in "${rtl_globs[@]}"; do
         sources+=($dir/$pattern)
     done
-    $BENCH_SIM +libext+.v -y macros "${sources[@]}" "${bench_files[@]}" $clock_gate_model \
+    $BENCH_SIM +libext+.v -y macros "${sources[@]}" "${bench_files[@]}" $clock_gate_model $partition_pins \
         --top-module "$bench_top" -Mdir "$dir/obj" > "$dir/build.log" 2>&1
 }
 

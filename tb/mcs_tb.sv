@@ -871,8 +871,233 @@ module mcs_tb;
 
 
 
+  // held-run check: a command reaches its partition at the edge after the first cycle in which the partition has
+  // a credit and either every page of the run is valid or all four credits are back. Page validity and credits
+  // are rebuilt from the partition's pins: a line 3 at fw_line, a free message and a cmd_ready pulse act from the
+  // next cycle, a cmd_valid pulse spent its credit in the cycle before, and rst_core_n low means both are reset
+  typedef struct {
+    longint at;
+    int credits;
+    bit [127:0] valid;
+  } part_state_t;
+
+  typedef struct {
+    int reference;
+    int part;
+    longint at;
+  } command_sent_t;
+
+  // written by mcs_tb_partition_pins of tests/monitor/partition_pins.sv, which make bench-held-run and make
+  // check-top-mutants bind into every partition instance; the sign-off's bench may not reach inside the design
+  bit [3:0] part_bound = '0;
+  bit [3:0] part_reset_n = '0;
+  bit [3:0] part_fill = '0;
+  bit [3:0] part_free = '0;
+  bit [3:0] part_cmd_valid = '0;
+  bit [3:0] part_cmd_ready = '0;
+  bit [8:0] part_fill_line[PARTS] = '{0, 0, 0, 0};
+  bit [6:0] part_free_base[PARTS] = '{0, 0, 0, 0};
+  bit [6:0] part_free_last[PARTS] = '{0, 0, 0, 0};
+  bit [63:0] part_cmd_data[PARTS] = '{0, 0, 0, 0};
+
+  bit [3:0] part_tracked = '0;
+  part_state_t part_now[PARTS];
+  part_state_t part_history[PARTS][$];
+  longint part_last_send[PARTS] = '{0, 0, 0, 0};
+  int part_cursor[PARTS] = '{-1, -1, -1, -1};
+
+  // pins of the cycle before
+  bit [3:0] last_fill = '0;
+  bit [3:0] last_free = '0;
+  bit [3:0] last_ready = '0;
+  bit [8:0] last_fill_line[PARTS] = '{0, 0, 0, 0};
+  bit [6:0] last_free_base[PARTS] = '{0, 0, 0, 0};
+  bit [6:0] last_free_last[PARTS] = '{0, 0, 0, 0};
+
+  command_sent_t commands_sent[$];
+  int commands_epoch = -1;
+  int commands_checked = 0;
+  int held_checked = 0;
+  longint held_window_from[int];
+  longint held_window_to[int];
+
+  function automatic bit send_condition(part_state_t state, int base, int count);
+    if (state.credits == 0) begin
+      return 1'b0;
+    end
+    if (state.credits == 4) begin
+      return 1'b1;
+    end
+    for (int k = 0; k < count; k++) begin
+      if (!state.valid[base + k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string state_text(part_state_t state, int base, int count);
+    string text;
+    text = $sformatf("%0d credits", state.credits);
+    for (int k = 0; k < count; k++) begin
+      if (!state.valid[base + k]) begin
+        return $sformatf("%s, page %0d not valid", text, base + k);
+      end
+    end
+    return $sformatf("%s, every page valid", text);
+  endfunction
+
+  // first cycle from..to at which the run could have been sent, else NEVER
+  function automatic longint first_send_cycle(int p, int base, int count, longint from, longint to);
+    for (int k = 0; k < part_history[p].size(); k++) begin
+      longint last;
+      last = k + 1 < part_history[p].size() ? part_history[p][k + 1].at - 1 : to;
+      if (last < from || part_history[p][k].at > to) begin
+        continue;
+      end
+      if (send_condition(part_history[p][k], base, count)) begin
+        return part_history[p][k].at > from ? part_history[p][k].at : from;
+      end
+    end
+    return NEVER;
+  endfunction
+
+  function automatic void check_command(int p, int i, part_state_t prior);
+    int base;
+    int count;
+    longint bound;
+    longint first;
+    base = int'(part_cmd_data[p][6:0]);
+    count = int'(part_cmd_data[p][11:7]) + 1;
+    commands_checked++;
+    if (base + count > 128) begin
+      fail($sformatf("held-run check: command of reference %0d to partition %0d has pages %0d to %0d, past page 127", i, p, base, base + count - 1));
+      return;
+    end
+
+    // early: the cycle before the send meets the rule
+    if (!send_condition(prior, base, count)) begin
+      fail($sformatf("held-run check: reference %0d (tile %04h) sent to partition %0d at cycle %0d, but at cycle %0d its run (pages %0d to %0d) could not be sent: %s",
+                     i, refs[i].tile, p, cycle, cycle - 1, base, base + count - 1, state_text(prior, base, count)));
+    end
+
+    // late: a reference behind this one already sent to another partition left the lookahead queue later, one a
+    // cycle, so this one was in its register from the cycle after the bound
+    bound = NEVER;
+    for (int k = commands_sent.size() - 1; k >= 0 && commands_sent[k].at > part_last_send[p]; k--) begin
+      if (commands_sent[k].reference > i && commands_sent[k].part != p) begin
+        longint entered;
+        entered = commands_sent[k].at - 1 - (commands_sent[k].reference - i);
+        bound = entered < bound ? entered : bound;
+      end
+    end
+    if (bound == NEVER || bound + 1 > cycle - 2) begin
+      return;
+    end
+    held_checked++;
+    held_window_from[i] = bound + 1;
+    held_window_to[i] = cycle - 2;
+    first = first_send_cycle(p, base, count, bound + 1, cycle - 2);
+    if (first != NEVER) begin
+      part_state_t state;
+      for (int k = 0; k < part_history[p].size(); k++) begin
+        if (part_history[p][k].at <= first) begin
+          state = part_history[p][k];
+        end
+      end
+      fail($sformatf("held-run check: reference %0d (tile %04h) sent to partition %0d at cycle %0d, but it was in its register by cycle %0d and could be sent at cycle %0d: %s (pages %0d to %0d)",
+                     i, refs[i].tile, p, cycle, bound + 1, first + 1, state_text(state, base, count), base, base + count - 1));
+    end
+  endfunction
+
+  function automatic void check_held_runs();
+    int sent[PARTS];
+    part_state_t prior[PARTS];
+    if (part_bound != 4'hF) begin
+      return;
+    end
+    if (commands_epoch != epoch) begin
+      commands_epoch = epoch;
+      commands_sent.delete();
+      held_window_from.delete();
+      held_window_to.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        part_cursor[p] = -1;
+      end
+    end
+
+    // state of this cycle, and the commands that arrive in it
+    for (int p = 0; p < PARTS; p++) begin
+      sent[p] = -1;
+      prior[p] = part_now[p];
+      if (cycle > 2 && !part_reset_n[p]) begin
+        part_tracked[p] = 1'b1;
+        part_now[p].credits = 4;
+        part_now[p].valid = '0;
+        part_history[p].delete();
+        part_last_send[p] = cycle;
+      end else if (part_tracked[p]) begin
+        if (last_fill[p] && last_fill_line[p][1:0] == 2'd3) begin
+          part_now[p].valid[last_fill_line[p][8:2]] = 1'b1;
+        end
+        if (last_free[p]) begin
+          for (int page = 0; page < 128; page++) begin
+            if (page >= last_free_base[p] && page <= last_free_last[p]) begin
+              part_now[p].valid[page] = 1'b0;
+            end
+          end
+        end
+        if (part_cmd_valid[p] && !last_ready[p]) begin
+          part_now[p].credits = part_now[p].credits > 0 ? part_now[p].credits - 1 : 0;
+        end else if (last_ready[p] && !part_cmd_valid[p]) begin
+          part_now[p].credits = part_now[p].credits < 4 ? part_now[p].credits + 1 : 4;
+        end
+        if (part_cmd_valid[p]) begin
+          bit [15:0] tile;
+          tile = part_cmd_data[p][40:25];
+          for (int i = part_cursor[p] + 1; i < refs.size() && sent[p] < 0; i++) begin
+            if (refs[i].tile == tile) begin
+              sent[p] = i;
+            end
+          end
+          if (sent[p] < 0) begin
+            fail($sformatf("held-run check: command for tile %04h at partition %0d matches no reference after reference %0d", tile, p, part_cursor[p]));
+          end else begin
+            command_sent_t entry;
+            part_cursor[p] = sent[p];
+            entry.reference = sent[p];
+            entry.part = p;
+            entry.at = cycle;
+            commands_sent.push_back(entry);
+          end
+        end
+      end
+      last_fill[p] = part_fill[p];
+      last_free[p] = part_free[p];
+      last_ready[p] = part_cmd_ready[p];
+      last_fill_line[p] = part_fill_line[p];
+      last_free_base[p] = part_free_base[p];
+      last_free_last[p] = part_free_last[p];
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (sent[p] >= 0) begin
+        check_command(p, sent[p], prior[p]);
+        part_history[p].delete();
+        part_last_send[p] = cycle;
+      end
+      if (part_tracked[p]) begin
+        part_now[p].at = cycle;
+        if (part_history[p].size() == 0 || part_history[p][$].credits != part_now[p].credits || part_history[p][$].valid != part_now[p].valid) begin
+          part_history[p].push_back(part_now[p]);
+        end
+      end
+    end
+  endfunction
+
   always @(posedge clk_core) begin
     cycle++;
+    check_held_runs();
     tl_fire = tl_valid && tl_ready === 1'b1;
     fetch_fire = fetch_valid === 1'b1 && fetch_ready;
     prim_fire = prim_valid === 1'b1 && prim_ready;
@@ -1446,6 +1671,13 @@ module mcs_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
+    if (part_bound == 4'hF) begin
+      $display("held commands checked: %0d, send cycles of %0d commands checked", held_checked, commands_checked);
+    end else if (part_bound == 4'h0) begin
+      $display("held-run check: no partition pins bound, send cycles not checked in this build");
+    end else begin
+      fail($sformatf("held-run check: pins of partitions %b only", part_bound));
+    end
     $display("cycles %0d, references %0d, primitives %0d, register accesses %0d, errors %0d", cycle, refs.size(), prims_count, reg_accesses, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1456,3 +1688,4 @@ module mcs_tb;
   end
 
 endmodule
+
