@@ -676,6 +676,118 @@
       drain();
     end
     check_idle_counters();
+
+    // after a reset the misses go to partitions 0 to 3 in turn, so A, B, C and H take pages 0 to 125 of partition
+    // 1. With the output closed A and B hold its slots and C waits in its queue with page 95 unfilled, so H is held
+    // in the command register until its own run is filled. Z, resident in partition 2, is sent behind H and bounds
+    // the cycle in which H entered the register. Y, a hit on A, then waits at the head, and hits on T fill the
+    // lookahead queue behind it, so no tile-list word can be taken until H is sent. H's pages 96, 125 and 124 are
+    // filled last, one at a time, and T's index page stays unfilled, so the queue moves by two entries only
+    phase("a held command filled one page at a time, behind a head with another run");
+    begin
+      int a;
+      int b;
+      int c;
+      int z;
+      int t;
+      int h;
+      int held;
+      int blocked;
+      longint backed_up;
+      longint filled;
+      longint filled_from;
+      reset_core(CORE_RESET_MIN);
+      wait_quiet();
+      round_trip = 40;
+      sink_mode = SINK_CLOSED;
+      send(short_cluster(8, fresh_set()));
+      a = new_cluster(make_shape(32, 64, 60, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      send(a);
+      z = new_cluster(make_shape(4, 64, 60, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      send(z);
+      for (int i = 0; i < 2; i++) begin
+        send(short_cluster(8, fresh_set()));
+      end
+      b = new_cluster(make_shape(32, 64, 60, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      send(b);
+      for (int i = 0; i < 3; i++) begin
+        send(short_cluster(8, fresh_set()));
+      end
+      wait_valid(9);
+      cycles(100);
+
+      c = new_cluster(make_shape(32, 64, 60, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      held_pages.push_back(image_cid[c] + 31);
+      send(c);
+      send(short_cluster(8, fresh_set()));
+      t = new_cluster(make_shape(2, 4, 2, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      move_index(t, 4);
+      held_pages.push_back(image_cid[t] + 1);
+      send(t);
+      send(short_cluster(8, fresh_set()));
+      h = new_cluster(make_shape(30, 64, 40, 6, 6, 4, 1, STYLE_STRIP), fresh_set());
+      held_pages.push_back(image_cid[h]);
+      held_pages.push_back(image_cid[h] + 29);
+      held_pages.push_back(image_cid[h] + 28);
+      send(h);
+      send(z);
+      send(a);
+      for (int i = 0; i < 140; i++) begin
+        send(t);
+      end
+
+      blocked = 0;
+      while (blocked < 50) begin
+        @(posedge clk_core);
+        blocked = tl_valid && tl_ready !== 1'b1 ? blocked + 1 : 0;
+        if (tl_queue.size() == 0) begin
+          fail("the tile list never backed up behind the held command");
+          break;
+        end
+      end
+      backed_up = cycle;
+      wait_beats(h, 27 * 4);
+      cycles(20);
+      filled_from = cycle;
+      release_page(image_cid[h]);
+      cycles(20);
+      release_page(image_cid[h] + 29);
+      cycles(40);
+      release_page(image_cid[h] + 28);
+      wait_beats(h, 30 * 4);
+      filled = runs[refs[reference_of(h)].run].valid_at;
+      while (cycle < filled + 100 && refs[refs.size() - 1].accept <= filled) begin
+        @(posedge clk_core);
+      end
+
+      // at the ports: the tile list stays backed up until H's last beat is at the fill pins, and then moves
+      foreach (refs[i]) begin
+        if (refs[i].accept > backed_up && refs[i].accept <= filled) begin
+          fail($sformatf("tile-list word of reference %0d taken at cycle %0d, before H's run was filled at cycle %0d", i, refs[i].accept, filled));
+          break;
+        end
+      end
+      if (refs[refs.size() - 1].accept <= filled) begin
+        fail($sformatf("no tile-list word taken within 100 cycles after H's run was filled at cycle %0d", filled));
+      end else begin
+        $display("tile list backed up by cycle %0d, H's run filled at cycle %0d, next word taken at cycle %0d", backed_up, filled, refs[refs.size() - 1].accept);
+      end
+
+      release_page(image_cid[c] + 31);
+      release_page(image_cid[t] + 1);
+      sink_mode = SINK_OPEN;
+      drain();
+
+      // at the partition pins: H was checked in its register from before its pages were filled
+      held = reference_of(h);
+      if (refs[held].part != 1 || refs[reference_of(z)].part != 2 || refs[reference_of(z)].miss) begin
+        fail("H is not in partition 1 or Z is not a hit in partition 2");
+      end else if (part_bound == 4'hF && (!held_window_from.exists(held) || held_window_from[held] > filled_from)) begin
+        fail($sformatf("held command of reference %0d was not checked in its register from before cycle %0d", held, filled_from));
+      end else if (part_bound == 4'hF) begin
+        $display("held command of reference %0d checked in its register from cycle %0d to %0d", held, held_window_from[held], held_window_to[held]);
+      end
+    end
   endtask
 
   // fill rate against the memory round trip, and dropped beats
