@@ -10,6 +10,9 @@ the RTL was written, and were fixed in the partition. Row F3 was found by the
 workload run at seeds that sign-off does not run, row F4 after the RTL freeze
 by checking the tag count against the memory rate, and row F5 by the sign-off
 mutant check. Row F6 was found by the routing check of the top's sign-off.
+Row F7 was found after release 1.2 by the top's sign-off mutant check in
+record run R37 and by mutations of the range check that survived the
+release 1.2 testbench.
 Rows R13 to R17 come from a review of the release 1.1 change (decode follows
 the fill) in one reading, given the requirements, the plan and the released
 specification. Row D1 is a departure of the release 1.1 RTL from that change's
@@ -23,9 +26,10 @@ merge, the hit latency, the count bound and both back-up depths to hold. Each
 fix is part of the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
-residency, fetch, boundary, registers, resets, reset_phase, record, and the
-directed run head_blocking of ``make bench-head-blocking`` with its cycle
-monitor ``make bench-monitor``) and their phases, the model
+residency, fetch, boundary, registers, resets, reset_phase, record, the
+directed run head_blocking of ``make bench-head-blocking``, its cycle monitor
+``make bench-monitor`` and the held-run check of ``make bench-held-run``) and
+their phases, the model
 runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 ``make top-flat``, ``make top-clock-report``, ``make top-power``) and the
 project's checks (``make check-four-state``, ``make check-scan-shift``,
@@ -44,6 +48,9 @@ those of commit a6334b7 and of its record run R37 (run record "Release
 1.2"). The release run R38 of release 1.2, from a fresh clone of commit
 f2f3212 with ``--release``, gave every figure that R37 recorded, the same
 mutant survivors and the same results of the project's own checks.
+The status of row F7 is that of ``make bench``, ``make bench-held-run`` and
+``make check-top-mutants`` on the release 1.2 RTL with the testbench that
+adds its check, which has no sign-off run yet.
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +647,32 @@ mutant survivors and the same results of the project's own checks.
        losses in partition 0's decoder, not in its slots or in dispatch (row
        D3), with the trace of the candidate a6334b7 given by cycle in the
        run record "Release 1.2".
+   * - F7
+     - The range check of a held command reads the head's base page, or the
+       head's last page, or leaves out page 124 of partition 1 (survivor 9 of
+       R37's draw, one page bit of the check's lower bound inverted). The held
+       command is still sent, earlier or later, and the partition's reads
+       wait for their lines, so every primitive and its order are unchanged.
+       No check of the release 1.2 testbench fixed the cycle of a send, so
+       all three survived its twelve runs.
+     - Medium
+     - The specification gives the cycle of every send at the partition's
+       pins. The held-run check of the testbench rebuilds each partition's
+       page-valid bits and credits from its pins and checks every command
+       against that rule. A residency phase holds a command whose pages are
+       filled one at a time behind a head with another run, with the tile
+       list backed up behind that head.
+     - held-run check (``make bench-held-run``, ``make check-top-mutants``),
+       residency (a held command filled one page at a time, behind a head
+       with another run), planted mutations "held command checked with the
+       head's run", "held command checked with the head's last page" and
+       "lower bound of page 124 inverted in partition 1's range check"
+     - Passing on the release 1.2 RTL in all twelve runs, with and without
+       the partition pins. ``make check-top-mutants`` catches all three, the
+       first two in the workload run and the third in the residency run.
+       Without the pins the residency phase alone catches each of them at
+       the top's ports. The sign-off's bench cannot hold the pin check,
+       because it may not reach inside the design.
 
 Model checking
 ==============

@@ -618,6 +618,19 @@ cycle after its last page is marked valid at the latest, when the partition
 has a credit. While a command is held, the heads behind it for other
 partitions go on.
 
+The cycle of every send is fixed at the partition's pins. A page is valid from
+the cycle after its line 3 is at ``fw_valid`` and ``fw_line``, and not valid
+from the cycle after a free message whose ``free_base`` to ``free_last``
+covers it, the clear winning over a line 3 in the same cycle. A credit is back
+from the cycle after a ``cmd_ready`` pulse and is spent in the cycle before
+the ``cmd_valid`` pulse that carries its command. While ``rst_core_n`` is low
+at the partition, it has four credits and no valid page. A command that
+enters its register in cycle U is presented (``cmd_valid`` high) in the cycle
+after the first cycle from U on in which its partition has a credit and
+either every page of its run is valid or all four credits are back. A run
+whose last line 3 is at the pins in cycle V is therefore sent at V + 2 at the
+earliest.
+
 Each partition has one such range check, against its own 128 page-valid bits.
 It checks the held command's run while the register holds one, and otherwise
 the head's run, which needs it only while the register is free. Every
@@ -1226,7 +1239,8 @@ stand. Its runs are:
        decode in partition 1 that starts at each beat of the fill of the next
        cluster placed there, and the depth at which the tile list backs up
        while every fill is held, with two partitions in use and with each
-       partition alone
+       partition alone, and a held command filled one page at a time behind
+       a head with another run
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
        whole-page returns, beats for tags not outstanding, and a cluster
@@ -1311,6 +1325,88 @@ never loaded, that a credit is spent only while its partition has one and
 that a head is never both passed and held, and one in the merge that at most
 39 entries of the order queue are used.
 
+After release 1.2 the testbench adds the held-run check and one phase of the
+residency run, and keeps every other phase and check.
+
+The held-run check fixes the cycle of every command at its partition's pins by
+the rule given in `Dispatch, decode and merge`_. It rebuilds each partition's
+page-valid bits and credits from that partition's ``fw_valid``, ``fw_line``,
+``free_valid``, ``free_base``, ``free_last``, ``cmd_ready``, ``cmd_valid`` and
+``rst_core_n``, and finds the reference of each command by its tile ID. A
+command that arrives in cycle S must meet the send rule in cycle S − 1.
+References enter the command registers in list order, at most one per cycle,
+so once reference j, behind reference i in the list, has reached another
+partition in cycle T, reference i was in its register by cycle
+U = T − 1 − (j − i). The check takes the smallest such U among the commands
+that arrived by cycle S and requires the rule to fail in every cycle from
+U + 1 to S − 2. A command for which this range is not empty counts as a
+held command checked. A held command that no later reference overtakes to
+another partition is checked in its arrival cycle only.
+
+The sign-off's bench may not reach inside the design, so the partition pins
+come from a module that ``make bench-held-run`` and ``make check-top-mutants``
+bind into every instance of ``mcs_unpack``. It is bound by module name and
+therefore also works on the netlists, whose instance names differ from the
+RTL's. ``make bench-held-run`` runs all twelve runs with the check and fails
+on a run that does not report it. The sign-off's own runs print that the check
+did not run, and there the residency phase below checks its case at the top's
+ports. On the release 1.2 RTL every run passes with these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Commands checked
+     - Held commands checked
+   * - workload
+     - 347
+     - 3
+   * - latency
+     - 104
+     - 0
+   * - random, seeds 1 and 2
+     - 121 and 121
+     - 5 and 5
+   * - residency
+     - 2,000
+     - 8
+   * - fetch
+     - 92
+     - 2
+   * - boundary
+     - 1,309
+     - 51
+   * - registers
+     - 60
+     - 2
+   * - resets
+     - 108
+     - 14
+   * - reset_phase, seeds 1 and 2
+     - 76 and 92
+     - 2 and 6
+   * - record
+     - 462
+     - 30
+
+The residency phase of a held command filled one page at a time starts after
+a core reset with the output closed, so the misses go to partitions 0 to 3 in
+turn. A, B and C take pages 0 to 95 of partition 1 and H pages 96 to 125. A
+and B hold the partition's two slots and C waits in its queue with page 95
+unfilled, so H is held with three credits. Z, a hit in partition 2, is sent
+behind H. Y, a hit on A, then waits at the head, and 140 hits on T, whose
+index page stays unfilled, back up the tile list behind Y. H's pages 96, 125
+and 124 are filled last, 20 and 40 cycles apart, so H's run differs from the
+head's in its base page and its last page, and page 124 is the last to become
+valid. At the top's ports no tile-list word may be taken from the back-up
+until H's last beat is at the fill pins (cycle V), and one must be taken
+within 100 cycles after V, before C's and T's pages are filled. With the
+partition pins bound, the held-run check must also find H in its register
+from before page 96 is filled. On the release 1.2 RTL the tile list is backed
+up by cycle 29,079, V is 29,239, H reaches partition 1 at 29,243 and the next
+word is taken at 29,247.
+
 In release 1.1 ``make check-top-mutants`` planted 27 one-line mutations in
 the RTL, and all 27 were caught. Those that remove a rule of release 1.1, or
 that the free check above catches, are:
@@ -1371,17 +1467,23 @@ that cycle from the monitor's trace and fails on the mutation. The phase gets
 the check when the testbench is opened again (pending row
 ``held-filled-head``).
 
-Two more mutations of the range check survive all twelve runs and the
-directed run head_blocking, and are not planted: the held command checked
-with the head's base page, or with the head's last page. A held command whose
-check reads another run is still sent once its partition has every credit
-back, and the partition's staging reads wait for their lines, so data and
-order do not change and only the cycle of the send moves, which no check of
-the fixed testbench fixes (pending row ``held-run-check``). The mutation that
-lets ``ord_ready`` stay high with 39 entries used, one more than the rule
-above, changes nothing reachable, because at most 39 entries are ever used and
-no push can follow, and the simulation assertion on the order queue checks
-that bound.
+Three mutations of the range check move only the cycle of a send and
+survived every run of the release 1.2 testbench: the held command checked with
+the head's base page, or with the head's last page, and the lower bound of
+page 124 inverted in partition 1's check alone, which is survivor 9 of the
+top's draw in record run R37. Each still delivers every command, and the
+partition's staging reads wait for their lines, so data and order do not
+change. All three are now planted (review row F7). With the partition pins
+bound, the held-run check catches the first two in the workload run and the
+third in the residency run. In the sign-off's bench, which has no partition
+pins, the residency phase above catches each of them at the top's ports, and
+it catches survivor 9 in the sign-off's mutant build of the top as well,
+which is flattened into one module. The whole list, 32 mutations, is caught.
+
+The mutation that lets ``ord_ready`` stay high with 39 entries used, one more
+than the rule above, changes nothing reachable, because at most 39 entries are
+ever used and no push can follow, and the simulation assertion on the order
+queue checks that bound.
 
 In the release run R32 the partition's draw catches 29 of 30 mutants and 20 of
 20 in control logic. The record run catches the five survivors of the

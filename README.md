@@ -88,9 +88,6 @@ testbench is held fixed (the project's own keys, no sign-off item):
   credit let into its register) survives the twelve bench runs. Only
   `make bench-boundary-started`, which reads the phase's cycle from the
   monitor's trace, catches it.
-- `held-run-check`: the held command checked with the head's base page or last
-  page survives the twelve runs and the directed run, because only the cycle
-  of the send moves.
 - `survivor-logs`: `make check-survivor-logs` on R37's and R38's draws fails for two of
   the five survivors of the top's draw, which move port transfers with the
   same data in the same order. The others, the partition's survivor among
@@ -112,6 +109,7 @@ in release 1.1), 876 of them added by the ECO stage on extracted wires.
 | `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
 | `make bench-seeds` | The workload at seeds 1 to 24 |
+| `make bench-held-run` | Every run of the testbench with the partitions' pins bound in for the held-run check, which the sign-off's bench may not hold |
 | `make bench-head-blocking` | The directed run of a head that holds up dispatch, at seeds 1 to 8, with every window cycle lost listed (outside CI; fails below 100) |
 | `make bench-monitor` | A bench run with a cycle monitor of the command registers bound in, for reading a run by cycle (`MONITOR_TEST`, `MONITOR_FROM`, `MONITOR_TO`) |
 | `make bench-boundary-started` | The cycle at which the started command of a residency phase reaches partition 1, against the next cluster's first beat, from the monitor's trace |
