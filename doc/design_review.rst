@@ -10,6 +10,9 @@ the RTL was written, and were fixed in the partition. Row F3 was found by the
 workload run at seeds that sign-off does not run, row F4 after the RTL freeze
 by checking the tag count against the memory rate, and row F5 by the sign-off
 mutant check. Row F6 was found by the routing check of the top's sign-off.
+Row F7 was found after release 1.2 by the top's sign-off mutant check in
+record run R37 and by mutations of the range check that survived the
+release 1.2 testbench.
 Rows R13 to R17 come from a review of the release 1.1 change (decode follows
 the fill) in one reading, given the requirements, the plan and the released
 specification. Row D1 is a departure of the release 1.1 RTL from that change's
@@ -26,9 +29,10 @@ the state in which it changes an output, where one exists. Each fix is part of
 the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
-residency, fetch, boundary, registers, resets, reset_phase, record, and the
-directed run head_blocking of ``make bench-head-blocking`` with its cycle
-monitor ``make bench-monitor``) and their phases, the model
+residency, fetch, boundary, registers, resets, reset_phase, record, the
+directed run head_blocking of ``make bench-head-blocking``, its cycle monitor
+``make bench-monitor`` and the held-run check of ``make bench-held-run``) and
+their phases, the model
 runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 ``make top-flat``, ``make top-clock-report``, ``make top-power``) and the
 project's checks (``make check-four-state``, ``make check-scan-shift``,
@@ -46,9 +50,10 @@ The status of rows R18 to R21, and the release 1.2 figures of row D3, are
 those of commit a6334b7 and of its record run R37 (run record "Release
 1.2"). The release run R38 of release 1.2, from a fresh clone of commit
 f2f3212 with ``--release``, gave every figure that R37 recorded, the same
-mutant survivors and the same results of the project's own checks. Row R18's
-status is that of the testbench after release 1.2, on the unchanged release
-1.2 RTL.
+mutant survivors and the same results of the project's own checks. The
+status of rows R18, F7 and V1 to V6 is that of the testbench of release
+1.2.1 on the unchanged release 1.2 RTL, given in the run record "Release
+1.2.1".
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +654,59 @@ status is that of the testbench after release 1.2, on the unchanged release
        losses in partition 0's decoder, not in its slots or in dispatch (row
        D3), with the trace of the candidate a6334b7 given by cycle in the
        run record "Release 1.2".
+   * - F7
+     - The range check of a held command reads the head's base page, or the
+       head's last page, or leaves out page 124 of partition 1 (survivor 9 of
+       R37's draw, one page bit of the check's lower bound inverted). The held
+       command is still sent, earlier or later, and the partition's reads
+       wait for their lines, so every primitive and its order are unchanged.
+       No check of the release 1.2 testbench fixed the cycle of a send, so
+       all three survived its twelve runs.
+     - Medium
+     - The specification gives the cycle of every send at the partition's
+       pins. The held-run check of the testbench rebuilds each partition's
+       page-valid bits and credits from its pins and checks every command
+       against that rule. A residency phase holds a command whose pages are
+       filled one at a time behind a head with another run, with the tile
+       list backed up behind that head.
+     - held-run check (``make bench-held-run``, ``make check-top-mutants``),
+       residency (a held command filled one page at a time, behind a head
+       with another run), planted mutations "held command checked with the
+       head's run", "held command checked with the head's last page" and
+       "lower bound of page 124 inverted in partition 1's range check"
+     - Passing on the release 1.2 RTL in all twelve runs, with and without
+       the partition pins. ``make check-top-mutants`` catches all three, the
+       first two in the workload run and the third in the residency run.
+       Without the pins the residency phase alone catches each of them at
+       the top's ports. The sign-off's bench cannot hold the pin check,
+       because it may not reach inside the design.
    * - V1
+     - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
+       partition 1's range check, survived every run of the release 1.2
+       testbench.
+     - Medium
+     - See row F7.
+     - residency (a held command filled one page at a time, behind a head
+       with another run), held-run check, planted mutation "lower bound of
+       page 124 inverted in partition 1's range check"
+     - Caught. See the run record "Release 1.2.1" for the draw.
+   * - V2
+     - Mutant 16 of the top's draw, ``wait_laq`` of the lookup inverted,
+       survives every run. A reference refused at a full lookahead queue
+       retries in alternate cycles, and tile-list words are taken up to four
+       cycles earlier in the residency run, with the same data in the same
+       order.
+     - Low
+     - None. The interface specification lets ``tl_ready`` rise or fall in
+       any cycle. A user of the tile-list port relies on every word being
+       taken in order, on the back-up depths and on the throughput and
+       latency bounds, and all of them hold. The moved cycles follow an
+       internal retry whose timing depends on the lookahead queue's state,
+       which no user can see, so the specification does not fix them.
+     - residency (a hit refused by a full lookahead queue keeps its place,
+       and the depth phases), ``make check-survivor-logs``
+     - Survives, listed (pending row ``survivor-logs``).
+   * - V3
      - Mutant 93 of the top's draw, the reset of ``cur_slot`` lost in
        ``u_unpack3``'s decoder, survives every run. A core reset with
        ``cur_slot`` at 1 leaves it at 1 until the next start.
@@ -662,7 +719,7 @@ status is that of the testbench after release 1.2, on the unchanged release
        resets find ``cur_slot`` at 1 in partition 3, and the mutant runs'
        all-ones start
      - Survives. Its logs equal the design's in all twelve runs.
-   * - V2
+   * - V4
      - Mutant 94 of the top's draw, ``first_vertex`` stuck at 1 in
        ``line_here`` of ``u_unpack0``'s decoder, survives every run. No run
        left the decoder at a line boundary with its buffer empty while a
@@ -680,7 +737,22 @@ status is that of the testbench after release 1.2, on the unchanged release
        every later transfer of the run come one cycle earlier with the same
        data, and the run passes. The survivor stays listed (pending row
        ``survivor-logs``).
-   * - V3
+   * - V5
+     - Mutant 96 of the top's draw, the reset condition of the header copies'
+       victim pointer inverted in ``u_unpack2``, survives every run. The
+       pointer stays at copy 0, so partition 2 keeps a copy of the last page
+       filled only, and some starts read their header line. Primitives come
+       2 to 18 cycles later with the same data in the same order.
+     - Low
+     - None. The copies only save a header read for a command without
+       widths, whose start already waits on fill returns that the memory
+       times, so a user cannot rely on its cycle. The primitives are the
+       same either way, and the latency bound covers hits that carry widths.
+       The specification does not fix the cycle of a start with a header
+       read.
+     - boundary and residency, ``make check-survivor-logs``
+     - Survives, listed (pending row ``survivor-logs``).
+   * - V6
      - Mutant 24 of the partition's draw, ``cur_base[0]`` stuck at 0 in the
        lower bound of ``delta_in_run``, survives every run.
      - Low
