@@ -1365,9 +1365,9 @@ another partition is checked in its arrival cycle only.
 
 The sign-off's bench may not reach inside the design, so the partition pins
 come from a module that ``make bench-held-run`` and ``make check-top-mutants``
-bind into every instance of ``mcs_unpack``. It is bound by module name and
-therefore also works on the netlists, whose instance names differ from the
-RTL's. ``make bench-held-run`` runs all twelve runs with the check and fails
+bind into every instance of ``mcs_unpack``. It is bound by module name, so
+it also binds in the netlists, whose instance names differ from the RTL's,
+but no target runs it there. ``make bench-held-run`` runs all twelve runs with the check and fails
 on a run that does not report it. The sign-off's own runs print that the check
 did not run, and there the residency phase below checks its case at the top's
 ports. On the release 1.2 RTL every run passes with these counts:
@@ -1389,7 +1389,7 @@ ports. On the release 1.2 RTL every run passes with these counts:
      - 121 and 121
      - 5 and 5
    * - residency
-     - 2,000
+     - 2,151
      - 8
    * - fetch
      - 92
@@ -1407,7 +1407,7 @@ ports. On the release 1.2 RTL every run passes with these counts:
      - 76 and 92
      - 2 and 6
    * - record
-     - 462
+     - 466
      - 30
 
 The residency phase of a held command filled one page at a time starts after
@@ -1566,7 +1566,15 @@ or order, and the check fails on them:
        come 3 cycles later.
 
 None of these cycles is fixed by this specification, and no window cycle of
-the workload is lost. The release 1.0 comparison below was made on copies of
+the workload is lost. For release 1.2.1 each was weighed against what a user
+of the ports relies on. ``tl_ready`` may rise or fall in any cycle (interface
+specification, section Handshakes), and the words that ``wait_laq`` moves
+follow the retry of a refused reference, whose timing depends on the
+lookahead queue's state, which no user can see. The header copies only save
+the header read of a command without widths, whose start already waits on
+fill returns that the memory times. The specification therefore fixes
+neither cycle, and both survivors stay listed (pending row
+``survivor-logs``, review rows V2 and V5). The release 1.0 comparison below was made on copies of
 the RTL before the last changes to the residency run, and is kept for its
 reasons.
 

@@ -11,7 +11,7 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
 .PHONY: check-top-mutants check-handoff-faults check-survivor-logs
 
-checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults
+checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults bench-held-run bench-boundary-started
 
 check-four-state:
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)

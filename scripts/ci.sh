@@ -29,6 +29,8 @@ step function-unpack signoff run signoff/mcs_unpack.toml --only lock,design,benc
 step function-top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants --out $out/function-top.signoff -j $jobs
 step mutants-top make check-top-mutants
 step bench-seeds make bench-seeds
+step bench-held-run make bench-held-run
+step bench-boundary-started make bench-boundary-started
 
 # hand-off checks on their bad inputs
 step handoff-faults make check-handoff-faults
