@@ -689,7 +689,7 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
      - residency (a held command filled one page at a time, behind a head
        with another run), held-run check, planted mutation "lower bound of
        page 124 inverted in partition 1's range check"
-     - Caught. See the run record "Release 1.2.1" for the draw.
+     - Caught by the residency run in the draw of the release run R39.
    * - V2
      - Mutant 16 of the top's draw, ``wait_laq`` of the lookup inverted,
        survives every run. A reference refused at a full lookahead queue

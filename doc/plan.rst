@@ -1345,8 +1345,9 @@ never loaded, that a credit is spent only while its partition has one and
 that a head is never both passed and held, and one in the merge that at most
 39 entries of the order queue are used.
 
-After release 1.2 the testbench adds the held-run check and one phase of the
-residency run, and keeps every other phase and check.
+Release 1.2.1 adds to the testbench the held-run check, two phases of the
+residency run and one of the record run, and gives the clusters of one
+residency phase sets of their own. Every other phase and check is kept.
 
 The held-run check fixes the cycle of every command at its partition's pins by
 the rule given in `Dispatch, decode and merge`_. It rebuilds each partition's
@@ -1423,9 +1424,8 @@ valid. At the top's ports no tile-list word may be taken from the back-up
 until H's last beat is at the fill pins (cycle V), and one must be taken
 within 100 cycles after V, before C's and T's pages are filled. With the
 partition pins bound, the held-run check must also find H in its register
-from before page 96 is filled. On the release 1.2 RTL the tile list is backed
-up by cycle 29,079, V is 29,239, H reaches partition 1 at 29,243 and the next
-word is taken at 29,247.
+from before page 96 is filled. At seed 1 the tile list is backed up by cycle
+31,292, V is 31,452 and the next word is taken at 31,460.
 
 In release 1.1 ``make check-top-mutants`` planted 27 one-line mutations in
 the RTL, and all 27 were caught. Those that remove a rule of release 1.1, or
@@ -1574,7 +1574,22 @@ lookahead queue's state, which no user can see. The header copies only save
 the header read of a command without widths, whose start already waits on
 fill returns that the memory times. The specification therefore fixes
 neither cycle, and both survivors stay listed (pending row
-``survivor-logs``, review rows V2 and V5). The release 1.0 comparison below was made on copies of
+``survivor-logs``, review rows V2 and V5).
+
+In the release run R39 of release 1.2.1 the partition's draw catches 29 of 30
+mutants and 20 of 20 in control logic, with the survivor of delta lines
+above. The top's draw catches 29 of 30 and 17 of 20, against 28 of 30 and 17
+of 20 in R38, since its survivor 9 (page 124 of partition 1's range check) is
+now caught by the residency run. Its survivors are ``wait_laq`` inverted and,
+in control logic, the reset of ``cur_slot`` in ``u_unpack3``, ``first_vertex``
+in ``u_unpack0`` and the victim pointer's reset in ``u_unpack2``. ``make
+check-survivor-logs`` on R39's mutant builds covered all twelve runs of each of
+the five survivors. The partition's survivor and ``cur_slot`` give logs
+identical to the design's. ``wait_laq`` and the victim pointer differ in the
+residency run, the victim pointer also in the boundary run, and
+``first_vertex`` in the record run, each with the same data in the same order.
+
+The release 1.0 comparison below was made on copies of
 the RTL before the last changes to the residency run, and is kept for its
 reasons.
 

@@ -608,19 +608,31 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,772.4 / 5,526.1
      - sign-off
      - Release run of release 1.2. SIGNOFF PASS for both levels (29 and 30 checks, the record check passing at both: every recorded figure equal to R37's). The own checks, the pin check and the hand-off (32 views) passed in the same run; flat timing again at af46a4e with the command bus figures. See "Release 1.2", section Release run.
+   * - R39
+     - 24 Dec 05:12 to 05:50
+     - ab1b33e
+     - both
+     - ``make signoff handoff`` with ``--release`` from a fresh clone
+     - +43.1 / +54.0
+     - —
+     - +8.0 / +10.5
+     - — / 191
+     - PASS / PASS
+     - 2,772.4 / 5,526.1
+     - sign-off
+     - Release run of release 1.2.1, release 1.2's design on the reopened testbench. SIGNOFF PASS for both levels (29 and 30 checks, every recorded figure equal to R37's); top mutants 29 of 30 and 17 of 20; layouts equal R38's file for file. The own checks, the held-run and boundary-started checks, the pin check and the hand-off (32 views) passed in the same run. See "Release 1.2.1".
 
 Open items
 ==========
 
-Release 1.2 is signed off in the release run R38 from a fresh clone of
-f2f3212, after SIGNOFF PASS at both levels in its record run R37 from a fresh
-clone of a6334b7. Release 1.1 is signed off in the release run R32 from a
-fresh clone of d8876fd, and release 1.0 in R27 from 2b41466. The pending
-list (``tb/pending``) holds the locked row that lets items stand while the
-testbench is held fixed, and four of the project's own items:
+Release 1.2.1 is signed off in the release run R39 from a fresh clone of
+ab1b33e, with release 1.2's design and layouts on a stronger testbench.
+Release 1.2 is signed off in R38 from f2f3212, release 1.1 in R32 from
+d8876fd, and release 1.0 in R27 from 2b41466. The pending list
+(``tb/pending``) holds four of the project's own items:
 ``dispatch-head-blocking`` (the directed run gives 96 and 94, the loss lying in
-partition 0's decoder), ``held-filled-head`` and ``held-run-check`` (mutations
-of the new dispatch that the fixed testbench does not catch) and
-``survivor-logs`` (two survivors of the top's draw move port transfers
-without changing their data or order). ``make bench-seeds`` gives 100 at
-every seed from 1 to 24.
+partition 0's decoder), ``survivor-logs`` (three survivors of the top's draw
+move port transfers in cycles that the specification leaves free), and two
+``tool:`` rows, ``held-run-check`` and ``held-filled-head``, for checks that
+the sign-off's bench cannot hold because it may not reach inside the design.
+``make bench-seeds`` gives 100 at every seed from 1 to 24.

@@ -13,25 +13,30 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
 The routed top of release 1.2, from `make pictures` on the layouts of run R37;
-the same command on the release run R38's layouts gave the same files. The
+the same command on the release runs R38 and R39 (release 1.2.1) gave the
+same files. The
 strip under the partitions, with the four command register regions under their
 command pins, is `doc/images/mcs_top_strip.png`.
 
 ## Targets and results
 
-Figures are the sign-off command's from run R38 on commit f2f3212, the release
-run of release 1.2, `make signoff handoff` with `--release` from a fresh clone
-([runs/README.rst](runs/README.rst)), unless marked "own", which are the
-project's scripts run in the same run on the same layouts. Every figure that
-the record run R37 (commit a6334b7) wrote is equal in R38. Release 1.1 (commit
-d8876fd, run R32) and release 1.0 (commit 2b41466, run R27) have their figures
-in the run records "Release 1.1" and "Release 1.0", and the run record
-"Release 1.2" compares 1.1 and 1.2.
+Figures are the sign-off command's from run R39 on commit ab1b33e, the release
+run of release 1.2.1, `make signoff handoff` with `--release` from a fresh
+clone ([runs/README.rst](runs/README.rst)), unless marked "own", which are the
+project's scripts run in the same run on the same layouts. Release 1.2.1 has
+release 1.2's design, and R39's layouts equal those of release 1.2's release
+run R38 (commit f2f3212) file for file, so every figure is also R38's, apart
+from the top's mutant score. Every figure that the record run R37 (commit
+a6334b7) wrote is equal in R39. Release 1.1 (commit d8876fd, run R32) and
+release 1.0 (commit 2b41466, run R27) have their figures in the run records
+"Release 1.1" and "Release 1.0". The run record "Release 1.2" compares 1.1 and
+1.2, and "Release 1.2.1" gives the testbench changes and the mutant scores
+before and after.
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +54.0 ps | +31.7 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report), through the command pins +46.0 ps (at af46a4e) |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report), through the command pins +46.0 ps |
 | Scan shift | 10 ns | met | met | +260.7 ps setup at SS |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
 | Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | | 372.0 ps |
@@ -47,7 +52,7 @@ in the run records "Release 1.1" and "Release 1.0", and the run record
 | Die area goal | 16,550 to 16,950 / at most 113,400 um² | 16,908 | 112,392 | |
 | DRC, LVS, routing | clean | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 93.3%, 85% | |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 85% | 33 of 33 planted in the top (own) |
 | Power on the workload | estimate | 54.3 mW | 248.0 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
@@ -55,63 +60,73 @@ figure through a memory is an estimate.
 
 ## Status
 
-Release 1.2 is commit f2f3212, signed off with `--release` in run R38: `make
-signoff handoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build
-folder gave SIGNOFF PASS for `mcs_unpack` (29 checks) and for `mcs_top` (30
-checks), every recorded figure equal to the record run R37's. In the same run
-the project's own checks passed on the same layouts (four-state simulation,
-scan shift through every chain of both levels, design statistics, the 29
-planted mutations, the hand-off checks on their bad inputs, flat timing, the
+Release 1.2.1 is commit ab1b33e, signed off with `--release` in run R39: `make
+signoff handoff SIGNOFF_ARGS=--release THREADS=8` in a fresh clone with an
+empty build folder gave SIGNOFF PASS for `mcs_unpack` (29 checks) and for
+`mcs_top` (30 checks). In the same run the project's own checks passed on the
+same layouts (four-state simulation, scan shift through every chain of both
+levels, design statistics, the 33 planted mutations, the hand-off checks on
+their bad inputs, the held-run and boundary-started checks, flat timing, the
 clock report and the pin check), and `make handoff` wrote all 32 views. The
-integration notes' tables come from R38. Release 1.1 is commit d8876fd
-("decode follows the fill", run R32), and release 1.0 is commit 2b41466 (run
-R27).
+integration notes' tables come from R39. Release 1.2 is commit f2f3212 (run
+R38), release 1.1 is commit d8876fd ("decode follows the fill", run R32), and
+release 1.0 is commit 2b41466 (run R27).
 
-Release 1.2 gives each partition a command register of its own in the top, so
-that an unfilled head waits in its partition's register while the heads behind
-it for other partitions go on. The partition is rebuilt equal to release
-1.1's, file for file. The directed run of the dispatch case
-(`make bench-head-blocking`) gives 96 where release 1.1 gave 76, the workload
-gives 100 at seeds 1 to 24, the hit latency stays at 14 and the back-up depths
-equal their checked bounds (137 and 140). The testbench is release 1.1's,
-held fixed for this change.
+Release 1.2.1 is release 1.2's design on a stronger testbench. Release 1.2
+gives each partition a command register of its own in the top, so that an
+unfilled head waits in its partition's register while the heads behind it for
+other partitions go on. Release 1.2.1 adds a check of the cycle in which each
+command reaches its partition, phases for a held command filled one page at a
+time, for the depth behind a filled head without a credit and for a vertex
+whose delta line is filled late, and four planted mutations. The top's mutant
+draw now catches 29 of 30 (28 in release 1.2). The workload gives 100 at
+seeds 1 to 24, the hit latency stays at 14, the back-up depths equal their
+checked bounds (137 and 140), and the directed run of the dispatch case
+(`make bench-head-blocking`) gives 96 as in release 1.2.
 
-Open, and listed in `tb/pending` beside the row that lets items stand while the
-testbench is held fixed (the project's own keys, no sign-off item):
+Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
 
 - `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7
   and 94 at seed 8 (2 and 3 window cycles lost, 15 in release 1.1). The cycle
   monitor (`make bench-monitor`) puts the loss in partition 0's decoder: the
   reference ahead of H holds the decoder for its eight vertices, so H starts
   three cycles after its slot is free. The dispatch rule is not changed for it.
-- `held-filled-head`: the residency phase of a decode in partition 1 during
-  the next cluster's fill does not check its own case, which shows only at
-  partition 1's pins. `make bench-boundary-started` reads it from the
-  monitor's trace. The mutation of review row R18 (a filled head without a
-  credit let into its register), which takes the phase off its case, is
-  caught by the residency run's depth phase behind a filled head.
-- `held-run-check`: the held command checked with the head's base page or last
-  page survives the twelve runs and the directed run, because only the cycle
-  of the send moves.
-- `survivor-logs`: `make check-survivor-logs` on R37's and R38's draws fails for two of
-  the five survivors of the top's draw, which move port transfers with the
-  same data in the same order. The others, the partition's survivor among
-  them, give identical logs in all twelve runs.
+- `survivor-logs`: `make check-survivor-logs` on R39's draws fails for three of
+  the top's survivors (`wait_laq` inverted, the victim pointer's reset lost in
+  `u_unpack2`, `first_vertex` stuck at 1 in `u_unpack0`), which move port
+  transfers with the same data in the same order. The specification leaves
+  those cycles free on purpose (review rows V2, V4 and V5). The top's
+  survivor 93 and the partition's survivor 24 change no output in any
+  reachable state (rows V3 and V6).
+- `held-run-check` (tool): the check of every command's send cycle reads the
+  partitions' pins, and the sign-off's bench may not reach inside the design,
+  so it runs in `make bench-held-run` and `make check-top-mutants` (in CI and
+  in the own checks of a sign-off run) and not in the sign-off's runs or
+  netlist simulations. There, a residency phase checked at the top's ports
+  catches the same three mutations.
+- `held-filled-head` (tool): the residency phase of a decode in partition 1
+  during the next cluster's fill cannot see its own case at the top's ports.
+  `make bench-boundary-started` checks it from a monitor build on RTL, and the
+  R18 mutation that takes the phase off its case is caught in the bench by
+  the depth phase behind a filled head.
 
 Known weaknesses, not on the list because no check fails on them: the
 partition's hold slack at FF is +8.0 ps; the race of a release with its
 entry's header write (model counterexample release_passes_header) is reached by
 a boundary phase, but taking out the rule that orders them changes nothing at
 the ports; the top's SPEF is one extraction for all corners, since the kit has
-one RC set; the top grows by 1,899 cells at synthesis for this change, against
+one RC set; the top grows by 1,899 cells at synthesis for release 1.2, against
 about 1,500 estimated; the top's hold buffers take 6.7% of its cell area (5.9%
-in release 1.1), 876 of them added by the ECO stage on extracted wires.
+in release 1.1), 876 of them added by the ECO stage on extracted wires; the
+depth phases take exactly their bounds, with no margin; the bench's reference
+model frees a residency set's slot later than the design, which the phase of
+a decode in partition 1 avoided by giving each cluster its own set.
 
 ## Rebuilding
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the held-run and boundary-started checks, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
 | `make bench` | Every run of the testbench on the RTL |
 | `make bench-seeds` | The workload at seeds 1 to 24 |
 | `make bench-held-run` | Every run of the testbench with the partitions' pins bound in for the held-run check, which the sign-off's bench may not hold |
@@ -122,13 +137,14 @@ in release 1.1), 876 of them added by the ECO stage on extracted wires.
 | `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
-| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs |
+| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs, `make bench-held-run` and `make bench-boundary-started` |
 | `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
 | `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI; needs the Debian package rumur) |
 | `make unpack-record-paths` | The routed paths of the partition's record of written lines and free pins at SS and FF |
 | `make top-command-registers`, `make top-command-paths` | The command registers' places against their partitions' pins, and their routed paths at SS and FF |
 | `make pictures` | Layout pictures in `doc/images/` |
+| `scripts/compare_layouts.py BUILD BUILD` | The netlists, DEF, LEF, SPEF, Liberty and GDS files of two build folders compared file for file, with the GDS dates masked |
 
 The hand-off views, where make writes each and the command that builds it,
 are listed in the integration notes, section Views.
