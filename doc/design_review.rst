@@ -13,6 +13,8 @@ mutant check. Row F6 was found by the routing check of the top's sign-off.
 Row F7 was found after release 1.2 by the top's sign-off mutant check in
 record run R37 and by mutations of the range check that survived the
 release 1.2 testbench.
+Rows V1 to V6 are the survivors of release 1.2's sign-off mutant draws, each
+with the phase that reaches it or the argument that no input can.
 Rows R13 to R17 come from a review of the release 1.1 change (decode follows
 the fill) in one reading, given the requirements, the plan and the released
 specification. Row D1 is a departure of the release 1.1 RTL from that change's

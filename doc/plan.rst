@@ -1305,13 +1305,11 @@ and no request of a released cluster may be offered more than 64 cycles after
 its last reference finished. All twelve runs pass on the release 1.1 RTL, and
 ``make bench-seeds`` gives 100 at every seed from 1 to 24.
 
-Release 1.2 holds the testbench, the reference model and the run list fixed.
+Release 1.2 held the testbench, the reference model and the run list fixed.
 On the release 1.2 RTL all twelve runs pass, ``hit_latency_cycles``
-is 14 and ``make bench-seeds`` gives 100 at every seed from 1 to 24. Cases
-that the fixed testbench cannot reach stay listed until the testbench is
-opened again.
+is 14 and ``make bench-seeds`` gives 100 at every seed from 1 to 24.
 
-After release 1.2 the residency run adds the depth phase behind a filled head
+Release 1.2.1 opens the testbench again. The residency run adds the depth phase behind a filled head
 without a credit, and the phase of a decode in partition 1 during the next
 cluster's fill gives each of its 128 clusters a residency set of its own. The
 bench's model frees a way later than the design, and at seeds 6 and 20 a miss
@@ -1540,7 +1538,7 @@ compares the logs with those of the design as written. At the release commit
 top's five. The partition's survivor and the top's ``cur_slot`` and
 ``first_vertex`` survivors gave logs identical to the design's in every run.
 The record run's phase of a vertex at the start of a late delta line, added
-after release 1.2, moves primitives with the ``first_vertex`` survivor as
+in release 1.2.1, moves primitives with the ``first_vertex`` survivor as
 well, as given below. The other three move transfers without changing any data
 or order, and the check fails on them:
 
@@ -1613,7 +1611,7 @@ given. With the mutant planted, the latency run gives 14 cycles and every rate
 window of the boundary run is unchanged.
 
 The record run's phase of a vertex at the start of a delta line filled after
-the index lines was added after release 1.2. After a core reset it places one
+the index lines was added in release 1.2.1. After a core reset it places one
 cluster in each partition in turn, with 58 vertices of 16 bits on delta lines
 2 to 5 and triangle t on vertices t to t + 2, whose index lines start at line
 8 on page 2. Page 1 is held back until page 2 is written, so triangles 0 to 29
