@@ -194,6 +194,10 @@ Not done
 - The held-run check does not run in the sign-off's bench runs or netlist
   simulations (pending row ``held-run-check``). Its module binds in the
   netlists too, but no target runs it there.
+- A held command that no later reference overtakes to another partition gets
+  only the held-run check's rule for its arrival cycle, since the pins do not
+  show when it entered its register. 3 to 51 held commands a run get both
+  rules (the specification gives the counts).
 - The residency phase of a decode in partition 1 during the next fill still
   does not fail when its case is missed. ``make bench-boundary-started``
   checks it from a monitor build on RTL only (pending row
