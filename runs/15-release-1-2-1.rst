@@ -196,7 +196,7 @@ Not done
   netlists too, but no target runs it there.
 - A held command that no later reference overtakes to another partition gets
   only the held-run check's rule for its arrival cycle, since the pins do not
-  show when it entered its register. 3 to 51 held commands a run get both
+  show when it entered its register. Up to 51 held commands a run get both
   rules (the specification gives the counts).
 - The residency phase of a decode in partition 1 during the next fill still
   does not fail when its case is missed. ``make bench-boundary-started``
