@@ -18,3 +18,7 @@ SIM_NETLIST = -nospecify
 export FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
 BENCH_SIM   = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+# the bench on netlists: unknown start values drawn at random, and the run-time options of that start,
+# which take the seed last
+BENCH_NETLIST = --x-initial unique --x-assign unique
+BENCH_START = +verilator+rand+reset+2 +verilator+seed+
