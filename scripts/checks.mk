@@ -11,7 +11,8 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
 .PHONY: check-top-mutants check-handoff-faults check-survivor-logs
 
-checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults bench-held-run bench-boundary-started
+checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults bench-held-run bench-boundary-started \
+    check-held-run-netlists
 
 check-four-state:
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)
@@ -44,3 +45,18 @@ check-survivor-logs:
 	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_unpack/mutants designs/mcs_unpack.json || failed=1; \
 	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_top/mutants designs/mcs_top.json || failed=1; \
 	exit $$failed
+
+# the held-run check on the netlists: every bench run from two random starts, with the partition pins bound
+# into each copy of mcs_unpack, on the synthesized netlists and on the routed ones
+HELD_RUN_NETLIST = BENCH_SIM="$(BENCH_SIM)" BENCH_NETLIST="$(BENCH_NETLIST)" BENCH_START="$(BENCH_START)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MODELS="$(MACRO_MODELS)" scripts/held_run_netlist.sh
+
+.PHONY: check-held-run-netlists check-held-run-synth check-held-run-final
+
+check-held-run-netlists: check-held-run-synth check-held-run-final
+
+check-held-run-synth:
+	$(HELD_RUN_NETLIST) $(CHECKS_BUILD)/held-run-synth $(TOP_BUILD)/synth/$(TOP).v $(UNPACK_BUILD)/synth/$(UNPACK).v
+
+check-held-run-final:
+	$(HELD_RUN_NETLIST) $(CHECKS_BUILD)/held-run-final $(TOP_BUILD)/final/$(TOP).v $(UNPACK_BUILD)/route.v

@@ -37,27 +37,11 @@ for file in "$@" $MACRO_MODELS; do
     fi
 done
 
-# The kit ships models of its RVT cells only. Copies renamed to the LVT and SLVT masters go into the
-# build folder, and the physical cells get empty modules.
+# models of the kit's cells, written once into the build folder
 cells=$build_dir/cells
-models=$PLATFORM_DIR/verilog/stdcell
-if [ ! -f "$cells/done" ]; then
-    mkdir -p "$cells"
-    for vt in R L SL; do
-        for family in AO INVBUF OA SEQ SIMPLE; do
-            source_file=$(ls "$models"/asap7sc7p5t_${family}_RVT_*.v 2>/dev/null | head -1)
-            if [ -z "$source_file" ]; then
-                echo "no $family models in $models"
-                verdict FAIL
-                exit 1
-            fi
-            sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$source_file" > "$cells/${family}_$vt.v"
-        done
-        for cell in DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPCELL; do
-            echo "module ${cell}_ASAP7_75t_$vt; endmodule"
-        done > "$cells/physical_$vt.v"
-    done
-    touch "$cells/done"
+if ! "$(dirname "$0")/cell_models.sh" "$cells"; then
+    verdict FAIL
+    exit 1
 fi
 
 lefs="$PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef"
