@@ -246,6 +246,11 @@ signoff-unpack: unpack
 signoff-top: signoff-unpack top
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The top's drop analysis loads each partition copy with the power of the partition's sign-off run. A
+# plain make, which reaches it without that run, runs the partition's sign-off first.
+$(UNPACK_SIGNOFF_REPORT):
+	$(MAKE) --no-print-directory signoff-unpack
+
 # continuous integration: function, partition flow to placement with its gate, equivalence, early sign-off
 ci:
 	scripts/ci.sh
