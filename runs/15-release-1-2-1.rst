@@ -188,12 +188,60 @@ to 24, the residency and record runs pass at seeds 1 to 24, ``make bench``
 gives ``hit_latency_cycles`` 14, and ``make bench-head-blocking`` gives 96 at
 seeds 1 to 7 and 94 at seed 8, as in release 1.2.
 
+After the release
+=================
+
+CI (``.ci/run``, 14 steps) passed 14 of 14 in 777 s (12 min 57 s) in a
+fresh clone of c288404, on 24 December from 06:14 to 06:27 UTC, with an empty
+HOME. A held-run check on the synthesized netlists ran beside it on four
+cores, and a top synthesis for a time, so its function steps took longer than
+they do alone (function-top 351 s).
+
+The two ``tool:`` rows were tried again with the sign-off command's version
+1.6d at c288404, in a scratch copy whose design file added one file to the
+bench, with ``--only design``::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tests/monitor/partition_pins.sv:49 bind mcs_unpack
+    fail bench/inside: 37 places where the bench reaches inside the design: tests/monitor/dispatch_monitor.sv:20 dut.clk_core, ...
+
+so both rows stay open with the reason ``tool:``.
+
+``make check-held-run-netlists`` (bc97cc0) runs the held-run check on gates:
+all twelve bench runs, each from two random starts, on the synthesized
+netlists of both levels and on the routed ones, with the partition pins bound
+into each copy of ``mcs_unpack``. It is part of ``make checks``. Run R40
+rebuilt the layouts in a fresh clone of c288404 (``make all THREADS=8``, 24
+December 06:27 to 06:46 UTC). Its first ``make all`` stopped at the top's
+drop analysis, which reads the partition's sign-off report and had no rule to
+make it; with the rule now in the Makefile, the second ran the partition's
+sign-off (SIGNOFF PASS, every figure equal to R39's) and the drop analysis
+(VDD 0.56%, VSS 0.54%). On R40's netlists both stages passed 24 of 24 runs,
+with the held-command counts of the RTL runs (51 in the boundary run, 30 in the record run, 0 in
+the latency run)::
+
+    PASS test=residency,seed=1 start 1: held commands checked: 8, send cycles of 2151 commands checked
+    24 of 24 runs passed with every command's send cycle checked
+    held-run netlist: PASS
+
+On a top synthesized with the planted mutation "held command checked with
+the head's run" it failed 22 of 24 runs (only the latency run, with no held
+command, passed)::
+
+    ERROR cycle 1578: held-run check: reference 162 (tile 01a2) sent to partition 3 at cycle 1578, but at cycle 1577 its run (pages 0 to 5) could not be sent: 3 credits, page 0 not valid
+    held-run netlist: FAIL
+
+The synthesized netlists took 1 min 53 s. The scan-shift check, whose cell
+models now come from the same script, passed on R40's routed netlists at both
+levels. ``make pictures`` on R40's GDS files redrew the three routed pictures
+byte for byte as committed from R39.
+
 Not done
 ========
 
 - The held-run check does not run in the sign-off's bench runs or netlist
-  simulations (pending row ``held-run-check``). Its module binds in the
-  netlists too, but no target runs it there.
+  simulations (pending row ``held-run-check``). Its own target runs it on the
+  netlists from two random starts, not from the all-ones start that the
+  sign-off's netlist simulations add.
 - A held command that no later reference overtakes to another partition gets
   only the held-run check's rule for its arrival cycle, since the pins do not
   show when it entered its register. Up to 51 held commands a run get both

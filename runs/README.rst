@@ -621,6 +621,19 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,772.4 / 5,526.1
      - sign-off
      - Release run of release 1.2.1, release 1.2's design on the reopened testbench. SIGNOFF PASS for both levels (29 and 30 checks, every recorded figure equal to R37's); top mutants 29 of 30 and 17 of 20; layouts equal R38's file for file. The own checks, the held-run and boundary-started checks, the pin check and the hand-off (32 views) passed in the same run. See "Release 1.2.1".
+   * - R40
+     - 24 Dec 06:27 to 06:46
+     - c288404+
+     - both
+     - ``make all THREADS=8`` in a fresh clone, with the partition's sign-off
+     - +28.6 / +44.7
+     - 0.0 / 0.0
+     - +9.0 / +10.5
+     - 2 / 191
+     - 0 / —
+     - 2,772.4 / 5,526.1
+     - flow
+     - Layouts for the held-run check on netlists. ``make all`` stopped at the top's drop analysis, which reads the partition's sign-off report that no rule made; with that rule in the working tree (landed in the next commit) it ran the partition's sign-off, SIGNOFF PASS with R39's figures, and the drop analysis. ``make check-held-run-netlists`` passed 24 of 24 runs at both stages, the scan-shift check both levels, and ``make pictures`` redrew R39's routed pictures byte for byte. See "Release 1.2.1", section After the release.
 
 Open items
 ==========
@@ -636,3 +649,7 @@ move port transfers in cycles that the specification leaves free), and two
 ``tool:`` rows, ``held-run-check`` and ``held-filled-head``, for checks that
 the sign-off's bench cannot hold because it may not reach inside the design.
 ``make bench-seeds`` gives 100 at every seed from 1 to 24.
+After the release, the held-run check also runs on the synthesized and routed
+netlists (``make check-held-run-netlists``, on R40's layouts), and both
+``tool:`` rows were tried again with the sign-off command's version 1.6d,
+whose design check still fails a bench that binds into the design.

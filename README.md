@@ -84,6 +84,14 @@ seeds 1 to 24, the hit latency stays at 14, the back-up depths equal their
 checked bounds (137 and 140), and the directed run of the dispatch case
 (`make bench-head-blocking`) gives 96 as in release 1.2.
 
+After the release, at bc97cc0, the held-run check also runs on the
+synthesized and routed netlists of both levels (`make
+check-held-run-netlists`, part of `make checks`): all twelve runs from two
+random starts passed on the layouts of run R40, a rebuild of c288404 whose
+routed pictures equal R39's byte for byte. CI (`.ci/run`, 14 steps) passed in
+12 min 57 s in a fresh clone of c288404. The run record "Release 1.2.1",
+section After the release, has the figures.
+
 Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
 
 - `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7
@@ -101,14 +109,17 @@ Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
 - `held-run-check` (tool): the check of every command's send cycle reads the
   partitions' pins, and the sign-off's bench may not reach inside the design,
   so it runs in `make bench-held-run` and `make check-top-mutants` (in CI and
-  in the own checks of a sign-off run) and not in the sign-off's runs or
-  netlist simulations. There, a residency phase checked at the top's ports
-  catches the same three mutations.
+  in the own checks of a sign-off run) and on the netlists in `make
+  check-held-run-netlists`, and not in the sign-off's runs or netlist
+  simulations. There, a residency phase checked at the top's ports catches
+  the same three mutations. Tried again with the sign-off command's version
+  1.6d: its design check still fails the bench with the partition pins bound.
 - `held-filled-head` (tool): the residency phase of a decode in partition 1
   during the next cluster's fill cannot see its own case at the top's ports.
   `make bench-boundary-started` checks it from a monitor build on RTL, and the
   R18 mutation that takes the phase off its case is caught in the bench by
-  the depth phase behind a filled head.
+  the depth phase behind a filled head. Tried again with version 1.6d: a
+  bench with the monitor bound in still fails the design check.
 
 Known weaknesses, not on the list because no check fails on them: the
 partition's hold slack at FF is +8.0 ps; the race of a release with its
@@ -134,10 +145,12 @@ a decode in partition 1 avoided by giving each cluster its own set.
 | `make bench-monitor` | A bench run with a cycle monitor of the command registers bound in, for reading a run by cycle (`MONITOR_TEST`, `MONITOR_FROM`, `MONITOR_TO`) |
 | `make bench-boundary-started` | The cycle at which the started command of a residency phase reaches partition 1, against the next cluster's first beat, from the monitor's trace |
 | `make check-survivor-logs` | After `make signoff`: every bench run with each surviving mutant of both levels' draws, compared with the design as written |
+| `make` | Both levels from RTL to GDS and views, with the top's drop analysis, which first runs the partition's sign-off when its report is missing |
 | `make unpack`, `make top` | Each level from RTL to routed layout, ECO stage (top), GDS and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
-| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs, `make bench-held-run` and `make bench-boundary-started` |
+| `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs, `make bench-held-run`, `make bench-boundary-started` and `make check-held-run-netlists` |
+| `make check-held-run-netlists` | After the layouts: every bench run from two random starts on the synthesized and the routed netlists of both levels, with the held-run check's partition pins bound in |
 | `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
 | `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI; needs the Debian package rumur) |
