@@ -671,7 +671,8 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
        against that rule. A residency phase holds a command whose pages are
        filled one at a time behind a head with another run, with the tile
        list backed up behind that head.
-     - held-run check (``make bench-held-run``, ``make check-top-mutants``),
+     - held-run check (``make bench-held-run``, ``make check-top-mutants``,
+       and on netlists ``make check-held-run-netlists``),
        residency (a held command filled one page at a time, behind a head
        with another run), planted mutations "held command checked with the
        head's run", "held command checked with the head's last page" and
@@ -681,7 +682,10 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
        first two in the workload run and the third in the residency run.
        Without the pins the residency phase alone catches each of them at
        the top's ports. The sign-off's bench cannot hold the pin check,
-       because it may not reach inside the design.
+       because it may not reach inside the design. On run R40's synthesized
+       and routed netlists the check passed all twelve runs from two random
+       starts, and it failed 22 of 24 runs on a top synthesized with the
+       head's-run mutation.
    * - V1
      - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
        partition 1's range check, survived every run of the release 1.2
