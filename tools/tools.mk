@@ -18,7 +18,8 @@ SIM_NETLIST = -nospecify
 export FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
 BENCH_SIM   = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
-# the bench on netlists: unknown start values drawn at random, and the run-time options of that start,
-# which take the seed last
+# the bench on netlists: unknown start values drawn at run time, the options of a random start, which
+# take the seed last, and those of a start from all ones
 BENCH_NETLIST = --x-initial unique --x-assign unique
 BENCH_START = +verilator+rand+reset+2 +verilator+seed+
+BENCH_ONES  = +verilator+rand+reset+1
