@@ -46,10 +46,10 @@ check-survivor-logs:
 	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_top/mutants designs/mcs_top.json || failed=1; \
 	exit $$failed
 
-# the held-run check on the netlists: every bench run from two random starts, with the partition pins bound
-# into each copy of mcs_unpack, on the synthesized netlists and on the routed ones
+# the held-run check on the netlists: every bench run from two random starts and from all ones, with the
+# partition pins bound into each copy of mcs_unpack, on the synthesized netlists and on the routed ones
 HELD_RUN_NETLIST = BENCH_SIM="$(BENCH_SIM)" BENCH_NETLIST="$(BENCH_NETLIST)" BENCH_START="$(BENCH_START)" \
-    PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MODELS="$(MACRO_MODELS)" scripts/held_run_netlist.sh
+    BENCH_ONES="$(BENCH_ONES)" PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MODELS="$(MACRO_MODELS)" scripts/held_run_netlist.sh
 
 .PHONY: check-held-run-netlists check-held-run-synth check-held-run-final
 

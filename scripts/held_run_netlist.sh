@@ -2,8 +2,9 @@
 # usage: held_run_netlist.sh BUILD_DIR TOP_NETLIST PARTITION_NETLIST
 # Every run of the top's bench on netlists, with the held-run check's partition pins bound into each
 # copy of mcs_unpack: the check of each command's send cycle that make bench-held-run makes on the RTL.
-# BENCH_SIM builds the bench; BENCH_NETLIST holds its options for a netlist from a random start and
-# BENCH_START its run-time options for that start, which take the seed last. PLATFORM_DIR names the kit
+# BENCH_SIM builds the bench; BENCH_NETLIST holds its options for a netlist from an unknown start,
+# BENCH_START the run-time options of a random start, which take the seed last, and BENCH_ONES those of
+# a start from all ones. Each run starts from two random states and from all ones. PLATFORM_DIR names the kit
 # and MACRO_MODELS the memories' models. A run passes when its last verdict is BENCH PASS and it prints
 # the count of held commands checked, which it does only with the pins of all four partitions bound.
 set -u
@@ -27,9 +28,9 @@ design=designs/mcs_top.json
 partition_pins=tests/monitor/partition_pins.sv
 parallel=4
 run_limit=300
-seeds="1 2"
+starts="1 2 ones"
 
-for variable in BENCH_SIM BENCH_NETLIST BENCH_START PLATFORM_DIR MACRO_MODELS; do
+for variable in BENCH_SIM BENCH_NETLIST BENCH_START BENCH_ONES PLATFORM_DIR MACRO_MODELS; do
     if [ -z "${!variable:-}" ]; then
         echo "$variable is not set"
         verdict FAIL
@@ -88,38 +89,42 @@ if ! $BENCH_SIM $BENCH_NETLIST "${bench_files[@]}" "$build_dir"/cells/*.v $MACRO
     exit 1
 fi
 
-# each run from a random start for each seed, four at a time
+# each run from each start, four at a time
 run_one() {
-    local run=$1 seed=$2
+    local run=$1 start=$2
+    local start_options=$BENCH_START$start
+    if [ "$start" = ones ]; then
+        start_options=$BENCH_ONES
+    fi
     local name
     name=$(echo "$run" | tr -d '+' | tr ' =' ',=')
-    local log=$build_dir/$name,start=$seed.log
+    local log=$build_dir/$name,start=$start.log
     # shellcheck disable=SC2086
-    timeout $run_limit "$obj/V$bench_top" $run $BENCH_START$seed +period_ns=$period > "$log" 2>&1
+    timeout $run_limit "$obj/V$bench_top" $run $start_options +period_ns=$period > "$log" 2>&1
     local status=$?
     local last held
     last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     held=$(grep '^held commands checked' "$log")
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -n "$held" ]; then
-        echo "PASS $name start $seed: $held"
+        echo "PASS $name start $start: $held"
     else
-        echo "FAIL $name start $seed: exit $status, ${last:-no verdict}, ${held:-held-run check missing}"
+        echo "FAIL $name start $start: exit $status, ${last:-no verdict}, ${held:-held-run check missing}"
         grep -m 3 -E 'held-run check|Error|error' "$log" | cut -c1-300
     fi
 }
 rm -f "$build_dir"/*.result
-for seed in $seeds; do
+for start in $starts; do
     for run in "${runs[@]}"; do
         while [ "$(jobs -r | wc -l)" -ge $parallel ]; do
             sleep 1
         done
         name=$(echo "$run" | tr -d '+' | tr ' =' ',=')
-        run_one "$run" "$seed" > "$build_dir/$name,start=$seed.result" &
+        run_one "$run" "$start" > "$build_dir/$name,start=$start.result" &
     done
 done
 wait
 cat "$build_dir"/*.result
-expected=$(( ${#runs[@]} * $(echo $seeds | wc -w) ))
+expected=$(( ${#runs[@]} * $(echo $starts | wc -w) ))
 passed=$(cat "$build_dir"/*.result | grep -c '^PASS ')
 echo "$passed of $expected runs passed with every command's send cycle checked"
 if [ "$passed" -eq "$expected" ]; then
