@@ -684,8 +684,8 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
        the top's ports. The sign-off's bench cannot hold the pin check,
        because it may not reach inside the design. On run R40's synthesized
        and routed netlists the check passed all twelve runs from two random
-       starts, and it failed 22 of 24 runs on a top synthesized with the
-       head's-run mutation.
+       starts and from all ones, and it failed 33 of 36 runs on a top
+       synthesized with the head's-run mutation.
    * - V1
      - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
        partition 1's range check, survived every run of the release 1.2

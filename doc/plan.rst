@@ -1367,7 +1367,7 @@ come from a module that ``make bench-held-run`` and ``make check-top-mutants``
 bind into every instance of ``mcs_unpack``. It is bound by module name, so
 it also binds in the netlists, whose instance names differ from the RTL's:
 ``make check-held-run-netlists`` runs it on the synthesized and the routed
-netlists of both levels, each run from two random starts. ``make
+netlists of both levels, each run from two random starts and from all ones. ``make
 bench-held-run`` runs all twelve runs with the check and fails on a run that
 does not report it, as the netlist target does. The sign-off's own runs print that the check
 did not run, and there the residency phase below checks its case at the top's

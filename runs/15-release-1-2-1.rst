@@ -206,42 +206,53 @@ bench, with ``--only design``::
 
 so both rows stay open with the reason ``tool:``.
 
-``make check-held-run-netlists`` (bc97cc0) runs the held-run check on gates:
-all twelve bench runs, each from two random starts, on the synthesized
-netlists of both levels and on the routed ones, with the partition pins bound
-into each copy of ``mcs_unpack``. It is part of ``make checks``. Run R40
-rebuilt the layouts in a fresh clone of c288404 (``make all THREADS=8``, 24
-December 06:27 to 06:46 UTC). Its first ``make all`` stopped at the top's
-drop analysis, which reads the partition's sign-off report and had no rule to
-make it; with the rule now in the Makefile, the second ran the partition's
-sign-off (SIGNOFF PASS, every figure equal to R39's) and the drop analysis
-(VDD 0.56%, VSS 0.54%). On R40's netlists both stages passed 24 of 24 runs,
-with the held-command counts of the RTL runs (51 in the boundary run, 30 in the record run, 0 in
-the latency run)::
+``make check-held-run-netlists`` runs the held-run check on gates: all
+twelve bench runs on the synthesized netlists of both levels and on the
+routed ones, with the partition pins bound into each copy of ``mcs_unpack``.
+It is part of ``make checks``. At bc97cc0 each run started from two random
+states; from c5c88b0 it also starts from all ones, as the sign-off's netlist
+simulations do.
 
-    PASS test=residency,seed=1 start 1: held commands checked: 8, send cycles of 2151 commands checked
-    24 of 24 runs passed with every command's send cycle checked
-    held-run netlist: PASS
+Run R40 rebuilt the layouts in a fresh clone of c288404 (``make all
+THREADS=8``, 24 December 06:27 to 06:46 UTC). Its first ``make all`` stopped
+at the top's drop analysis, which reads the partition's sign-off report and
+had no rule to make it; with the rule now in the Makefile (04ceba6), the
+second ran the partition's sign-off (SIGNOFF PASS, every figure equal to
+R39's) and the drop analysis (VDD 0.56%, VSS 0.54%).
+
+On R40's netlists, with the held-command counts of the RTL runs at every
+stage and start (51 in the boundary run, 30 in the record run, 0 in the
+latency run)::
+
+    bc97cc0, synthesized: 24 of 24 runs passed with every command's send cycle checked (1 min 53 s)
+    bc97cc0, routed:      24 of 24 runs passed with every command's send cycle checked
+    c5c88b0, synthesized: 36 of 36 runs passed with every command's send cycle checked
+    c5c88b0, routed:      36 of 36 runs passed with every command's send cycle checked (both stages 2 min 48 s)
+    PASS test=residency,seed=1 start ones: held commands checked: 8, send cycles of 2151 commands checked
 
 On a top synthesized with the planted mutation "held command checked with
-the head's run" it failed 22 of 24 runs (only the latency run, with no held
-command, passed)::
+the head's run", beside the partition's synthesized netlist, it failed 22 of
+24 runs at bc97cc0 and 33 of 36 at c5c88b0; only the latency run, which has
+no held command, passed::
 
     ERROR cycle 1578: held-run check: reference 162 (tile 01a2) sent to partition 3 at cycle 1578, but at cycle 1577 its run (pages 0 to 5) could not be sent: 3 credits, page 0 not valid
+    3 of 36 runs passed with every command's send cycle checked
     held-run netlist: FAIL
 
-The synthesized netlists took 1 min 53 s. The scan-shift check, whose cell
-models now come from the same script, passed on R40's routed netlists at both
-levels. ``make pictures`` on R40's GDS files redrew the three routed pictures
-byte for byte as committed from R39.
+The scan-shift check, whose cell models now come from the same script
+(bc97cc0), passed on R40's routed netlists at both levels. ``make pictures``
+on R40's GDS files redrew the three routed pictures byte for byte as
+committed from R39.
+
+CI passed again at f7a9986, 14 of 14 in 662 s (11 min 2 s) in a fresh clone
+from 06:49 to 07:00 UTC, beside the held-run check on four cores.
 
 Not done
 ========
 
 - The held-run check does not run in the sign-off's bench runs or netlist
-  simulations (pending row ``held-run-check``). Its own target runs it on the
-  netlists from two random starts, not from the all-ones start that the
-  sign-off's netlist simulations add.
+  simulations (pending row ``held-run-check``); its own target runs it on the
+  netlists, after the layouts, outside CI.
 - A held command that no later reference overtakes to another partition gets
   only the held-run check's rule for its arrival cycle, since the pins do not
   show when it entered its register. Up to 51 held commands a run get both

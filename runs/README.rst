@@ -633,7 +633,7 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 0 / —
      - 2,772.4 / 5,526.1
      - flow
-     - Layouts for the held-run check on netlists. ``make all`` stopped at the top's drop analysis, which reads the partition's sign-off report that no rule made; with that rule in the working tree (landed in the next commit) it ran the partition's sign-off, SIGNOFF PASS with R39's figures, and the drop analysis. ``make check-held-run-netlists`` passed 24 of 24 runs at both stages, the scan-shift check both levels, and ``make pictures`` redrew R39's routed pictures byte for byte. See "Release 1.2.1", section After the release.
+     - Layouts for the held-run check on netlists. ``make all`` stopped at the top's drop analysis, which reads the partition's sign-off report that no rule made; with that rule in the working tree (landed in the next commit) it ran the partition's sign-off, SIGNOFF PASS with R39's figures, and the drop analysis. ``make check-held-run-netlists`` passed 24 of 24 runs at both stages (bc97cc0), and 36 of 36 with the start from all ones (c5c88b0), the scan-shift check both levels, and ``make pictures`` redrew R39's routed pictures byte for byte. See "Release 1.2.1", section After the release.
 
 Open items
 ==========

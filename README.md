@@ -84,12 +84,12 @@ seeds 1 to 24, the hit latency stays at 14, the back-up depths equal their
 checked bounds (137 and 140), and the directed run of the dispatch case
 (`make bench-head-blocking`) gives 96 as in release 1.2.
 
-After the release, at bc97cc0, the held-run check also runs on the
+After the release, the held-run check also runs on the
 synthesized and routed netlists of both levels (`make
 check-held-run-netlists`, part of `make checks`): all twelve runs from two
-random starts passed on the layouts of run R40, a rebuild of c288404 whose
-routed pictures equal R39's byte for byte. CI (`.ci/run`, 14 steps) passed in
-12 min 57 s in a fresh clone of c288404. The run record "Release 1.2.1",
+random starts and from all ones passed at c5c88b0 on the layouts of run R40, a
+rebuild of c288404 whose routed pictures equal R39's byte for byte. CI
+(`.ci/run`, 14 steps) passed in 11 min 2 s in a fresh clone of f7a9986. The run record "Release 1.2.1",
 section After the release, has the figures.
 
 Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
@@ -150,7 +150,7 @@ a decode in partition 1 avoided by giving each cluster its own set.
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_ARGS=--record` or `--release`), and the project's own checks |
 | `make handoff` | After `make signoff`: every view of both levels in `build/handoff/`, checked against the layouts they came from, with a manifest |
 | `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs, `make bench-held-run`, `make bench-boundary-started` and `make check-held-run-netlists` |
-| `make check-held-run-netlists` | After the layouts: every bench run from two random starts on the synthesized and the routed netlists of both levels, with the held-run check's partition pins bound in |
+| `make check-held-run-netlists` | After the layouts: every bench run from two random starts and from all ones on the synthesized and the routed netlists of both levels, with the held-run check's partition pins bound in |
 | `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
 | `make doc-tables RUN="..."` | The measured figures of the integration notes, from the reports of the named run |
 | `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI; needs the Debian package rumur) |
