@@ -84,13 +84,14 @@ seeds 1 to 24, the hit latency stays at 14, the back-up depths equal their
 checked bounds (137 and 140), and the directed run of the dispatch case
 (`make bench-head-blocking`) gives 96 as in release 1.2.
 
-After the release, the held-run check also runs on the
-synthesized and routed netlists of both levels (`make
-check-held-run-netlists`, part of `make checks`): all twelve runs from two
-random starts and from all ones passed at c5c88b0 on the layouts of run R40, a
-rebuild of c288404 whose routed pictures equal R39's byte for byte. CI
-(`.ci/run`, 14 steps) passed in 11 min 2 s in a fresh clone of f7a9986. The run record "Release 1.2.1",
-section After the release, has the figures.
+After the release, the held-run check also runs on the synthesized and routed
+netlists of both levels (`make check-held-run-netlists`, part of `make
+checks`): all twelve runs from two random starts and from all ones passed at
+c5c88b0 on the layouts of run R40, a rebuild of c288404 whose routed pictures
+equal R39's byte for byte. A plain `make` now finishes in a clean clone: it
+runs the partition's sign-off when the top's drop analysis needs its report.
+CI (`.ci/run`, 14 steps) passed in 11 min 2 s in a fresh clone of f7a9986.
+The run record "Release 1.2.1", section After the release, has the figures.
 
 Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
 
