@@ -52,20 +52,7 @@ fi
 
 # bench sources, runs and core period from the design file
 read_design() {
-    python3 -c "
-import json, sys
-design = json.load(open('$design'))
-bench = design['bench']
-key = sys.argv[1]
-if key == 'runs':
-    print('\n'.join(bench['plusargs']))
-elif key == 'period':
-    print(design['clocks'][0]['period_ns'])
-elif key == 'bench':
-    print('\n'.join(['+incdir+' + path for path in bench['inc']] + bench['files']))
-elif key == 'top':
-    print(bench['top'])
-" "$1"
+    python3 scripts/bench_design.py "$design" "$1"
 }
 mapfile -t runs < <(read_design runs)
 mapfile -t bench_files < <(read_design bench)

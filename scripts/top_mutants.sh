@@ -36,27 +36,14 @@ fi
 
 # bench sources, runs and core period from the design file
 read_design() {
-    python3 -c "
-import json, sys
-design = json.load(open('$design'))
-bench = design['bench']
-key = sys.argv[1]
-if key == 'runs':
-    print('\n'.join(bench['plusargs']))
-elif key == 'period':
-    print(design['clocks'][0]['period_ns'])
-elif key == 'rtl':
-    print('\n'.join(design['files']))
-elif key == 'bench':
-    print('\n'.join(['+incdir+' + path for path in bench['inc']] + bench['files']))
-" "$1"
+    python3 scripts/bench_design.py "$design" "$1"
 }
 
 mapfile -t runs < <(read_design runs)
 period=$(read_design period)
 mapfile -t rtl_globs < <(read_design rtl)
 mapfile -t bench_files < <(read_design bench)
-bench_top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+bench_top=$(read_design top)
 clock_gate_model=tb/cells/ICGx2_ASAP7_75t_R.v
 
 if [ ${#runs[@]} -eq 0 ] || [ -z "$period" ]; then
