@@ -245,7 +245,9 @@ on R40's GDS files redrew the three routed pictures byte for byte as
 committed from R39.
 
 CI passed again at f7a9986, 14 of 14 in 662 s (11 min 2 s) in a fresh clone
-from 06:49 to 07:00 UTC, beside the held-run check on four cores.
+from 06:49 to 07:00 UTC, beside the held-run check on four cores; at 493d4fd
+in 666 s; and at 223c310, the last change to a script, in 689 s (11 min 29 s)
+from 07:18 to 07:30 UTC, with nothing beside it.
 
 Not done
 ========

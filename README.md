@@ -90,7 +90,7 @@ checks`): all twelve runs from two random starts and from all ones passed at
 c5c88b0 on the layouts of run R40, a rebuild of c288404 whose routed pictures
 equal R39's byte for byte. A plain `make` now finishes in a clean clone: it
 runs the partition's sign-off when the top's drop analysis needs its report.
-CI (`.ci/run`, 14 steps) passed in 11 min 2 s in a fresh clone of f7a9986.
+CI (`.ci/run`, 14 steps) passed in 11 min 29 s in a fresh clone of 223c310.
 The run record "Release 1.2.1", section After the release, has the figures.
 
 Open, and listed in `tb/pending` (the project's own keys, no sign-off item):
