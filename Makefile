@@ -5,6 +5,9 @@ export THREADS
 
 include tools/tools.mk
 
+# models of the kit cells that the RTL instantiates: the clock gate and the revision ties
+CELL_MODELS := $(sort $(wildcard tb/cells/*.v))
+
 .PHONY: all unpack top clean-unpack FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -148,7 +151,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ","
 
 bench:
 	@mkdir -p $(BENCH_BUILD)
-	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v --top-module mcs_tb -Mdir $(BENCH_BUILD)/obj > $(BENCH_BUILD)/build.log 2>&1 \
+	$(BENCH_SIM) -f tb/files.f $(CELL_MODELS) --top-module mcs_tb -Mdir $(BENCH_BUILD)/obj > $(BENCH_BUILD)/build.log 2>&1 \
 	    || (tail -20 $(BENCH_BUILD)/build.log; false)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
@@ -190,7 +193,7 @@ HELD_RUN_BUILD ?= build/bench-held-run
 
 bench-held-run:
 	@mkdir -p $(HELD_RUN_BUILD)
-	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v tests/monitor/partition_pins.sv --top-module mcs_tb \
+	$(BENCH_SIM) -f tb/files.f $(CELL_MODELS) tests/monitor/partition_pins.sv --top-module mcs_tb \
 	    -Mdir $(HELD_RUN_BUILD)/obj > $(HELD_RUN_BUILD)/build.log 2>&1 || (tail -20 $(HELD_RUN_BUILD)/build.log; false)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
@@ -213,7 +216,7 @@ MONITOR_ARGS ?=
 
 bench-monitor:
 	@mkdir -p $(MONITOR_BUILD)
-	$(BENCH_SIM) -f tb/files.f tb/cells/ICGx2_ASAP7_75t_R.v tests/monitor/dispatch_monitor.sv --top-module mcs_tb \
+	$(BENCH_SIM) -f tb/files.f $(CELL_MODELS) tests/monitor/dispatch_monitor.sv --top-module mcs_tb \
 	    -Mdir $(MONITOR_BUILD)/obj > $(MONITOR_BUILD)/build.log 2>&1 || (tail -20 $(MONITOR_BUILD)/build.log; false)
 	$(MONITOR_BUILD)/obj/Vmcs_tb +test=$(MONITOR_TEST) +seed=$(MONITOR_SEED) +period_ns=0.9375 +verbose \
 	    +monitor_from=$(MONITOR_FROM) +monitor_to=$(MONITOR_TO) $(MONITOR_ARGS) > $(MONITOR_BUILD)/$(MONITOR_TEST).log 2>&1 || true

@@ -3,7 +3,7 @@ UNPACK_BUILD ?= build/mcs_unpack
 TOP_BUILD ?= build/mcs_top
 
 FOUR_STATE_FILES = $(sort $(wildcard rtl/lib/*.v rtl/top/*.v rtl/unpack/*.v macros/*.v)) \
-    tb/cells/ICGx2_ASAP7_75t_R.v tests/cases/four_state_tb.v
+    $(CELL_MODELS) tests/cases/four_state_tb.v
 MACRO_MODELS = macros/fakeram_256x128.v macros/fakeregfile_128x64.v
 SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) \
     MACRO_MODELS="$(MACRO_MODELS)" scripts/scan_shift.sh $(CHECKS_BUILD)

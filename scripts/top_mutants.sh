@@ -44,7 +44,7 @@ period=$(read_design period)
 mapfile -t rtl_globs < <(read_design rtl)
 mapfile -t bench_files < <(read_design bench)
 bench_top=$(read_design top)
-clock_gate_model=tb/cells/ICGx2_ASAP7_75t_R.v
+cell_models=(tb/cells/*.v)
 
 if [ ${#runs[@]} -eq 0 ] || [ -z "$period" ]; then
     echo "no bench runs in $design"
@@ -150,7 +150,7 @@ build_bench() {
     for pattern in "${rtl_globs[@]}"; do
         sources+=($dir/$pattern)
     done
-    $BENCH_SIM +libext+.v -y macros "${sources[@]}" "${bench_files[@]}" $clock_gate_model $partition_pins \
+    $BENCH_SIM +libext+.v -y macros "${sources[@]}" "${bench_files[@]}" "${cell_models[@]}" $partition_pins \
         --top-module "$bench_top" -Mdir "$dir/obj" > "$dir/build.log" 2>&1
 }
 

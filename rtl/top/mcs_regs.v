@@ -18,11 +18,13 @@ module mcs_regs #(
     input  wire         prim_pulse,
     input  wire         drop_pulse,
     input  wire [6:0]   tags_busy,
+    input  wire [7:0]   revision,
 
     output reg          quiet
 );
 
-    localparam [31:0] ID_VALUE = 32'h4D435301;
+    // the revision byte comes from tie cells that a change in metal can rewire
+    localparam [23:0] ID_NAME = 24'h4D4353;
     localparam [15:0] QUIET_RESET = 16'd512;
     localparam [31:0] TAG_COUNT = FETCH_TAGS;
 
@@ -70,7 +72,7 @@ module mcs_regs #(
         read_value = 32'd0;
         if (mapped) begin
             case (xaddr[4:2])
-                3'd0: read_value = ID_VALUE;
+                3'd0: read_value = {ID_NAME, revision};
                 3'd1: read_value = {16'd0, quiet_cycles};
                 3'd2: read_value = dropped_count;
                 3'd3: read_value = ref_count;

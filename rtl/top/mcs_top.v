@@ -117,6 +117,7 @@ module mcs_top #(
     wire         lookup_first;
     wire         lookup_known;
     wire [6:0]   tags_busy;
+    wire [7:0]   revision;
     wire         drop_pulse;
 
     // merge and register port
@@ -365,7 +366,15 @@ module mcs_top #(
         .prim_pulse   (prim_pulse),
         .drop_pulse   (drop_pulse),
         .tags_busy    (tags_busy),
+        .revision     (revision),
         .quiet        (quiet)
+    );
+
+    // revision byte of ID, in tie cells
+    mcs_rev_tie #(
+        .VALUE (8'h01)
+    ) u_rev (
+        .revision (revision)
     );
 
     // partitions
