@@ -1,3 +1,3 @@
 # laypnr repairs setup, hold and limits on extracted wires, routes each round and undoes a round that loses
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
