@@ -31,7 +31,8 @@ UNPACK_SDC := constraints/$(UNPACK).func.sdc constraints/$(UNPACK).shift.sdc
 # each stage is hashed with the hooks that it runs
 CLOCK_HOOK_FILES = $(filter %_clock_tree.tcl,$(FLOW_HOOK_FILES))
 ECO_HOOK_FILES = $(filter %/eco_timing.tcl %/eco_route.tcl,$(FLOW_HOOK_FILES))
-UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(CLOCK_HOOK_FILES)
+ROUTE_HOOK_FILES = $(filter %/post_detailed_route.tcl,$(FLOW_HOOK_FILES))
+UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(CLOCK_HOOK_FILES)
 UNPACK_NETLIST := $(UNPACK_BUILD)/synth/$(UNPACK).v
 UNPACK_VIEWS := $(UNPACK_BUILD)/final
 UNPACK_LAYOUT = BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null
@@ -78,7 +79,7 @@ $(UNPACK_BUILD)/cts.odb: $(UNPACK_BUILD)/cts.sha
 	@cat $(UNPACK_BUILD)/reports/cts.summary
 
 $(UNPACK_BUILD)/route.sha: $(UNPACK_BUILD)/cts.odb FORCE
-	$(call inputs_hash,$(UNPACK_BUILD)/cts.odb $(UNPACK_COMMON) flow/common/route.tcl flow/$(UNPACK)/eco.tcl)
+	$(call inputs_hash,$(UNPACK_BUILD)/cts.odb $(UNPACK_COMMON) $(ROUTE_HOOK_FILES) flow/common/route.tcl flow/$(UNPACK)/eco.tcl)
 
 $(UNPACK_BUILD)/route.odb: $(UNPACK_BUILD)/route.sha
 	$(call UNPACK_LAYOUT,route,flow/common/route.tcl)

@@ -5,7 +5,14 @@ PICTURE_TOP_GDS ?= build/mcs_top/final/mcs_top.gds
 PICTURE_UNPACK_GDS ?= $(UNPACK_VIEWS)/$(UNPACK).gds
 PICTURE_LOGS ?= build/pictures/logs
 
-PICTURES := doc/images/mcs_top_routed.png doc/images/mcs_top_small.png doc/images/$(UNPACK)_routed.png
+PICTURES := doc/images/mcs_top_routed.png doc/images/mcs_top_small.png doc/images/$(UNPACK)_routed.png \
+    doc/images/$(UNPACK)_spares.png doc/images/mcs_top_spares.png
+
+# routed cells with the spare groups in red and the revision ties in blue, drawn from the final DEF files
+SPARE_PICTURE_SCRIPT := flow/common/spare_picture.py
+SPARE_PICTURE = @mkdir -p $(@D) $(PICTURE_LOGS); \
+    klayout -zz -r $(SPARE_PICTURE_SCRIPT) -rd deff=$(1) -rd out=$@ -rd width=$(2) $(3) \
+    > $(PICTURE_LOGS)/$(basename $(@F)).log 2>&1 || (tail -5 $(PICTURE_LOGS)/$(basename $(@F)).log; false)
 
 # the top is drawn with the partition at hand, for a top GDS that only references it
 PICTURE = @mkdir -p $(@D) $(PICTURE_LOGS); \
@@ -24,3 +31,10 @@ doc/images/mcs_top_small.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE
 
 doc/images/$(UNPACK)_routed.png: $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
 	$(call PICTURE,$(PICTURE_UNPACK_GDS),900)
+
+doc/images/$(UNPACK)_spares.png: $(UNPACK_VIEWS)/$(UNPACK).def $(SPARE_PICTURE_SCRIPT)
+	$(call SPARE_PICTURE,$(UNPACK_VIEWS)/$(UNPACK).def,900)
+
+# the strip and the channel above it, cut below the partitions
+doc/images/mcs_top_spares.png: build/mcs_top/final/mcs_top.def $(UNPACK_VIEWS)/$(UNPACK).lef $(SPARE_PICTURE_SCRIPT)
+	$(call SPARE_PICTURE,build/mcs_top/final/mcs_top.def,1800,-rd lefs=$(UNPACK_VIEWS)/$(UNPACK).lef -rd height=60)

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +21,9 @@ global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# spare cells, after timing repair, so that neither the chains nor the placer before saw them
+insert_spares clk_core
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -15,9 +15,17 @@ source flow/$::env(BLOCK)/eco.tcl
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $report_dir/route.drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0]
+detailed_route {*}$route_args -output_drc $report_dir/route.drc.rpt
+
+# markers left by the router
+# Extraction refuses a layout with shorts, so they are mended here rather than in a later stage.
+set route_markers unchecked
+run_hook post_detailed_route
+if {$route_markers ne "unchecked" && $route_markers > 0} {
+    error "route: $route_markers router markers left after mending"
+}
 save_stage route
 
 # extraction drops the router's patches, so it comes after the database is written
@@ -30,5 +38,5 @@ set drc [open $report_dir/route.drc.rpt]
 set violations [llength [regexp -all -inline {violation type:} [read $drc]]]
 close $drc
 set out [open $report_dir/route.summary a]
-puts $out "route drc_violations $violations"
+puts $out "route drc_violations $violations markers_after_mending $route_markers"
 close $out

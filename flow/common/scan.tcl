@@ -72,6 +72,8 @@ proc scan_stitch {count in_port out_port} {
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # spare flops stay off the chains
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }

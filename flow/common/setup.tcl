@@ -81,7 +81,7 @@ proc save_stage {stage} {
 proc cell_figures {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set figures {cells 0 area 0.0 hold_cells 0 hold_area 0.0 slvt_cells 0 macros 0}
+    set figures {cells 0 area 0.0 hold_cells 0 hold_area 0.0 slvt_cells 0 macros 0 spare_cells 0 spare_area 0.0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -91,6 +91,12 @@ proc cell_figures {} {
         }
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        # spare cells are counted apart, and every other figure is taken over the functional cells
+        if {[string match spare_* [$inst getName]]} {
+            dict incr figures spare_cells
+            dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+            continue
+        }
         dict incr figures cells
         dict set figures area [expr {[dict get $figures area] + $area}]
         if {[string match hold* [$inst getName]]} {
@@ -109,11 +115,12 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area
     set cells [cell_figures]
-    set line [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f cells %d area %.1f hold_cells %d hold_area_pct %.1f slvt_pct %.1f" \
+    set line [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f cells %d area %.1f hold_cells %d hold_area_pct %.1f slvt_pct %.1f spare_cells %d spare_area %.1f" \
         $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
         [dict get $cells cells] [dict get $cells area] [dict get $cells hold_cells] \
         [expr {100 * [dict get $cells hold_area] / [dict get $cells area]}] \
-        [expr {100.0 * [dict get $cells slvt_cells] / [dict get $cells cells]}]]
+        [expr {100.0 * [dict get $cells slvt_cells] / [dict get $cells cells]}] \
+        [dict get $cells spare_cells] [dict get $cells spare_area]]
     puts $line
     set out [open $::report_dir/$stage.summary w]
     puts $out $line

@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/mcs_top/setup.tcl
 
 proc arrival {pin} {
@@ -71,6 +72,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 run_hook post_clock_tree
 detailed_placement
+
+# the spare flops are sinks of the tree now, and repair must leave them alone
+spare_mark_flops clk_core
 
 # trunk and register tree
 # The builder can leave the top's registers early against the partitions' registers, which sit one

@@ -115,5 +115,10 @@ scan_swap $scan_keep_out scan_en
 global_connect
 read_constraints
 
+# revision ties
+# Repair merges tie cells that stand close and sweeps unloaded ones, which would collapse the pairs.
+source flow/mcs_top/revision.tcl
+revision_mark
+
 save_stage floorplan
 report_stage floorplan

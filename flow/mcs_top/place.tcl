@@ -2,6 +2,8 @@ source flow/common/setup.tcl
 source flow/mcs_top/setup.tcl
 source flow/common/scan.tcl
 source flow/mcs_top/scan.tcl
+source flow/common/spares.tcl
+source flow/mcs_top/revision.tcl
 
 load_top_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -47,6 +49,30 @@ for {set part 0} {$part < 4} {incr part} {
     puts "place: $members cells of partition $part's command register in command_region$part"
 }
 
+# lookahead queue
+# The memory's pins face west, so the queue's registers are held west of it. In one draw the placer
+# put them east of the memory, and every pin net then crossed it on M6, the only layer over it, which
+# overflowed by a track on most of its rows.
+set memory [$block findInst u_laq.u_mem]
+set edge [[$memory getBBox] xMin]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block lookahead_region]
+odb::dbBox_create $region [expr {$edge - round($lookahead_region_width * $dbu)}] [$core yMin] \
+    [expr {$edge - round($macro_halo * $dbu)}] [expr {round(($core_margin + $strip) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region lookahead_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string first u_resid_core.u_lookahead. [$inst getName]] == 0} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    error "place: no cell of the lookahead queue"
+}
+puts "place: $members cells of the lookahead queue in lookahead_region"
+
 # first placement, for the chain order
 global_placement -density $place_density -skip_io
 
@@ -68,6 +94,11 @@ global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# revision tie pairs and spare cells, after timing repair, so that neither the chains nor the placer
+# before saw them; no group comes nearer the tie pairs than the spacing of groups
+set revision_spot [revision_place]
+insert_spares clk_core [list $revision_spot]
 detailed_placement
 improve_placement
 optimize_mirroring

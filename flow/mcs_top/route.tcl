@@ -43,9 +43,17 @@ estimate_parasitics -global_routing
 # Fill goes in first, since decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $report_dir/route.drc.rpt -output_maze $report_dir/route.maze.log \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0]
+detailed_route {*}$route_args -output_drc $report_dir/route.drc.rpt -output_maze $report_dir/route.maze.log
+
+# markers left by the router
+# Extraction refuses a layout with shorts, so they are mended here rather than in a later stage.
+set route_markers unchecked
+run_hook post_detailed_route
+if {$route_markers ne "unchecked" && $route_markers > 0} {
+    error "route: $route_markers router markers left after mending"
+}
 check_placement -verbose
 save_stage route
 

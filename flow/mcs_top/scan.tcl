@@ -5,6 +5,8 @@ proc scan_flops_of {clock} {
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [$block findInst [get_full_name $cell]]
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # spare flops stay off the chains
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }

@@ -44,6 +44,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 set command_region_width 24.0
 set command_region_height 8.1
+set lookahead_region_width 30.0
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
@@ -51,9 +52,27 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set trunk_buffer BUFx4f_ASAP7_75t_L
 set trunk_step 15.0
+
+# spare cells: along the strip in proportion to its cells, with two near each of the register block,
+# dispatch, the command registers and the merge, and three at each end of the strip; the rows above
+# the strip are the channel under the partitions
+set spare_groups 24
+set spare_rows_top [expr {$core_margin + $strip}]
+set spare_plan {
+    {near 2 {u_regs.* u_reg_if.*}}
+    {near 2 {u_resid_core.u_dispatch.*} {u_resid_core.u_dispatch.g_part*.u_cmd.*}}
+    {near 2 {u_resid_core.u_dispatch.g_part*.u_cmd.*}}
+    {near 2 {u_merge.*}}
+    {end 3 west}
+    {end 3 east}
+    {rest 10 {}}
+}
 # The flow's hold figures come out a few ps better than flat timing of both levels, and a wider
 # margin costs hold buffers that the cell area cannot spare.
 set hold_margin 8
+# The last repair's slew buffers on the fill write bus to partition 0 took its setup slack from
+# +30.8 to -3.3 ps, and a repair aimed at 0 then stopped at +3.7. Aimed at 20 ps it ends near there.
+set eco_setup_margin 20
 set fill_cells {}
 foreach vt $vts {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

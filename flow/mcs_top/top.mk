@@ -3,7 +3,7 @@ TOP_BUILD ?= build/$(TOP)
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v))
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 TOP_SYNTH_SCRIPT := tools/synth_top.tcl
-TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
+TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_BUDGET := $(TOP_BUILD)/budget
 
@@ -96,7 +96,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
 	@cat $(TOP_BUILD)/reports/cts.summary
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts.odb FORCE
-	$(call inputs_hash,$(TOP_BUILD)/cts.odb $(TOP_PARTITION) $(TOP_COMMON) flow/$(TOP)/route.tcl)
+	$(call inputs_hash,$(TOP_BUILD)/cts.odb $(TOP_PARTITION) $(TOP_COMMON) $(ROUTE_HOOK_FILES) flow/$(TOP)/route.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(call TOP_LAYOUT,route,flow/$(TOP)/route.tcl)
@@ -271,7 +271,9 @@ doc-tables:
 	    scan_top=$(CHECKS_BUILD)/scan_$(TOP)/chains.txt scan_partition=$(CHECKS_BUILD)/scan_$(UNPACK)/chains.txt \
 	    top_lef=$(HANDOFF)/$(TOP)/$(TOP).lef partition_lef=$(HANDOFF)/$(UNPACK)/$(UNPACK).lef \
 	    top_limits=signoff/$(TOP).limits.toml partition_limits=signoff/$(UNPACK).limits.toml pending=tb/pending \
-	    pins_placed=$(HANDOFF)/$(TOP)/$(TOP).pins.placed top_rtl=rtl/top/$(TOP).v
+	    pins_placed=$(HANDOFF)/$(TOP)/$(TOP).pins.placed top_rtl=rtl/top/$(TOP).v \
+	    top_def=$(TOP_BUILD)/final/$(TOP).def partition_def=$(UNPACK_VIEWS)/$(UNPACK).def \
+	    $(foreach vt,R L SL,cell_lef=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 	cp $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst $(DOC_TABLES)/partition_budget.rst
 
 # picture

@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/mcs_unpack/setup.tcl
 source flow/common/clock.tcl
 
@@ -19,6 +20,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 run_hook post_clock_tree
 detailed_placement
+
+# the spare flops are sinks of the tree now, and repair must leave them alone
+spare_mark_flops clk_core
 
 # port budgets follow the built tree, so the constraints are read again
 set clock_tree_built 1

@@ -23,6 +23,13 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_R
 # placement
 set place_density 0.68
 
+# spare cells: ten groups over the decoder, slots, triangle and output logic, six over the rest
+set spare_groups 16
+set spare_plan {
+    {near 10 {u_decode.* u_slots.* u_tri.* u_out.*}}
+    {rest 6 {u_decode.* u_slots.* u_tri.* u_out.*}}
+}
+
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
