@@ -60,3 +60,30 @@ check-held-run-synth:
 
 check-held-run-final:
 	$(HELD_RUN_NETLIST) $(CHECKS_BUILD)/held-run-final $(TOP_BUILD)/final/$(TOP).v $(UNPACK_BUILD)/route.v
+
+# spare groups and revision ties at every stage from placement on, the routed layouts of both levels
+# included, and the same check once on a copy with a spare input left open and once on a copy with a
+# revision tie removed
+SPARE_CHECK_ENV = PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SS=$(TOP_PARTITION_LIB_SS) \
+    PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF)
+SPARE_STAGES_UNPACK ?= place cts route
+SPARE_STAGES_TOP ?= place cts route eco
+
+.PHONY: check-spares check-spare-faults
+checks: check-spares check-spare-faults
+
+check-spares:
+	@failed=0; \
+	for stage in $(SPARE_STAGES_UNPACK); do \
+	    echo "$(UNPACK) $$stage"; \
+	    BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	for stage in $(SPARE_STAGES_TOP); do \
+	    echo "$(TOP) $$stage"; \
+	    $(SPARE_CHECK_ENV) BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+check-spare-faults:
+	$(SPARE_CHECK_ENV) PNR="$(PNR)" scripts/spare_faults.sh $(CHECKS_BUILD)/spare-faults $(UNPACK_BUILD)/route.odb \
+	    $(TOP_BUILD)/eco.odb

@@ -53,7 +53,8 @@ measure() {
         return 1
     fi
     local key
-    for key in core_area_um2 cell_count cell_area_um2 synth_cell_area_um2 macro_area_um2 slvt_count hold_area_um2; do
+    for key in core_area_um2 cell_count cell_area_um2 synth_cell_area_um2 macro_area_um2 slvt_count hold_area_um2 \
+        spare_count spare_area_um2 spare_groups; do
         if ! grep -Eq "^figure $key [0-9]+(\.[0-9]+)?$" "$out"; then
             judge 0 "$name: no figure $key in $out"
             return 1
@@ -90,10 +91,14 @@ if [ $floorplan = 1 ]; then
         "$(figure floorplan block) starting utilization ${utilization}% ($used of $(figure floorplan core_area_um2) um2), target ${utilization_target}+-${utilization_tolerance}"
 fi
 
-# hold buffers and SLVT share, each level
+# spares apart, then hold buffers and SLVT share over the functional cells of each level
 for level in partition top; do
     [ ${!level} = 1 ] || continue
     block=$(figure $level block)
+    all_cells=$(awk -v a="$(figure $level cell_area_um2)" -v b="$(figure $level spare_area_um2)" 'BEGIN { printf "%.3f", a + b }')
+    echo "$block spares $(figure $level spare_count) cells in $(figure $level spare_groups) groups," \
+        "$(figure $level spare_area_um2) um2, $(percent "$(figure $level spare_area_um2)" "$all_cells")% of cell area" \
+        "($(figure $level spare_area_um2) of $all_cells um2)"
     hold=$(percent "$(figure $level hold_area_um2)" "$(figure $level cell_area_um2)")
     judge "$(below "$hold" $hold_max_pct)" \
         "$block hold buffers ${hold}% of cell area ($(figure $level hold_count) cells named ${hold_prefix}N, $(figure $level hold_area_um2) of $(figure $level cell_area_um2) um2), limit below ${hold_max_pct}%"
@@ -114,6 +119,13 @@ if [ $partition = 1 ] && [ $top = 1 ]; then
         slvt=$(percent "$slvt_cells" "$cells")
         judge "$(within "$slvt" 0 $slvt_max_pct)" \
             "both levels SLVT ${slvt}% of cells ($slvt_cells of $cells, $copies copies of $block), limit ${slvt_max_pct}%"
+        spares=$(awk -v t="$(figure top spare_count)" -v p="$(figure partition spare_count)" -v n="$copies" 'BEGIN { print t + n * p }')
+        spare_area=$(awk -v t="$(figure top spare_area_um2)" -v p="$(figure partition spare_area_um2)" -v n="$copies" \
+            'BEGIN { printf "%.3f", t + n * p }')
+        all_area=$(awk -v t="$(figure top cell_area_um2)" -v p="$(figure partition cell_area_um2)" -v n="$copies" -v s="$spare_area" \
+            'BEGIN { printf "%.3f", t + n * p + s }')
+        echo "both levels spares $spares cells, $spare_area um2, $(percent "$spare_area" "$all_area")% of cell area" \
+            "($spare_area of $all_area um2, $copies copies of $block)"
     fi
 fi
 

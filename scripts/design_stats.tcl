@@ -41,6 +41,10 @@ set hold_count 0
 set hold_area 0.0
 set hold_masters {}
 set macro_masters {}
+set spare_count 0
+set spare_area 0.0
+set spare_groups {}
+set spare_masters {}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,6 +57,15 @@ foreach inst [$block getInsts] {
     }
     if {[is_physical $master]} {
         set physical_area [expr {$physical_area + [area $master]}]
+        continue
+    }
+
+    # spare cells are counted apart, every other figure is over the functional cells
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + [area $master]}]
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} { dict incr spare_groups $group }
+        dict incr spare_masters $name
         continue
     }
     incr cell_count
@@ -102,3 +115,7 @@ puts [format "figure slvt_area_um2 %.3f" $slvt_area]
 puts [format "figure hold_count %d" $hold_count]
 puts [format "figure hold_area_um2 %.3f" $hold_area]
 puts [format "figure hold_masters %s" [join [lmap {master count} $hold_masters { list "$master:$count" }] ,]]
+puts [format "figure spare_count %d" $spare_count]
+puts [format "figure spare_area_um2 %.3f" $spare_area]
+puts [format "figure spare_groups %d" [dict size $spare_groups]]
+puts [format "figure spare_masters %s" [join [lmap {master count} $spare_masters { list "$master:$count" }] ,]]

@@ -224,6 +224,10 @@ proc is_child {master} { expr {[lsearch -exact $::modules $master] >= 0} }
 
 proc is_scan_flop {master} { expr {![is_child $master] && [info exists ::pin_dir($master,SI)]} }
 
+# spare flops stay off the chains with their scan input tied low
+proc is_spare_flop {name} { regexp {^spare_\d+_flop_\d+$} $name }
+set spare_reason "spare flop, left off the chains for a later change in metal"
+
 # Stages of the chain that a net reaches through buffers and inverters: a scan flop's SI, the scan
 # input of a netlist module that leads on into a chain, or a scan output port. Each comes with the
 # inversion on the way.
@@ -300,6 +304,7 @@ proc trace {module net} {
             }
             flop {
                 lassign $stage - name flip
+                if {[is_spare_flop $name]} { fail "$module: spare flop $name is on a chain" }
                 if {[info exists on_chain($module,$name)]} { fail "$module: $name is reached twice" }
                 set on_chain($module,$name) 1
                 set master $master_of($module,$name)
@@ -345,7 +350,21 @@ proc child_chain {module port} {
     return $child_chains($module,$port)
 }
 
-# scan flops of a module with its children, for the count against the chains
+# scan flops of a module with its children that no chain reached, by their paths from the top
+proc off_chain {module prefix} {
+    global instances master_of on_chain
+    set found {}
+    foreach name $instances($module) {
+        set master $master_of($module,$name)
+        if {[is_child $master]} {
+            lappend found {*}[off_chain $master "$prefix$name/"]
+        } elseif {[is_scan_flop $master] && ![info exists on_chain($module,$name)]} {
+            lappend found [list $name "$prefix$name"]
+        }
+    }
+    return $found
+}
+
 proc scan_flops {module} {
     global instances master_of
     set count 0
@@ -382,9 +401,27 @@ foreach chain $chains {
     incr total $length
 }
 set flops [scan_flops $top]
-puts $channel "scan_flops $flops on_chains $total"
+set spares {}
+set missing {}
+foreach flop [off_chain $top ""] {
+    lassign $flop name path
+    if {[is_spare_flop $name]} {
+        lappend spares $path
+        puts $channel "unstitched $path reason $spare_reason"
+    } else {
+        lappend missing $path
+        puts $channel "unstitched $path reason none"
+    }
+}
+puts $channel "scan_flops $flops on_chains $total spare_flops [llength $spares]"
 close $channel
-if {$flops != $total} { fail "$flops scan flops, but $total on chains" }
+
+# every functional flop must be on a chain
+if {[llength $missing]} {
+    foreach path [lrange $missing 0 9] { puts "unstitched functional flop $path" }
+    fail "[llength $missing] of $flops scan flops are functional and on no chain"
+}
+if {$flops != $total + [llength $spares]} { fail "$flops scan flops, but $total on chains and [llength $spares] spare" }
 
 # testbench: every clock at 10 ns, shift mode, resets off, other inputs unknown
 set shift_cycles [expr {[tcl::mathfunc::max {*}[lmap chain $chains { lindex $chain 3 }]] + 100}]
@@ -465,4 +502,12 @@ foreach chain $chains {
     lassign $chain index in out length invert - - clock
     puts [format "chain %2d %s to %s: %d flops on %s, %s" $index $in $out $length $clock [expr {$invert ? "inverting" : "same polarity"}]]
 }
-puts "$flops scan flops, all on chains"
+set spares_by_instance {}
+foreach path $spares {
+    set instance [expr {[string first / $path] < 0 ? $top : [regsub {/[^/]+$} $path {}]}]
+    dict lappend spares_by_instance $instance [regsub {.*/} $path {}]
+}
+dict for {instance names} $spares_by_instance {
+    puts "$instance: [llength $names] spare flops unstitched ([lindex $names 0] to [lindex $names end]), $spare_reason"
+}
+puts "$flops scan flops: $total on chains, [llength $spares] spare flops unstitched"
