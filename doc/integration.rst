@@ -239,6 +239,28 @@ and 5% on-chip variation, the top with the partitions by their timing views.
 
 .. include:: generated/timing.rst
 
+Spare cells and revision ties
+=============================
+
+Both levels hold groups of spare cells for a later change in metal only, and
+the revision byte of ``ID`` comes from tie cells that such a change can
+rewire. The Cheboygan-MCS specification, section "Spare cells and revision
+ties", says how a change uses them. The tables below are written from the
+routed layouts of |run| by ``make doc-tables``. A group's cells are named
+``spare_NN_`` with the suffixes of the first table. Every input is on the
+group's tie net ``spare_NN_lo`` except the flops' ``CLK``, which is on a leaf
+of the ``clk_core`` tree, and every output is open. The spare flops are on no
+scan chain. A partition's groups are given in its own coordinates, and the
+last table gives each copy's origin in the top.
+
+.. include:: generated/spares.rst
+
+``ID`` reads revision |revision| in bits [7:0]. Each bit's output net is on one
+cell of its pair, and the tie-high cell stands west of its tie-low cell and
+abuts it.
+
+.. include:: generated/revision.rst
+
 Estimates
 =========
 
