@@ -27,8 +27,16 @@ the absence of a wait cycle among head, registers, order queue, credits and
 merge, the hit latency, the count bound and both back-up depths to hold. Rows
 V1 to V3 are survivors of the sign-off mutant check on the release 1.2 RTL
 whose logs equaled the design's in every run, each worked through the RTL to
-the state in which it changes an output, where one exists. Each fix is part of
-the Cheboygan-MCS specification.
+the state in which it changes an output, where one exists. Rows R22 to R25
+come from a review of the release 1.3 change (spare cells and a
+metal-programmable revision) in one reading, given the requirements, the plan
+and the released specification, RTL, flow scripts and checks. It found the die
+goals, the cell limits, the hold-buffer share, coverage, the clock means and
+latency equality across instances, power, IR drop and the strip's routing to
+hold. It left open whether the equivalence tool accepts spare flops that
+nothing reads, and the specification requires any setting for them to be
+written with its reason and the proof to cover the netlist that holds them.
+Each fix is part of the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
 residency, fetch, boundary, registers, resets, reset_phase, record, the
@@ -38,7 +46,8 @@ their phases, the model
 runs (``make model-NAME``), the flow targets (``make unpack``, ``make top``,
 ``make top-flat``, ``make top-clock-report``, ``make top-power``) and the
 project's checks (``make check-four-state``, ``make check-scan-shift``,
-``make check-design-stats``). The status says whether these pass on the
+``make check-design-stats``, ``make check-spares``, ``make
+check-spare-faults``). The status says whether these pass on the
 frozen RTL or what is still open, and name the run of `runs/` that gives
 each figure. Run R27 is the release run of release 1.0, ``make signoff
 handoff`` with ``--release`` from a fresh clone of commit 2b41466. The status
@@ -56,6 +65,9 @@ mutant survivors and the same results of the project's own checks. The
 status of rows R18, F7 and V1 to V6 is that of the testbench of release
 1.2.1 on the unchanged release 1.2 RTL, given in the run record "Release
 1.2.1".
+The status of rows R22, R23 and R25 is that of record run R41 of release 1.3
+(run record "Release 1.3"), and that of row R24 is CI's on the commit that
+adds the revision wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +781,69 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
        verification section.
      - The argument. No input reaches the mutant.
      - Survives. Its logs equal the design's in all twelve runs.
+   * - R22
+     - The 32 spare flops of each partition and the 48 of the top are
+       created between global placement and the clock tree and marked
+       don't-touch at once, so that no step removes them. The tree builder
+       must move each one's clock pin onto a leaf net, and a don't-touch flop
+       stops it.
+     - High
+     - Spare flops stay unmarked until the tree has connected them as
+       ordinary sinks, and are marked after the tree and before the repair
+       that follows it. Spare gates and tie cells are marked when they are
+       created. The clock stage fails on a spare flop still on the clock
+       port's net.
+     - The clock stage of both levels with spares (``make unpack``, ``make
+       top``), ``make check-spares`` on the routed layouts
+     - Closed. In R41 the clock stage put all 32 and 48 spare flops
+       on leaves of the tree at both levels, and ``make check-spares``
+       passed on every stage.
+   * - R23
+     - Revision 0x01 has seven tie-low cells driving bits 7 to 1, each beside
+       an unused tie-high. Repair runs after placement, after the tree and
+       before routing, and by default merges tie cells that stand close, so
+       the seven tie-low outputs collapse onto one net and the unused
+       partners can be swept. Stepping the revision to 0x02 then needs a new
+       cell in the base layers. A check that counted only the spare groups
+       would pass the loss.
+     - High
+     - The top's floorplan marks the sixteen tie cells and their eight output
+       nets don't-touch. The floorplan and scan check requires eight abutting
+       pairs, with each output net on exactly one cell of its pair.
+     - ``make check-spares`` on the routed top of record run R41, ``make
+       check-spare-faults`` (a layout with a revision tie missing)
+     - Closed. ``make check-spares`` read eight abutting pairs giving
+       0x01 on R41's routed top, and ``make check-spare-faults`` failed the
+       copy with ``u_rev.g_bit[3].u_tie_lo`` removed.
+   * - R24
+     - The revision wrapper instantiates the kit's tie-high and tie-low cells
+       in the RTL. The project's own builds (the bench, the planted
+       mutations, the held-run builds) read only the RTL folders and the
+       clock gate's model, so elaborating the top fails, and CI fails on the
+       first landing.
+     - Medium
+     - Models of the two tie cells join the clock gate's model in those
+       builds. The bench's build changes, and its checks do not.
+     - CI on the commit that adds the wrapper (b0b55c8)
+     - Closed. CI on b0b55c8 in a fresh clone with an empty home
+       folder passed 14 of 14 steps. The bench built with the clock gate's
+       model alone stops at ``mcs_rev_tie`` (no module named
+       ``TIEHIx1_ASAP7_75t_R``).
+   * - R25
+     - Scan stitching runs right after the first global placement and takes
+       every scan flop of the block. Spares inserted there would join the
+       chains (8 more on each partition chain, 12 on top chains 16 to 19),
+       with each spare's scan input rewired from its tie. Inserted after
+       stitching but before the incremental timing-driven placement, the
+       tie-only cells would be moved apart.
+     - Medium
+     - Spares are inserted after timing repair and before detailed
+       placement, and the stitching procedures skip them by name.
+     - The scan chain lengths of record run R41 against release 1.2.1's,
+       ``make check-scan-shift`` at both levels
+     - Closed. R41's chains hold 962 flops on each partition chain,
+       as in release 1.2.1, and ``make check-scan-shift`` passed at both
+       levels with the spare flops listed as unstitched.
 
 Model checking
 ==============

@@ -1219,6 +1219,201 @@ after the first global placement, and no chain crosses clock domains.
 formed four chains of 820 (``make unpack``). The top's chains are stitched the
 same way and balanced within one flop.
 
+The spare flops of `Spare cells and revision ties`_ are scan flops, but they
+are left off the chains, so the chain lengths do not change.
+
+Spare cells and revision ties
+=============================
+
+Both levels hold groups of spare cells, so that a fault found after a release
+can be fixed by a change in the metal layers without a new placement. The
+revision byte of ``ID`` comes from tie cells that the same kind of change can
+rewire, so every such change can also step the revision.
+
+Spare groups
+------------
+
+A group holds thirteen spare cells and the tie-low cell that ties their
+inputs. Instances are named ``spare_NN_SUFFIX``, where NN is the group's number
+from 00, and the tie cell's output net is ``spare_NN_lo``.
+
+==========================  =========================  ==================
+Suffix                      Cell                       Width (um)
+==========================  =========================  ==================
+``nand2_0``, ``nand2_1``    ``NAND2x1_ASAP7_75t_R``    2 × 0.324
+``nor2_0``, ``nor2_1``      ``NOR2x1_ASAP7_75t_R``     2 × 0.324
+``inv_0``, ``inv_1``        ``INVx1_ASAP7_75t_R``      2 × 0.162
+``aoi22``                   ``AOI22x1_ASAP7_75t_R``    0.540
+``oai22``                   ``OAI22x1_ASAP7_75t_R``    0.540
+``xor2``                    ``XOR2x1_ASAP7_75t_R``     0.648
+``mux2``                    ``AO22x1_ASAP7_75t_R``     0.486
+``buf``                     ``BUFx4_ASAP7_75t_R``      0.378
+``flop_0``, ``flop_1``      ``SDFHx1_ASAP7_75t_R``     2 × 1.350
+``tie``                     ``TIELOx1_ASAP7_75t_R``    0.162
+Group of 14 cells                                      7.074
+==========================  =========================  ==================
+
+The cells are one row (0.27 um) high, so a group takes 7.074 × 0.27 =
+1.910 um².
+
+The kit has no 2-input multiplexer. ``mux2`` is an AND-OR of two pairs, which
+becomes one with one of the group's inverters on the select. The flops are of
+the kind that the functional flops use. They give ``QN`` only and have no
+reset, so a change that needs ``Q`` or a reset value also takes an inverter or
+a gate of the same group.
+
+Every input of every spare cell is on its group's ``spare_NN_lo``, except the
+flops' ``CLK``, which is a sink of the ``clk_core`` tree like any functional
+flop. Every output is left open. No spare flop is on ``clk_reg``.
+
+==============  ======  =======================  ===============================  ==================================
+Level           Groups  Cells                    Area (um²)                       Share of the level's cell area
+==============  ======  =======================  ===============================  ==================================
+``mcs_unpack``  16      16 × 14 = 224            16 × 1.910 = 30.56               1.1% (30.56 of 2,836.3)
+``mcs_top``     24      24 × 14 = 336            24 × 1.910 = 45.84               0.9% (45.84 of 5,235.2)
+Both levels     88      4 × 224 + 336 = 1,232    4 × 30.56 + 45.84 = 168.08       1.0% (168.08 of 16,580.3)
+==============  ======  =======================  ===============================  ==================================
+
+The share is the spare area over the level's whole standard-cell area,
+functional and spare, on its routed layout, as ``make check-design-stats``
+reports it. Spares are added after the floorplan, so the synthesized cell
+count, the starting utilization and the die goals of `Floorplan`_ do not count
+them, and the hold-buffer share is taken over the functional cells. The stage
+summaries give them apart (``spare_cells`` and ``spare_area``).
+
+Where the groups stand
+----------------------
+
+A group may stand only in standard-cell rows outside every macro keep-out and
+every channel. A keep-out is a macro's box grown by its 2 um halo. A channel is
+a gap of less than 12 um between two keep-outs that face each other. At the
+top, every row above the strip is also a channel, since it lies in the 12 um
+channel under the partitions. These rows start 46.08 um above the die's south
+edge (the 1.08 um core margin and the 45 um strip).
+
+In the partition the keep-outs of the two staging pairs stand 0.36 um apart,
+and those of ``u_vtx0`` and ``u_vtx2`` end 1.04 um below those of the staging
+macros above them, so both gaps are channels. The logic columns inside
+each staging pair (23.0 and 17.6 um between keep-outs) and the columns between
+the vertex macros (14.7 and 14.6 um) are rows, and groups may stand there.
+
+The placement script finds each region from the placed instances of the named
+modules, with no coordinate typed in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Level
+     - Groups
+     - Region
+   * - ``mcs_unpack``
+     - 10
+     - Over the decoder, slots, triangle assembly and output (``u_decode``,
+       ``u_slots``, ``u_tri``, ``u_out``), in proportion to their cells
+   * - ``mcs_unpack``
+     - 6
+     - Over the rest of the rows, in proportion to their cells
+   * - ``mcs_top``
+     - 2 each
+     - Near the register block (``u_regs``, ``u_reg_if``), the dispatch
+       without its command registers, the command registers
+       (``u_resid_core.u_dispatch.g_part*.u_cmd``) and the merge
+       (``u_merge``)
+   * - ``mcs_top``
+     - 3 each
+     - At the strip's west and east ends, each end being a sixteenth of the
+       core's width (35.85 um)
+   * - ``mcs_top``
+     - 10
+     - Over the rest of the strip, in proportion to its cells
+
+Over a set of cells, the script cuts the cells into columns of equal number
+from west to east and each column into slices from south to north, one for
+each group, and aims each group at the median of its slice. At an end the
+aims stand at equal steps across it. Each group goes to the free spot nearest
+its aim, on a grid of ten sites by two rows, at least 10 um from
+every other group and from the revision ties, with a row and two sites of room
+to every keep-out, channel and fixed cell. Its cells are set in four rows of a
+box of about 1.9 by 1.1 um, on sites and in the rows' orientation, and locked
+there, so that no later legalization moves them. Left unlocked, a spare flop
+was moved three rows by detailed placement into the channel above the strip.
+
+Spares are inserted after timing repair and before detailed placement. The
+chains are stitched after the first global placement and the incremental
+timing-driven placement follows, so neither sees the spares, and the
+stitching procedures also skip every instance whose name starts with
+``spare_`` (review row R25). Spare gates, tie cells and tie nets are marked
+don't-touch when they are created. Spare flops stay unmarked until the clock
+tree has connected them as ordinary sinks, because the tree builder must move
+their clock pins onto leaf nets, and are marked after the tree and before the
+repair that follows it (review row R22). The clock stage fails if a spare flop
+is still on the clock port's net at that point.
+
+The spare flops are left off the scan chains, with ``SI`` and ``SE`` tied low,
+so the chains keep the lengths of release 1.2.1. The scan script lists them as
+unstitched with this reason, and still fails on any functional flop left off a
+chain.
+
+Revision ties
+-------------
+
+Bits [7:0] of ``ID`` come from ``mcs_rev_tie`` (instance ``u_rev`` of
+``mcs_top``). Each bit has a tie-high cell ``u_rev.g_bit[N].u_tie_hi``
+(``TIEHIx1_ASAP7_75t_R``, output ``H``) and a tie-low cell
+``u_rev.g_bit[N].u_tie_lo`` (``TIELOx1_ASAP7_75t_R``, output ``L``), and its
+output net is on the cell that gives the bit's value. Release 1.3 reads 0x01,
+so bit 0 is on its tie-high and bits 1 to 7 on their tie-lows. Synthesis keeps
+the wrapper and all sixteen cells, which take 16 × 0.162 × 0.27 = 0.70 um²
+and are functional cells of the top's netlist
+(23,607 cells, against 23,483 in release 1.2).
+
+The top's floorplan marks the sixteen cells and their eight output nets
+don't-touch, because repair merges tie cells that stand close and sweeps
+unloaded ones, which would collapse the pairs (review row R23). The placement
+stage, after timing repair, sets the pairs in eight rows one above the other,
+each tie-high west of its tie-low and abutting it, on the free sites nearest
+the median of their loads in the register block, and locks them there.
+
+The project's simulator builds (the bench, the planted mutations, the monitor,
+held-run and netlist builds) read models of the two tie cells beside the clock
+gate's model (review row R24).
+
+A change in metal
+-----------------
+
+A change in metal keeps the base layers, which are every layer of the cells up
+to and including their own M1 shapes, and every cell where it stands. It may
+change routed wires and vias from M1 up, on M1 to M6 in the partition and M1 to
+M7 in the top. M8 and M9 carry the power grid and do not change. The cells'
+pins are on M1, and the router reaches them from M2 through V1.
+
+To use a spare cell, the change takes it from the nearest group that holds
+one, moves the chosen inputs from ``spare_NN_lo`` to the new nets, and routes
+the touched nets again. The group's other inputs stay tied. A spare flop is
+already a sink of the ``clk_core`` tree, so using one changes no clock wire or
+buffer, and its clock arrives within the skew of every other flop. A flop that
+a change uses is not scanned, unless the same change also wires its ``SI`` and
+``SE`` into a chain, which lengthens that chain by one.
+
+To step the revision, the change moves a bit's output net to the other cell of
+its pair, with a V1 onto that cell's M1 pin and the wire on M2 or above. The
+two cells abut, so the new wire is short.
+
+A change is a script on the released database, as every ECO is, and is signed
+off with the level's configuration and the same limits.
+
+The floorplan and scan check counts each level's groups and checks that every
+spare input is on its group's tie net, that every spare output is open and that
+every group lies outside the keep-outs and channels. At the top it requires
+eight abutting revision tie pairs, with each output net on exactly one cell of
+its pair. ``make check-spares`` runs it at both levels on every stage from
+placement on, the routed layouts included, and ``make check-spare-faults``
+shows it failing on a layout with a spare
+input left open and on one with a revision tie missing. Equivalence proves the
+final netlist, spares included, equal to the RTL. The spares drive nothing, so
+no compared point depends on them.
+
 Verification and sign-off
 =========================
 
@@ -1362,16 +1557,16 @@ U + 1 to S − 2. A command for which this range is not empty counts as a
 held command checked. A held command that no later reference overtakes to
 another partition is checked in its arrival cycle only.
 
-The sign-off's bench may not reach inside the design, so the partition pins
-come from a module that ``make bench-held-run`` and ``make check-top-mutants``
-bind into every instance of ``mcs_unpack``. It is bound by module name, so
-it also binds in the netlists, whose instance names differ from the RTL's:
-``make check-held-run-netlists`` runs it on the synthesized and the routed
-netlists of both levels, each run from two random starts and from all ones. ``make
-bench-held-run`` runs all twelve runs with the check and fails on a run that
-does not report it, as the netlist target does. The sign-off's own runs print that the check
-did not run, and there the residency phase below checks its case at the top's
-ports. On the release 1.2 RTL every run passes with these counts:
+The sign-off's design check fails a bench that binds into the design or
+names a path inside it, which is that command's rule for every bench. The
+partition pins therefore come from a module that the project's own builds bind
+into every instance of ``mcs_unpack``. It is bound by module name, so it also
+binds in the netlists, whose instance names differ from the RTL's. Each target
+that binds it fails on a run that does not report the check, and
+`Where each check runs`_ lists those targets. The sign-off's own runs print
+that the check did not run, and there the residency phase below checks its
+case at the top's ports. On the release 1.2 RTL every run passes with these
+counts:
 
 .. list-table::
    :header-rows: 1
@@ -1776,6 +1971,63 @@ At sign-off the setup slack at SS is +43.1 ps in the partition and +44.1 ps in
 the top, and the hold slack +8.0 ps and +7.5 ps. Flat timing across both levels
 gives +31.7 ps of setup at SS and +7.4 ps of hold at FF.
 
+Where each check runs
+---------------------
+
+CI is ``make ci``, sign-off is the sign-off command in ``make signoff``, and
+the own checks are ``make checks``, which ``make signoff`` runs on the same
+layouts. Checks that read the partition pins or signals inside the design run
+only in the project's own builds, by the sign-off's rule given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - On the RTL
+     - On netlists and layouts
+   * - The twelve testbench runs
+     - The sign-off's bench (CI, sign-off) and ``make bench``
+     - The sign-off's simulations of the synthesized and routed netlists of
+       both levels, from arbitrary and all-ones starts (sign-off)
+   * - Mutant draws
+     - The sign-off's mutant builds (CI, sign-off), and
+       ``make check-survivor-logs`` on their survivors after a sign-off run
+     - None
+   * - Planted mutations
+     - ``make check-top-mutants`` (CI, own checks)
+     - None
+   * - Held-run check
+     - ``make bench-held-run`` and ``make check-top-mutants`` (CI, own
+       checks)
+     - ``make check-held-run-netlists``, each run from two random starts and
+       from all ones (own checks)
+   * - Case of the residency phase of a decode in partition 1 during the
+       next fill
+     - ``make bench-boundary-started`` (CI, own checks)
+     - None
+   * - Workload at seeds 1 to 24
+     - ``make bench-seeds`` (CI)
+     - None
+   * - Directed run head_blocking
+     - ``make bench-head-blocking`` (outside CI)
+     - None
+   * - Four-state simulation
+     - ``make check-four-state`` (own checks)
+     - None
+   * - Scan shift through every chain
+     - None
+     - ``make check-scan-shift`` on the routed netlists (own checks)
+   * - Floorplan and scan, with the spares and revision ties
+     - None
+     - ``make unpack-check`` on the placed partition (CI), ``make
+       check-spares`` on every stage of both levels from placement on and
+       ``make check-spare-faults`` (own checks)
+   * - Equivalence
+     - None
+     - ``make unpack-equiv`` on the placed partition (CI), the sign-off's
+       proof of the final netlists (sign-off)
+
 Measured cell counts
 ====================
 
@@ -1885,3 +2137,10 @@ head for a busy partition holds up dispatch to every other partition. The
 directed run of that case and the cause of its remaining loss are given in
 `Dispatch, decode and merge`_, and the top's cell count in `Measured cell
 counts`_.
+
+Release 1.3 takes the revision byte of ``ID`` out of the register block's read
+logic, where it was a constant, into the tie cells of ``mcs_rev_tie``, as
+given in `Revision ties`_. ``ID`` still reads 0x4D435301, and the ports and
+every cycle are unchanged. The reason is that a constant folded into logic
+cannot be stepped by a change in metal. The change was reviewed with the
+release's spare cells (review rows R22 to R25).

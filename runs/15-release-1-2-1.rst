@@ -172,7 +172,8 @@ In the same run::
 ``make bench-held-run`` passed all twelve runs (the boundary line above is
 one of them), with the held-command counts given in the specification.
 ``make doc-tables`` wrote the integration notes' tables from R39, and ``make
-pictures`` redrew the routed pictures byte for byte.
+pictures`` redrew the routed pictures byte for byte as they were drawn from
+R37's layouts, which R38's layouts had also given.
 
 R39's layouts equal release 1.2's (R38, a fresh clone of f2f3212 built the
 same way), file for file: ``scripts/compare_layouts.py`` compared both
@@ -181,12 +182,14 @@ partition's three SPEF files and Liberty views, and the top's SPEF, and found
 17 of 17 equal. The GDS files are compared with the dates of their library and
 structure records masked, since a stream-out writes the time there (1,320
 bytes of the top's GDS differ raw). The script reported DIFFER on a copy with
-one bit of the partition's GDS inverted.
+one bit of the partition's GDS inverted. Every figure of R39 except the top's
+mutant score is therefore also R38's.
 
 Other runs on ab1b33e's testbench: ``make bench-seeds`` gives 100 at seeds 1
 to 24, the residency and record runs pass at seeds 1 to 24, ``make bench``
 gives ``hit_latency_cycles`` 14, and ``make bench-head-blocking`` gives 96 at
-seeds 1 to 7 and 94 at seed 8, as in release 1.2.
+seeds 1 to 7 and 94 at seed 8, as in release 1.2. The tile list backs up at
+exactly its checked depths of 137 and 140.
 
 After the release
 =================
@@ -249,6 +252,22 @@ from 06:49 to 07:00 UTC, beside the held-run check on four cores; at 493d4fd
 in 666 s; and at 223c310, the last change to a script, in 689 s (11 min 29 s)
 from 07:18 to 07:30 UTC, with nothing beside it.
 
+Known weaknesses
+================
+
+No check fails on these, so they stand on no pending row.
+
+- The partition's hold slack at FF is +8.0 ps.
+- The race of a release with its entry's header write (model counterexample
+  release_passes_header) is reached by a boundary phase, but taking out the
+  rule that orders them changes nothing at the ports.
+- The top's SPEF is one extraction for all corners, since the kit has one RC
+  set.
+- The top grew by 1,899 cells at synthesis for release 1.2, against about
+  1,500 estimated.
+- The top's hold buffers take 6.7% of its cell area (5.9% in release 1.1), and
+  the ECO stage adds 876 of them on extracted wires.
+
 Not done
 ========
 
@@ -266,5 +285,6 @@ Not done
 - The depth phase behind a filled head without a credit takes exactly its
   bound of 140, as the other depth phases do, and covers partition 0 only.
 - The bench's model frees a set's slot later than the design, so another
-  phase with set conflicts can still lose track of partitions.
+  phase with set conflicts can still lose track of partitions. The phase of a
+  decode in partition 1 avoids it by giving each cluster its own set.
 - ``make model`` was not run again, since the models are unchanged.

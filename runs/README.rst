@@ -641,8 +641,8 @@ Open items
 Release 1.2.1 is signed off in the release run R39 from a fresh clone of
 ab1b33e, with release 1.2's design and layouts on a stronger testbench.
 Release 1.2 is signed off in R38 from f2f3212, release 1.1 in R32 from
-d8876fd, and release 1.0 in R27 from 2b41466. The pending list
-(``tb/pending``) holds four of the project's own items:
+d8876fd, and release 1.0 in R27 from 2b41466. R39's pending list
+(``tb/pending``) held four of the project's own items:
 ``dispatch-head-blocking`` (the directed run gives 96 and 94, the loss lying in
 partition 0's decoder), ``survivor-logs`` (three survivors of the top's draw
 move port transfers in cycles that the specification leaves free), and two
@@ -653,3 +653,9 @@ After the release, the held-run check also runs on the synthesized and routed
 netlists (``make check-held-run-netlists``, on R40's layouts), and both
 ``tool:`` rows were tried again with the sign-off command's version 1.6d,
 whose design check still fails a bench that binds into the design.
+
+The list now holds three rows, all the project's own. ``held-run-check`` is
+dropped, since the check runs on the RTL and on both netlists of both levels
+in the project's own targets, and ``held-filled-head`` names what is still
+unmet, a case that ``make bench-boundary-started`` checks on the RTL only.
+The run record "Release 1.3" gives the reasons.
