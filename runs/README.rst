@@ -634,6 +634,19 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,772.4 / 5,526.1
      - flow
      - Layouts for the held-run check on netlists. ``make all`` stopped at the top's drop analysis, which reads the partition's sign-off report that no rule made; with that rule in the working tree (landed in the next commit) it ran the partition's sign-off, SIGNOFF PASS with R39's figures, and the drop analysis. ``make check-held-run-netlists`` passed 24 of 24 runs at both stages (bc97cc0), and 36 of 36 with the start from all ones (c5c88b0), the scan-shift check both levels, and ``make pictures`` redrew R39's routed pictures byte for byte. See "Release 1.2.1", section After the release.
+   * - R41
+     - 24 Dec 10:44 to 11:29
+     - 750ae14
+     - both
+     - ``make signoff handoff`` with ``--record`` from a fresh clone
+     - +43.1 / +31.8
+     - —
+     - +7.2 / +8.8
+     - — / 97
+     - PASS / PASS
+     - 2,836.3 / 5,235.2
+     - sign-off
+     - Record run of release 1.3, with 16 and 24 spare groups and the revision tie pairs. SIGNOFF PASS for both levels (27 and 28 checks; the record written to ``runs/signoff.csv``); the own checks, the spare checks and their bad layouts, and the hand-off (32 views) passed in the same run; ``make pictures`` drew the committed routed and spare pictures from it. See "Release 1.3".
 
 Open items
 ==========

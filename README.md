@@ -12,7 +12,7 @@ macros), 31 macros in all, with 64 outstanding fetch tags.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-The routed top of release 1.2.1 (run R39, `make pictures`). The strip under
+The routed top with spare cells (record run R41 of release 1.3, `make pictures`); `doc/images/mcs_top_spares.png` and `doc/images/mcs_unpack_spares.png` show the spare groups. The strip under
 the partitions, with the four command register regions under their command
 pins, is `doc/images/mcs_top_strip.png`.
 
@@ -56,8 +56,9 @@ SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both levels, the project's own
 checks passed on the same layouts, and `make handoff` wrote all 32 views.
 Earlier releases are 1.2 (f2f3212, run R38), 1.1 (d8876fd, R32) and 1.0
 (2b41466, R27). Release 1.3, which adds spare cells to both levels and a
-revision byte that can be stepped in metal, is being built on the main branch
-and is not yet signed off.
+revision byte that can be stepped in metal, passed its record run R41
+(750ae14, SIGNOFF PASS for both levels with `--record`); its `--release` run
+is R42, from the commit that holds R41's record.
 
 The open items are the project's own rows in `tb/pending`, and no sign-off item is open:
 
