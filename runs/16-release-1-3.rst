@@ -71,7 +71,19 @@ Top setup / hold             +54.0 / +10.5 ps    +31.8 / +8.8 ps
 Top power                    248.0 mW            248.3 mW
 Spare cells (partition/top)  0 / 0               224 / 336
 Spare share of cell area     0                   1.1% / 0.9%
+Flat setup SS / hold FF      +31.7 / +9.3 ps     +32.1 / +7.2 ps
+Flat cross-level hold FF     +20.6 ps            +21.4 ps
+Clock skew across levels     27.4 ps             35.5 ps
+Longest insertion delay      372.0 ps            355.5 ps
+Partition copies within      10.0 ps             11.8 ps
+Cross-level hold (clock)     +25.7 ps            +25.3 ps
 ===========================  ==================  ==================
+
+The flat figures are the project's ``make top-flat`` and the clock figures its
+``make top-clock-report``, both run in R41 on its layouts. Every figure
+stays within its limit (skew 100 ps, insertion 595 ps, copies 20 ps, hold 0).
+Skew and the copies' spread grew by 8 and 2 ps with the partition's tree,
+which took the 32 spare flops as sinks (206 clock buffers against 195).
 
 Causes:
 
