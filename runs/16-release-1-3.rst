@@ -115,3 +115,17 @@ Flow changes found while laying out:
   moved three rows into the channel by detailed placement
   (``make check-spares`` failed on it). Groups are now set on sites with a row
   and two sites of room and locked there.
+
+Release run R42
+===============
+
+R42 is ``make signoff handoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh
+clone of 6a97291 (24 Dec 14:39 to 15:25, 45 min), the commit that holds R41's record, with an empty build
+folder. Both levels gave SIGNOFF PASS with the release bars (29 and 30
+checks, the lock compared and every recorded figure within its band). Its
+sign-off figures equal R41's, so the table above holds for the release. The
+project's own checks ran on the same layouts in the same run, and
+``make handoff`` wrote 32 views, all matching. ``scripts/compare_layouts.py``
+found R42's layouts equal to R41's (17 of 17 files), so the committed pictures
+from R41 show the release. The
+integration notes' generated tables come from R42 (``make doc-tables``).

@@ -647,6 +647,19 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,836.3 / 5,235.2
      - sign-off
      - Record run of release 1.3, with 16 and 24 spare groups and the revision tie pairs. SIGNOFF PASS for both levels (27 and 28 checks; the record written to ``runs/signoff.csv``); the own checks, the spare checks and their bad layouts, and the hand-off (32 views) passed in the same run; ``make pictures`` drew the committed routed and spare pictures from it. See "Release 1.3".
+   * - R42
+     - 24 Dec 14:39 to 15:25
+     - 6a97291
+     - both
+     - ``make signoff handoff`` with ``--release`` from a fresh clone
+     - +43.1 / +31.8
+     - —
+     - +7.2 / +8.8
+     - — / 97
+     - PASS / PASS
+     - 2,836.3 / 5,235.2
+     - sign-off
+     - Release run of release 1.3. SIGNOFF PASS for both levels (29 and 30 checks, lock compared, every figure within R41's record); layouts equal R41's (17 of 17 files). The own checks (four-state, scan shift, design statistics, 33 of 33 planted mutations, spare checks and their bad layouts, held-run netlists, hand-off faults) and the hand-off (32 views) passed in the same run. See "Release 1.3".
 
 Open items
 ==========

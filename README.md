@@ -18,47 +18,46 @@ pins, is `doc/images/mcs_top_strip.png`.
 
 ## Targets and results
 
-Figures are the sign-off command's from the release run R39 of release 1.2.1,
+Figures are the sign-off command's from the release run R42 of release 1.3,
 unless marked "own", which are the project's scripts run in the same run on
 the same layouts. The run records in [runs/](runs/README.rst) give every
 figure of the earlier releases.
 
 | Target | Limit | Partition | Top | Both levels flat (own) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +54.0 ps | +31.7 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.0 ps | +10.5 ps | +9.3 ps; cross-level paths +20.6 ps at FF (+25.7 ps in the clock report), through the command pins +46.0 ps |
-| Scan shift | 10 ns | met | met | +260.7 ps setup at SS |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +31.8 ps | +32.1 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +7.2 ps | +8.8 ps | +7.2 ps; cross-level paths +21.4 ps at FF (+25.3 ps in the clock report), through the command pins +49.1 ps |
+| Scan shift | 10 ns | met | met | +248.2 ps setup at SS |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 180 ps | | 372.0 ps |
-| Skew across both levels | 100 ps | 17.0 ps | | 27.4 ps |
-| Partition latency equal across instances (own) | 20 ps | | | pins 10.0 ps, port registers and memories 9.4 ps |
-| Hold buffers (own) | under 10% of cell area | 3.2% | 6.7% | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 177 ps | | 355.5 ps |
+| Skew across both levels | 100 ps | 15.1 ps | | 35.5 ps |
+| Partition latency equal across instances (own) | 20 ps | | | pins 8.7 ps, port registers and memories 11.8 ps |
+| Hold buffers (own) | under 10% of cell area | 4.3% | 7.1% | |
 | Starting utilization of the partition (own) | 53% | 52.9% | | |
 | SLVT cells (own) | at most 28% | 0% | 0% | 0% |
 | Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | |
 | Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | 100% at seeds 1 to 24 (own, `make bench-seeds`) |
 | First primitive of a resident hit | 20 cycles | 14 | 14 | |
-| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,483 | 80,487 |
+| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,607 | 80,611 |
 | Die area goal | 16,550 to 16,950 / at most 113,400 um² | 16,908 | 112,392 | |
 | DRC, LVS, routing | clean | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 85% | 33 of 33 planted in the top (own) |
-| Power on the workload | estimate | 54.3 mW | 248.0 mW with the four partitions | |
+| Power on the workload | estimate | 54.3 mW | 248.3 mW with the four partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
 
 ## Status
 
-Release 1.2.1 is commit ab1b33e, signed off with `--release` in run R39. In a
+Release 1.3 is commit 6a97291, signed off with `--release` in run R42. In a
 fresh clone with an empty build folder, `make signoff handoff
 SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both levels, the project's own
-checks passed on the same layouts, and `make handoff` wrote all 32 views.
-Earlier releases are 1.2 (f2f3212, run R38), 1.1 (d8876fd, R32) and 1.0
-(2b41466, R27). Release 1.3, which adds spare cells to both levels and a
-revision byte that can be stepped in metal, passed its record run R41
-(750ae14, SIGNOFF PASS for both levels with `--record`); its `--release` run
-is R42, from the commit that holds R41's record.
+checks passed on the same layouts, and `make handoff` wrote all 32 views. It
+adds 16 spare groups to the partition and 24 to the top, and a revision byte
+of `ID` that a change in metal can step (specification, section Spare cells
+and revision ties). Earlier releases are 1.2.1 (ab1b33e, run R39), 1.2
+(f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
 
 The open items are the project's own rows in `tb/pending`, and no sign-off item is open:
 
