@@ -129,3 +129,15 @@ project's own checks ran on the same layouts in the same run, and
 found R42's layouts equal to R41's (17 of 17 files), so the committed pictures
 from R41 show the release. The
 integration notes' generated tables come from R42 (``make doc-tables``).
+
+Known weaknesses
+================
+
+- Partition hold is +7.2 ps at FF (+8.0 in release 1.2.1), and flat hold
+  across both levels +7.2 ps.
+- Top setup is +31.8 ps (+54.0), set by the fill write bus to partition 0.
+- Skew across both levels is 35.5 ps (27.4), with the spare flops on the
+  partition's tree.
+- The top's hold buffers are 7.1% of its cell area.
+- The top uses one SPEF for all corners, since the kit has one RC set.
+- The held-run check on netlists runs in the own checks, outside CI.
