@@ -23,19 +23,30 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
+# speed grades
+# GRADE=1200 builds the 1.2 GHz grade: the same modules as levels of their own (mcs_unpack_1200 and
+# mcs_top_1200), each with its own settings, constraints, build folder and sign-off configuration, and
+# with SLVT cells beside LVT and RVT in every step that reads the libraries
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_VT := $(if $(GRADE),L R SL)
+
 # partition
 UNPACK := mcs_unpack
-UNPACK_BUILD ?= build/$(UNPACK)
+UNPACK_LEVEL := $(UNPACK)$(GRADE_SUFFIX)
+UNPACK_BUILD ?= build/$(UNPACK_LEVEL)
 UNPACK_RTL ?= $(sort $(wildcard rtl/unpack/*.v)) $(sort $(wildcard rtl/lib/*.v))
-UNPACK_SDC := constraints/$(UNPACK).func.sdc constraints/$(UNPACK).shift.sdc
+UNPACK_SDC := constraints/$(UNPACK_LEVEL).func.sdc constraints/$(UNPACK_LEVEL).shift.sdc
+LEVEL_SETUP = $(if $(GRADE),flow/$(1)$(GRADE_SUFFIX)/setup.tcl)
 # each stage is hashed with the hooks that it runs
 CLOCK_HOOK_FILES = $(filter %_clock_tree.tcl,$(FLOW_HOOK_FILES))
 ECO_HOOK_FILES = $(filter %/eco_timing.tcl %/eco_route.tcl,$(FLOW_HOOK_FILES))
 ROUTE_HOOK_FILES = $(filter %/post_detailed_route.tcl,$(FLOW_HOOK_FILES))
-UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(UNPACK)/setup.tcl $(UNPACK_SDC) $(CLOCK_HOOK_FILES)
+UNPACK_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(UNPACK)/setup.tcl \
+    $(call LEVEL_SETUP,$(UNPACK)) $(UNPACK_SDC) $(CLOCK_HOOK_FILES)
 UNPACK_NETLIST := $(UNPACK_BUILD)/synth/$(UNPACK).v
 UNPACK_VIEWS := $(UNPACK_BUILD)/final
-UNPACK_LAYOUT = BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null
+UNPACK_LAYOUT = BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/$(1).log $(2) > /dev/null
 
 .PHONY: unpack-synth unpack-floorplan unpack-place unpack-cts unpack-route unpack-views
 .PHONY: unpack-check unpack-picture unpack-equiv unpack-shift unpack-record-paths
@@ -49,11 +60,11 @@ unpack-route: $(UNPACK_BUILD)/route.odb
 unpack-views: $(UNPACK_VIEWS)/$(UNPACK).lef $(UNPACK_VIEWS)/$(UNPACK).gds
 
 $(UNPACK_BUILD)/synth.sha: FORCE
-	$(call inputs_hash,$(UNPACK_RTL) $(SYNTH_SCRIPT) $(UNPACK_SDC),$(SYNTH_VT))
+	$(call inputs_hash,$(UNPACK_RTL) $(SYNTH_SCRIPT) $(UNPACK_SDC),$(GRADE_VT))
 
 $(UNPACK_NETLIST): $(UNPACK_BUILD)/synth.sha
 	@mkdir -p $(UNPACK_BUILD)/logs
-	$(SYNTHESIZE) $(UNPACK) $(UNPACK_BUILD)/synth constraints/$(UNPACK).func.sdc $(UNPACK_RTL) \
+	$(if $(GRADE_VT),SYNTH_VT="$(GRADE_VT)") $(SYNTHESIZE) $(UNPACK) $(UNPACK_BUILD)/synth constraints/$(UNPACK_LEVEL).func.sdc $(UNPACK_RTL) \
 	    > $(UNPACK_BUILD)/logs/synth.log 2>&1 || (tail -20 $(UNPACK_BUILD)/logs/synth.log; false)
 	@awk '/^(cells|registers|area|worst slack) / && !seen[$$1]++' $(UNPACK_BUILD)/logs/synth.log
 
@@ -110,20 +121,20 @@ unpack-record-paths: $(UNPACK_BUILD)/route.odb
 	done
 
 unpack-check: $(UNPACK_BUILD)/place.odb
-	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=floorplan $(PNR) scripts/check_floorplan.tcl
-	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=place $(PNR) scripts/check_floorplan.tcl
+	BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) STAGE=floorplan $(PNR) scripts/check_floorplan.tcl
+	BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) STAGE=place $(PNR) scripts/check_floorplan.tcl
 
-unpack-picture: doc/images/$(UNPACK)_placed.png
+unpack-picture: doc/images/$(UNPACK_LEVEL)_placed.png
 
-doc/images/$(UNPACK)_placed.png: $(UNPACK_BUILD)/place.odb
+doc/images/$(UNPACK_LEVEL)_placed.png: $(UNPACK_BUILD)/place.odb
 	@mkdir -p $(@D)
-	BUILD_DIR=$(UNPACK_BUILD) BLOCK=$(UNPACK) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(UNPACK_BUILD) BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(UNPACK_BUILD)/logs/picture.log 2>&1
 
 # the last netlist against the RTL, with scan_en at 0 and the stitched scan outputs left out
 UNPACK_EQUIV_NETLIST ?= $(UNPACK_BUILD)/route.v
 unpack-equiv: $(UNPACK_NETLIST)
-	$(EQUIVALENCE) $(UNPACK_BUILD) $(UNPACK_EQUIV_NETLIST) $(UNPACK) $(if $(findstring synth,$(UNPACK_EQUIV_NETLIST)),,scan_out)
+	$(if $(GRADE_VT),EQUIV_VT="$(GRADE_VT)") $(EQUIVALENCE) $(UNPACK_BUILD) $(UNPACK_EQUIV_NETLIST) $(UNPACK) $(if $(findstring synth,$(UNPACK_EQUIV_NETLIST)),,scan_out)
 
 clean-unpack:
 	rm -rf $(UNPACK_BUILD)
@@ -144,7 +155,7 @@ FORCE:
 # flow gate before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
 .PHONY: unpack-gate bench bench-seeds bench-head-blocking bench-held-run bench-monitor bench-boundary-started model signoff signoff-unpack signoff-top ci handoff
 unpack-gate: $(UNPACK_BUILD)/place.odb
-	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
+	BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) GATE_STAGE=place $(PNR) flow/common/gate.tcl
 
 # testbench, every run of it, as the sign-off command builds it
 BENCH_BUILD ?= build/bench-make
@@ -245,10 +256,10 @@ SIGNOFF_ARGS ?=
 signoff: signoff-unpack signoff-top checks top-flat top-clock-report top-pin-check
 
 signoff-unpack: unpack
-	signoff run signoff/$(UNPACK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(UNPACK_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-unpack top
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's drop analysis loads each partition copy with the power of the partition's sign-off run. A
 # plain make, which reaches it without that run, runs the partition's sign-off first.

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 # the spare mix and tie cell only; the flow's placement procedures are not used here
 source flow/common/spares.tcl
 

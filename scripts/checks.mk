@@ -1,6 +1,4 @@
-CHECKS_BUILD ?= build/checks
-UNPACK_BUILD ?= build/mcs_unpack
-TOP_BUILD ?= build/mcs_top
+CHECKS_BUILD ?= build/checks$(GRADE_SUFFIX)
 
 FOUR_STATE_FILES = $(sort $(wildcard rtl/lib/*.v rtl/top/*.v rtl/unpack/*.v macros/*.v)) \
     $(CELL_MODELS) tests/cases/four_state_tb.v
@@ -11,8 +9,13 @@ SCAN_SHIFT = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)" PLAT
 .PHONY: checks check-four-state check-scan-shift check-scan-shift-unpack check-scan-shift-top check-design-stats
 .PHONY: check-top-mutants check-handoff-faults check-survivor-logs
 
+# a speed grade shares the RTL and the bench, so only the checks of its own layouts run for it
+ifeq ($(GRADE),)
 checks: check-four-state check-scan-shift check-design-stats check-top-mutants check-handoff-faults bench-held-run bench-boundary-started \
-    check-held-run-netlists
+    check-held-run-netlists check-spares check-spare-faults
+else
+checks: check-scan-shift check-design-stats check-spares check-spare-faults
+endif
 
 check-four-state:
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" scripts/four_state.sh $(CHECKS_BUILD) $(FOUR_STATE_FILES)
@@ -42,8 +45,8 @@ SIGNOFF_DIR ?= build/signoff
 
 check-survivor-logs:
 	@failed=0; \
-	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_unpack/mutants designs/mcs_unpack.json || failed=1; \
-	scripts/survivor_logs.sh $(SIGNOFF_DIR)/mcs_top/mutants designs/mcs_top.json || failed=1; \
+	scripts/survivor_logs.sh $(SIGNOFF_DIR)/$(UNPACK_LEVEL)/mutants designs/$(UNPACK_LEVEL).json || failed=1; \
+	scripts/survivor_logs.sh $(SIGNOFF_DIR)/$(TOP_LEVEL)/mutants designs/$(TOP_LEVEL).json || failed=1; \
 	exit $$failed
 
 # the held-run check on the netlists: every bench run from two random starts and from all ones, with the
@@ -70,20 +73,19 @@ SPARE_STAGES_UNPACK ?= place cts route
 SPARE_STAGES_TOP ?= place cts route eco
 
 .PHONY: check-spares check-spare-faults
-checks: check-spares check-spare-faults
 
 check-spares:
 	@failed=0; \
 	for stage in $(SPARE_STAGES_UNPACK); do \
 	    echo "$(UNPACK) $$stage"; \
-	    BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
+	    BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
 	done; \
 	for stage in $(SPARE_STAGES_TOP); do \
 	    echo "$(TOP) $$stage"; \
-	    $(SPARE_CHECK_ENV) BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
+	    $(SPARE_CHECK_ENV) BLOCK=$(TOP) LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP_BUILD) STAGE=$$stage $(PNR) scripts/check_floorplan.tcl || failed=1; \
 	done; \
 	exit $$failed
 
 check-spare-faults:
-	$(SPARE_CHECK_ENV) PNR="$(PNR)" scripts/spare_faults.sh $(CHECKS_BUILD)/spare-faults $(UNPACK_BUILD)/route.odb \
+	$(SPARE_CHECK_ENV) UNPACK_LEVEL=$(UNPACK_LEVEL) TOP_LEVEL=$(TOP_LEVEL) PNR="$(PNR)" scripts/spare_faults.sh $(CHECKS_BUILD)/spare-faults $(UNPACK_BUILD)/route.odb \
 	    $(TOP_BUILD)/eco.odb

@@ -46,5 +46,15 @@ step top-synth make top-synth THREADS=8
 step early-unpack signoff run signoff/mcs_unpack.toml --early build/mcs_unpack/place.def --out $out/early-unpack.signoff
 step early-top signoff run signoff/mcs_top.toml --early build/mcs_top/synth/mcs_top.v --out $out/early-top.signoff
 
+# the 1.2 GHz grade: its partition through placement with the gate, the floorplan check and equivalence
+# with SLVT cells, and early sign-off of both of its levels; its bench runs only in its sign-off
+step place-unpack-1200 make GRADE=1200 unpack-place THREADS=8
+step gate-unpack-1200 make GRADE=1200 unpack-gate THREADS=8
+step floorplan-unpack-1200 make GRADE=1200 unpack-check THREADS=8
+step equiv-unpack-1200 make GRADE=1200 unpack-equiv UNPACK_EQUIV_NETLIST=build/mcs_unpack_1200/place.v
+step top-synth-1200 make GRADE=1200 top-synth THREADS=8
+step early-unpack-1200 signoff run signoff/mcs_unpack_1200.toml --early build/mcs_unpack_1200/place.def --out $out/early-unpack-1200.signoff
+step early-top-1200 signoff run signoff/mcs_top_1200.toml --early build/mcs_top_1200/synth/mcs_top.v --out $out/early-top-1200.signoff
+
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 # the top's routed paths into and out of the command registers, one corner a session
 set corner $::env(CORNER)

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_db $build_dir/$stage.odb

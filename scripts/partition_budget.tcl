@@ -1,7 +1,7 @@
 # Budgets are read from the partition's own constraints as the timer expands them, so that the SDC
 # and the table cannot drift from what the partition was signed off with.
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 set netlist $::env(PARTITION_NETLIST)
 set out_dir $::env(BUDGET_DIR)

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 # routed paths through the record of written lines and from the free pins, one corner a session
 set corner $::env(CORNER)

@@ -18,10 +18,14 @@ rm -rf "$out"
 mkdir -p "$out"
 failed=0
 
-# a database is checked as the stage named by its file, in its own folder
+# a database is checked as the stage named by its file, in its own folder, with its level's settings
 check() {
-    local block=$1 db=$2
-    BLOCK=$block BUILD_DIR=$(dirname "$db") STAGE=$(basename "$db" .odb) $PNR scripts/check_floorplan.tcl
+    local block=$1 db=$2 level
+    case $block in
+        mcs_unpack) level=${UNPACK_LEVEL:-$block} ;;
+        *) level=${TOP_LEVEL:-$block} ;;
+    esac
+    BLOCK=$block LEVEL=$level BUILD_DIR=$(dirname "$db") STAGE=$(basename "$db" .odb) $PNR scripts/check_floorplan.tcl
 }
 
 expect() {

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "place"}]
 set sdc_files [expr {[info exists ::env(GATE_SDC)] ? $::env(GATE_SDC) : $::sdc_func}]

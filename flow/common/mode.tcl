@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 # the routed layout in another mode, with its extracted wires
 set mode $::env(MODE)

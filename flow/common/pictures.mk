@@ -1,12 +1,12 @@
 # routed layout pictures, drawn from the hand-off GDS files
 PICTURE_SCRIPT := flow/common/layout_picture.py
 PICTURE_THREADS ?= 4
-PICTURE_TOP_GDS ?= build/mcs_top/final/mcs_top.gds
+PICTURE_TOP_GDS ?= $(TOP_BUILD)/final/$(TOP).gds
 PICTURE_UNPACK_GDS ?= $(UNPACK_VIEWS)/$(UNPACK).gds
 PICTURE_LOGS ?= build/pictures/logs
 
-PICTURES := doc/images/mcs_top_routed.png doc/images/mcs_top_small.png doc/images/$(UNPACK)_routed.png \
-    doc/images/$(UNPACK)_spares.png doc/images/mcs_top_spares.png
+PICTURES := doc/images/$(TOP_LEVEL)_routed.png doc/images/$(TOP_LEVEL)_small.png doc/images/$(UNPACK_LEVEL)_routed.png \
+    doc/images/$(UNPACK_LEVEL)_spares.png doc/images/$(TOP_LEVEL)_spares.png
 
 # routed cells with the spare groups in red and the revision ties in blue, drawn from the final DEF files
 SPARE_PICTURE_SCRIPT := flow/common/spare_picture.py
@@ -23,18 +23,18 @@ PICTURE = @mkdir -p $(@D) $(PICTURE_LOGS); \
 .PHONY: pictures
 pictures: $(PICTURES)
 
-doc/images/mcs_top_routed.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+doc/images/$(TOP_LEVEL)_routed.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
 	$(call PICTURE,$(PICTURE_TOP_GDS),1600)
 
-doc/images/mcs_top_small.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+doc/images/$(TOP_LEVEL)_small.png: $(PICTURE_TOP_GDS) $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
 	$(call PICTURE,$(PICTURE_TOP_GDS),800)
 
-doc/images/$(UNPACK)_routed.png: $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
+doc/images/$(UNPACK_LEVEL)_routed.png: $(PICTURE_UNPACK_GDS) $(PICTURE_SCRIPT)
 	$(call PICTURE,$(PICTURE_UNPACK_GDS),900)
 
-doc/images/$(UNPACK)_spares.png: $(UNPACK_VIEWS)/$(UNPACK).def $(SPARE_PICTURE_SCRIPT)
+doc/images/$(UNPACK_LEVEL)_spares.png: $(UNPACK_VIEWS)/$(UNPACK).def $(SPARE_PICTURE_SCRIPT)
 	$(call SPARE_PICTURE,$(UNPACK_VIEWS)/$(UNPACK).def,900)
 
 # the strip and the channel above it, cut below the partitions
-doc/images/mcs_top_spares.png: build/mcs_top/final/mcs_top.def $(UNPACK_VIEWS)/$(UNPACK).lef $(SPARE_PICTURE_SCRIPT)
-	$(call SPARE_PICTURE,build/mcs_top/final/mcs_top.def,1800,-rd lefs=$(UNPACK_VIEWS)/$(UNPACK).lef -rd height=60)
+doc/images/$(TOP_LEVEL)_spares.png: $(TOP_BUILD)/final/$(TOP).def $(UNPACK_VIEWS)/$(UNPACK).lef $(SPARE_PICTURE_SCRIPT)
+	$(call SPARE_PICTURE,$(TOP_BUILD)/final/$(TOP).def,1800,-rd lefs=$(UNPACK_VIEWS)/$(UNPACK).lef -rd height=60)

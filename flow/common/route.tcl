@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/$::env(BLOCK)/setup.tcl
+source flow/$::level/setup.tcl
 
 load_stage cts 1
 set_routing_layers -signal $signal_layers -clock $clock_layers

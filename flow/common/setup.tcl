@@ -1,5 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set design $::env(BLOCK)
+# a speed grade builds the same module as a level of its own, with its own settings and constraints
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -1,29 +1,39 @@
 #!/usr/bin/env tclsh
-# usage: tclsh budget_lib.tcl RTL CORNER OUT.lib
-# The view stands in for a hardened partition until its own views exist. The top
-# side of every port path gets 562.5 ps at the slow corner, the partition 375 ps.
-# The typical view takes three quarters of the partition's share. At the fast
-# corner an input asks only the cross-level skew (20 ps) of hold, and an output
-# changes no sooner than that.
+# usage: tclsh budget_lib.tcl RTL SDC CORNER OUT.lib
+# The view stands in for a hardened partition until its own views exist. The period, the top's side
+# of every port path and the hold credit are read from the partition's own constraints (SDC, in ps),
+# and the partition gets the rest of the period at the slow corner. The typical view takes three
+# quarters of the partition's share. At the fast corner an input asks only the hold credit, the
+# cross-level skew, and an output changes no sooner than that.
 
-lassign $argv rtl corner out
+lassign $argv rtl sdc corner out
 
-set period 0.9375
-set top_share 0.5625
-set skew 0.020
+set constraints [read [open $sdc]]
+if {![regexp {create_clock -name clk_core -period ([\d.]+)} $constraints -> period_ps]} {
+    error "no clk_core period in $sdc"
+}
+if {![regexp {set_input_delay \S+ -max ([\d.]+) \$data_inputs} $constraints -> top_share_ps]} {
+    error "no -max input delay of the data inputs in $sdc"
+}
+if {![regexp {set_input_delay \S+ -min ([\d.]+) \$data_inputs} $constraints -> skew_ps]} {
+    error "no -min input delay of the data inputs in $sdc"
+}
+set period [format %.6g [expr {$period_ps / 1000.0}]]
+set top_share [format %.6g [expr {$top_share_ps / 1000.0}]]
+set skew [format %.3f [expr {$skew_ps / 1000.0}]]
 set width 140.0
 set height 140.0
 
 switch $corner {
     SS {
-        set setup [expr {$period - $top_share}]
+        set setup [format %.6g [expr {$period - $top_share}]]
         set hold 0.0
         set clock_to_output $setup
         set volts 0.63
         set temperature 100
     }
     TT {
-        set setup [expr {0.75 * ($period - $top_share)}]
+        set setup [format %.6g [expr {0.75 * ($period - $top_share)}]]
         set hold 0.0
         set clock_to_output $setup
         set volts 0.70

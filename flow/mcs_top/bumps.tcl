@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 read_db $build_dir/floorplan.odb
 
 set block [ord::get_db_block]
@@ -58,7 +58,7 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # sign-off sources
-set toml [open flow/mcs_top/power_sources.toml w]
+set toml [open flow/$level/power_sources.toml w]
 puts $toml "# written by flow/mcs_top/bumps.tcl from the floorplan (make top-bumps)"
 puts $toml "\[power\]"
 foreach net {VDD VSS} {

@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/spares.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 
 proc arrival {pin} {
     with_output_to_variable text [list report_arrival -scene SS [get_pins $pin]]

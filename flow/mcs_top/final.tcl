@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 source flow/common/scan.tcl
 
 read_layout_libraries

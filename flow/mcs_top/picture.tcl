@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 
 read_layout_libraries
 read_lef $partition_lef

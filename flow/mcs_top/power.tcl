@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 
 load_top_stage eco 1
 define_process_corner -ext_model_index 0 X

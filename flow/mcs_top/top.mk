@@ -1,9 +1,12 @@
 TOP := mcs_top
-TOP_BUILD ?= build/$(TOP)
+TOP_LEVEL := $(TOP)$(GRADE_SUFFIX)
+TOP_BUILD ?= build/$(TOP_LEVEL)
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v))
-TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_SDC := constraints/$(TOP_LEVEL).func.sdc constraints/$(TOP_LEVEL).shift.sdc
 TOP_SYNTH_SCRIPT := tools/synth_top.tcl
-TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
+TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/setup.tcl \
+    $(call LEVEL_SETUP,$(TOP)) $(TOP_SDC)
+TOP_POWER_SOURCES := flow/$(TOP_LEVEL)/power_sources.toml
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_BUDGET := $(TOP_BUILD)/budget
 
@@ -23,8 +26,8 @@ TOP_PARTITION_LIB_FF ?= $(UNPACK_VIEWS)/$(UNPACK)_FF.lib
 endif
 TOP_PARTITION := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SS) $(TOP_PARTITION_LIB_FF)
 
-UNPACK_SIGNOFF_REPORT ?= build/signoff/$(UNPACK)/report.json
-TOP_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) \
+UNPACK_SIGNOFF_REPORT ?= build/signoff/$(UNPACK_LEVEL)/report.json
+TOP_ENV = BLOCK=$(TOP) LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) \
     PARTITION_LIB_SS=$(TOP_PARTITION_LIB_SS) PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF) \
     PARTITION_REPORT=$(UNPACK_SIGNOFF_REPORT)
 TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
@@ -35,19 +38,20 @@ TOP_LAYOUT = @mkdir -p $(TOP_BUILD)/logs; $(TOP_ENV) $(PNR) $(PNR_LOG) $(TOP_BUI
 top: top-final top-power
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-bumps: flow/$(TOP)/power_sources.toml
+top-bumps: $(TOP_POWER_SOURCES)
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/$(TOP).gds
 top-power: $(TOP_BUILD)/reports/power.summary
-top-picture: doc/images/$(TOP)_placed.png doc/images/$(TOP)_strip.png
+top-picture: doc/images/$(TOP_LEVEL)_placed.png doc/images/$(TOP_LEVEL)_strip.png
 
 # budget views
-$(TOP_BUDGET)/$(UNPACK)_%.lib: rtl/unpack/$(UNPACK).v flow/$(TOP)/budget_lib.tcl
+# The period and the top's share of each port path come from the partition's own constraints.
+$(TOP_BUDGET)/$(UNPACK)_%.lib: rtl/unpack/$(UNPACK).v constraints/$(UNPACK_LEVEL).func.sdc flow/$(TOP)/budget_lib.tcl
 	@mkdir -p $(@D)
-	tclsh flow/$(TOP)/budget_lib.tcl $< $* $@
+	tclsh flow/$(TOP)/budget_lib.tcl $< constraints/$(UNPACK_LEVEL).func.sdc $* $@
 
 # The stand-in abstract reads the partition's floorplan as it stands and never builds it.
 $(TOP_BUDGET)/$(UNPACK).lef: flow/$(TOP)/abstract.tcl
@@ -58,11 +62,11 @@ $(TOP_BUDGET)/$(UNPACK).lef: flow/$(TOP)/abstract.tcl
 
 # synthesis
 $(TOP_BUILD)/synth.sha: $(TOP_BUDGET)/$(UNPACK)_SS.lib FORCE
-	$(call inputs_hash,$(TOP_RTL) $(TOP_SYNTH_SCRIPT) $(TOP_SDC) $(TOP_BUDGET)/$(UNPACK)_SS.lib,$(TOP_RTL))
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SYNTH_SCRIPT) $(TOP_SDC) $(TOP_BUDGET)/$(UNPACK)_SS.lib,$(TOP_RTL)$(if $(GRADE_VT), $(GRADE_VT)))
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth.sha
 	@mkdir -p $(TOP_BUILD)/logs
-	$(SYNTH_TCL) $(TOP_SYNTH_SCRIPT) $(TOP) $(TOP_BUILD)/synth constraints/$(TOP).func.sdc \
+	$(if $(GRADE_VT),SYNTH_VT="$(GRADE_VT)") $(SYNTH_TCL) $(TOP_SYNTH_SCRIPT) $(TOP) $(TOP_BUILD)/synth constraints/$(TOP_LEVEL).func.sdc \
 	    $(TOP_BUDGET)/$(UNPACK)_SS.lib $(TOP_RTL) \
 	    > $(TOP_BUILD)/logs/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/synth.log; false)
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/logs/synth.log
@@ -76,7 +80,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(call TOP_LAYOUT,floorplan,flow/$(TOP)/floorplan.tcl)
 	@cat $(TOP_BUILD)/reports/floorplan.summary
 
-flow/$(TOP)/power_sources.toml: $(TOP_BUILD)/floorplan.odb flow/$(TOP)/bumps.tcl
+$(TOP_POWER_SOURCES): $(TOP_BUILD)/floorplan.odb flow/$(TOP)/bumps.tcl
 	$(call TOP_LAYOUT,bumps,flow/$(TOP)/bumps.tcl)
 
 $(TOP_BUILD)/place.sha: $(TOP_BUILD)/floorplan.odb FORCE
@@ -143,7 +147,7 @@ $(TOP_BUILD)/final/$(TOP)_%.lib: $(TOP_BUILD)/final/$(TOP).spef $(TOP_PARTITION_
 
 # drop analysis
 # Each partition copy is loaded with the power of the partition's own sign-off run, which must exist.
-$(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/eco.odb flow/$(TOP)/power_sources.toml \
+$(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/eco.odb $(TOP_POWER_SOURCES) \
     flow/$(TOP)/power.tcl $(UNPACK_SIGNOFF_REPORT)
 	$(call TOP_LAYOUT,power,flow/$(TOP)/power.tcl)
 	@cat $@
@@ -151,8 +155,8 @@ $(TOP_BUILD)/reports/power.summary: $(TOP_BUILD)/eco.odb flow/$(TOP)/power_sourc
 # both levels flat
 # By default on each level's signed-off netlist and parasitics; any input can be pointed elsewhere,
 # such as the flow's route.v and route.spef.
-TOP_SIGNOFF ?= build/signoff/$(TOP)
-UNPACK_SIGNOFF ?= build/signoff/$(UNPACK)
+TOP_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
+UNPACK_SIGNOFF ?= build/signoff/$(UNPACK_LEVEL)
 FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
 FLAT_TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
@@ -202,7 +206,7 @@ UNPACK_BUDGET_FILES := $(UNPACK_BUDGET)/$(UNPACK).budget.func.sdc $(UNPACK_BUDGE
 
 partition-budget:
 	@mkdir -p $(UNPACK_BUILD)/logs
-	BLOCK=$(UNPACK) BUILD_DIR=$(UNPACK_BUILD) PARTITION_NETLIST=$(UNPACK_VIEWS)/$(UNPACK).v BUDGET_DIR=$(UNPACK_BUDGET) \
+	BLOCK=$(UNPACK) LEVEL=$(UNPACK_LEVEL) BUILD_DIR=$(UNPACK_BUILD) PARTITION_NETLIST=$(UNPACK_VIEWS)/$(UNPACK).v BUDGET_DIR=$(UNPACK_BUDGET) \
 	    BUDGET_TABLE=$(UNPACK_BUDGET)/partition_budget.rst $(PNR) $(PNR_LOG) $(UNPACK_BUILD)/logs/budget.log \
 	    scripts/partition_budget.tcl > /dev/null
 
@@ -222,17 +226,17 @@ top-pin-check:
 # holds every view's checksum and the checksums that the top's route, the clock report and both
 # sign-off reports recorded of the same files, and the check fails on any view that differs from them.
 # The extraction rules hold a single model, so the top's one SPEF serves SS, TT and FF.
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_VIEWS := \
     $(foreach suffix,.gds .lef .v .spef .views.sdc _SS.lib _TT.lib _FF.lib .pins.placed, \
         $(TOP)/$(TOP)$(suffix):$(TOP_BUILD)/final/$(TOP)$(suffix)) \
-    $(foreach mode,func shift,$(TOP)/$(TOP).$(mode).sdc:constraints/$(TOP).$(mode).sdc) \
+    $(foreach mode,func shift,$(TOP)/$(TOP).$(mode).sdc:constraints/$(TOP_LEVEL).$(mode).sdc) \
     $(TOP)/$(TOP).pins:constraints/$(TOP).pins \
     $(TOP)/clock_report.rpt:$(CLOCK_REPORT).rpt \
     $(TOP)/clock_report.figures:$(CLOCK_REPORT).figures \
     $(foreach suffix,.gds .lef .v .views.sdc _SS.lib _TT.lib _FF.lib .SS.spef .TT.spef .FF.spef, \
         $(UNPACK)/$(UNPACK)$(suffix):$(UNPACK_VIEWS)/$(UNPACK)$(suffix)) \
-    $(foreach mode,func shift,$(UNPACK)/$(UNPACK).$(mode).sdc:constraints/$(UNPACK).$(mode).sdc) \
+    $(foreach mode,func shift,$(UNPACK)/$(UNPACK).$(mode).sdc:constraints/$(UNPACK_LEVEL).$(mode).sdc) \
     $(foreach file,$(UNPACK_BUDGET_FILES),$(UNPACK)/budget/$(notdir $(file)):$(file)) \
     $(foreach corner,$(TOP_CORNERS),$(UNPACK)/budget/$(UNPACK)_$(corner).lib:$(TOP_BUDGET)/$(UNPACK)_$(corner).lib)
 
@@ -270,20 +274,20 @@ doc-tables:
 	    partition_report=$(UNPACK_SIGNOFF)/report.json clock=$(HANDOFF)/$(TOP)/clock_report.figures \
 	    scan_top=$(CHECKS_BUILD)/scan_$(TOP)/chains.txt scan_partition=$(CHECKS_BUILD)/scan_$(UNPACK)/chains.txt \
 	    top_lef=$(HANDOFF)/$(TOP)/$(TOP).lef partition_lef=$(HANDOFF)/$(UNPACK)/$(UNPACK).lef \
-	    top_limits=signoff/$(TOP).limits.toml partition_limits=signoff/$(UNPACK).limits.toml pending=tb/pending \
+	    top_limits=signoff/$(TOP_LEVEL).limits.toml partition_limits=signoff/$(UNPACK_LEVEL).limits.toml pending=tb/pending \
 	    pins_placed=$(HANDOFF)/$(TOP)/$(TOP).pins.placed top_rtl=rtl/top/$(TOP).v \
 	    top_def=$(TOP_BUILD)/final/$(TOP).def partition_def=$(UNPACK_VIEWS)/$(UNPACK).def \
 	    $(foreach vt,R L SL,cell_lef=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 	cp $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst $(DOC_TABLES)/partition_budget.rst
 
 # picture
-doc/images/$(TOP)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
+doc/images/$(TOP_LEVEL)_placed.png: $(TOP_BUILD)/place.odb flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) DEF=$(TOP_BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # the strip with the command register regions, from the routed layout
-doc/images/$(TOP)_strip.png: $(TOP_BUILD)/final/$(TOP).def flow/$(TOP)/strip_picture.tcl
+doc/images/$(TOP_LEVEL)_strip.png: $(TOP_BUILD)/final/$(TOP).def flow/$(TOP)/strip_picture.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) DEF=$(TOP_BUILD)/final/$(TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/$(TOP)/strip_picture.tcl > $(TOP_BUILD)/logs/strip_picture.log 2>&1

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-source flow/mcs_top/setup.tcl
+source flow/$::level/setup.tcl
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
 set corner $::env(CORNER)

@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/spares.tcl
-source flow/mcs_unpack/setup.tcl
+source flow/$::level/setup.tcl
 source flow/common/clock.tcl
 
 load_stage place
