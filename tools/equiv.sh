@@ -21,8 +21,9 @@ for port in "$@"; do
             s/\boutput(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?$port\s*;)/wire\$1/; s/^(\s*wire\b[^;\n]*\b$port\s*;\n)\1/\$1/m" "$file"
     done
 done
+# EQUIV_VT names the thresholds of a grade whose netlist holds SLVT cells
 libs=""
-for vt in L R; do
+for vt in ${EQUIV_VT:-L R}; do
     for file in INVBUF_${vt}VT_SS_nldm_220122 SIMPLE_${vt}VT_SS_nldm_211120 AO_${vt}VT_SS_nldm_211120 OA_${vt}VT_SS_nldm_211120; do
         gunzip -c "$lib/asap7sc7p5t_$file.lib.gz" > "$work/in/$file.lib"
         libs="$libs'in/$file.lib', "
