@@ -186,6 +186,16 @@ The fill runs at one beat per cycle while |fetch_tags| tags cover the
 memory's round trip, as the Cheboygan-MCS specification derives in section
 "Tag coverage".
 
+In the 1.2 GHz grade the same tags cover a round trip of 250 cycles, which is
+208 ns there against 234 ns in the 1.0667 GHz grade. A memory whose round trip
+stays at 234 ns takes 281 cycles in the 1.2 GHz grade, so its fill runs at
+about 89% of full rate. The reset value of ``QUIET`` covers a round trip of
+256 cycles only, so a 1.2 GHz part with such a memory must program ``QUIET``
+to at least 537 before a core reset. The block's RTL and the reset value are
+the same in both grades. The specification, section "Memory round trip of the
+1.2 GHz grade", gives the fill rate and the least ``QUIET`` for other round
+trips.
+
 Power
 =====
 

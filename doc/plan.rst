@@ -7,7 +7,8 @@ tiling GPU. A GPU carries eight of them. Each takes cluster references from the
 tile list, keeps the referenced clusters resident in four unpack partitions,
 fetches their images from memory, decodes their vertices to screen-space fixed
 point, assembles triangles and delivers them in tile-list order at one
-primitive per cycle. It is built in ASAP7 at 1.0667 GHz as two levels. The
+primitive per cycle. It is built in ASAP7 at 1.0667 GHz as two levels, and
+from the same RTL in a second speed grade at 1.2 GHz (see `Speed grades`_). The
 ports, data formats and registers are specified in the Cheboygan-MCS interface
 specification, and this document refers to them by name.
 
@@ -997,6 +998,254 @@ count increment, write data and bypass) has 937.5 − 240 − 55 − 30 = 612.5 
 of logic and wire. The bank clock pins hang on the register tree, and their
 latency is within the 30 ps spread of `Clock tree`_.
 
+Speed grades
+============
+
+The core clock is one eighth of the memory's transfer rate, so a part for
+9,600 MT/s memory needs the streamer at 1.2 GHz. The 1.2 GHz grade is a
+second implementation of the same RTL beside the 1.0667 GHz grade, which stays
+as released in release 1.3. The function, the ports, the register map, the
+memories, ``FETCH_TAGS`` and every cycle count are the same in both grades,
+and one testbench serves both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Grade
+     - Memory rate
+     - ``clk_core`` period
+     - Partition level
+     - Top level
+   * - 1.0667 GHz
+     - 8,533 MT/s
+     - 0.9375 ns
+     - ``mcs_unpack``
+     - ``mcs_top``
+   * - 1.2 GHz
+     - 9,600 MT/s
+     - 0.8333 ns
+     - ``mcs_unpack_1200``
+     - ``mcs_top_1200``
+
+Both grades are built from the modules ``mcs_unpack`` and ``mcs_top``. The
+1.2 GHz levels are laid out in build folders of their own, and
+``mcs_top_1200`` places four copies of ``mcs_unpack_1200`` and reads that
+partition's views and sign-off report. The clocks, modes, ports and partition
+port prefixes keep their names. Each level of the grade has its own limits,
+which carry the grade's period and memory power in place of the 1.0667 GHz
+grade's. Its die-area goals are derived from its own netlist at 53% starting
+utilization, as in `Floorplan`_, and are added to those limits after the
+grade's first full pass.
+
+Clocks of the 1.2 GHz grade
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk_core``
+     - 0.8333 ns
+     - 10 ns
+     - Everything but the register port, one eighth of 9,600 MT/s
+   * - ``clk_reg``
+     - 5.0 ns
+     - 10 ns
+     - Register port, asynchronous to ``clk_core``
+
+Uncertainty and on-chip variation do not change with the grade. Setup
+uncertainty is 30 ps and hold uncertainty 10 ps, and the derate is 5% on
+cells and nets and 10% on the typical-only memory views.
+
+Port budgets of the 1.2 GHz grade
+---------------------------------
+
+The geometry crossbar is the same circuit in both grades, so its external
+delays stay in picoseconds and the block's side of each path shrinks with the
+period. What is left for the top is the period less the external delay,
+before and after the 30 ps setup uncertainty.
+
+==================  ===================  ==========================  ==========================
+Interface           External delay (ps)  Left, before uncertainty    Left, after uncertainty
+==================  ===================  ==========================  ==========================
+Tile list           375 in and out       458.3                       428.3
+Fetch request       375 in and out       458.3                       428.3
+Fill return         420 in               413.3                       383.3
+Primitives          470 in and out       363.3                       333.3
+Register port       2,500 in and out     2,500 (``clk_reg``)         2,470 (``clk_reg``)
+==================  ===================  ==========================  ==========================
+
+At the partition boundary the shares of `Partition boundary`_ are kept as
+fractions of the period, and the hold credit is kept in picoseconds.
+
+================================================  ==========
+Partition boundary, 1.2 GHz grade                 ps
+================================================  ==========
+Top's side, 60% of the period                     500
+Partition's side, 40% of the period               333.3
+Minimum delay credited to the top's side (hold)   20
+Residency loop, 833.3 − 240 − 55 − 30             508.3
+================================================  ==========
+
+The partition's constraints in the grade therefore set 500 ps as the external
+delay on every input and output. Every script that holds a period or a
+budget takes it from the level's constraints. This includes the script that
+writes the partition's budget views for the top's synthesis, so the grade's
+views and its budget SDC give the same 333.3 ps (review row R31).
+
+Clock-domain crossings
+----------------------
+
+The paths of the resets into their synchronizers and the register port's
+held paths between the clocks carry a maximum delay that bounds each of them
+to one core period, and no hold check. A reset is released through a two-flop synchronizer, so
+only its wire to the first two stages is bounded. Request, write flag, address
+and write data are held in ``clk_reg`` flops from before the request rises
+until the acknowledge returns, and read data is held in ``clk_core`` flops
+until the request falls, so one core period, less than the synchronizers' two
+edges, bounds them. The reasons are the same in both grades, and only the
+bound follows the period.
+
+=================================================  ==========  ==========
+Maximum delay                                      1.0667 GHz  1.2 GHz
+=================================================  ==========  ==========
+Reset inputs to their synchronizers                900 ps      833 ps
+Register request, address and data to the core     900 ps      833 ps
+Core acknowledge and read data to the port         900 ps      833 ps
+=================================================  ==========  ==========
+
+Targets of the 1.2 GHz grade
+----------------------------
+
+The grade is held to the same targets as the 1.0667 GHz grade. Insertion
+delay, skew and the spread of the partition copies are absolute limits and do
+not scale with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Limit
+     - Checked on the grade's layouts by
+   * - Insertion delay to any flop or SRAM clock pin
+     - at most 595 ps at SS with derate
+     - sign-off of each level, the clock report
+   * - Skew across both levels
+     - within 100 ps
+     - the clock report
+   * - Partition copies at their clock pins, port registers and SRAM pins
+     - within 20 ps
+     - the clock report
+   * - Cross-level hold
+     - met at FF on every path
+     - flat timing, the clock report
+   * - Hold buffers
+     - under 10% of each level's cell area
+     - the design statistics
+   * - Starting utilization of the partition
+     - 53% at the floorplan
+     - the design statistics, the floorplan and scan check
+   * - SLVT cells
+     - at most 28% of cells, each level and both levels together
+     - the design statistics
+   * - Static IR drop
+     - 1.0% in the partition, 2.0% in the top
+     - sign-off of each level
+
+The sign-off command has no threshold-voltage check, and the project's own
+checks default to the 1.0667 GHz build folders. The grade's sign-off run
+therefore runs them on the grade's own build folders (review row R33). CI
+places the grade's partition with the floorplan gate and the equivalence
+proof and runs early sign-off of both grade levels. The grade's bench is the
+same RTL's and runs only in its sign-off.
+
+Threshold voltages
+------------------
+
+The 1.0667 GHz grade is built from LVT and RVT cells only. The 1.2 GHz
+grade's flow adds the SLVT library beside them, and repair takes SLVT cells on
+the critical cones first, within the 28% limit. Cell sizing and the placement
+of the bus registers and repeaters come next. Useful skew is used only where a
+report shows it pays, and inside the skew limit. Every step that reads the
+cell libraries, the equivalence proof among them, reads the SLVT files too
+(review row R34).
+
+An RTL change is made only where a report shows a path that implementation
+cannot close. The grades share one RTL, so such a change applies to both, and
+the 1.0667 GHz grade is then signed off again in the same release.
+
+Memory power of the 1.2 GHz grade
+---------------------------------
+
+For the IR-drop analysis the memories' power of `Power`_ scales with the
+clock, by 9,600 / 8,533.
+
+========================  ==========  ================================
+Macro                     Power (mW)  Instances
+========================  ==========  ================================
+``fakeram_256x128``       4.5         4 in each partition
+``fakeregfile_128x64``    2.25        3 in each partition, 3 in the top
+========================  ==========  ================================
+
+A partition's macros then draw 24.75 mW and the top's own three 6.75 mW.
+
+Memory round trip of the 1.2 GHz grade
+--------------------------------------
+
+The grade keeps 64 tags and the C of `Tag coverage`_, so the covered round
+trip stays at 4 × 64 − 6 = 250 cycles. That is 208 ns at 0.8333 ns, against
+234 ns at 0.9375 ns. Beyond it a tag's period of R + C cycles still carries
+4 × 64 = 256 beats, so the fill runs at 256 / (R + 6) of full rate. ``QUIET``
+must cover the round trip plus four beats for each of the 64 outstanding tags
+(R + 256 cycles), so its reset value of 512 covers a round trip of 256 cycles
+in either grade, as in `Reset of one domain alone`_.
+
+A memory whose round trip stays at 234 ns takes 281 cycles in the 1.2 GHz
+grade. Its fill then runs at 256 / 287, about 89% of full rate, and ``QUIET``
+must be programmed to at least 281 + 256 = 537 before a core reset, since a
+write takes effect only at the next core reset. The RTL and the reset value of
+``QUIET`` do not change. In the table, a round trip in nanoseconds is taken to
+whole cycles by rounding up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Round trip
+     - Cycles at 0.9375 ns
+     - Fill rate
+     - Least ``QUIET``
+     - Cycles at 0.8333 ns
+     - Fill rate
+     - Least ``QUIET``
+   * - 208 ns
+     - 222
+     - full
+     - 478
+     - 250
+     - full
+     - 506
+   * - 213 ns
+     - 228
+     - full
+     - 484
+     - 256
+     - 97.7%
+     - 512
+   * - 234 ns
+     - 250
+     - full
+     - 506
+     - 281
+     - 89.2%
+     - 537
+
 Floorplan
 =========
 
@@ -1929,8 +2178,10 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
 against this floorplan and the scan plan. The targets that these check, and
-the figures of the release run R32 (commit d8876fd), are below. Release 1.0's figures, from run R27, are in the run record "Release
-1.0".
+the figures of release 1.3's release run R42 (commit 6a97291), are below. The
+figures of earlier releases are in their run records. The levels of the
+1.2 GHz grade are signed off in the same way against the targets of
+`Speed grades`_.
 
 .. list-table::
    :header-rows: 1
@@ -1941,16 +2192,17 @@ the figures of the release run R32 (commit d8876fd), are below. Release 1.0's fi
      - Measured
    * - Insertion delay
      - 595 ps at SS with derate
-     - 349.6 ps in flat timing (partition 180 ps, top 316 ps at sign-off)
+     - 355.5 ps in the clock report (partition 177 ps at sign-off)
    * - Skew across both levels
      - 100 ps, instances within 20 ps
-     - 32.5 ps, instances within 7.7 ps (clock report)
+     - 35.5 ps, instances within 11.8 ps (clock report), partition 15.1 ps
+       at sign-off
    * - Cross-level hold
      - met at FF
-     - +22.8 ps in flat timing, +25.6 ps in the clock report
+     - +21.4 ps in flat timing, +25.3 ps in the clock report
    * - Hold buffers
      - under 10% of cell area, each level
-     - 3.2% in the partition and 5.9% in the top
+     - 4.3% in the partition and 7.1% in the top
    * - Utilization of the partition
      - 53% at the floorplan
      - 52.9%
@@ -1967,9 +2219,9 @@ the figures of the release run R32 (commit d8876fd), are below. Release 1.0's fi
      - at most 20
      - 14 (latency run)
 
-At sign-off the setup slack at SS is +43.1 ps in the partition and +44.1 ps in
-the top, and the hold slack +8.0 ps and +7.5 ps. Flat timing across both levels
-gives +31.7 ps of setup at SS and +7.4 ps of hold at FF.
+At sign-off in R42 the setup slack at SS is +43.1 ps in the partition and
++31.8 ps in the top, and the hold slack +7.2 ps and +8.8 ps. Flat timing across
+both levels gives +32.1 ps of setup at SS and +7.2 ps of hold at FF.
 
 Where each check runs
 ---------------------
