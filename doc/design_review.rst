@@ -36,6 +36,21 @@ latency equality across instances, power, IR drop and the strip's routing to
 hold. It left open whether the equivalence tool accepts spare flops that
 nothing reads, and the specification requires any setting for them to be
 written with its reason and the proof to cover the netlist that holds them.
+Rows R26 to R29 come from a review of a second decode context, which would
+let a partition's next command start while the decoder finishes the current
+one, in one reading, given the requirements, the plan and the released
+specification, RTL, testbench, limits and run records. It showed four faults,
+and the change was not built. It found back-up depths, release order, vertex
+writes against slot reads, the early header read, malformed images, hit
+latency, a core reset, scan and the cell limit to hold. Rows R30 to R34 come
+from a review of the 1.2 GHz speed grade of release 1.4 in one reading, given
+the requirements, the plan and the released specification, constraints,
+configurations, flow, scripts, limits and run records. It showed five faults,
+which were fixed in the plan. It found the slack projections, the IR drop with
+scaled memory power, insertion delay, skew and the copies' spread as absolute
+limits, scan shift, the macros' minimum period, the testbench's sweep of the
+register port's phase, the cell ceilings and the outline's aspect ratio to
+hold.
 Each fix is part of the Cheboygan-MCS specification.
 
 The "Covered by" column names the testbench runs (workload, latency, random,
@@ -68,6 +83,10 @@ status of rows R18, F7 and V1 to V6 is that of the testbench of release
 The status of rows R22, R23 and R25 is that of record run R41 of release 1.3
 (run record "Release 1.3"), and that of row R24 is CI's on the commit that
 adds the revision wrapper.
+The status of row R26 is that of ``make bench-monitor`` on the unchanged
+release 1.3 RTL. Rows R30 to R34 are those of the 1.2 GHz grade, whose first
+full pass has not yet been run, so their status names what is fixed and what
+is still to run.
 
 .. list-table::
    :header-rows: 1
@@ -844,6 +863,119 @@ adds the revision wrapper.
      - Closed. R41's chains hold 962 flops on each partition chain,
        as in release 1.2.1, and ``make check-scan-shift`` passed at both
        levels with the spare flops listed as unstitched.
+   * - R26
+     - A second decode context cannot bring head_blocking to 100. At seed 1
+       Q's eight vertices enter decode at 998 to 1005 and its last triangle
+       issues at 1008. With a gapless switch H's first triangle issues at
+       1010 at the earliest, so 1009 stays empty and the run gives 98, not
+       100. The start cost is one cycle, since the descriptor and the first
+       delta line return in the cycle after the start.
+     - Medium
+     - The change is not built. The pending row ``dispatch-head-blocking``
+       keeps 96 and 94 with the bound as its reason: three vertices before a
+       first triangle, one vertex write per cycle and two cluster slots, all
+       fixed by the specified function and memories.
+     - ``make bench-monitor`` at seeds 1 and 8, the pending row
+       ``dispatch-head-blocking``
+     - Closed. On the release 1.3 RTL the monitor shows Q's vertices at 998
+       to 1005, Q's last triangle at 1008, H's start at 1006 and H's first
+       triangle at 1011, with 1012 and 1013 lost at both seeds and 1015 also
+       at seed 8.
+   * - R27
+     - A second decode context skips the accumulator's base load. H's vertex
+       0 follows Q's vertex 7 directly, and every vertex of H becomes Q's
+       last position plus H's deltas. The natural fix puts a base select
+       before the 32-bit adder, the partition's path of least margin.
+     - High
+     - Not built (R26). A later change that runs two commands' vertices back
+       to back holds the base in each context and forms a first vertex's sum
+       in a second adder.
+     - None, since the change is not built (R26)
+     - Closed with R26.
+   * - R28
+     - The fixed testbench cannot judge a change that moves only cycles. Its
+       twelve runs already give 100 on release 1.3, so a mutant of the new
+       start logic passes them all.
+     - Medium
+     - Not built (R26). A later cycle-only change carries RTL assertions on
+       its own cycles and a directed criterion that the correct design
+       passes.
+     - None, since the change is not built (R26)
+     - Closed with R26.
+   * - R29
+     - Die goals widened to 17,400 and 115,500 um² before any netlist, on a
+       cost that left out a base register per context.
+     - Medium
+     - Goals are derived from a netlist at 53% before the run that signs
+       against them, as for release 1.1. The locked goals of both levels
+       stay as they are.
+     - The outline table of the specification against ``make unpack`` and
+       ``make top``
+     - Closed. The locked goals are unchanged, and the 1.2 GHz grade's
+       limits carry no die goal until its first full pass.
+   * - R30
+     - At 1.2 GHz 64 tags cover 250 cycles (208 ns), not 256. A memory at
+       234 ns takes 281 cycles, so the fill runs at about 89% of full rate,
+       and the reset value of ``QUIET`` (512) is below the round trip plus
+       256 beats (537), so late beats can land on reissued tags after a core
+       reset.
+     - High
+     - The specification and the integration notes give the grade's covered
+       round trip, the fill rate at 234 ns and the least ``QUIET`` (537)
+       that a 1.2 GHz part must program. The RTL and the reset value do not
+       change.
+     - The grade's table of round trip against fill rate and ``QUIET`` in
+       the specification, section Speed grades
+     - Closed in the specification and the integration notes.
+   * - R31
+     - The partition's budget views for the top's synthesis fix the period
+       at 0.9375 ns and the partition's share at 375 ps, 41.7 ps tighter
+       than the grade's 333.3 ps.
+     - Medium
+     - Every script that holds a period or a budget takes it from the
+       level's constraints.
+     - ``make GRADE=1200 top-synth`` writes budget views with 333.3 ps, and
+       the hand-off check compares them with the budget table
+     - Fixed in the flow. The view script, run alone on the grade's
+       partition constraints, gives 333.3 ps of setup at SS on every
+       partition input. ``make GRADE=1200 top-synth`` and the hand-off check
+       have not yet run on the grade.
+   * - R32
+     - No locked limits for the grade, whose levels could not pass against
+       the 0.9375 ns period, and crossbar figures scaled with the period.
+     - High
+     - ``mcs_unpack_1200.limits.toml`` and ``mcs_top_1200.limits.toml`` are
+       locked with the grade's period, the crossbar's figures in
+       picoseconds, the scaled memory power, the IR shares and the cell
+       ceilings. The die goals are added after the grade's first full pass.
+     - ``signoff validate`` on both grade limits files, early sign-off of
+       both grade levels in CI
+     - ``signoff validate`` reads both files as valid. Early sign-off of the
+       grade levels is in CI and has not yet run there.
+   * - R33
+     - The hold-buffer and SLVT shares and the starting utilization are
+       measured only by the project's checks, which defaulted to the
+       1.0667 GHz build folders, so a grade at 35% SLVT would pass every
+       listed check.
+     - High
+     - The grade's sign-off run runs the project's own checks on the grade's
+       build folders.
+     - ``make GRADE=1200 check-design-stats`` (hold-buffer and SLVT shares
+       of each grade level and of both together) in the grade's sign-off
+       run
+     - Open until the grade's sign-off run.
+   * - R34
+     - The equivalence proof reads only the LVT and RVT libraries, so the
+       first grade netlist with SLVT cells fails in CI.
+     - Medium
+     - Every tool step that reads the libraries reads the SLVT files too. CI
+       adds the grade's partition placement, floorplan gate, equivalence
+       proof and early sign-off, and the grade's bench runs only in its
+       sign-off.
+     - The equivalence proof of the grade's placed partition in CI
+       (``make GRADE=1200 unpack-equiv``), reading the SLVT libraries, with
+       CI's time recorded
+     - Open until CI has run the proof on a grade netlist.
 
 Model checking
 ==============
