@@ -722,19 +722,34 @@ partition 1 while H is held, and its triangles leave without a gap. The run
 gives 96 at seeds 1 to 7 (50 primitives in 52 window cycles) and 94 at seed 8
 (53 window cycles).
 
-The remaining loss lies in partition 0's decoder, not in dispatch, as the
-cycle monitor of ``make bench-monitor`` shows. H is sent from
-its register at cycle 994, when its run is filled, and enters partition 0's
-queue behind Q. G1's last triangle is read at 996. Q starts in slot B at 997
-and holds the decoder until its eighth vertex (busy from 998 to 1005). Slot A
-is free from 1003, when G2's last triangle is read, but H starts only at 1006,
-when the decoder is idle. H's first triangle issues at 1011, three cycles
-after Q's last at 1008, so the output has no primitive at cycles 1012 and
-1013. At seed 8 H's second triangle also waits a cycle for its own vertex
-decode (issues at 1011, 1013, 1014 and 1015), which loses cycle 1015 as well.
-Both losses come from the decoder's rate of one vertex per cycle and from a
-start that waits for an idle decoder (see `Throughput bound`_), and the
-dispatch rule is kept as it is.
+The remaining loss lies in partition 0's decoder, not in dispatch. The cycle
+monitor shows it with ``make bench-monitor MONITOR_SEED=1`` and
+``MONITOR_SEED=8`` over its default range of cycles 990 to 1020, and both seeds
+agree up to cycle 1011. H's run is filled at 994, and H is presented to
+partition 0 at 995 and queued behind Q. G1's last triangle is read at 996,
+which frees slot B, and Q starts there at 997. Q's eight vertices enter the
+decoder at 998 to 1005, and its last triangle issues at 1008. Slot A is free
+from 1003, when G2's last triangle is read, but H starts only at 1006, when
+the decoder is idle. H's descriptor and first delta line return in the cycle
+after the start, so its vertices enter the decoder from 1007 and its first
+triangle issues at 1011. No triangle issues at 1009 and 1010, so the output
+has no primitive at 1012 and 1013. At seed 8 H's second triangle also waits a
+cycle for its own vertex (H issues at 1011, 1013, 1014 and 1015), which loses
+1015 as well. Seeds 2 to 7 lose 1012 and 1013 as seed 1 does.
+
+Within the specified function and memories at most one of these cycles can be
+gained. A second decode context, which would start H while the decoder still holds Q's
+last vertex, saves only H's start cycle. H's vertices 0 to 2 would enter the
+decoder at 1006 to 1008 and its first triangle would issue at 1010, so 1009
+still has no triangle and one window cycle stays lost at seeds 1 to 7 (review
+row R26). The rest of the gap is set by the three vertices that a first
+triangle needs, the one vertex write per cycle that the vertex macros' single
+write port allows, and the two cluster slots, which let Q start only once
+G1's last triangle has been read. All three follow from the function and the
+memories that this specification fixes. The second context was reviewed and
+is not built (review rows R26 to R29), because it would also put a base
+select before the accumulator's adder, the partition's path of least margin.
+The dispatch rule is kept as it is.
 
 A command carries the field widths only when the entry had them at lookup,
 which a fresh miss never does. Otherwise the partition takes the widths from a
