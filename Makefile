@@ -30,6 +30,7 @@ endef
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_VT := $(if $(GRADE),L R SL)
+LAYOUT_VT := $(or $(GRADE_VT),L R)
 
 # partition
 UNPACK := mcs_unpack
@@ -106,7 +107,7 @@ $(UNPACK_VIEWS)/$(UNPACK).lef: $(UNPACK_BUILD)/views.sha
 	done
 
 $(UNPACK_VIEWS)/$(UNPACK).gds: $(UNPACK_VIEWS)/$(UNPACK).lef flow/common/gds.py
-	MACROS="fakeram_256x128 fakeregfile_128x64" klayout -zz -rd in_def=$(UNPACK_VIEWS)/$(UNPACK).def \
+	MACROS="fakeram_256x128 fakeregfile_128x64" VTS="$(LAYOUT_VT)" klayout -zz -rd in_def=$(UNPACK_VIEWS)/$(UNPACK).def \
 	    -rd design=$(UNPACK) -rd out=$@ -r flow/common/gds.py > $(UNPACK_BUILD)/logs/gds.log 2>&1
 
 unpack-shift: $(UNPACK_BUILD)/route.odb

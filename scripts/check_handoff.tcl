@@ -1,13 +1,20 @@
-# usage: tclsh scripts/check_handoff.tcl HANDOFF [-doc GENERATED COMMITTED]...
-# Each -doc pair holds a committed table to the one generated from the hand-off.
+# usage: tclsh scripts/check_handoff.tcl HANDOFF [-doc GENERATED COMMITTED]... [-budget SDC LIB]...
+# Each -doc pair holds a committed table to the one generated from the hand-off, and each -budget pair
+# holds a slow-corner budget view to the partition's share of the period in the budget SDC.
 
 set handoff [lindex $argv 0]
 set documents {}
+set budgets {}
 for {set index 1} {$index < [llength $argv]} {incr index} {
-    if {[lindex $argv $index] eq "-doc"} {
-        lappend documents [lrange $argv $index+1 $index+2]
-        incr index 2
+    switch -- [lindex $argv $index] {
+        -doc { lappend documents [lrange $argv $index+1 $index+2] }
+        -budget { lappend budgets [lrange $argv $index+1 $index+2] }
+        default {
+            puts "hand-off: unknown argument [lindex $argv $index]"
+            exit 1
+        }
     }
+    incr index 2
 }
 set manifest $handoff/manifest.txt
 if {$handoff eq "" || ![file readable $manifest]} {
@@ -94,6 +101,59 @@ foreach pair $documents {
     }
     close $one
     close $other
+}
+
+# budget views
+# The budget SDC gives the partition's share of each port path in a comment on its -max line, in ps.
+# The slow view's setup time of an input and clock-to-output of an output must equal that share.
+foreach pair $budgets {
+    lassign $pair sdc lib
+    if {![file readable $sdc] || ![file readable $lib]} {
+        fail "cannot compare $lib with $sdc"
+        continue
+    }
+    set shares {}
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(input|output)_delay .* -max \S+ \[get_ports \{(\w+)(?:\[\d+\])?\}\] ;# partition ([\d.]+)} $line -> kind port share]} {
+            dict lappend shares $port $share
+        }
+    }
+    close $channel
+    set views {}
+    set pin ""
+    set kind ""
+    set channel [open $lib]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(?:bus|pin) \((\w+)\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
+        } elseif {$pin ne "" && [regexp {(rise_constraint|cell_rise) \(\w+\) \{ values \("([\d.]+),} $line -> table value]} {
+            if {$kind in {setup_rising rising_edge}} {
+                dict lappend views $pin [expr {1000.0 * $value}]
+            }
+        }
+    }
+    close $channel
+    if {![dict size $shares]} {
+        fail "$sdc gives no partition share"
+        continue
+    }
+    set compared 0
+    dict for {port values} $shares {
+        if {![dict exists $views $port]} {
+            fail "$lib has no setup or clock-to-output figure for $port"
+            continue
+        }
+        set view [lindex [dict get $views $port] 0]
+        foreach share [lsort -unique $values] {
+            if {abs($share - $view) > 0.05} {
+                fail [format "%s: %s has %.1f ps for the partition, the budget SDC %s ps" $lib $port $view $share]
+            }
+        }
+        incr compared
+    }
+    puts "hand-off: [file tail $lib] against [file tail $sdc], $compared ports"
 }
 
 if {$failures} {

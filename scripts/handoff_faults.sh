@@ -69,6 +69,16 @@ expect handoff-unrecorded fail "the routed record does not name its source" tcls
 handoff table
 expect handoff-table fail "differs from" tclsh scripts/check_handoff.tcl $out/table -doc $out/table/$table $cases/partition_budget_stale.rst
 
+# budget views of the stand-in partition, written from each grade's partition constraints, against a
+# budget SDC of the 1.2 GHz grade
+budget=$cases/budget
+tclsh flow/mcs_top/budget_lib.tcl $budget/partition.v constraints/mcs_unpack_1200.func.sdc SS $out/budget_1200_SS.lib
+tclsh flow/mcs_top/budget_lib.tcl $budget/partition.v constraints/mcs_unpack.func.sdc SS $out/budget_stale_SS.lib
+expect budget-good pass "" tclsh scripts/check_handoff.tcl $out/good -budget $budget/partition.budget.func.sdc \
+    $out/budget_1200_SS.lib
+expect budget-stale fail "cmd_data has 375.0 ps for the partition, the budget SDC 333.3 ps" tclsh scripts/check_handoff.tcl \
+    $out/good -budget $budget/partition.budget.func.sdc $out/budget_stale_SS.lib
+
 if [ $failed -ne 0 ]; then
     echo "hand-off faults: a check did not fail as expected"
     exit 1

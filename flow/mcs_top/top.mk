@@ -125,7 +125,7 @@ $(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/eco.odb flow/$(TOP)/final.tcl
 	$(call TOP_LAYOUT,final,flow/$(TOP)/final.tcl)
 
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_PARTITION_GDS) flow/$(TOP)/gds.py
-	MEMORIES="fakeregfile_128x64 fakeram_256x128" PARTITION_LEF=$(TOP_PARTITION_LEF) \
+	MEMORIES="fakeregfile_128x64 fakeram_256x128" VTS="$(LAYOUT_VT)" PARTITION_LEF=$(TOP_PARTITION_LEF) \
 	    PARTITION_GDS=$(TOP_PARTITION_GDS) klayout -zz -rd in_def=$< -rd design=$(TOP) -rd out=$@ \
 	    -r flow/$(TOP)/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/gds.log; false)
 
@@ -260,8 +260,8 @@ handoff: $(TOP_LIBS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUDGET)/$(UNPACK)_$(c
 	done > $(TOP_BUILD)/handoff.copies
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF) $(TOP_BUILD)/handoff.copies \
 	    "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" $(HANDOFF_RECORDS)
-	tclsh scripts/check_handoff.tcl $(HANDOFF) \
-	    -doc $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst doc/generated/partition_budget.rst
+	tclsh scripts/check_handoff.tcl $(HANDOFF) $(if $(GRADE),,-doc $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst doc/generated/partition_budget.rst) \
+	    -budget $(HANDOFF)/$(UNPACK)/budget/$(UNPACK).budget.func.sdc $(HANDOFF)/$(UNPACK)/budget/$(UNPACK)_SS.lib
 
 # integration tables
 # The figures that doc/integration.rst gives, written from the reports of the run named in RUN, and

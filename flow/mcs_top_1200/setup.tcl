@@ -1,6 +1,9 @@
 source flow/mcs_top/setup.tcl
 
-# the 1.2 GHz grade adds SLVT, which repair takes on the late cones only
+# the 1.2 GHz grade adds SLVT, and its rows then need SLVT fill as well
 set vts {L R SL}
 set sdc_func constraints/mcs_top_1200.func.sdc
 set sdc_shift constraints/mcs_top_1200.shift.sdc
+set fill_cells [concat {*}[lmap vt $vts {
+    lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
+}]]
