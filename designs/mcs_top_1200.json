@@ -66,9 +66,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/mcs_top/setup.tcl",
+    "config": "flow/mcs_top_1200/setup.tcl",
     "sdc": [
-      "constraints/mcs_top.func.sdc"
+      "constraints/mcs_top_1200.func.sdc"
     ]
   },
   "goal": {

@@ -58,9 +58,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/mcs_unpack/setup.tcl",
+    "config": "flow/mcs_unpack_1200/setup.tcl",
     "sdc": [
-      "constraints/mcs_unpack.func.sdc"
+      "constraints/mcs_unpack_1200.func.sdc"
     ]
   },
   "goal": {
