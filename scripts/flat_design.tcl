@@ -20,8 +20,8 @@ foreach corner {SS FF} {
     set top_spef($corner) [input_file TOP_SPEF_$corner]
     set partition_spef($corner) [input_file PARTITION_SPEF_$corner]
 }
-set sdc(func) constraints/mcs_top.func.sdc
-set sdc(shift) constraints/mcs_top.shift.sdc
+set sdc(func) [input_file TOP_SDC_FUNC]
+set sdc(shift) [input_file TOP_SDC_SHIFT]
 
 # libraries
 define_corners SS FF
