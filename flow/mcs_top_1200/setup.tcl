@@ -7,3 +7,6 @@ set sdc_shift constraints/mcs_top_1200.shift.sdc
 set fill_cells [concat {*}[lmap vt $vts {
     lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
 }]]
+
+# the M5 track just inside each register file's pin edge is blocked (floorplan.tcl)
+set regfile_inner_track_block 1
