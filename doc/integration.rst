@@ -310,6 +310,12 @@ view is not the file that the others were made from. ``make
 check-handoff-faults`` shows each of these checks failing on a bad input from
 ``tests/cases/``.
 
+The 1.2 GHz grade's views have the same names and come from its own build
+folders: ``make GRADE=1200 signoff handoff`` writes them into
+``build/handoff_1200/``, with the grade's constraints as the SDC views. The
+grade is not yet released, and its views are not part of the release 1.3
+hand-off.
+
 ``mcs_unpack`` views, in ``build/handoff/mcs_unpack/``:
 
 * GDS, ``mcs_unpack.gds``, from ``build/mcs_unpack/final/``, by
@@ -332,9 +338,11 @@ check-handoff-faults`` shows each of these checks failing on a bad input from
   from ``build/mcs_unpack/budget/``, by ``make partition-budget``
 * Budget timing views of the top's synthesis, ``budget/mcs_unpack_SS.lib``,
   ``_TT.lib`` and ``_FF.lib``, from ``build/mcs_top/budget/``, written from
-  the partition's ports by ``flow/mcs_top/budget_lib.tcl``, which
-  ``make top-synth`` runs for SS and ``make handoff`` for any corner that is
-  missing
+  the partition's ports and the period and shares of its functional
+  constraints by ``flow/mcs_top/budget_lib.tcl``, which ``make top-synth``
+  runs for SS and ``make handoff`` for any corner that is missing.
+  ``make handoff`` fails if the slow view's share of any port differs from
+  the budget SDC's.
 
 ``mcs_top`` views, in ``build/handoff/mcs_top/``:
 

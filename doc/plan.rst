@@ -1184,8 +1184,9 @@ Threshold voltages
 ------------------
 
 The 1.0667 GHz grade is built from LVT and RVT cells only. The 1.2 GHz
-grade's flow adds the SLVT library beside them, and repair takes SLVT cells on
-the critical cones first, within the 28% limit. Cell sizing and the placement
+grade's flow adds the SLVT library beside them. Synthesis mixes SLVT cells
+into the late cones by its price on leakage, and repair swaps further cells on
+short paths to SLVT, within the 28% limit. Cell sizing and the placement
 of the bus registers and repeaters come next. Useful skew is used only where a
 report shows it pays, and inside the skew limit. Every step that reads the
 cell libraries, the equivalence proof among them, reads the SLVT files too
@@ -1260,6 +1261,29 @@ whole cycles by rounding up.
      - 281
      - 89.2%
      - 537
+
+Outline of the 1.2 GHz grade
+----------------------------
+
+The grade's partition netlist holds 14,457 cells after synthesis, against
+14,251 in the 1.0667 GHz grade, and its outline follows from it at 53% as in
+`Floorplan`_. The top's outline follows from the partition's width, with the
+strip, channels and margins unchanged. The figures are those of the grade's
+record run (see the run records).
+
+===========================  ==========================  ==========================
+Item                         1.0667 GHz                  1.2 GHz
+===========================  ==========================  ==========================
+Partition netlist area       8,649.3 um²                 8,670.6 um²
+Partition core               127.764 × 127.980 um        127.872 × 127.980 um
+Partition die                129.924 × 130.140 um        130.032 × 130.140 um
+Partition die area           16,908.3 um²                16,922.4 um²
+Top die                      575.748 × 195.210 um        576.180 × 195.210 um
+Top die area                 112,391.8 um²               112,476.1 um²
+===========================  ==========================  ==========================
+
+The grade's limits hold no die-area goal yet. The goals are derived from
+these outlines and locked before the grade's release run.
 
 Floorplan
 =========

@@ -69,7 +69,7 @@ The open items are the project's own rows in `tb/pending`, and no sign-off item 
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the held-run and boundary-started checks, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: function checks of both levels (lock, design, bench, coverage, mutants), the planted mutations, the workload at seeds 1 to 24, the held-run and boundary-started checks, the hand-off checks on their bad inputs, the partition through placement with its gate, floorplan check and equivalence proof, and early sign-off of both levels, and the same partition steps and early sign-off for the 1.2 GHz grade |
 | `make bench` | Every run of the testbench on the RTL |
 | `make bench-seeds` | The workload at seeds 1 to 24 |
 | `make bench-held-run` | Every testbench run with the partition pins bound in for the held-run check |
@@ -89,6 +89,7 @@ The open items are the project's own rows in `tb/pending`, and no sign-off item 
 | `make unpack-record-paths` | The routed paths of the partition's record of written lines and free pins at SS and FF |
 | `make top-command-registers`, `make top-command-paths` | The command registers' places against their partitions' pins, and their routed paths at SS and FF |
 | `make pictures` | Layout pictures in `doc/images/` |
+| `make GRADE=1200 ...` | The same targets for the 1.2 GHz grade, on the levels `mcs_unpack_1200` and `mcs_top_1200` in `build/mcs_unpack_1200/` and `build/mcs_top_1200/` (its own checks in `build/checks_1200/`, its hand-off in `build/handoff_1200/`); `make GRADE=1200 checks` runs only the checks of its layouts, since the RTL and bench are shared |
 | `scripts/compare_layouts.py BUILD BUILD` | Two build folders compared file for file (netlists, DEF, LEF, SPEF, Liberty, and GDS with its dates masked) |
 
 The hand-off views, where make writes each and the command that builds it,
