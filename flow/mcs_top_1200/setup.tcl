@@ -10,3 +10,8 @@ set fill_cells [concat {*}[lmap vt $vts {
 
 # the M5 track just inside each register file's pin edge is blocked (floorplan.tcl)
 set regfile_inner_track_block 1
+
+# Flat timing reads the top's output budgets against a partition register as the mean clock arrival,
+# with less common clock path than the top's own reference: u_rst_core.port_q to prim_valid read +21.1
+# ps in the top alone and -7.3 ps flat. The last repair therefore aims at 50 ps.
+set eco_setup_margin 50
