@@ -20,7 +20,7 @@ global_connect
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 
 # spare cells, after timing repair, so that neither the chains nor the placer before saw them
 insert_spares clk_core

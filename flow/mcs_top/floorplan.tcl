@@ -88,27 +88,6 @@ foreach name [instances_of fakeregfile_128x64] {
     place_macro -macro_name $name -location [list $x $regfile_y] -orientation $orientation -exact
 }
 
-# In one draw of the 1.2 GHz grade the router reached pins of u_resid0 from the M5 track just inside
-# the pin edge, and the via's cover on M4 met the supply bars beside the pins (41 markers that mending
-# could not clear). An M5 obstruction on that track leaves the track outside the edge for the vias.
-if {$regfile_inner_track_block} {
-    set m5 [[ord::get_db_tech] findLayer M5]
-    set tracks [[$block findTrackGrid $m5] getGridX]
-    set half_width [expr {[$m5 getWidth] / 2}]
-    foreach name [instances_of fakeregfile_128x64] {
-        set inst [$block findInst $name]
-        set box [$inst getBBox]
-        if {[$inst getOrient] eq "MY"} {
-            set inside [lindex [lmap track $tracks { expr {$track < [$box xMax] ? $track : [continue]} }] end]
-        } else {
-            set inside [lindex [lmap track $tracks { expr {$track > [$box xMin] ? $track : [continue]} }] 0]
-        }
-        odb::dbObstruction_create $block $m5 [expr {$inside - $half_width}] [$box yMin] \
-            [expr {$inside + $half_width}] [$box yMax]
-        puts "floorplan: $name M5 track at [expr {$inside / double($dbu)}] blocked"
-    }
-}
-
 foreach name [concat [instances_of mcs_unpack] [instances_of fakeregfile_128x64]] {
     set inst [$block findInst $name]
     $inst setPlacementStatus LOCKED

@@ -23,7 +23,6 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set pin_order constraints/mcs_top.pins
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set regfile_inner_track_block 0
 
 # layers
 set signal_layers M2-M7

@@ -31,7 +31,7 @@ estimate_parasitics -placement
 
 # repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -40,7 +40,6 @@ set clock_wire_layer M5
 # hold inside a block reads 4 to 6 ps worse in flat timing than alone, and routing takes 1 to 2 ps of
 # what repair leaves on global routes
 set hold_margin 9
-set setup_margin 0
 
 # routing
 set signal_layers M2-M6

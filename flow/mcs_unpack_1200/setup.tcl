@@ -7,7 +7,3 @@ set sdc_shift constraints/mcs_unpack_1200.shift.sdc
 set fill_cells [concat {*}[lmap vt $vts {
     lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
 }]]
-
-# flat timing of both levels read the accumulator in u_unpack0 9.4 ps worse than the partition alone
-# (+12.4 against +21.8 ps at SS), so repair keeps that much more in hand
-set setup_margin 15
