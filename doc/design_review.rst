@@ -84,9 +84,9 @@ The status of rows R22, R23 and R25 is that of record run R41 of release 1.3
 (run record "Release 1.3"), and that of row R24 is CI's on the commit that
 adds the revision wrapper.
 The status of row R26 is that of ``make bench-monitor`` on the unchanged
-release 1.3 RTL. Rows R30 to R34 are those of the 1.2 GHz grade, whose first
-full pass has not yet been run, so their status names what is fixed and what
-is still to run.
+release 1.3 RTL. Rows R29 to R34 are those of the 1.2 GHz grade's runs R44 to
+R49 and of CI on 48d5555 and 9302f63, given in the run record "The 1.2 GHz
+speed grade". The grade's record run is R49.
 
 .. list-table::
    :header-rows: 1
@@ -911,8 +911,10 @@ is still to run.
        stay as they are.
      - The outline table of the specification against ``make unpack`` and
        ``make top``
-     - Closed. The locked goals are unchanged, and the 1.2 GHz grade's
-       limits carry no die goal until its first full pass.
+     - Closed. The locked goals are unchanged. The 1.2 GHz grade's outline
+       at 53% (16,922.4 and 112,476.1 um², specification, section Outline of
+       the 1.2 GHz grade) comes from its netlist in R44 and R49, and its
+       limits carry no die goal until the goals are derived and locked.
    * - R30
      - At 1.2 GHz 64 tags cover 250 cycles (208 ns), not 256. A memory at
        234 ns takes 281 cycles, so the fill runs at about 89% of full rate,
@@ -936,10 +938,12 @@ is still to run.
        level's constraints.
      - ``make GRADE=1200 top-synth`` writes budget views with 333.3 ps, and
        the hand-off check compares them with the budget table
-     - Fixed in the flow. The view script, run alone on the grade's
-       partition constraints, gives 333.3 ps of setup at SS on every
-       partition input. ``make GRADE=1200 top-synth`` and the hand-off check
-       have not yet run on the grade.
+     - Closed. ``make GRADE=1200 top-synth`` writes views with 333.3 ps of
+       setup at SS on every partition input (CI on 48d5555 and 9302f63, R49), and the
+       1.0667 GHz grade's views are unchanged byte for byte. The hand-off
+       check holds the slow view to the budget SDC's share of every port,
+       passed on the grade's hand-off in R49 (19 ports), and fails on a view written at
+       375 ps against a 333.3 ps table (``make check-handoff-faults``).
    * - R32
      - No locked limits for the grade, whose levels could not pass against
        the 0.9375 ns period, and crossbar figures scaled with the period.
@@ -950,8 +954,9 @@ is still to run.
        ceilings. The die goals are added after the grade's first full pass.
      - ``signoff validate`` on both grade limits files, early sign-off of
        both grade levels in CI
-     - ``signoff validate`` reads both files as valid. Early sign-off of the
-       grade levels is in CI and has not yet run there.
+     - Closed. ``signoff validate`` reads both files as valid, early
+       sign-off of both grade levels passed in CI on 48d5555, and both grade
+       levels gave SIGNOFF PASS in the record runs R47, R48 and R49.
    * - R33
      - The hold-buffer and SLVT shares and the starting utilization are
        measured only by the project's checks, which defaulted to the
@@ -963,7 +968,11 @@ is still to run.
      - ``make GRADE=1200 check-design-stats`` (hold-buffer and SLVT shares
        of each grade level and of both together) in the grade's sign-off
        run
-     - Open until the grade's sign-off run.
+     - Closed. ``make GRADE=1200 checks`` in R49: starting utilization
+       53.0%, hold buffers 4.2% and 7.3% of the cell area, SLVT 5.2% and
+       22.6% of the cells, 11.4% over both levels with four copies, scan
+       shift through every chain, and the floorplan, spare and revision
+       checks with their bad layouts.
    * - R34
      - The equivalence proof reads only the LVT and RVT libraries, so the
        first grade netlist with SLVT cells fails in CI.
@@ -975,7 +984,10 @@ is still to run.
      - The equivalence proof of the grade's placed partition in CI
        (``make GRADE=1200 unpack-equiv``), reading the SLVT libraries, with
        CI's time recorded
-     - Open until CI has run the proof on a grade netlist.
+     - Closed. ``make GRADE=1200 unpack-equiv`` proved the placed grade
+       partition, with its SLVT cells, equivalent in CI on 48d5555 (19 s), and
+       the sign-off's own equivalence check passed at both grade levels in
+       R47, R48 and R49. CI's time is recorded in the run record.
 
 Model checking
 ==============

@@ -660,6 +660,97 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,836.3 / 5,235.2
      - sign-off
      - Release run of release 1.3. SIGNOFF PASS for both levels (29 and 30 checks, lock compared, every figure within R41's record); layouts equal R41's (17 of 17 files). The own checks (four-state, scan shift, design statistics, 33 of 33 planted mutations, spare checks and their bad layouts, held-run netlists, hand-off faults) and the hand-off (32 views) passed in the same run. See "Release 1.3".
+   * - R43
+     - 24 Dec 16:36 to 16:58
+     - fc0c7e1
+     - both
+     - ``make unpack top-final`` of the 1.0667 GHz grade from a fresh clone, to GDS
+     - +28.1 / +20.6
+     - 0
+     - +6.1 / +10.0
+     - 3 / 192
+     - 0 / 0
+     - 2,805.7 / 5,189.4
+     - flow
+     - The 1.0667 GHz grade after the flow scripts were made to read each level's settings: all 17 layout files equal R42's (``scripts/compare_layouts.py``). See "The 1.2 GHz speed grade".
+   * - R44
+     - 24 Dec 16:29 to 17:26
+     - 5c2dd18+
+     - both, 1.2 GHz
+     - Trial and first full pass of the 1.2 GHz grade, sign-off of both grade levels
+     - +21.8 / +30.1
+     - 0
+     - +3.5 / +10.2
+     - 1 / —
+     - PASS / PASS
+     - 2,827.6 / 5,270.8
+     - sign-off
+     - Placed at +38.8 and +47.9 ps (flow, SS). SIGNOFF FAIL only in the record check (no ``--record``) and, at the top, the levels check that follows it. SLVT fill, the GDS merge's thresholds and the flat script's constraints mended on the way (landed in be4f9c3, a315448 and e4dbd9f). Flat +12.4 ps at SS.
+   * - R45
+     - 24 Dec 17:30 to 17:37
+     - 7dc7996+
+     - both, 1.2 GHz
+     - Partition repair with 15 ps of setup in hand; top stopped at detailed route
+     - +31.7 / —
+     - 0
+     - +8.6 / —
+     - 1 / —
+     - 0 / 41
+     - 2,829.1 / —
+     - flow
+     - Partition sign-off +38.6 / +6.2 ps (``--only slack,corners``). The top's route left 41 markers at 13 pins of ``u_resid0.u_mem``, reached from the M5 track inside the pin edge.
+   * - R46
+     - 24 Dec 17:52 to 17:58
+     - 4948d35+
+     - top, 1.2 GHz
+     - M5 track inside the register files' pin edges blocked, to GDS
+     - — / +19.3
+     - 0
+     - — / +9.4
+     - — / —
+     - — / 0
+     - — / 5,244.2
+     - flow
+     - Routed clean. Flat on the flow's extraction +9.0 ps at SS (``u_rst_core.port_q`` to ``prim_valid``).
+   * - R47
+     - 24 Dec 18:13 to 19:36
+     - 4948d35
+     - both grades
+     - ``make signoff``, then ``make GRADE=1200 signoff handoff`` with ``--record``, from a fresh clone
+     - +43.1 / +31.8; +38.6 / +27.8
+     - 0
+     - +7.2 / +8.8; +6.2 / +9.3
+     - 3 / 192; 1 / 165
+     - PASS / PASS; PASS / PASS
+     - 2,836.3 / 5,235.2; 2,859.7 / 5,290.0
+     - sign-off
+     - The 1.0667 GHz grade: SIGNOFF PASS (29 and 30 checks), own checks passed, layouts equal R42's. The grade: SIGNOFF PASS (27 and 29 checks) and own checks passed, but flat timing stopped the run at −7.3 ps at SS on the top's output ``prim_valid``, read against a partition register (+21.1 ps in the top alone). See "The 1.2 GHz speed grade".
+   * - R48
+     - 24 Dec 19:59 to 20:40
+     - 62e69f7
+     - both, 1.2 GHz
+     - ``make GRADE=1200 signoff handoff`` with ``--record`` from a fresh clone
+     - +38.6 / +32.7
+     - 0
+     - +6.2 / +8.6
+     - 1 / 165
+     - PASS / PASS
+     - 2,859.7 / 5,288.2
+     - sign-off
+     - The 1.2 GHz grade with its top's last repair aimed at 50 ps. SIGNOFF PASS for both grade levels (27 and 29 checks), own checks passed, flat +18.8 ps at SS; the clock report missed its copy limit (partition registers 41.5 ps apart, limit 20 ps), so the flow went back to R44's. See "The 1.2 GHz speed grade".
+   * - R49
+     - 24 Dec 20:47 to 21:29
+     - 9302f63
+     - both, 1.2 GHz
+     - ``make GRADE=1200 signoff handoff`` with ``--record`` from a fresh clone
+     - +21.8 / +30.1
+     - 0
+     - +3.5 / +10.2
+     - 1 / —
+     - PASS / PASS
+     - 2,827.6 / 5,270.8
+     - sign-off
+     - Record run of the 1.2 GHz grade on R44's flow. SIGNOFF PASS for both grade levels (27 and 29 checks; the record written to ``runs/signoff.csv``), the grade's own checks, flat timing (+12.4 ps at SS, +8.2 ps hold at FF), the clock report (copies within 10.3 ps, skew 29.5 ps, insertion 355.2 ps), the pin check and the hand-off (20 views, the budget views against the budget SDC) passed in the same run, and its figures equal R44's. See "The 1.2 GHz speed grade".
 
 Open items
 ==========

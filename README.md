@@ -8,7 +8,9 @@ point, assembles triangles and merges the four streams in list order onto a
 256-bit primitive port at one primitive per cycle. It is built in ASAP7 at
 1.0667 GHz (0.9375 ns) as two levels: the partition `mcs_unpack` (seven SRAM
 macros) is hardened once and placed four times in the top `mcs_top` (three more
-macros), 31 macros in all, with 64 outstanding fetch tags.
+macros), 31 macros in all, with 64 outstanding fetch tags. The same RTL is
+also built as a 1.2 GHz speed grade (0.8333 ns), the levels `mcs_unpack_1200`
+and `mcs_top_1200`, for parts with 9,600 MT/s memory.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
@@ -48,6 +50,36 @@ figure of the earlier releases.
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
 figure through a memory is an estimate.
 
+## The 1.2 GHz speed grade
+
+The grade is signed off but not released: its levels gave SIGNOFF PASS in
+the record run R49 (commit 9302f63, `make GRADE=1200 signoff handoff
+SIGNOFF_ARGS=--record` in a fresh clone), and its die-area goals are yet to be
+locked before its release run. Its figures below are those of R49 (own
+checks marked), beside release 1.3's from R42. Build and check it with `make
+GRADE=1200 ...` (specification, section Speed grades; run record "The 1.2 GHz
+speed grade").
+
+| Target | Limit | 1.2 GHz partition | 1.2 GHz top | 1.2 GHz flat (own) | 1.0667 GHz partition / top / flat |
+|---|---|---|---|---|---|
+| Core clock at SS, setup slack | 0.8333 ns / 0.9375 ns | +21.8 ps | +30.1 ps | +12.4 ps | +43.1 / +31.8 / +32.1 ps |
+| Hold at FF | met | +3.5 ps | +10.2 ps | +8.2 ps; cross-level paths +25.5 ps (+27.2 ps in the clock report) | +7.2 / +8.8 / +7.2 ps |
+| Insertion delay (clock report, own) | 595 ps | | | 355.2 ps | 355.5 ps |
+| Skew across both levels (clock report, own) | 100 ps | | | 29.5 ps | 35.5 ps |
+| Partition copies (clock report, own) | 20 ps | | | pins 9.0 ps, port registers and memories 10.3 ps | 11.8 ps |
+| Static IR drop | 1.0% / 2.0% | 0.83% | 1.82% | | 0.74% / 1.48% |
+| Power on the workload | estimate | 61.1 mW | 279.8 mW with the partitions | | 54.3 / 248.3 mW |
+| Cell area | | 2,827.6 um² | 5,270.8 um² | | 2,836.3 / 5,235.2 um² |
+| Cells after synthesis | 21,000 / 41,000 | 14,457 | 23,494 | 81,061 both levels | 14,251 / 23,607 |
+| Outline at 53% (die) | no goal yet | 130.032 × 130.140 um, 16,922 um² | 576.180 × 195.210 um, 112,476 um² | | 16,908 / 112,392 um² |
+| Hold buffers (own) | under 10% | 4.2% | 7.3% | | 4.3% / 7.1% |
+| SLVT cells (own) | at most 28% | 5.2% | 22.6% | 11.4% both levels | 0% |
+| Primitives per cycle, first primitive of a hit | 1, 20 cycles | 100%, 14 | 100%, 14 | | 100%, 14 |
+
+The grade's routed layouts from R49 are `doc/images/mcs_top_1200_routed.png`,
+`doc/images/mcs_unpack_1200_routed.png` and the spare pictures beside them.
+CI on 9302f63 took 20 min 24 s for 21 steps, 2 min 30 s of them the grade's.
+
 ## Status
 
 Release 1.3 is commit 6a97291, signed off with `--release` in run R42. In a
@@ -59,7 +91,14 @@ of `ID` that a change in metal can step (specification, section Spare cells
 and revision ties). Earlier releases are 1.2.1 (ab1b33e, run R39), 1.2
 (f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
 
-The open items are the project's own rows in `tb/pending`, and no sign-off item is open:
+The 1.2 GHz grade is built from the same RTL and signed off at
+both levels in R49, with the 1.0667 GHz grade signed off again from a fresh
+clone in R47 with its layouts equal to R42's. It is not part of release 1.3.
+What stays open for it: its die-area goals, which are derived from the
+outlines above and locked before its release run, and the release run
+itself.
+
+The open items of the design are the project's own rows in `tb/pending`, and no sign-off item is open:
 
 - `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7 and 94 at seed 8, the loss lying in partition 0's decoder.
 - `survivor-logs`: three survivors of the top's mutant draw move port transfers in cycles that the specification leaves free.
