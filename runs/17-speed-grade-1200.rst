@@ -180,7 +180,7 @@ every figure within release 1.3's record), the project's own checks passed
 held-run and boundary checks, the hand-off faults, the spare checks and their
 bad layouts, the held-run check on both netlists), flat timing gave +32.1 ps
 at SS, and the clock report met its limits. Its 17 layout files equal R42's.
-No input of the 1.0667 GHz grade changed after 4948d35.
+After 4948d35 its layout scripts changed only where 9302f63 wrote the partition's setup margin of 0 back into the repair commands in place of a setting of 0, and its floorplan lost a step that it never ran.
 
 Record run R49
 ==============
