@@ -77,3 +77,7 @@ min = 100.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 113400

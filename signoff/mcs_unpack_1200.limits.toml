@@ -25,3 +25,8 @@ uncertainty_ns = [0.010, 0.030]
 corner = "SS"
 macro_mw.fakeram_256x128 = 4.5
 macro_mw.fakeregfile_128x64 = 2.25
+
+[[goal]]
+figure = "die_area_um2"
+min = 16550
+max = 16950
