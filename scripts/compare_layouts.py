@@ -50,9 +50,19 @@ def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
-def main(first, second):
+def level_files(grade):
+    """The result files of a grade: the levels' build folders carry the grade's suffix, and the files in
+    them keep the module names."""
+    if not grade:
+        return RESULTS
+    return [name.replace("mcs_unpack/", f"mcs_unpack_{grade}/", 1).replace("mcs_top/", f"mcs_top_{grade}/", 1)
+            for name in RESULTS]
+
+
+def main(first, second, grade=None):
     differ = 0
-    for name in RESULTS:
+    results = level_files(grade)
+    for name in results:
         a = Path(first) / name
         b = Path(second) / name
         if not a.is_file() or not b.is_file():
@@ -62,11 +72,16 @@ def main(first, second):
         same = digest(a) == digest(b)
         print(f"{'equal' if same else 'differs'} {name}")
         differ += 0 if same else 1
-    print(f"layouts: {'EQUAL' if differ == 0 else 'DIFFER'} ({len(RESULTS) - differ} of {len(RESULTS)} files equal)")
+    print(f"layouts: {'EQUAL' if differ == 0 else 'DIFFER'} ({len(results) - differ} of {len(results)} files equal)")
     return 0 if differ == 0 else 1
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_layouts.py BUILD BUILD")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    args = sys.argv[1:]
+    grade = None
+    if len(args) == 4 and args[0] == "--grade" and args[1].isdigit():
+        grade = args[1]
+        args = args[2:]
+    if len(args) != 2:
+        sys.exit("usage: compare_layouts.py [--grade GRADE] BUILD BUILD")
+    sys.exit(main(args[0], args[1], grade))

@@ -262,14 +262,15 @@ handoff: $(TOP_LIBS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUDGET)/$(UNPACK)_$(c
 	done > $(TOP_BUILD)/handoff.copies
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF) $(TOP_BUILD)/handoff.copies \
 	    "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" $(HANDOFF_RECORDS)
-	tclsh scripts/check_handoff.tcl $(HANDOFF) $(if $(GRADE),,-doc $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst doc/generated/partition_budget.rst) \
+	tclsh scripts/check_handoff.tcl $(HANDOFF) -doc $(HANDOFF)/$(UNPACK)/budget/partition_budget.rst $(DOC_TABLES)/partition_budget.rst \
 	    -budget $(HANDOFF)/$(UNPACK)/budget/$(UNPACK).budget.func.sdc $(HANDOFF)/$(UNPACK)/budget/$(UNPACK)_SS.lib
 
 # integration tables
-# The figures that doc/integration.rst gives, written from the reports of the run named in RUN, and
-# the partition budget table from the hand-off.
+# The figures that the integration notes give, written from the reports of the run named in RUN, and
+# the partition budget table from the hand-off: doc/generated/ for doc/integration.rst, and
+# doc/generated_1200/ for the 1.2 GHz grade's notes, doc/integration_1200.rst.
 RUN ?= the layout of run R20 (commit 82d37b0)
-DOC_TABLES := doc/generated
+DOC_TABLES := doc/generated$(GRADE_SUFFIX)
 
 doc-tables:
 	tclsh scripts/integration_tables.tcl $(DOC_TABLES) "$(RUN)" top_report=$(TOP_SIGNOFF)/report.json \
