@@ -120,7 +120,7 @@ foreach pair $budgets {
         }
     }
     close $channel
-    set views {}
+    set timings {}
     set pin ""
     set kind ""
     set channel [open $lib]
@@ -130,7 +130,7 @@ foreach pair $budgets {
         } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
         } elseif {$pin ne "" && [regexp {(rise_constraint|cell_rise) \(\w+\) \{ values \("([\d.]+),} $line -> table value]} {
             if {$kind in {setup_rising rising_edge}} {
-                dict lappend views $pin [expr {1000.0 * $value}]
+                dict lappend timings $pin [expr {1000.0 * $value}]
             }
         }
     }
@@ -141,11 +141,11 @@ foreach pair $budgets {
     }
     set compared 0
     dict for {port values} $shares {
-        if {![dict exists $views $port]} {
+        if {![dict exists $timings $port]} {
             fail "$lib has no setup or clock-to-output figure for $port"
             continue
         }
-        set view [lindex [dict get $views $port] 0]
+        set view [lindex [dict get $timings $port] 0]
         foreach share [lsort -unique $values] {
             if {abs($share - $view) > 0.05} {
                 fail [format "%s: %s has %.1f ps for the partition, the budget SDC %s ps" $lib $port $view $share]

@@ -21,7 +21,16 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 set lines {}
-lappend lines "design mcs_top with four copies of mcs_unpack, clk_core at 1.0667 GHz, ASAP7"
+# the clock as the hand-off's functional constraints give it, so that each speed grade's manifest names
+# its own
+set func_sdc $handoff/mcs_top/mcs_top.func.sdc
+if {![file readable $func_sdc]
+    || ![regexp -line {^create_clock -name clk_core -period ([\d.]+) } [exec cat $func_sdc] -> period]} {
+    puts "manifest: no clk_core period in $func_sdc"
+    exit 1
+}
+set frequency [string trimright [string trimright [format %.4f [expr {1000.0 / $period}]] 0] .]
+lappend lines "design mcs_top with four copies of mcs_unpack, clk_core at $frequency GHz, ASAP7"
 lappend lines "source $source_line"
 lappend lines ""
 
