@@ -186,15 +186,48 @@ The fill runs at one beat per cycle while |fetch_tags| tags cover the
 memory's round trip, as the Cheboygan-MCS specification derives in section
 "Tag coverage".
 
-In the 1.2 GHz grade the same tags cover a round trip of 250 cycles, which is
-208 ns there against 234 ns in the 1.0667 GHz grade. A memory whose round trip
-stays at 234 ns takes 281 cycles in the 1.2 GHz grade, so its fill runs at
-about 89% of full rate. The reset value of ``QUIET`` covers a round trip of
-256 cycles only, so a 1.2 GHz part with such a memory must program ``QUIET``
-to at least 537 before a core reset. The block's RTL and the reset value are
-the same in both grades. The specification, section "Memory round trip of the
-1.2 GHz grade", gives the fill rate and the least ``QUIET`` for other round
-trips.
+Speed grades
+============
+
+The block comes in two speed grades of the same RTL, laid out and signed off
+as levels of their own:
+
+============  ==============  ==============  ====================  ====================
+Grade         ``clk_core``    Memory rate     Top level             Partition level
+============  ==============  ==============  ====================  ====================
+1.0667 GHz    0.9375 ns       8,533 MT/s      ``mcs_top``           ``mcs_unpack``
+1.2 GHz       0.8333 ns       9,600 MT/s      ``mcs_top_1200``      ``mcs_unpack_1200``
+============  ==============  ==============  ====================  ====================
+
+Both grades have the same ports, pin order, register map and cycle counts,
+and their views keep the module names ``mcs_top`` and ``mcs_unpack``. This
+manual gives the 1.0667 GHz grade. The Cheboygan-MCS integration notes of the
+1.2 GHz grade give what differs there (the clock, the partition budgets and
+every measured figure) from that grade's own run.
+
+Both grades read the same ``ID``, 0x4D435301, and no register tells them
+apart: the grade is a property of the part, the clock at which it was signed
+off, and the block carries no copy of it. A driver therefore takes the grade
+from the chip, from the ``clk_core`` rate that the chip's clock set-up gives
+the block or from the part's own identification, not from the block. It
+needs the grade for one setting only, ``QUIET``, which it programs before a
+core reset, since a write takes effect at the next core reset:
+
+* ``QUIET`` must cover the memory's longest round trip R, in ``clk_core``
+  cycles and rounded up, plus four beats for each of the |fetch_tags| tags:
+  R + 256 cycles. The reset value, 512, covers R up to 256 cycles in either
+  grade.
+* On a 1.0667 GHz part, a memory with a round trip of 234 ns takes 250
+  cycles, and the reset value serves.
+* On a 1.2 GHz part, the same memory takes 281 cycles, so ``QUIET`` must be
+  at least 537. The tags then cover 250 cycles (208 ns), and the fill runs
+  at about 89% of full rate.
+* A driver that cannot tell the grade programs the 1.2 GHz figure. A longer
+  quiet time is safe in either grade: it only delays the first fetch after a
+  core reset, by 537 cycles (503 ns) on a 1.0667 GHz part.
+
+The Cheboygan-MCS specification, section "Memory round trip of the 1.2 GHz
+grade", gives the fill rate and the least ``QUIET`` for other round trips.
 
 Power
 =====
@@ -299,69 +332,90 @@ that did not pass, and the project's list of pending misses.
 Views
 =====
 
-``make signoff`` builds both levels from the checkout and signs them off.
-``make handoff``, run after it on the same build, writes the top's timing
-views, the partition budgets and the pin check, copies every view into
-``build/handoff/`` and writes ``build/handoff/manifest.txt``. The manifest
-holds every view's checksum and the checksums that the top's route, the clock
-report and both sign-off reports recorded of the same files. The target fails
-if a view is missing or empty, if a file differs from the manifest, or if a
-view is not the file that the others were made from. ``make
-check-handoff-faults`` shows each of these checks failing on a bad input from
-``tests/cases/``.
+``make signoff`` builds both levels of the 1.0667 GHz grade from the checkout
+and signs them off, and ``make GRADE=1200 signoff`` does the same for the
+1.2 GHz grade. ``make handoff``, or ``make GRADE=1200 handoff``, run after it
+on the same build, writes the top's timing views, the partition budgets and
+the pin check, copies every view into the grade's hand-off folder and writes
+its ``manifest.txt``:
 
-The 1.2 GHz grade's views have the same names and come from its own build
-folders: ``make GRADE=1200 signoff handoff`` writes them into
-``build/handoff_1200/``, with the grade's constraints as the SDC views. The
-grade is not yet released, and its views are not part of the release 1.3
-hand-off.
+==========  =========================  ====================================
+Grade       Hand-off folder            Commands
+==========  =========================  ====================================
+1.0667 GHz  ``build/handoff/``         ``make signoff handoff``
+1.2 GHz     ``build/handoff_1200/``    ``make GRADE=1200 signoff handoff``
+==========  =========================  ====================================
 
-``mcs_unpack`` views, in ``build/handoff/mcs_unpack/``:
+Both grades' views have the same names, given below. Each comes from the
+grade's own build folder: for the 1.0667 GHz grade ``build/mcs_unpack/`` and
+``build/mcs_top/``, for the 1.2 GHz grade ``build/mcs_unpack_1200/`` and
+``build/mcs_top_1200/``, written below as ``build/mcs_unpack*/`` and
+``build/mcs_top*/``. The SDC views are the grade's own constraints,
+``constraints/mcs_unpack.*.sdc`` and ``constraints/mcs_top.*.sdc`` for the
+1.0667 GHz grade and ``constraints/mcs_unpack_1200.*.sdc`` and
+``constraints/mcs_top_1200.*.sdc`` for the 1.2 GHz grade, copied under the
+module's name. Each make target below builds the view of the grade that
+``GRADE`` names, so ``make GRADE=1200 unpack-views`` builds the 1.2 GHz
+partition's.
 
-* GDS, ``mcs_unpack.gds``, from ``build/mcs_unpack/final/``, by
+The manifest holds every view's checksum and the checksums that the top's
+route, the clock report and both sign-off reports recorded of the same files.
+The target fails if a view is missing or empty, if a file differs from the
+manifest, or if a view is not the file that the others were made from. It
+also fails if the partition budget table in the hand-off differs from the
+committed one (``doc/generated/partition_budget.rst``, or
+``doc/generated_1200/partition_budget.rst`` for the 1.2 GHz grade), and if the
+slow budget view's share of any partition port differs from the grade's
+budget SDC: 375 ps of 0.9375 ns in the 1.0667 GHz grade and 333.3 ps of
+0.8333 ns in the 1.2 GHz grade. ``make check-handoff-faults`` shows each of
+these checks failing on a bad input from ``tests/cases/``, the budget check on
+a 375 ps view held to a 333.3 ps budget.
+
+``mcs_unpack`` views, in ``mcs_unpack/`` of the hand-off folder:
+
+* GDS, ``mcs_unpack.gds``, from ``build/mcs_unpack*/final/``, by
   ``make unpack-views``
 * LEF abstract that the top placed, ``mcs_unpack.lef``, from
-  ``build/mcs_unpack/final/``, by ``make unpack-views``
+  ``build/mcs_unpack*/final/``, by ``make unpack-views``
 * Liberty at SS, TT and FF, ``mcs_unpack_SS.lib``, ``mcs_unpack_TT.lib`` and
   ``mcs_unpack_FF.lib``, each written in a session of its own from
   ``mcs_unpack.views.sdc``, the functional constraints without the driving
-  cells, from ``build/mcs_unpack/final/``, by ``make unpack-views``
-* Netlist, ``mcs_unpack.v``, from ``build/mcs_unpack/final/``, by
+  cells, from ``build/mcs_unpack*/final/``, by ``make unpack-views``
+* Netlist, ``mcs_unpack.v``, from ``build/mcs_unpack*/final/``, by
   ``make unpack-views``
 * SPEF, ``mcs_unpack.SS.spef``, ``mcs_unpack.TT.spef`` and
-  ``mcs_unpack.FF.spef``, from ``build/mcs_unpack/final/``, by
+  ``mcs_unpack.FF.spef``, from ``build/mcs_unpack*/final/``, by
   ``make unpack-views``
-* SDC, ``mcs_unpack.func.sdc`` and ``mcs_unpack.shift.sdc``, from
-  ``constraints/``
+* SDC, ``mcs_unpack.func.sdc`` and ``mcs_unpack.shift.sdc``, from the grade's
+  constraints
 * Budgets, ``budget/mcs_unpack.budget.func.sdc``,
   ``budget/mcs_unpack.budget.shift.sdc`` and ``budget/partition_budget.rst``,
-  from ``build/mcs_unpack/budget/``, by ``make partition-budget``
+  from ``build/mcs_unpack*/budget/``, by ``make partition-budget``
 * Budget timing views of the top's synthesis, ``budget/mcs_unpack_SS.lib``,
-  ``_TT.lib`` and ``_FF.lib``, from ``build/mcs_top/budget/``, written from
+  ``_TT.lib`` and ``_FF.lib``, from ``build/mcs_top*/budget/``, written from
   the partition's ports and the period and shares of its functional
   constraints by ``flow/mcs_top/budget_lib.tcl``, which ``make top-synth``
-  runs for SS and ``make handoff`` for any corner that is missing.
-  ``make handoff`` fails if the slow view's share of any port differs from
-  the budget SDC's.
+  runs for SS and ``make handoff`` for any corner that is missing
 
-``mcs_top`` views, in ``build/handoff/mcs_top/``:
+``mcs_top`` views, in ``mcs_top/`` of the hand-off folder:
 
 * GDS with the partitions' GDS merged in, ``mcs_top.gds``, from
-  ``build/mcs_top/final/``, by ``make top-final``
-* LEF abstract, ``mcs_top.lef``, from ``build/mcs_top/final/``, by
+  ``build/mcs_top*/final/``, by ``make top-final``
+* LEF abstract, ``mcs_top.lef``, from ``build/mcs_top*/final/``, by
   ``make top-final``
 * Liberty at SS, TT and FF, ``mcs_top_SS.lib``, ``mcs_top_TT.lib`` and
   ``mcs_top_FF.lib``, each written in a session of its own from
   ``mcs_top.views.sdc``, the functional constraints without the driving
-  cells, from ``build/mcs_top/final/``, by ``make top-views``
+  cells, from ``build/mcs_top*/final/``, by ``make top-views``
 * Netlist with the partitions as cells, ``mcs_top.v``, from
-  ``build/mcs_top/final/``, by ``make top-final``
+  ``build/mcs_top*/final/``, by ``make top-final``
 * SPEF, ``mcs_top.spef``, one extraction that serves every corner, from
-  ``build/mcs_top/final/``, by ``make top-final``
-* SDC, ``mcs_top.func.sdc`` and ``mcs_top.shift.sdc``, from ``constraints/``
-* Pin-order file, ``mcs_top.pins``, from ``constraints/``, and the placed
-  order, ``mcs_top.pins.placed``, from ``build/mcs_top/final/``, by
-  ``make top-pin-check``
+  ``build/mcs_top*/final/``, by ``make top-final``
+* SDC, ``mcs_top.func.sdc`` and ``mcs_top.shift.sdc``, from the grade's
+  constraints
+* Pin-order file, ``mcs_top.pins``, from ``constraints/``, the same for both
+  grades, and the placed order, ``mcs_top.pins.placed``, from
+  ``build/mcs_top*/final/``, by ``make top-pin-check``
 * Clock report, ``clock_report.rpt`` and its figures
-  ``clock_report.figures``, from ``build/mcs_top/flat/``, by
+  ``clock_report.figures``, from ``build/mcs_top*/flat/``, by
   ``make top-clock-report``

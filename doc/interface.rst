@@ -332,9 +332,10 @@ are ignored, except as stated for ``DROPPED``.
      - ``ID``
      - RO
      - 0x4D435301
-     - [31:8] design identifier 0x4D4353. [7:0] revision, 0x01 in release
-       1.3. The revision byte comes from eight tie-high and tie-low cell
-       pairs, so a change in metal only can step it.
+     - [31:8] design identifier 0x4D4353. [7:0] revision, 0x01 since release
+       1.3. The revision byte comes from eight tie-high and tie-low
+       cell pairs, so a change in metal only can step it. Both speed grades
+       read the same value.
    * - 0x004
      - ``QUIET``
      - RW

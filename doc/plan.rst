@@ -1049,9 +1049,10 @@ Both grades are built from the modules ``mcs_unpack`` and ``mcs_top``. The
 partition's views and sign-off report. The clocks, modes, ports and partition
 port prefixes keep their names. Each level of the grade has its own limits,
 which carry the grade's period and memory power in place of the 1.0667 GHz
-grade's. Its die-area goals are derived from its own netlist at 53% starting
-utilization, as in `Floorplan`_, and are added to those limits after the
-grade's first full pass.
+grade's. Its die-area goals were derived from its own netlist at 53% starting
+utilization, as in `Floorplan`_, from the outlines of its first full pass
+below: 16,550 to 16,950 um² for the partition and at most 113,400 um² for the
+top, the same goals as the 1.0667 GHz grade's.
 
 Clocks of the 1.2 GHz grade
 ---------------------------
@@ -1282,8 +1283,9 @@ Top die                      575.748 × 195.210 um        576.180 × 195.210 um
 Top die area                 112,391.8 um²               112,476.1 um²
 ===========================  ==========================  ==========================
 
-The grade's limits hold no die-area goal yet. The goals are derived from
-these outlines and locked before the grade's release run.
+The grade's limits hold the die-area goals derived from these outlines: the
+partition 16,550 to 16,950 um² and the top at most 113,400 um², the same as
+the 1.0667 GHz grade's. Both outlines meet them.
 
 Floorplan
 =========

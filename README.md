@@ -54,8 +54,8 @@ figure through a memory is an estimate.
 
 The grade is signed off but not released: its levels gave SIGNOFF PASS in
 the record run R49 (commit 9302f63, `make GRADE=1200 signoff handoff
-SIGNOFF_ARGS=--record` in a fresh clone), and its die-area goals are yet to be
-locked before its release run. Its figures below are those of R49 (own
+SIGNOFF_ARGS=--record` in a fresh clone), and its die-area goals, derived from
+the outlines below, are now locked. Its figures below are those of R49 (own
 checks marked), beside release 1.3's from R42. Build and check it with `make
 GRADE=1200 ...` (specification, section Speed grades; run record "The 1.2 GHz
 speed grade").
@@ -71,7 +71,7 @@ speed grade").
 | Power on the workload | estimate | 61.1 mW | 279.8 mW with the partitions | | 54.3 / 248.3 mW |
 | Cell area | | 2,827.6 um² | 5,270.8 um² | | 2,836.3 / 5,235.2 um² |
 | Cells after synthesis | 21,000 / 41,000 | 14,457 | 23,494 | 81,061 both levels | 14,251 / 23,607 |
-| Outline at 53% (die) | no goal yet | 130.032 × 130.140 um, 16,922 um² | 576.180 × 195.210 um, 112,476 um² | | 16,908 / 112,392 um² |
+| Die area goal | 16,550 to 16,950 / at most 113,400 um² | 130.032 × 130.140 um, 16,922 um² | 576.180 × 195.210 um, 112,476 um² | | 16,908 / 112,392 um² |
 | Hold buffers (own) | under 10% | 4.2% | 7.3% | | 4.3% / 7.1% |
 | SLVT cells (own) | at most 28% | 5.2% | 22.6% | 11.4% both levels | 0% |
 | Primitives per cycle, first primitive of a hit | 1, 20 cycles | 100%, 14 | 100%, 14 | | 100%, 14 |
@@ -94,9 +94,7 @@ and revision ties). Earlier releases are 1.2.1 (ab1b33e, run R39), 1.2
 The 1.2 GHz grade is built from the same RTL and signed off at
 both levels in R49, with the 1.0667 GHz grade signed off again from a fresh
 clone in R47 with its layouts equal to R42's. It is not part of release 1.3.
-What stays open for it: its die-area goals, which are derived from the
-outlines above and locked before its release run, and the release run
-itself.
+What stays open for it: its release run.
 
 The open items of the design are the project's own rows in `tb/pending`, and no sign-off item is open:
 
@@ -145,5 +143,5 @@ simulation and equivalence tools listed with their versions in
 - [Specification](doc/plan.rst): function, clocks and resets, memories, budgets, floorplan, clock tree, power, scan, spare cells and revision ties.
 - [Interface specification](doc/interface.rst): ports, formats, registers, and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the review findings, the model-checking findings and the tests that cover them.
-- [Integration notes](doc/integration.rst): hand-off views, pin order, clocks, resets, power and scan.
+- [Integration notes](doc/integration.rst): hand-off views of both grades, pin order, clocks, resets, speed grades and the quiet time, power and scan; the [1.2 GHz grade's notes](doc/integration_1200.rst) give what differs there and its measured figures.
 - [Model checking](formal/README.rst) and [runs](runs/README.rst).
