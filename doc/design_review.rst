@@ -86,7 +86,8 @@ adds the revision wrapper.
 The status of row R26 is that of ``make bench-monitor`` on the unchanged
 release 1.3 RTL. Rows R29 to R34 are those of the 1.2 GHz grade's runs R44 to
 R49 and of CI on 48d5555 and 9302f63, given in the run record "The 1.2 GHz
-speed grade". The grade's record run is R49.
+speed grade". The grade's record run is R49, and its release run, with the
+1.0667 GHz grade's in the same clone, R51 (run record "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -913,8 +914,10 @@ speed grade". The grade's record run is R49.
        ``make top``
      - Closed. The locked goals are unchanged. The 1.2 GHz grade's outline
        at 53% (16,922.4 and 112,476.1 um², specification, section Outline of
-       the 1.2 GHz grade) comes from its netlist in R44 and R49, and its
-       limits carry no die goal until the goals are derived and locked.
+       the 1.2 GHz grade) comes from its netlist in R44 and R49. The goals
+       derived from it, 16,550 to 16,950 um² and at most 113,400 um², were
+       locked for release 1.4, and both grade levels met them in its release
+       run R51.
    * - R30
      - At 1.2 GHz 64 tags cover 250 cycles (208 ns), not 256. A memory at
        234 ns takes 281 cycles, so the fill runs at about 89% of full rate,
@@ -955,8 +958,10 @@ speed grade". The grade's record run is R49.
      - ``signoff validate`` on both grade limits files, early sign-off of
        both grade levels in CI
      - Closed. ``signoff validate`` reads both files as valid, early
-       sign-off of both grade levels passed in CI on 48d5555, and both grade
-       levels gave SIGNOFF PASS in the record runs R47, R48 and R49.
+       sign-off of both grade levels passed in CI on 48d5555, both grade
+       levels gave SIGNOFF PASS in the record runs R47, R48 and R49, and
+       with the die goals added, with ``--release`` in release 1.4's release
+       run R51.
    * - R33
      - The hold-buffer and SLVT shares and the starting utilization are
        measured only by the project's checks, which defaulted to the

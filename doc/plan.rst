@@ -2219,8 +2219,10 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
 against this floorplan and the scan plan. The targets that these check, and
-the figures of release 1.3's release run R42 (commit 6a97291), are below. The
-figures of earlier releases are in their run records. The levels of the
+the figures of release 1.3's release run R42 (commit 6a97291), are below.
+Release 1.4's release run R51 (commit c05a50d) gave the same layouts and
+figures for this grade. The figures of earlier releases are in their run
+records. The levels of the
 1.2 GHz grade are signed off in the same way against the targets of
 `Speed grades`_.
 

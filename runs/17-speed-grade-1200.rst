@@ -186,7 +186,7 @@ Record run R49
 ==============
 
 R49 is ``make GRADE=1200 signoff handoff SIGNOFF_ARGS=--record THREADS=8``
-in a fresh clone of 9302f63 with an empty build folder, from 20:47 to 21:29. Both grade levels gave SIGNOFF PASS (27 and 29 checks), and the record check wrote their rows into ``runs/signoff.csv``. In the same run the grade's own checks passed on its build folders (scan shift through every chain of both levels, design statistics, the floorplan, spare and revision checks at every stage and on their bad layouts), flat timing met, the clock report met its limits, the pin order held, and ``make GRADE=1200 handoff`` wrote 20 views, all matching, with the slow budget view checked against the budget SDC (19 ports). ``make GRADE=1200 pictures`` drew the committed pictures of the grade from it. R49 repeats R44's figures exactly.
+in a fresh clone of 9302f63 with an empty build folder, from 20:47 to 21:29. Both grade levels gave SIGNOFF PASS (27 and 29 checks), and the record check wrote their rows into ``runs/signoff.csv``. In the same run the grade's own checks passed on its build folders (scan shift through every chain of both levels, design statistics, the floorplan, spare and revision checks at every stage and on their bad layouts), flat timing met, the clock report met its limits, the pin order held, and ``make GRADE=1200 handoff`` wrote 32 views, all matching (the check's last line said 20: it counted the budget view's timed pins, a fault of its message found and fixed in release 1.4's job), with the slow budget view checked against the budget SDC (19 ports). ``make GRADE=1200 pictures`` drew the committed pictures of the grade from it. R49 repeats R44's figures exactly.
 
 The table gives R49's figures for the 1.2 GHz grade beside R42's for the
 1.0667 GHz grade (release 1.3; R47 repeated them on equal layouts). Sign-off

@@ -5,7 +5,7 @@ Runs
 This folder keeps the layout and sign-off runs of ``mcs_unpack`` and
 ``mcs_top`` that reached a result worth keeping, in time order. The runs that
 decided something have a record of their own, named in the last column. Times
-are UTC on 22, 23 and 24 December. ``runs/signoff.csv`` is written by the sign-off
+are UTC on 22 to 25 December. ``runs/signoff.csv`` is written by the sign-off
 command with ``--record`` and is not edited by hand.
 
 Figures come from three sources, named in the "From" column. Flow figures are
@@ -750,10 +750,49 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - PASS / PASS
      - 2,827.6 / 5,270.8
      - sign-off
-     - Record run of the 1.2 GHz grade on R44's flow. SIGNOFF PASS for both grade levels (27 and 29 checks; the record written to ``runs/signoff.csv``), the grade's own checks, flat timing (+12.4 ps at SS, +8.2 ps hold at FF), the clock report (copies within 10.3 ps, skew 29.5 ps, insertion 355.2 ps), the pin check and the hand-off (20 views, the budget views against the budget SDC) passed in the same run, and its figures equal R44's. See "The 1.2 GHz speed grade".
+     - Record run of the 1.2 GHz grade on R44's flow. SIGNOFF PASS for both grade levels (27 and 29 checks; the record written to ``runs/signoff.csv``), the grade's own checks, flat timing (+12.4 ps at SS, +8.2 ps hold at FF), the clock report (copies within 10.3 ps, skew 29.5 ps, insertion 355.2 ps), the pin check and the hand-off (32 views, though the check's message said 20, the count of the budget view's timed pins; the budget views against the budget SDC) passed in the same run, and its figures equal R44's. See "The 1.2 GHz speed grade".
+   * - R50
+     - 24 Dec 22:03 to 23:10
+     - 2384c49
+     - both grades
+     - ``make all``, ``make GRADE=1200 all``, then ``make GRADE=1200 signoff handoff``, from a fresh clone
+     - +21.8 / +30.1
+     - 0
+     - +3.5 / +10.2
+     - — / —
+     - PASS / PASS
+     - 2,827.6 / 5,270.8
+     - sign-off
+     - Release 1.4's layouts before its release run, with the grade's die goals locked; figures of the 1.2 GHz grade. The 1.0667 GHz layouts equal R42's (17 of 17 files). R49's files were gone; R50's grade pictures equal R49's byte for byte and every figure R49 recorded equals R50's. Both grade levels SIGNOFF PASS (29 and 30 checks, die goals met), own checks and hand-off passed. See "Release 1.4".
+   * - R51
+     - 24 Dec 23:19 to 25 Dec 00:46
+     - c05a50d
+     - both grades
+     - ``make signoff handoff`` and ``make GRADE=1200 signoff handoff``, both with ``--release``, from one fresh clone
+     - +43.1 / +31.8 and +21.8 / +30.1
+     - 0
+     - +7.2 / +8.8 and +3.5 / +10.2
+     - — / —
+     - PASS / PASS
+     - 2,836.3 / 5,235.2 and 2,827.6 / 5,270.8
+     - sign-off
+     - Release run of release 1.4. SIGNOFF PASS at all four levels with the lock compared (29, 30, 29, 30 checks), own checks passed, each hand-off 32 views. Layouts equal R42's (1.0667 GHz) and R50's (1.2 GHz). See "Release 1.4".
 
 Open items
 ==========
+
+Release 1.4 is signed off in the release run R51 from a fresh clone of
+c05a50d, both speed grades together: the 1.0667 GHz grade with release 1.3's
+layouts and the 1.2 GHz grade with R49's. Release 1.3 is signed off in R42
+from 6a97291, release 1.2.1 in R39 from ab1b33e, release 1.2 in R38 from
+f2f3212, release 1.1 in R32 from d8876fd, and release 1.0 in R27 from
+2b41466. The pending list (``tb/pending``) holds three rows, all the project's
+own: ``dispatch-head-blocking``, ``survivor-logs`` and ``held-filled-head``,
+with their reasons there. The known weaknesses of both grades are listed in
+the run record "Release 1.4".
+
+Earlier state
+-------------
 
 Release 1.2.1 is signed off in the release run R39 from a fresh clone of
 ab1b33e, with release 1.2's design and layouts on a stronger testbench.

@@ -14,93 +14,66 @@ and `mcs_top_1200`, for parts with 9,600 MT/s memory.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-The routed top with spare cells (record run R41 of release 1.3, `make pictures`); `doc/images/mcs_top_spares.png` and `doc/images/mcs_unpack_spares.png` show the spare groups. The strip under
-the partitions, with the four command register regions under their command
-pins, is `doc/images/mcs_top_strip.png`.
+The routed 1.0667 GHz top with spare cells (record run R41 of release 1.3, `make pictures`; the release run's layouts are the same, file for file). The spare groups are in `doc/images/mcs_top_spares.png` and `doc/images/mcs_unpack_spares.png`, and the strip under the partitions with the four command register regions in `doc/images/mcs_top_strip.png`. The 1.2 GHz grade's pictures are `doc/images/mcs_top_1200_routed.png`, `doc/images/mcs_unpack_1200_routed.png` and the spare pictures beside them (R49, `make GRADE=1200 pictures`, drawn the same byte for byte from R50).
 
 ## Targets and results
 
-Figures are the sign-off command's from the release run R42 of release 1.3,
-unless marked "own", which are the project's scripts run in the same run on
-the same layouts. The run records in [runs/](runs/README.rst) give every
-figure of the earlier releases.
+Figures are the sign-off command's from the release run R51 of release 1.4
+(fresh clone of c05a50d), unless marked "own", which are the project's
+scripts run in the same run on the same layouts. "Flat" is both levels timed
+together. Where two limits are given, the first is the 1.0667 GHz grade's and
+the second the 1.2 GHz grade's. The run records in [runs/](runs/README.rst)
+give every figure of the earlier runs.
 
-| Target | Limit | Partition | Top | Both levels flat (own) |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9375 ns | +43.1 ps setup slack | +31.8 ps | +32.1 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +7.2 ps | +8.8 ps | +7.2 ps; cross-level paths +21.4 ps at FF (+25.3 ps in the clock report), through the command pins +49.1 ps |
-| Scan shift | 10 ns | met | met | +248.2 ps setup at SS |
-| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 177 ps | | 355.5 ps |
-| Skew across both levels | 100 ps | 15.1 ps | | 35.5 ps |
-| Partition latency equal across instances (own) | 20 ps | | | pins 8.7 ps, port registers and memories 11.8 ps |
-| Hold buffers (own) | under 10% of cell area | 4.3% | 7.1% | |
-| Starting utilization of the partition (own) | 53% | 52.9% | | |
-| SLVT cells (own) | at most 28% | 0% | 0% | 0% |
-| Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | |
-| Primitives per cycle, sustained workload | 1 | 100% (seed 1) | 100% | 100% at seeds 1 to 24 (own, `make bench-seeds`) |
-| First primitive of a resident hit | 20 cycles | 14 | 14 | |
-| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,607 | 80,611 |
-| Die area goal | 16,550 to 16,950 / at most 113,400 um² | 16,908 | 112,392 | |
-| DRC, LVS, routing | clean | PASS | PASS | |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 85% | 33 of 33 planted in the top (own) |
-| Power on the workload | estimate | 54.3 mW | 248.3 mW with the four partitions | |
+| Target | Limit | 1.0667 GHz partition | 1.0667 GHz top | 1.0667 GHz flat (own) | 1.2 GHz partition | 1.2 GHz top | 1.2 GHz flat (own) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 30 ps uncertainty: setup slack | 0.9375 / 0.8333 ns | +43.1 ps | +31.8 ps | +32.1 ps | +21.8 ps | +30.1 ps | +12.4 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +7.2 ps | +8.8 ps | +7.2 ps | +3.5 ps | +10.2 ps | +8.2 ps |
+| Cross-level hold at FF (own) | met | | | +21.4 ps (+25.3 ps in the clock report), through the command pins +49.1 ps | | | +25.5 ps (+27.2 ps in the clock report), through the command pins +35.4 ps |
+| Scan shift at SS | 10 ns | met | met | +248.2 ps setup | met | met | +181.6 ps setup |
+| Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | | 40% of the period | met | |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | 177 ps | | 355.5 ps | 177 ps | | 355.2 ps |
+| Skew across both levels | 100 ps | 15.1 ps | | 35.5 ps | 15.1 ps | | 29.5 ps |
+| Partition copies equal (own) | 20 ps | | | pins 8.7 ps, port registers 11.8 ps, memories 11.8 ps | | | pins 9.0 ps, port registers 10.3 ps, memories 10.3 ps |
+| Hold buffers (own) | under 10% of cell area | 4.3% | 7.1% | | 4.2% | 7.3% | |
+| Starting utilization of the partition (own) | 53% | 52.9% | | | 53.0% | | |
+| SLVT cells (own) | at most 28% | 0.0% | 0.0% | 0.0% both levels | 5.2% | 22.6% | 11.4% both levels |
+| Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | | 0.83% | 1.82% | |
+| Primitives per cycle, sustained workload | 1 | 100% | 100% | | 100% | 100% | |
+| First primitive of a resident hit | 20 cycles | 14 | 14 | | 14 | 14 | |
+| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,607 | | 14,457 | 23,494 | |
+| Die area | 16,550 to 16,950 / at most 113,400 um² | 16,908 um² | 112,392 um² | | 16,922 um² | 112,476 um² | |
+| Cell area | | 2,836.3 um² | 5,235.2 um² | | 2,827.6 um² | 5,270.8 um² | |
+| DRC, LVS, routing | clean | PASS | PASS | | PASS | PASS | |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | | 100%, 100% | 100%, 99.7% | |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 85.0% | | 96.7%, 100% | 96.7%, 85.0% | |
+| Power on the workload | estimate | 54.3 mW | 248.3 mW with its partitions | | 61.1 mW | 279.8 mW with its partitions | |
 
 SRAM timing and power rest on the kit's abstract, typical-only models, so every
-figure through a memory is an estimate.
-
-## The 1.2 GHz speed grade
-
-The grade is signed off but not released: its levels gave SIGNOFF PASS in
-the record run R49 (commit 9302f63, `make GRADE=1200 signoff handoff
-SIGNOFF_ARGS=--record` in a fresh clone), and its die-area goals, derived from
-the outlines below, are now locked. Its figures below are those of R49 (own
-checks marked), beside release 1.3's from R42. Build and check it with `make
-GRADE=1200 ...` (specification, section Speed grades; run record "The 1.2 GHz
-speed grade").
-
-| Target | Limit | 1.2 GHz partition | 1.2 GHz top | 1.2 GHz flat (own) | 1.0667 GHz partition / top / flat |
-|---|---|---|---|---|---|
-| Core clock at SS, setup slack | 0.8333 ns / 0.9375 ns | +21.8 ps | +30.1 ps | +12.4 ps | +43.1 / +31.8 / +32.1 ps |
-| Hold at FF | met | +3.5 ps | +10.2 ps | +8.2 ps; cross-level paths +25.5 ps (+27.2 ps in the clock report) | +7.2 / +8.8 / +7.2 ps |
-| Insertion delay (clock report, own) | 595 ps | | | 355.2 ps | 355.5 ps |
-| Skew across both levels (clock report, own) | 100 ps | | | 29.5 ps | 35.5 ps |
-| Partition copies (clock report, own) | 20 ps | | | pins 9.0 ps, port registers and memories 10.3 ps | 11.8 ps |
-| Static IR drop | 1.0% / 2.0% | 0.83% | 1.82% | | 0.74% / 1.48% |
-| Power on the workload | estimate | 61.1 mW | 279.8 mW with the partitions | | 54.3 / 248.3 mW |
-| Cell area | | 2,827.6 um² | 5,270.8 um² | | 2,836.3 / 5,235.2 um² |
-| Cells after synthesis | 21,000 / 41,000 | 14,457 | 23,494 | 81,061 both levels | 14,251 / 23,607 |
-| Die area goal | 16,550 to 16,950 / at most 113,400 um² | 130.032 × 130.140 um, 16,922 um² | 576.180 × 195.210 um, 112,476 um² | | 16,908 / 112,392 um² |
-| Hold buffers (own) | under 10% | 4.2% | 7.3% | | 4.3% / 7.1% |
-| SLVT cells (own) | at most 28% | 5.2% | 22.6% | 11.4% both levels | 0% |
-| Primitives per cycle, first primitive of a hit | 1, 20 cycles | 100%, 14 | 100%, 14 | | 100%, 14 |
-
-The grade's routed layouts from R49 are `doc/images/mcs_top_1200_routed.png`,
-`doc/images/mcs_unpack_1200_routed.png` and the spare pictures beside them.
-CI on 9302f63 took 20 min 24 s for 21 steps, 2 min 30 s of them the grade's.
+figure through a memory is an estimate. The workload reaches 100% at seeds 1
+to 24 (own, `make bench-seeds` in CI on c05a50d), and the top's planted
+mutations are caught 33 of 33 (own, in R51). These two run on the RTL, which
+both grades share.
 
 ## Status
 
-Release 1.3 is commit 6a97291, signed off with `--release` in run R42. In a
-fresh clone with an empty build folder, `make signoff handoff
-SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both levels, the project's own
-checks passed on the same layouts, and `make handoff` wrote all 32 views. It
-adds 16 spare groups to the partition and 24 to the top, and a revision byte
-of `ID` that a change in metal can step (specification, section Spare cells
-and revision ties). Earlier releases are 1.2.1 (ab1b33e, run R39), 1.2
-(f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
+Release 1.4 is commit c05a50d, signed off with `--release` in run R51. In one
+fresh clone with an empty build folder at eight threads, `make signoff handoff`
+and then `make GRADE=1200 signoff handoff`, both with
+`SIGNOFF_ARGS=--release`, gave SIGNOFF PASS at all four levels with the lock
+compared (29 and 30 checks in each grade). The project's own checks passed on
+the same layouts, and each grade's hand-off wrote 32 views, all matching. The
+layouts equal release 1.3's (R42) and the 1.2 GHz grade's pre-release run R50
+file for file (run record "Release 1.4"). CI on c05a50d passed 21 of 21 steps
+in 20 min 35 s. Earlier releases are 1.3 (6a97291, run R42), 1.2.1 (ab1b33e,
+R39), 1.2 (f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
 
-The 1.2 GHz grade is built from the same RTL and signed off at
-both levels in R49, with the 1.0667 GHz grade signed off again from a fresh
-clone in R47 with its layouts equal to R42's. It is not part of release 1.3.
-What stays open for it: its release run.
-
-The open items of the design are the project's own rows in `tb/pending`, and no sign-off item is open:
+Open items, each with its reason in `tb/pending` or the run record "Release 1.4":
 
 - `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7 and 94 at seed 8, the loss lying in partition 0's decoder.
 - `survivor-logs`: three survivors of the top's mutant draw move port transfers in cycles that the specification leaves free.
 - `held-filled-head`: a residency phase passes whether or not it reaches its case, which `make bench-boundary-started` checks on the RTL only.
+- The 1.2 GHz grade's thinner margins: partition setup +21.8 ps and hold +3.5 ps at its ports, flat setup +12.4 ps in `u_unpack0`, top drop 1.82% of 2.0%, top SLVT 22.6%.
 
 ## Building and testing
 
@@ -121,13 +94,14 @@ The open items of the design are the project's own rows in `tb/pending`, and no 
 | `make checks` | Four-state simulation, scan shift through every chain, design statistics, the top's planted mutations, the hand-off checks on their bad inputs, `make bench-held-run`, `make bench-boundary-started`, `make check-held-run-netlists`, and the check of the spares and revision ties on every stage from placement on and on its bad layouts (`make check-spares`, `make check-spare-faults`) |
 | `make check-held-run-netlists` | After the layouts, the held-run check on the synthesized and routed netlists of both levels |
 | `make top-flat`, `make top-clock-report`, `make top-pin-check` | Flat timing across both levels, the clock report and the pin-order check |
-| `make doc-tables RUN="..."` | The integration notes' measured figures, from the named run's reports |
+| `make doc-tables RUN="..."` | The integration notes' measured figures, from the named run's reports (`doc/generated/`, or `doc/generated_1200/` with `GRADE=1200`) |
 | `make model` | The Murphi models of the residency protocol and the lookup pipeline (outside CI, needs the Debian package rumur) |
 | `make unpack-record-paths` | The routed paths of the partition's record of written lines and free pins at SS and FF |
 | `make top-command-registers`, `make top-command-paths` | The command registers' places against their partitions' pins, and their routed paths at SS and FF |
 | `make pictures` | Layout pictures in `doc/images/` |
 | `make GRADE=1200 ...` | The same targets for the 1.2 GHz grade, on the levels `mcs_unpack_1200` and `mcs_top_1200` in `build/mcs_unpack_1200/` and `build/mcs_top_1200/` (its own checks in `build/checks_1200/`, its hand-off in `build/handoff_1200/`); `make GRADE=1200 checks` runs only the checks of its layouts, since the RTL and bench are shared |
-| `scripts/compare_layouts.py BUILD BUILD` | Two build folders compared file for file (netlists, DEF, LEF, SPEF, Liberty, and GDS with its dates masked) |
+| `scripts/compare_layouts.py [--grade 1200] BUILD BUILD` | Two build folders compared file for file (netlists, DEF, LEF, SPEF, Liberty, and GDS with its dates masked), for either grade |
+| `scripts/signoff_excerpt.py LOG REPORT LEVEL RUN` | A short excerpt of one level's sign-off from the run's make log and report, as in `runs/R51/` |
 
 The hand-off views, where make writes each and the command that builds it,
 are listed in the integration notes, section Views.
