@@ -1446,19 +1446,18 @@ The clock report gives each instance's latency at its clock pin, to its port
 registers and to its SRAM pins, and these must agree within 20 ps across the
 four instances.
 
-The trees as built are shorter than planned. The partition's tree puts its
-registers at 196.1 ps mean at SS behind its clock pin, with every SRAM clock
-pin within 4.8 ps of that mean (``make unpack``, clock tree stage). In the top
-(``make top``, clock tree stage) the four partition clock pins lie within
-5.1 ps of each other, the top's registers sit 12.6 ps later than the
-partitions' registers, the regfile clock pins lie within 1.1 ps of the top's
-registers, and the longest insertion is 362.5 ps. Flat timing of the routed
-levels with their extracted parasitics (``make top-flat`` and
-``make top-clock-report``) gave a longest insertion of 375 ps, 29 ps of skew
-across both levels, partition clock pins within 10.4 ps and port registers
-and SRAM pins within 9.0 ps across the instances. These flat figures were
-taken on the layout of the partition before its last RTL change and have not
-yet been repeated on the frozen RTL.
+The trees as built are shorter than planned. In release 1.4's release run
+R51 the partition's tree puts its registers at 184.4 ps mean behind its clock
+pin, with every SRAM clock pin within 6.6 ps of that mean (``make unpack``,
+clock tree stage). In the top (``make top``, clock tree stage) the four
+partition clock pins lie within 4.1 ps of each other, the top's registers sit
+5.5 ps later than the partitions' registers, the regfile clock pins lie within
+0.6 ps of the top's registers, and the longest insertion is 343.4 ps. Flat
+timing of the routed levels with their extracted parasitics
+(``make top-clock-report`` in the same run) gives a longest insertion of
+355.5 ps, 35.5 ps of skew across both levels, and the four instances within
+8.7 ps at their clock pins, 11.9 ps at their port registers and 11.8 ps at
+their SRAM clock pins.
 
 Power
 =====
@@ -2238,8 +2237,9 @@ records. The levels of the
      - 355.5 ps in the clock report (partition 177 ps at sign-off)
    * - Skew across both levels
      - 100 ps, instances within 20 ps
-     - 35.5 ps, instances within 11.8 ps (clock report), partition 15.1 ps
-       at sign-off
+     - 35.5 ps; instances within 8.7 ps at their clock pins, 11.9 ps at
+       their port registers and 11.8 ps at their SRAM clock pins (clock
+       report); partition 15.1 ps at sign-off
    * - Cross-level hold
      - met at FF
      - +21.4 ps in flat timing, +25.3 ps in the clock report

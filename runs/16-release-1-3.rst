@@ -75,7 +75,7 @@ Flat setup SS / hold FF      +31.7 / +9.3 ps     +32.1 / +7.2 ps
 Flat cross-level hold FF     +20.6 ps            +21.4 ps
 Clock skew across levels     27.4 ps             35.5 ps
 Longest insertion delay      372.0 ps            355.5 ps
-Partition copies within      10.0 ps             11.8 ps
+Copies, largest spread       10.0 ps (pins)      11.9 ps (port registers)
 Cross-level hold (clock)     +25.7 ps            +25.3 ps
 ===========================  ==================  ==================
 

@@ -207,7 +207,7 @@ Flat setup at SS / hold at FF (own)             +12.4 / +8.2 ps                 
 Cross-level hold at FF, flat / clock report     +25.5 / +27.2 ps                   +21.4 / +25.3 ps
 Skew across both levels (own)                   29.5 ps                   35.5 ps
 Longest insertion (own)                         355.2 ps                   355.5 ps
-Partition copies, registers (own)               10.3 ps                   11.8 ps
+Partition copies, port registers (own)          10.3 ps                   11.9 ps
 Static IR drop, partition / top                 0.83% / 1.82%                   0.74% / 1.48%
 Power on the workload, partition / top          61.1 / 279.8 mW                   54.3 / 248.3 mW
 Hold buffers, partition / top (own)             4.2% / 7.3%                   4.3% / 7.1%

@@ -177,12 +177,22 @@ Flat scan shift setup at SS (own)           +248.2 ps                  +181.6 ps
 Cross-level hold at FF, flat / clock (own)  +21.4 / +25.3 ps           +25.5 / +27.2 ps
 Skew across both levels (own)               35.5 ps                    29.5 ps
 Insertion delay (own)                       355.5 ps                   355.2 ps
-Copy spread, pins / registers (own)         8.7 / 11.8 ps              9.0 / 10.3 ps
+Copy spread, pins / port registers (own)    8.7 / 11.9 ps              9.0 / 10.3 ps
+Copy spread, SRAM clock pins (own)          11.8 ps                    10.3 ps
 IR drop, partition / top                    0.74% / 1.48%              0.83% / 1.82%
 Power, partition / top with partitions      54.3 / 248.3 mW            61.1 / 279.8 mW
 Hold buffers, partition / top (own)         4.3% / 7.1%                4.2% / 7.3%
 SLVT, partition / top / both (own)          0% / 0% / 0%               5.2% / 22.6% / 11.4%
 ==========================================  =========================  =========================
+
+The copy spreads are those that the clock check prints
+(``make top-clock-report``, then its limits: ``pass port_registers latency
+within 11.9 ps across 4 copies`` at 1.0667 GHz). They are the largest less
+the smallest of the per-copy means in the integration notes' clock table
+(304.6 ps at ``u_unpack0`` to 316.5 ps at ``u_unpack2``). The clock report's
+own summary above those lines prints 11.8 ps for the port registers, since it
+takes the difference before the means are rounded to 0.1 ps; the records
+give the check's figure. At 1.2 GHz both print 9.0, 10.3 and 10.3 ps.
 
 Known weaknesses
 ================

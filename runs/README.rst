@@ -750,7 +750,7 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - PASS / PASS
      - 2,827.6 / 5,270.8
      - sign-off
-     - Record run of the 1.2 GHz grade on R44's flow. SIGNOFF PASS for both grade levels (27 and 29 checks; the record written to ``runs/signoff.csv``), the grade's own checks, flat timing (+12.4 ps at SS, +8.2 ps hold at FF), the clock report (copies within 10.3 ps, skew 29.5 ps, insertion 355.2 ps), the pin check and the hand-off (32 views, though the check's message said 20, the count of the budget view's timed pins; the budget views against the budget SDC) passed in the same run, and its figures equal R44's. See "The 1.2 GHz speed grade".
+     - Record run of the 1.2 GHz grade on R44's flow. SIGNOFF PASS for both grade levels (27 and 29 checks; the record written to ``runs/signoff.csv``), the grade's own checks, flat timing (+12.4 ps at SS, +8.2 ps hold at FF), the clock report (copies within 9.0 ps at their clock pins and 10.3 ps at their port registers and SRAM clock pins, skew 29.5 ps, insertion 355.2 ps), the pin check and the hand-off (32 views, though the check's message said 20, the count of the budget view's timed pins; the budget views against the budget SDC) passed in the same run, and its figures equal R44's. See "The 1.2 GHz speed grade".
    * - R50
      - 24 Dec 22:03 to 23:10
      - 2384c49

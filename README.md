@@ -34,7 +34,7 @@ give every figure of the earlier runs.
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | | 40% of the period | met | |
 | Insertion delay to any flop or SRAM clock pin | 595 ps | 177 ps | | 355.5 ps | 177 ps | | 355.2 ps |
 | Skew across both levels | 100 ps | 15.1 ps | | 35.5 ps | 15.1 ps | | 29.5 ps |
-| Partition copies equal (own) | 20 ps | | | pins 8.7 ps, port registers 11.8 ps, memories 11.8 ps | | | pins 9.0 ps, port registers 10.3 ps, memories 10.3 ps |
+| Partition copies equal (own) | 20 ps | | | pins 8.7 ps, port registers 11.9 ps, memories 11.8 ps | | | pins 9.0 ps, port registers 10.3 ps, memories 10.3 ps |
 | Hold buffers (own) | under 10% of cell area | 4.3% | 7.1% | | 4.2% | 7.3% | |
 | Starting utilization of the partition (own) | 53% | 52.9% | | | 53.0% | | |
 | SLVT cells (own) | at most 28% | 0.0% | 0.0% | 0.0% both levels | 5.2% | 22.6% | 11.4% both levels |
