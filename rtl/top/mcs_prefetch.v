@@ -59,6 +59,7 @@ module mcs_prefetch #(
 
     // tag table
     reg  [FETCH_TAGS-1:0]    tag_busy;
+    reg  [FETCH_TAGS-1:0]    tag_live;
     reg  [FETCH_TAGS-1:0]    tag_orphan;
     reg  [FETCH_TAGS-1:0]    orphan_now;
     reg  [1:0]               tag_beat [0:FETCH_TAGS-1];
@@ -253,7 +254,7 @@ module mcs_prefetch #(
         hit_word = 18'd0;
         hit_beat = 2'd0;
         for (i = 0; i < FETCH_TAGS; i = i + 1) begin
-            hit_vec[i] = lookup_valid & tag_busy[i] & (lookup_tag == i[5:0]);
+            hit_vec[i] = lookup_valid & tag_live[i] & (lookup_tag == i[5:0]);
             if (hit_vec[i]) begin
                 hit_word = hit_word | tag_word[i*18 +: 18];
                 hit_beat = hit_beat | tag_beat[i];
@@ -284,6 +285,16 @@ module mcs_prefetch #(
             tag_busy <= {FETCH_TAGS{1'b0}};
         end else begin
             tag_busy <= (tag_busy & ~(hit_vec & {FETCH_TAGS{hit_last}})) | (free_low & {FETCH_TAGS{issue}});
+        end
+    end
+
+    // a tag matches beats from the cycle after it is taken, the first in which its request is offered, so
+    // that a beat registered at the issue edge is dropped and leaves the tag's beat count alone
+    always @(posedge clk_core) begin
+        if (rst) begin
+            tag_live <= {FETCH_TAGS{1'b0}};
+        end else begin
+            tag_live <= tag_busy & ~(hit_vec & {FETCH_TAGS{hit_last}});
         end
     end
 

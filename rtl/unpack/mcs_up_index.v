@@ -31,8 +31,9 @@ module mcs_up_index (
 
     reg  [251:0] line0;
     reg  [251:0] line1;
-    reg         wr_ptr;
-    reg         rd_ptr;
+    reg  [251:0] line2;
+    reg  [1:0]  wr_ptr;
+    reg  [1:0]  rd_ptr;
     reg  [1:0]  count;
 
     wire [6:0] base = index_slot ? slot_base[13:7] : slot_base[6:0];
@@ -42,8 +43,9 @@ module mcs_up_index (
 
     // one reference at a time, in command order
     wire begin_slot = !active & !last_out & busy[index_slot] & desc_ok[index_slot] & !index_ok[index_slot];
-    // a line popped in this cycle makes room for the line that a request now returns next cycle,
-    // which keeps a one-triangle last line from leaving the buffer empty for a cycle
+    // a line popped in this cycle makes room for the line that a request now returns next cycle, and the
+    // third line lets the next reference's first line be read while two lines of this one wait, so a
+    // read refused for a fill write at a reference boundary costs no primitive
     wire [2:0] used = {1'b0, count} + {2'd0, ret} - {2'd0, pop};
     wire issued = req & grant;
 
@@ -57,7 +59,7 @@ module mcs_up_index (
     wire in_run = (req_line[8:2] >= base) & (req_line[8:2] <= last);
     wire line_written = written[req_line] | !in_run;
 
-    assign req = (active | begin_slot) & (used < 3'd2) & line_written;
+    assign req = (active | begin_slot) & (used < 3'd3) & line_written;
     assign index_done = ret & last_out;
 
     always @(posedge clk) begin
@@ -93,23 +95,31 @@ module mcs_up_index (
         end
     end
 
-    // two-line buffer
+    // three-line buffer
     wire [251:0] ret_data = ret_pair ? pair1_rdata : pair0_rdata;
     wire line0_clk;
     wire line1_clk;
+    wire line2_clk;
 
     mcs_clk_gate u_line0_gate (
         .clk         (clk),
-        .enable      (ret & !wr_ptr),
+        .enable      (ret & (wr_ptr == 2'd0)),
         .test_enable (scan_en),
         .gated_clk   (line0_clk)
     );
 
     mcs_clk_gate u_line1_gate (
         .clk         (clk),
-        .enable      (ret & wr_ptr),
+        .enable      (ret & (wr_ptr == 2'd1)),
         .test_enable (scan_en),
         .gated_clk   (line1_clk)
+    );
+
+    mcs_clk_gate u_line2_gate (
+        .clk         (clk),
+        .enable      (ret & (wr_ptr == 2'd2)),
+        .test_enable (scan_en),
+        .gated_clk   (line2_clk)
     );
 
     always @(posedge line0_clk) begin
@@ -120,23 +130,27 @@ module mcs_up_index (
         line1 <= ret_data;
     end
 
+    always @(posedge line2_clk) begin
+        line2 <= ret_data;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
-            wr_ptr <= 1'b0;
-            rd_ptr <= 1'b0;
+            wr_ptr <= 2'd0;
+            rd_ptr <= 2'd0;
             count <= 2'd0;
         end else begin
             if (ret) begin
-                wr_ptr <= !wr_ptr;
+                wr_ptr <= (wr_ptr == 2'd2) ? 2'd0 : wr_ptr + 2'd1;
             end
             if (pop) begin
-                rd_ptr <= !rd_ptr;
+                rd_ptr <= (rd_ptr == 2'd2) ? 2'd0 : rd_ptr + 2'd1;
             end
             count <= count + {1'b0, ret} - {1'b0, pop};
         end
     end
 
     assign head_valid = (count != 2'd0);
-    assign head_line = rd_ptr ? line1 : line0;
+    assign head_line = (rd_ptr == 2'd2) ? line2 : ((rd_ptr == 2'd1) ? line1 : line0);
 
 endmodule
