@@ -527,7 +527,7 @@ foreach inst $cells {
 }
 set stray [lmap name $plain { if {[llength [lmap p $scan_keep_out { if {[string match $p $name]} { set p } else continue }]]} continue { set name } }]
 check [expr {![llength $stray]}] "[llength $scan] scan flops, [llength $plain] plain flops of which [llength $stray] not listed as kept out"
-# the next scan flop, through buffers and inverters that repair put on the way
+# the next scan flop, through buffers and inverters (clock inverters too) that repair put on the way
 proc scan_successor {net} {
     set front [list $net]
     for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
@@ -537,7 +537,7 @@ proc scan_successor {net} {
                 set name [[$pin getMTerm] getName]
                 set master [[$pin getInst] getMaster]
                 if {$name eq "SI"} { return [$pin getInst] }
-                if {$name eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                if {$name eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
                     lappend next_front [[[$pin getInst] findITerm Y] getNet]
                 }
             }
@@ -554,7 +554,7 @@ proc port_behind {net port} {
         foreach net $front {
             if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} { return $net }
             foreach pin [$net getITerms] {
-                if {[[$pin getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[[$pin getInst] getMaster] getName]]} {
+                if {[[$pin getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[[$pin getInst] getMaster] getName]]} {
                     lappend next_front [[[$pin getInst] findITerm Y] getNet]
                 }
             }

@@ -17,14 +17,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set row_height 0.27
-set site_width 0.054
-set side [expr {sqrt($netlist_area / $core_utilization)}]
-set core_width [expr {round($side / $site_width / 2) * 2 * $site_width}]
-set core_height [expr {round($side / $row_height / 2) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: netlist area [format %.1f $netlist_area] um2, core $core_width x $core_height um"
+puts [format "floorplan: netlist area %.1f um2, core %s x %s um, utilization %.1f%%" \
+    $netlist_area $core_width $core_height [expr {100 * $netlist_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

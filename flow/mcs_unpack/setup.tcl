@@ -6,7 +6,11 @@ set sdc_func constraints/mcs_unpack.func.sdc
 set sdc_shift constraints/mcs_unpack.shift.sdc
 
 # floorplan
+# The core keeps its outline when the netlist changes, so that the top and the chip floorplan keep
+# theirs; the netlist then sets the starting utilization, which must stay near its 53% target.
 set core_utilization 0.53
+set core_width 127.764
+set core_height 127.98
 set core_margin 1.08
 set macro_halo 2.0
 set tap_distance 25
