@@ -98,6 +98,7 @@ module mcs_tb;
   xorshift rng_fetch = new(11);
   xorshift rng_sink = new(12);
   xorshift rng_reg = new(13);
+  xorshift rng_trip = new(14);
   int errors = 0;
   bit verbose = 1'b0;
   longint cycle = 0;
@@ -114,6 +115,7 @@ module mcs_tb;
     rng_fetch = new(seed * 8 + 3);
     rng_sink = new(seed * 8 + 4);
     rng_reg = new(seed * 8 + 5);
+    rng_trip = new(seed * 8 + 6);
   end
 
   always begin
@@ -405,6 +407,10 @@ module mcs_tb;
     end
   endfunction
 
+  // memory round trip, drawn for each request from round_trip to round_trip_max while the latter is set
+  int round_trip = 40;
+  int round_trip_max = 0;
+
   // fetch request checks
   typedef struct {
     int tag;
@@ -413,6 +419,7 @@ module mcs_tb;
     int beats;
     int run;
     int epoch;
+    int trip;
   } request_t;
 
   request_t outstanding[$];
@@ -547,6 +554,7 @@ module mcs_tb;
     request.beats = 0;
     request.run = open_run;
     request.epoch = epoch;
+    request.trip = round_trip_max > 0 ? rng_trip.range(round_trip, round_trip_max) : 0;
     tag_busy[tag] = 1'b1;
     outstanding.push_back(request);
 
@@ -565,7 +573,6 @@ module mcs_tb;
     ORDER_RANDOM
   } order_t;
 
-  int round_trip = 40;
   order_t beat_order = ORDER_IN_ORDER;
 
   // pages whose beats the memory keeps back by cluster, and a page that alone is returned while solo is set
@@ -577,6 +584,13 @@ module mcs_tb;
   int fetch_ready_percent = 100;
   int rr_last = -1;
   int stray_tags[$];
+
+  // stray beats of tags that are not outstanding: one of stray_lead_tag in every cycle until a request is offered,
+  // and one in stray_percent of the idle cycles of a tag neither owed nor offered
+  int stray_lead_tag = -1;
+  int stray_percent = 0;
+  int strays_sent = 0;
+  longint last_stray = 0;
 
   // pages whose beats are held back, and one partition's beats spaced out with the others between them
   bit [31:0] held_pages[$];
@@ -619,6 +633,26 @@ module mcs_tb;
     return 1'b0;
   endfunction
 
+  function automatic int free_stray_tag();
+    int free_tags[$];
+    int offered;
+    offered = fetch_valid === 1'b1 ? int'(fetch_data[37:32]) : -1;
+    for (int t = 0; t < 64; t++) begin
+      if (!tag_busy[t] && t != offered) begin
+        free_tags.push_back(t);
+      end
+    end
+    if (free_tags.size() == 0) begin
+      return -1;
+    end
+
+    // the lowest free tag is the likeliest to be taken at the edge that samples the beat
+    if (rng_fill.chance(50)) begin
+      return free_tags[0];
+    end
+    return free_tags[rng_fill.range(0, free_tags.size() - 1)];
+  endfunction
+
   function automatic int request_part(int i);
     if (outstanding[i].epoch != epoch || outstanding[i].run < 0) begin
       return -1;
@@ -628,13 +662,14 @@ module mcs_tb;
 
   always @(negedge clk_core) begin
     int pick;
+    int stray;
     int eligible[$];
     int paced[$];
     int others[$];
     pick = -1;
     eligible.delete();
     foreach (outstanding[i]) begin
-      if (outstanding[i].issued + round_trip + outstanding[i].beats <= cycle + 1 && !kept_pages.exists(outstanding[i].page) && !page_held(outstanding[i].page) && (!solo || outstanding[i].page == solo_page)) begin
+      if (outstanding[i].issued + (outstanding[i].trip > 0 ? outstanding[i].trip : round_trip) + outstanding[i].beats <= cycle + 1 && !kept_pages.exists(outstanding[i].page) && !page_held(outstanding[i].page) && (!solo || outstanding[i].page == solo_page)) begin
         eligible.push_back(i);
       end
     end
@@ -678,6 +713,18 @@ module mcs_tb;
       endcase
     end
 
+    stray = -1;
+    if (stray_lead_tag >= 0 && fetch_valid === 1'b1) begin
+      stray_lead_tag = -1;
+    end
+    if (pick < 0 && !fill_hold && stray_tags.size() == 0) begin
+      if (stray_lead_tag >= 0 && !tag_busy[stray_lead_tag]) begin
+        stray = stray_lead_tag;
+      end else if (stray_percent > 0 && rng_fill.chance(stray_percent)) begin
+        stray = free_stray_tag();
+      end
+    end
+
     if (pick >= 0) begin
       request_t request;
       int line;
@@ -716,6 +763,13 @@ module mcs_tb;
       fill_tag <= 6'(stray_tags.pop_front());
       fill_data <= rng_fill.line();
       note_dropped(1'b1, epoch, cycle + 1);
+    end else if (stray >= 0) begin
+      fill_valid <= 1'b1;
+      fill_tag <= 6'(stray);
+      fill_data <= rng_fill.line();
+      note_dropped(1'b1, epoch, cycle + 1);
+      strays_sent++;
+      last_stray = cycle + 1;
     end else begin
       fill_valid <= 1'b0;
       fill_tag <= 6'(rng_fill.word());
@@ -1576,7 +1630,7 @@ module mcs_tb;
   longint window_cycles = 0;
   longint window_prims = 0;
 
-  function automatic void measure_rate(longint from = 0, longint to = NEVER);
+  function automatic void measure_rate(longint from = 0, longint to = NEVER, bit list_lost = 1'b0);
     longint bound[$];
     window_cycles = 0;
     window_prims = 0;
@@ -1604,7 +1658,7 @@ module mcs_tb;
       window_cycles++;
       if (record_fire[k]) begin
         window_prims++;
-      end else if (verbose) begin
+      end else if (verbose || list_lost) begin
         $display("window cycle %0d without a primitive: head %0d (part %0d, dispatch bound %0d, %0d of %0d out), next %0d (part %0d, bound %0d, accepted %0d)",
                  record_cycle[k], h, refs[h].part, bound[h], refs[h].emitted, images[refs[h].image].nt, h + 1, refs[h + 1].part, bound[h + 1], refs[h + 1].accept);
       end
@@ -1668,6 +1722,8 @@ module mcs_tb;
       "reset_phase": test_reset_phase();
       "head_blocking": test_head_blocking();
       "record": test_record();
+      "stray_beat": test_stray_beat();
+      "fill_boundary": test_fill_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -974,6 +974,12 @@
     drain();
     fetch_ready_percent = 100;
     check_idle_counters();
+
+    // after a core reset, so that every tag is free
+    reset_core(CORE_RESET_MIN);
+    wait_quiet();
+    stray_beat_cases();
+    check_idle_counters();
   endtask
 
   // partition boundary cases
@@ -982,6 +988,8 @@
     int b;
     int z;
     int x;
+    longint window;
+    longint prims;
     power_up();
     wait_quiet();
 
@@ -1403,6 +1411,15 @@
       solo = 1'b0;
       drain();
       beat_order = ORDER_IN_ORDER;
+    end
+    check_idle_counters();
+
+    reset_core(CORE_RESET_MIN);
+    wait_quiet();
+    fill_boundary_cases(window, prims);
+    $display("fill across reference boundaries: %0d primitives in %0d window cycles", prims, window);
+    if (prims != window) begin
+      fail($sformatf("%0d primitives in %0d window cycles across reference boundaries, expected one per cycle", prims, window));
     end
     check_idle_counters();
   endtask
@@ -2035,4 +2052,326 @@
       release_page(image_cid[image] + 1);
       drain();
     end
+  endtask
+
+  // a stray beat of tag 0 in every cycle until the first request is offered, so that one is sampled at the edge at
+  // which the prefetcher takes tag 0; then stray beats of free tags at random times under random traffic
+  task automatic stray_beat_cases();
+    int image;
+    int request;
+    longint offered;
+    bit [31:0] dropped_before;
+    bit [31:0] value;
+    bit ok;
+
+    phase("a stray beat at the edge at which the prefetcher takes its tag");
+    set_defaults();
+    round_trip = 100;
+    reg_access(1'b0, REG_DROPPED, 0, dropped_before, ok);
+    image = short_cluster(8);
+    strays_sent = 0;
+    stray_lead_tag = 0;
+    send(image);
+    for (int wait_cycles = 0; stray_lead_tag >= 0 || outstanding.size() == 0; wait_cycles++) begin
+      if (wait_cycles > 200) begin
+        fail("no request offered after the tile-list word");
+        stray_lead_tag = -1;
+        return;
+      end
+      @(posedge clk_core);
+    end
+    offered = fetch_offered;
+    request = outstanding.size() - 1;
+    $display("%0d stray beats of tag 0, the last at edge %0d; request of tag %0d offered from edge %0d", strays_sent, last_stray, outstanding[request].tag, offered);
+    if (outstanding[request].tag != 0 || last_stray != offered - 1) begin
+      fail($sformatf("no stray beat met the edge at which the request's tag was taken (tag %0d offered from edge %0d, last stray beat at edge %0d)", outstanding[request].tag, offered, last_stray));
+    end
+
+    // read before the request's own beats, which come a round trip after its transfer
+    cycles(4);
+    reg_access(1'b0, REG_DROPPED, 0, value, ok);
+    if (cycle >= outstanding[request].issued + round_trip) begin
+      fail("DROPPED read ended after the request's first beat");
+    end
+    $display("DROPPED read %0d after %0d stray beats, expected %0d", value - dropped_before, strays_sent, strays_sent);
+    if (value != dropped_before + strays_sent) begin
+      fail($sformatf("DROPPED rose by %0d over %0d stray beats before the request's own beats", value - dropped_before, strays_sent));
+    end
+    drain();
+    reg_access(1'b0, REG_DROPPED, 0, value, ok);
+    if (value != dropped_before + strays_sent) begin
+      fail($sformatf("DROPPED rose by %0d after the request's own beats, expected %0d", value - dropped_before, strays_sent));
+    end
+
+    phase("stray beats of free tags at random times, random traffic");
+    tl_idle_percent = 20;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    fetch_ready_percent = 70;
+    fill_idle_percent = 30;
+    beat_order = ORDER_RANDOM;
+    round_trip = 20;
+    round_trip_max = 120;
+    reg_access(1'b0, REG_DROPPED, 0, dropped_before, ok);
+    strays_sent = 0;
+    stray_percent = 40;
+    traffic(60, 6, 25, 4, 1'b1);
+    drain();
+    stray_percent = 0;
+    round_trip_max = 0;
+    cycles(8);
+    reg_access(1'b0, REG_DROPPED, 0, value, ok);
+    $display("DROPPED rose by %0d over %0d stray beats", value - dropped_before, strays_sent);
+    if (value != dropped_before + strays_sent) begin
+      fail($sformatf("DROPPED rose by %0d over %0d stray beats whose tags were not outstanding", value - dropped_before, strays_sent));
+    end
+    set_defaults();
+  endtask
+
+  task automatic test_stray_beat();
+    power_up();
+    wait_quiet();
+    stray_beat_cases();
+    check_idle_counters();
+  endtask
+
+  // triangle t rewritten to end on vertex t + 2, or the last vertex, with its other corners below, so that no
+  // triangle waits for the decoder
+  function automatic void pace_triangles(int image);
+    int nv;
+    nv = images[image].nv;
+    for (int t = 0; t < images[image].nt; t++) begin
+      bit [17:0] triangle;
+      int top;
+      triangle = {6'd2, 6'd1, 6'd0};
+      if (t > 0) begin
+        top = t + 2 < nv - 1 ? t + 2 : nv - 1;
+        triangle[17:12] = 6'(top);
+        triangle[11:6] = 6'(rng.range(0, top - 1));
+        triangle[5:0] = 6'(rng.range(0, top - 1));
+      end
+      put_bits(images[image].lines, images[image].index_line + t / TRIS_PER_LINE, 18 * (t % TRIS_PER_LINE), 32'(triangle), 18);
+    end
+    images[image].decode();
+  endfunction
+
+  // 15 triangles on 6 vertices, with the index list on lines 3 and 4, the second holding only the last triangle
+  function automatic int two_line_cluster();
+    int image;
+    int wx;
+    int wy;
+    int wz;
+    int shift;
+    wx = rng.range(4, 10);
+    wy = rng.range(4, 10);
+    wz = rng.range(2, 8);
+    shift = rng.range(0, 6);
+    image = new_cluster(make_shape(2, 6, 15, wx, wy, wz, shift, STYLE_STRIP), fresh_set());
+    images[image].lines[1][20:14] = 7'd3;
+    images[image].decode();
+    pace_triangles(image);
+    return image;
+  endfunction
+
+  // one or two pages of 8 to 40 triangles
+  function automatic int paced_cluster();
+    int image;
+    int pages;
+    int nt;
+    int nv;
+    int most;
+    int wx;
+    int wy;
+    int wz;
+    int shift;
+    pages = rng.range(1, 2);
+    nt = pages == 1 ? rng.range(8, 14) : rng.range(8, 40);
+    wx = rng.range(4, 8);
+    wy = rng.range(4, 8);
+    wz = rng.range(2, 6);
+    shift = rng.range(0, 6);
+    most = (pages == 1 ? 256 : 768) / (wx + wy + wz);
+    nv = rng.range(3, nt + 2);
+    nv = nv < most ? nv : most;
+    image = new_cluster(make_shape(pages, nv, nt, wx, wy, wz, shift, STYLE_STRIP), fresh_set());
+    pace_triangles(image);
+    return image;
+  endfunction
+
+  function automatic int run_of(int image);
+    for (int r = runs.size() - 1; r >= 0; r--) begin
+      if (runs[r].cid == image_cid[image]) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A and B, filled, in partitions p and p + 1, two one-page clusters in p + 2 and p + 3, then C of 32 pages in p.
+  // Every reference up to C is looked up and C's requests are transferred with the output closed; the output then
+  // opens, and while p and p + 1 emit A, A, B the memory returns C's beats in consecutive cycles, beat 0 of every
+  // page, then beat 1, and so on. The placements rotate by one partition a round, and the fill starts later
+  task automatic fill_boundary_rounds(int rounds, output longint window, output longint prims);
+    window = 0;
+    prims = 0;
+    for (int r = 0; r < rounds; r++) begin
+      int a;
+      int b;
+      int c;
+      int first;
+      int last;
+      int c_run;
+      int c_ref;
+      longint from;
+      longint fill_from;
+      longint fill_to;
+
+      phase($sformatf("a beat-interleaved fill into the head's partition across its reference boundaries, round %0d", r));
+      set_defaults();
+      round_trip = 40;
+      a = two_line_cluster();
+      b = two_line_cluster();
+      c = long_cluster(32, 120, fresh_set());
+      for (int k = 0; k < 32; k++) begin
+        kept_pages[image_cid[c] + k] = 1'b1;
+      end
+      sink_mode = SINK_CLOSED;
+      first = refs.size() + tl_queue.size();
+      send(a);
+      send(b);
+      send(short_cluster(8, fresh_set()));
+      send(short_cluster(8, fresh_set()));
+      for (int i = 0; i < 30; i++) begin
+        send(a);
+        send(a);
+        send(b);
+      end
+      send(c);
+      for (int i = 0; i < 10; i++) begin
+        send(a);
+        send(a);
+        send(b);
+      end
+      last = refs.size() + tl_queue.size() - 1;
+
+      for (int wait_cycles = 0; 1; wait_cycles++) begin
+        bit filled;
+        c_run = run_of(c);
+        filled = runs.size() > 0;
+        foreach (runs[k]) begin
+          filled &= k == c_run || runs[k].valid_at != NEVER;
+        end
+        if (c_run >= 0 && runs[c_run].requested == 32 && filled) begin
+          break;
+        end
+        if (wait_cycles > 4000) begin
+          fail("C's requests were not all transferred, or A, B and the small clusters not filled, with the output closed");
+          break;
+        end
+        @(posedge clk_core);
+      end
+      cycles(100);
+
+      from = cycle;
+      sink_mode = SINK_OPEN;
+      cycles(40 + 11 * r);
+      beat_order = ORDER_ROUND_ROBIN;
+      rr_last = -1;
+      for (int k = 0; k < 32; k++) begin
+        kept_pages.delete(image_cid[c] + k);
+      end
+      fill_from = NEVER;
+      for (int wait_cycles = 0; run_beats(c) < 128; wait_cycles++) begin
+        @(posedge clk_core);
+        if (fill_from == NEVER && run_beats(c) > 0) begin
+          fill_from = cycle;
+        end
+        if (wait_cycles > 1000) begin
+          fail("C's fill did not finish");
+          break;
+        end
+      end
+      fill_to = cycle;
+      drain();
+      cycles(RELEASE_MARGIN + 8);
+
+      c_ref = reference_of(c);
+      if (!refs[first].part_known || !refs[first + 1].part_known || !refs[c_ref].part_known
+          || refs[first + 1].part != (refs[first].part + 1) % PARTS || refs[c_ref].part != refs[first].part) begin
+        fail($sformatf("A, B and C are not known to be in partitions p, p + 1 and p (%0d, %0d, %0d)", refs[first].part, refs[first + 1].part, refs[c_ref].part));
+      end
+      if (fill_to - fill_from != 127) begin
+        fail($sformatf("C's 128 beats took cycles %0d to %0d", fill_from, fill_to));
+      end
+      measure_rate(from, refs[last].last_prim, 1'b1);
+      $display("round %0d: A in partition %0d, B in %0d, C's beats at cycles %0d to %0d: %0d primitives in %0d window cycles",
+               r, refs[first].part, refs[first + 1].part, fill_from, fill_to, window_prims, window_cycles);
+      window += window_cycles;
+      prims += window_prims;
+    end
+  endtask
+
+  // one- and two-page clusters of 8 to 40 triangles, one to three references each, round trips of 20 to 120 cycles
+  // and the beats of all tags mixed at random
+  task automatic paced_workload(int count, output longint window, output longint prims);
+    int pool[$];
+    int left[$];
+    longint from;
+    phase("short clusters, random round trips, beats of all tags mixed");
+    set_defaults();
+    beat_order = ORDER_RANDOM;
+    round_trip = 20;
+    round_trip_max = 120;
+    for (int i = 0; i < 6; i++) begin
+      pool.push_back(paced_cluster());
+      left.push_back(rng.range(1, 3));
+    end
+    from = cycle;
+    for (int i = 0; i < count; i++) begin
+      int slot;
+      slot = rng.range(0, pool.size() - 1);
+      send(pool[slot], rng.chance(30));
+      left[slot]--;
+      if (left[slot] == 0) begin
+        pool[slot] = paced_cluster();
+        left[slot] = rng.range(1, 3);
+      end
+    end
+    drain();
+    round_trip_max = 0;
+    measure_rate(from, cycle, 1'b1);
+    $display("short clusters: %0d primitives in %0d window cycles", window_prims, window_cycles);
+    window = window_cycles;
+    prims = window_prims;
+  endtask
+
+  task automatic fill_boundary_cases(output longint window, output longint prims);
+    longint more_window;
+    longint more_prims;
+    recording = 1'b1;
+    fill_boundary_rounds(4, window, prims);
+    paced_workload(200, more_window, more_prims);
+    recording = 1'b0;
+    clear_records();
+    if (window < 1000 || more_window < 1000) begin
+      fail($sformatf("rate windows of %0d and %0d cycles are too short", window, more_window));
+    end
+    window += more_window;
+    prims += more_prims;
+  endtask
+
+  task automatic test_fill_boundary();
+    longint window;
+    longint prims;
+    power_up();
+    wait_quiet();
+    fill_boundary_cases(window, prims);
+    $display("window %0d cycles, %0d primitives", window, prims);
+    if (window > 0) begin
+      $display("FIGURE prim_rate_pct %0d", prims * 100 / window);
+    end
+    if (prims != window) begin
+      fail($sformatf("%0d primitives in %0d window cycles, expected one per cycle", prims, window));
+    end
+    check_idle_counters();
   endtask
