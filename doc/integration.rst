@@ -150,7 +150,10 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted and released
 at any time and independently, and are synchronized inside the block. Both
-clocks must run while either reset is low.
+clocks must run while either reset is low. Outside the resets, ``clk_reg`` may
+stop while no register access is in progress, and ``clk_core`` while, in
+addition, every accepted reference has sent its primitives and no fill beat is
+owed.
 
 ==============  ==================================  ==============================
 Reset           Minimum length                      Domain
@@ -233,7 +236,7 @@ Power
 =====
 
 The supplies are VDD and VSS, 0.63 V at SS. The top's supply pins are its M9
-straps, 1.6 um wide, and the block expects bumps at a 50 um pitch with the
+straps, 2.0 um wide and every 6 um for each net, and the block expects bumps at a 50 um pitch with the
 feed points on the straps under each 16 um pad. The static IR-drop limit of 3%
 per rail counts from the bumps and is shared between the levels, 1.0% inside
 each partition and 2.0% in the top's grid. The drop in the package and bumps

@@ -203,8 +203,9 @@ at address cluster ID + k. Allocations are requested in the order in which
 they were placed. When a cluster's last reference is released before every
 page of its run has been requested, the pages not yet requested are not
 requested at all. A tag is used only while it is not outstanding, and it stays
-outstanding from its request until its fourth beat has been received. The
-number of outstanding tags can be read in ``TAGS``.
+outstanding from the first cycle in which its request is offered
+(``fetch_valid`` high) until its fourth beat has been received. The number of
+outstanding tags can be read in ``TAGS``, which counts a tag from that cycle.
 
 Fill return
 ===========
@@ -278,7 +279,8 @@ Triangle t lies in line index line + t / 14 at bits 18 (t mod 14) + 17 to
 18 (t mod 14), as ``{i2[5:0], i1[5:0], i0[5:0]}``. Bits [255:252] of an index
 line are ignored. Every index must be below nv. Vertices are stored in order
 of first use, so triangle t may be emitted once vertex max(i0, i1, i2) is
-written.
+written. An image whose vertices are in another order gives the same
+primitives, later.
 
 An image that breaks these rules, for example one that does not fit its page
 count or holds an index not below nv, gives unspecified primitives but never a
@@ -371,7 +373,8 @@ are ignored, except as stated for ``DROPPED``.
      - ``TAGS``
      - RO
      - 0x00400000
-     - [6:0] outstanding fetch tags, [22:16] ``FETCH_TAGS`` (64), other
+     - [6:0] outstanding fetch tags, each counted from the first cycle in
+       which its request is offered, [22:16] ``FETCH_TAGS`` (64), other
        bits 0
    * - 0x01C
      - ``STATUS``
@@ -670,15 +673,17 @@ Resets
 ======
 
 Each reset is asynchronous when asserted at its pin and is synchronized in its
-own domain. A port may still complete a transfer at the first two edges of
-its clock after the reset pin falls, or the first three if the fall lies
-inside the setup window of the first, and at no later edge while the reset is
-low. The minimum lengths are 2 ``clk_core`` cycles for ``rst_core_n`` and 2
+own domain. A port may still complete a transfer at the first two edges of its
+clock after the reset pin falls, or the first three if the fall lies inside
+the setup window of the first, and at no later edge while the reset is low.
+The minimum lengths are 2 ``clk_core`` cycles for ``rst_core_n`` and 2
 ``clk_reg`` cycles for ``rst_reg_n``, and both clocks must run during either
-reset. The partition enters and leaves reset two ``clk_core`` edges after the
-top. At power-up ``rst_reg_n`` must be asserted no later than ``rst_core_n``
-is released, so that ``QUIET`` holds its reset value when the quiet time
-starts.
+reset. Outside the resets, ``clk_reg`` may stop while no register access is in
+progress, and ``clk_core`` while, in addition, every accepted reference has
+sent its primitives and no fill beat is owed. The partition enters and leaves
+reset two ``clk_core`` edges after the top. At power-up ``rst_reg_n`` must be
+asserted no later than ``rst_core_n`` is released, so that ``QUIET`` holds its
+reset value when the quiet time starts.
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +716,9 @@ starts.
      - An access whose request the core has seen completes with the data
        read before the reset. A new request waits until the core leaves
        reset. Counters and ``STATUS`` restart, and ``QUIET`` keeps its value.
-     - ``reg_ack`` falls and the access is abandoned. A write that the core
-       had already seen takes effect, otherwise none does. If ``reg_req`` is
+     - ``reg_ack`` falls and the access is abandoned. A write, or a
+       ``STATUS`` read, that the core had already seen takes effect (the read
+       clears ``STATUS[0]``), otherwise none does. If ``reg_req`` is
        still high when the reset ends, the access starts again once the core
        has dropped its acknowledge. ``QUIET`` returns to 512.
 

@@ -528,9 +528,11 @@ router registers each beat at the pins, looks up its tag in the next cycle,
 and writes the line to its partition over the shared ``fw_data`` bus. The
 first beat of a run's first page is the header, whose field widths the router
 also sends to the residency entry as a header write. The last beat of a page
-sets its page-valid bit and frees the tag. A beat whose tag is not
-outstanding, and every beat in the quiet time, is dropped and counted in
-``DROPPED``. The beats of a tag orphaned by the free of its cluster are
+sets its page-valid bit and frees the tag. A tag matches beats from the
+cycle after the edge that takes it, the first in which its request is
+offered, so a beat registered at that edge is not taken as the request's. A
+beat whose tag is not outstanding, and every beat in the quiet time, is
+dropped and counted in ``DROPPED``. The beats of a tag orphaned by the free of its cluster are
 dropped without being counted, and an allocation cancelled by that free makes
 no further request (see `Late beats of a freed run`_).
 
@@ -771,6 +773,9 @@ The partition reads the descriptor line, decodes the packed vertex deltas at
 one vertex per cycle into slot A or B of all three vertex macros, reads the
 index lines and assembles one triangle per cycle. The first index line is
 requested in the cycle in which the descriptor's index position is known.
+Index lines wait in a buffer of three, so the next reference's first line is
+read while two lines of the current one wait, and a read refused in favour of
+a fill write at a reference boundary costs no primitive.
 Because vertices are stored in order of first use, a triangle is issued once
 each of its three corners is written or is one or two stages from its write,
 so the first triangle needs only three decoded vertices. A corner written in
@@ -935,11 +940,16 @@ A cluster stays resident only while a reference holds it, and the holder
 releases it at its last staging read, before its own last primitives have
 left. A reference to a resident cluster with nothing else in flight therefore
 cannot occur. The hit must be given while the holder is still being
-processed, and it counts as not waiting on its holder when the output is idle
-for at least two cycles between the holder's last primitive and the hit's
-first. The bound applies to the worst such hit. The latency run sweeps a hit
-across the output of holders of 15 and 29 triangles and prints the worst as
-``hit_latency_cycles``. It measures 14 cycles against the bound of 20.
+processed. It counts as not waiting on its holder when the holder's last
+vertex is written no later than the edge at which the hit's command reaches
+the partition (edge 5 below). For a holder whose last triangle uses its last
+vertex, that is a hit transferred no earlier than seven edges before that
+triangle is on the primitive port. The bound applies to the worst such hit.
+The latency run sweeps a hit across the output of holders of 15 and 29
+triangles and 20 vertices, and prints as ``hit_latency_cycles`` the worst of
+the hits that leave the output idle for at least two cycles after the
+holder's last primitive. It measures 14 cycles against the bound of 20. The
+run selects hits by those idle cycles, not by the holder's decode.
 
 The lookup takes edges 1 to 3 (input queue, residency read, then compare,
 update and lookahead write). The partition's command register in the top
@@ -1470,11 +1480,12 @@ the top's bumps to the partitions' supply pins and the top's own cells, and
 Macro power is taken as 4.0 mW for each 256x128 macro and 2.0 mW for each
 128x64 macro. A partition's macros draw 22 mW, about 35 mA at 0.63 V, which
 alone is 1.4 W/mm² over the measured core. Logic power comes from the
-sustained workload's activity at sign-off and is still unmeasured.
+sustained workload's activity at sign-off. The measured power and drops of
+both levels are given with the targets in `Verification and sign-off`_.
 
 The partition grid is M1 and M2 rails with M5 and M6 straps, and its supply
-pins are the M6 straps. The top has 1.6 um M8 and M9 straps fed from bumps at
-a 50 um pitch, with the feed points on the straps under each 16 um bump pad.
+pins are the M6 straps. The top has M8 and M9 straps 2.0 um wide, every 6 um
+for each net, fed from bumps at a 50 um pitch, with the feed points on the straps under each 16 um bump pad.
 Over the partitions, where the top routes no signals, M7 straps cross the
 partitions' M6 straps directly, because M8 runs parallel to M6 and could feed
 them only where M9 crosses.
@@ -1483,10 +1494,7 @@ The top's IR analysis loads every ``mcs_unpack`` instance with its full
 signed-off power, macros and logic, drawn through its M6 supply pins. Its own
 three regfiles draw 6 mW. The four partitions' macros alone draw 88 mW, on top
 of about 54,000 cells after layout. The analysis fails if the partitions'
-load is missing. Until the partition's sign-off gives its power, the top's
-drop has been computed only with a trial load of 40 mW per partition, which
-gave 0.85% on VDD (``make top-power`` on an earlier layout). The limit is
-still unmeasured with the real load.
+load is missing.
 
 Scan
 ====
