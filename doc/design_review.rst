@@ -12,7 +12,8 @@ by checking the tag count against the memory rate, and row F5 by the sign-off
 mutant check. Row F6 was found by the routing check of the top's sign-off.
 Row F7 was found after release 1.2 by the top's sign-off mutant check in
 record run R37 and by mutations of the range check that survived the
-release 1.2 testbench.
+release 1.2 testbench. Rows F8 to F11 were found after release 1.4 at the
+block's ports and in its constraints and sign-off configurations.
 Rows V1 to V6 are the survivors of release 1.2's sign-off mutant draws, each
 with the phase that reaches it or the argument that no input can.
 Rows R13 to R17 come from a review of the release 1.1 change (decode follows
@@ -718,6 +719,60 @@ speed grade". The grade's record run is R49, and its release run, with the
        and routed netlists the check passed all twelve runs from two random
        starts and from all ones, and it failed 33 of 36 runs on a top
        synthesized with the head's-run mutation.
+   * - F8
+     - A fill beat sampled at the edge at which the prefetcher takes its tag
+       (on the port in the cycle before the request is offered) is looked
+       up against the new tag in the next cycle and written as the run's
+       header line. ``DROPPED`` misses it, the request's fourth beat is
+       dropped or lands in the next run of that tag, and the reference's
+       primitives are wrong.
+     - Low
+     - A tag matches beats from the cycle after the edge that takes it, the
+       first in which its request is offered, so such a beat is dropped and
+       counted. The interface specification states when a tag is
+       outstanding.
+     - fetch (a stray beat at the edge at which the prefetcher takes its
+       tag, stray beats of free tags under random traffic), the directed run
+       stray_beat, planted mutation "beat at the issue edge taken as its
+       tag's"
+     - STATUS_F8
+   * - F9
+     - A fill line written into the head's partition in the cycle in which
+       the next reference's first index line is asked for, on the same
+       staging pair, delays that line by a cycle. When the current
+       reference's last index line holds one triangle, the partition's
+       output is empty for a cycle (``prim_rate_pct`` 99 over about 1,200
+       window cycles with a beat-interleaved fill across the boundary).
+     - Medium
+     - The index buffer holds three lines, so the next reference's first
+       line is read while two lines of the current one wait.
+     - boundary (a beat-interleaved fill into the head's partition across
+       its reference boundaries, short clusters with random round trips),
+       the directed run fill_boundary, workload, planted mutation "index
+       buffer holds two lines"
+     - STATUS_F9
+   * - F10
+     - The top's shift constraints held ``scan_en`` at 1 by case analysis,
+       so no path from ``scan_en`` to a scan flop, a clock gate's test
+       enable or a partition's ``scan_en`` pin was timed at the top or in
+       flat timing.
+     - Medium
+     - ``scan_en`` is free in the top's shift constraints of both grades,
+       with the tester's delays against each clock, and ``test_mode`` is
+       held at 1.
+     - sign-off of the top in shift mode (slack), flat timing in shift
+     - STATUS_F10
+   * - F11
+     - The waivers of reserved port bits (``constant_output``,
+       ``unread_input`` and the top's static crossing of the partitions'
+       primitive bits) were globs such as ``tl_data[5*]``, which also match
+       live bits, so a live bit that became constant, unread or unclocked
+       would pass.
+     - Medium
+     - Every waiver names the reserved bits themselves, in the sign-off
+       configurations of both levels and both grades.
+     - sign-off structure and crossings checks of every level
+     - STATUS_F11
    * - V1
      - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
        partition 1's range check, survived every run of the release 1.2

@@ -61,8 +61,9 @@ to 41,000, twice the corrected planned sizes (10,457 measured for the
 partition, about 20,500 expected for the top at 64 fetch tags). Synthesis
 settings alone move a count by half, so the figure is a ceiling. The limits
 also set outline goals on the die area: 16,550 to 16,950 um² for the partition,
-which is the 53% starting utilization, and at most 113,400 um² for the top.
-These goals are derived from the release 1.1 netlists, as in `Floorplan`_.
+which was the 53% starting utilization of the release 1.1 netlist, and at most
+113,400 um² for the top. These goals are derived from the release 1.1
+netlists, as in `Floorplan`_, and the outlines have stayed fixed since.
 Release 1.0's goals were 15,650 to 16,000 um² and at most 108,500 um².
 
 ``FETCH_TAGS`` is the only parameter. It sets the number of outstanding fetch
@@ -1276,11 +1277,11 @@ whole cycles by rounding up.
 Outline of the 1.2 GHz grade
 ----------------------------
 
-The grade's partition netlist holds 14,457 cells after synthesis, against
-14,251 in the 1.0667 GHz grade, and its outline follows from it at 53% as in
-`Floorplan`_. The top's outline follows from the partition's width, with the
-strip, channels and margins unchanged. The figures are those of the grade's
-record run (see the run records).
+The grade's partition outline was sized from its netlist of release 1.4
+(14,457 cells, against 14,251 in the 1.0667 GHz grade) at 53% as in
+`Floorplan`_, and is fixed since then. The top's outline follows from the
+partition's width, with the strip, channels and margins unchanged. The
+figures are those of the grade's record run (see the run records).
 
 ===========================  ==========================  ==========================
 Item                         1.0667 GHz                  1.2 GHz
@@ -1304,10 +1305,14 @@ Partition
 ---------
 
 Utilization is standard-cell area plus macro area over core area, measured on
-the synthesized netlist at the floorplan, and starts at 53%. The core's width
-and height are both sqrt((6,460.6 + N × a) / 0.53) for N cells of average
-area a, rounded to an even number of sites (0.054 um) and of rows (0.27 um).
-The figures below are those of the release 1.1 netlist.
+the synthesized netlist at the floorplan, and its target is 53%. The core was
+sized from the release 1.1 netlist, with width and height both
+sqrt((6,460.6 + N × a) / 0.53) for N cells of average area a, rounded to an
+even number of sites (0.054 um) and of rows (0.27 um). The outline is fixed
+since then, so that the top and the chip floorplan keep theirs, and the
+netlist sets the starting utilization, which the floorplan check holds within
+two points of the target. The figures below are those of the release 1.1
+netlist.
 
 ==============================  ===========================  ==============
 Item                            Arithmetic                   Area (um²)
@@ -1335,6 +1340,11 @@ The die-area goal of the partition is 16,550 to 16,950 um², derived from the
 release 1.1 netlist at the same 53% starting utilization, and the block of
 16,908 um² meets it. The goal of release 1.0 was 15,650 to 16,000 um², from
 that release's outline.
+
+The release 1.5 netlist has 14,633 cells and 8,746.5 um² of cells and macros
+(the index buffer's third line), so the same core starts at 53.5%. At 53% its
+block would be 17,063 um², above the goal. The 1.2 GHz grade's netlist has
+8,766.0 um² and starts at 53.6% in its own core.
 
 The four staging macros stand along the north edge in orientations MY, R0, MY
 and R0, so that the two macros of each pair face each other with their pin
@@ -1745,16 +1755,21 @@ stand. Its runs are:
        command filled one page at a time behind a head with another run
    * - fetch
      - Round trip at the covered limit and one cycle beyond, interleaved and
-       whole-page returns, beats for tags not outstanding, and a cluster
-       released while the rest of its run waits for the fetch port
+       whole-page returns, beats for tags not outstanding, a cluster
+       released while the rest of its run waits for the fetch port, a stray
+       beat at the edge at which the prefetcher takes its tag, and stray
+       beats of free tags at random under random traffic
    * - boundary
      - Partition port cases, one release, five commands to one busy partition,
        two partitions alternating short clusters, short and long references
        back to back in one partition, releases held back by a burst of header
        writes, a release offered while its own cluster's header write waits,
        a triangle past nv reached by the merge in each cycle around the
-       write of the last vertex, and a header copy of a refilled page against
-       hits on the page 16 above it
+       write of the last vertex, a header copy of a refilled page against
+       hits on the page 16 above it, and a beat-interleaved fill into the
+       head's partition across its reference boundaries, then short
+       clusters with random round trips and the beats of all tags mixed,
+       each held to one primitive in every window cycle
    * - record
      - Every line of partition 0's pool read as its fill arrives, over lines
        of earlier clusters, paced so that each read waits for its line and
@@ -1809,6 +1824,14 @@ of that phase found both ways of its set still held in the model, which then
 lost the partition of every later run until the next reset. The design's
 cycles at seed 1 do not change. All twelve runs pass, the residency run passes
 at seeds 1 to 24 and ``make bench-seeds`` gives 100 at every seed.
+
+Release 1.5 ends the fetch run with the phases of the directed run
+stray_beat and the boundary run with those of fill_boundary, since the
+sign-off's bench takes at most twelve runs. Both directed runs can also be
+run alone (``+test=stray_beat``, ``+test=fill_boundary``). On the release 1.4
+RTL stray_beat reads ``DROPPED`` one short with wrong primitives, and
+fill_boundary gives ``prim_rate_pct`` 99 at every seed from 1 to 24. On the
+release 1.5 RTL both pass at seeds 1 to 24.
 
 ``make bench-head-blocking`` runs head_blocking, the case of review row D3
 built from the same testbench, at seeds 1 to 8. The case and the run's figures
