@@ -16,9 +16,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # mode
-# scan_en and test_mode are high in shift, so the chains shift, every clock gate is open and the
-# resets bypass their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, so the resets bypass their synchronizers. scan_en is left free and timed
+# from the tester below, so that its tree to the scan flops and the clock gates' test enables is
+# checked here, and in flat timing on into the partitions.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 
 # core ports
 # The tester takes 60 percent of the shift period at every port. Chain 20 and the register port run
-# on clk_reg, everything else on clk_core.
+# on clk_reg, scan_en on both clocks and everything else on clk_core.
 set core_clock [at_mean_arrival clk_core]
 set core_chains {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -53,6 +53,22 @@ set_input_delay {*}$reg_clock -max 6000 $reg_inputs
 set_input_delay {*}$reg_clock -min 0 $reg_inputs
 set_output_delay {*}$reg_clock -max 6000 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
+
+# scan enable
+# The tester must change scan_en within these delays of both clocks' edges, so each clock's flops and
+# clock gates take it against their own clock.
+set_input_delay {*}$core_clock -max 6000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_clock -max 6000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -min 0 -add_delay [get_ports scan_en]
+
+# A path from the delay given against one clock to the other clock's flops would only time the offset
+# between the two trees, which the tester does not see. Such paths are bounded by the shift period and
+# have no hold check, since the delay against their own clock times them in full.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # asynchronous resets
 # In shift the resets pass the synchronizers to every flop's reset and to the handshake outputs, so

@@ -94,6 +94,12 @@ modes = ["func"]
 reason = "the register-port reset is released through one synchronizer in clk_reg and one in clk_core, the second for the quiet-time register"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets around their synchronizers in shift, so the tester drives them as inputs timed against the clocks, and rst_reg_n reaches the core's quiet-time register that way, a path that the shift constraints bound like the register port's own crossings"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_if.xreq", "u_regs.xack"]
 reason = "four-phase request and acknowledge of the register port"
