@@ -68,14 +68,26 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# reserved bits by name, since * is the only wildcard and a pattern such as tl_data[5*] would take
+# live bits 5 and 50 to 53 as well
 [[allow]]
 what = "constant_output"
-names = ["fetch_data[38]", "fetch_data[39]", "fetch_data[4*]", "fetch_data[5*]", "fetch_data[6*]"]
+names = [
+    "fetch_data[38]", "fetch_data[39]", "fetch_data[40]", "fetch_data[41]", "fetch_data[42]", "fetch_data[43]", "fetch_data[44]",
+    "fetch_data[45]", "fetch_data[46]", "fetch_data[47]", "fetch_data[48]", "fetch_data[49]", "fetch_data[50]", "fetch_data[51]",
+    "fetch_data[52]", "fetch_data[53]", "fetch_data[54]", "fetch_data[55]", "fetch_data[56]", "fetch_data[57]", "fetch_data[58]",
+    "fetch_data[59]", "fetch_data[60]", "fetch_data[61]", "fetch_data[62]", "fetch_data[63]",
+]
 reason = "a fetch request keeps bits 63 to 38 at zero"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[3*]", "tl_data[5*]", "tl_data[6*]"]
+names = [
+    "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+    "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+    "tl_data[54]", "tl_data[55]", "tl_data[56]", "tl_data[57]", "tl_data[58]", "tl_data[59]", "tl_data[60]", "tl_data[61]",
+    "tl_data[62]", "tl_data[63]",
+]
 reason = "every register is 16 bits wide or read-only, so write data bits 31 to 16 are not used, and tile-list bits 63 to 54 are reserved"
 
 # resets and the register port
@@ -112,5 +124,18 @@ reason = "address, write data and the write flag are held while the request is h
 # partition outputs with no arc
 [[crossing]]
 scheme = "static"
-from = ["u_unpack*.po_data[21*]", "u_unpack*.po_data[22*]", "u_unpack*.po_data[23*]", "u_unpack*.po_data[24*]", "u_unpack*.po_data[25*]"]
+from = [
+    "u_unpack*.po_data[210]", "u_unpack*.po_data[211]", "u_unpack*.po_data[212]", "u_unpack*.po_data[213]",
+    "u_unpack*.po_data[214]", "u_unpack*.po_data[215]", "u_unpack*.po_data[216]", "u_unpack*.po_data[217]",
+    "u_unpack*.po_data[218]", "u_unpack*.po_data[219]", "u_unpack*.po_data[220]", "u_unpack*.po_data[221]",
+    "u_unpack*.po_data[222]", "u_unpack*.po_data[223]", "u_unpack*.po_data[224]", "u_unpack*.po_data[225]",
+    "u_unpack*.po_data[226]", "u_unpack*.po_data[227]", "u_unpack*.po_data[228]", "u_unpack*.po_data[229]",
+    "u_unpack*.po_data[230]", "u_unpack*.po_data[231]", "u_unpack*.po_data[232]", "u_unpack*.po_data[233]",
+    "u_unpack*.po_data[234]", "u_unpack*.po_data[235]", "u_unpack*.po_data[236]", "u_unpack*.po_data[237]",
+    "u_unpack*.po_data[238]", "u_unpack*.po_data[239]", "u_unpack*.po_data[240]", "u_unpack*.po_data[241]",
+    "u_unpack*.po_data[242]", "u_unpack*.po_data[243]", "u_unpack*.po_data[244]", "u_unpack*.po_data[245]",
+    "u_unpack*.po_data[246]", "u_unpack*.po_data[247]", "u_unpack*.po_data[248]", "u_unpack*.po_data[249]",
+    "u_unpack*.po_data[250]", "u_unpack*.po_data[251]", "u_unpack*.po_data[252]", "u_unpack*.po_data[253]",
+    "u_unpack*.po_data[254]", "u_unpack*.po_data[255]",
+]
 reason = "primitive bits 255 to 210 are tied to zero inside the partition, so its timing view gives them no clock"
