@@ -735,7 +735,10 @@ speed grade". The grade's record run is R49, and its release run, with the
        tag, stray beats of free tags under random traffic), the directed run
        stray_beat, planted mutation "beat at the issue edge taken as its
        tag's"
-     - STATUS_F8
+     - Passing on the release 1.5 RTL. stray_beat fails on the release 1.4
+       RTL (``DROPPED`` 11 after 12 stray beats) and passes at seeds 1 to
+       24, and ``make check-top-mutants`` catches the planted mutation in
+       the fetch run.
    * - F9
      - A fill line written into the head's partition in the cycle in which
        the next reference's first index line is asked for, on the same
@@ -750,7 +753,10 @@ speed grade". The grade's record run is R49, and its release run, with the
        its reference boundaries, short clusters with random round trips),
        the directed run fill_boundary, workload, planted mutation "index
        buffer holds two lines"
-     - STATUS_F9
+     - Passing on the release 1.5 RTL. fill_boundary gives 99 on the
+       release 1.4 RTL at seeds 1 to 24 and 100 on release 1.5's, and ``make
+       check-top-mutants`` catches the planted mutation in the boundary run
+       (7,701 primitives in 7,704 window cycles).
    * - F10
      - The top's shift constraints held ``scan_en`` at 1 by case analysis,
        so no path from ``scan_en`` to a scan flop, a clock gate's test
@@ -761,7 +767,9 @@ speed grade". The grade's record run is R49, and its release run, with the
        with the tester's delays against each clock, and ``test_mode`` is
        held at 1.
      - sign-off of the top in shift mode (slack), flat timing in shift
-     - STATUS_F10
+     - The shift constraints of both grades time ``scan_en``. On release
+       1.4's routed top the new paths met sign-off's slack check, with hold
+       +80.1 ps at FF through ``scan_en``.
    * - F11
      - The waivers of reserved port bits (``constant_output``,
        ``unread_input`` and the top's static crossing of the partitions'
@@ -772,7 +780,8 @@ speed grade". The grade's record run is R49, and its release run, with the
      - Every waiver names the reserved bits themselves, in the sign-off
        configurations of both levels and both grades.
      - sign-off structure and crossings checks of every level
-     - STATUS_F11
+     - Every new pattern was expanded against each level's ports, and none
+       matches a live bit.
    * - V1
      - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
        partition 1's range check, survived every run of the release 1.2
