@@ -113,7 +113,8 @@ Register port    2,500        2,500
 ===============  ===========  ===========
 
 Scan ports take 100 ps in ``func``, where they are idle, and every port takes
-6 ns of the 10 ns period in shift. The resets have no input delay in
+6 ns of the 10 ns period in shift, ``scan_en`` against the edges of both
+clocks. The resets have no input delay in
 ``func``, because each is released through a synchronizer inside the block.
 
 Partition budgets

@@ -265,7 +265,10 @@ shift   1            1              both at 10 ns (100 MHz)
 ``test_mode`` bypasses the reset synchronizers, so the tester drives the
 internal resets directly from ``rst_core_n`` and ``rst_reg_n``. Clock gates
 are ICG cells behind ``mcs_clk_gate``, with their test enable tied to
-``scan_en``.
+``scan_en``. In shift the tester drives every port up to 6 ns after the mean
+clock arrival at the registers and holds it until that arrival, ``scan_en``
+against both clocks, so that its tree to the scan flops and clock gates is
+timed in shift at both levels.
 
 To leave shift, both resets are held low and ``scan_en`` is set to 0. After at
 least two edges of each clock ``test_mode`` falls, which leaves the
