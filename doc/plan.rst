@@ -1469,17 +1469,17 @@ The clock report gives each instance's latency at its clock pin, to its port
 registers and to its SRAM pins, and these must agree within 20 ps across the
 four instances.
 
-The trees as built are shorter than planned. In release 1.4's release run
-R51 the partition's tree puts its registers at 184.4 ps mean behind its clock
-pin, with every SRAM clock pin within 6.6 ps of that mean (``make unpack``,
+The trees as built are shorter than planned. In release 1.5's release run
+R53 the partition's tree puts its registers at 191.1 ps mean behind its clock
+pin, with every SRAM clock pin within 3.0 ps of that mean (``make unpack``,
 clock tree stage). In the top (``make top``, clock tree stage) the four
-partition clock pins lie within 4.1 ps of each other, the top's registers sit
-5.5 ps later than the partitions' registers, the regfile clock pins lie within
-0.6 ps of the top's registers, and the longest insertion is 343.4 ps. Flat
+partition clock pins lie within 3.3 ps of each other, the top's registers sit
+6.3 ps later than the partitions' registers, the regfile clock pins lie within
+5.1 ps of the top's registers, and the longest insertion is 360.4 ps. Flat
 timing of the routed levels with their extracted parasitics
 (``make top-clock-report`` in the same run) gives a longest insertion of
-355.5 ps, 35.5 ps of skew across both levels, and the four instances within
-8.7 ps at their clock pins, 11.9 ps at their port registers and 11.8 ps at
+382.4 ps, 39.1 ps of skew across both levels, and the four instances within
+10.2 ps at their clock pins, 11.6 ps at their port registers and 11.5 ps at
 their SRAM clock pins.
 
 Power
@@ -2252,10 +2252,8 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, the clock
 report, the hold-buffer area of each level, and a check of the placed design
 against this floorplan and the scan plan. The targets that these check, and
-the figures of release 1.3's release run R42 (commit 6a97291), are below.
-Release 1.4's release run R51 (commit c05a50d) gave the same layouts and
-figures for this grade. The figures of earlier releases are in their run
-records. The levels of the
+the figures of release 1.5's release run R53 are below. The figures of
+earlier releases are in their run records. The levels of the
 1.2 GHz grade are signed off in the same way against the targets of
 `Speed grades`_.
 
@@ -2268,21 +2266,22 @@ records. The levels of the
      - Measured
    * - Insertion delay
      - 595 ps at SS with derate
-     - 355.5 ps in the clock report (partition 177 ps at sign-off)
+     - 382.4 ps in the clock report (the partition's registers 191.1 ps
+       mean behind its clock pin at its clock tree stage)
    * - Skew across both levels
      - 100 ps, instances within 20 ps
-     - 35.5 ps; instances within 8.7 ps at their clock pins, 11.9 ps at
-       their port registers and 11.8 ps at their SRAM clock pins (clock
-       report); partition 15.1 ps at sign-off
+     - 39.1 ps; instances within 10.2 ps at their clock pins, 11.6 ps at
+       their port registers and 11.5 ps at their SRAM clock pins (clock
+       report)
    * - Cross-level hold
      - met at FF
-     - +21.4 ps in flat timing, +25.3 ps in the clock report
+     - +21.6 ps in flat timing, +24.4 ps in the clock report
    * - Hold buffers
      - under 10% of cell area, each level
-     - 4.3% in the partition and 7.1% in the top
+     - 5.1% in the partition and 6.4% in the top
    * - Utilization of the partition
      - 53% at the floorplan
-     - 52.9%
+     - 53.5%
    * - SLVT cells
      - at most 28% of cells
      - 0% at both levels
@@ -2296,9 +2295,9 @@ records. The levels of the
      - at most 20
      - 14 (latency run)
 
-At sign-off in R42 the setup slack at SS is +43.1 ps in the partition and
-+31.8 ps in the top, and the hold slack +7.2 ps and +8.8 ps. Flat timing across
-both levels gives +32.1 ps of setup at SS and +7.2 ps of hold at FF.
+At sign-off in R53 the setup slack at SS is +43.5 ps in the partition and
++61.7 ps in the top, and the hold slack +8.5 ps and +11.2 ps. Flat timing across
+both levels gives +18.2 ps of setup at SS and +9.5 ps of hold at FF.
 
 Where each check runs
 ---------------------
