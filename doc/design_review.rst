@@ -88,7 +88,9 @@ The status of row R26 is that of ``make bench-monitor`` on the unchanged
 release 1.3 RTL. Rows R29 to R34 are those of the 1.2 GHz grade's runs R44 to
 R49 and of CI on 48d5555 and 9302f63, given in the run record "The 1.2 GHz
 speed grade". The grade's record run is R49, and its release run, with the
-1.0667 GHz grade's in the same clone, R51 (run record "Release 1.4").
+1.0667 GHz grade's in the same clone, R51 (run record "Release 1.4"). The
+status of rows F8 to F11 is that of release 1.5's release run R53 (run record
+"Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -735,10 +737,11 @@ speed grade". The grade's record run is R49, and its release run, with the
        tag, stray beats of free tags under random traffic), the directed run
        stray_beat, planted mutation "beat at the issue edge taken as its
        tag's"
-     - Passing on the release 1.5 RTL. stray_beat fails on the release 1.4
-       RTL (``DROPPED`` 11 after 12 stray beats) and passes at seeds 1 to
-       24, and ``make check-top-mutants`` catches the planted mutation in
-       the fetch run.
+     - Closed in release 1.5. stray_beat fails on the release 1.4 RTL
+       (``DROPPED`` 11 after 12 stray beats) and passes at seeds 1 to 24.
+       The fetch run passes in the sign-off's bench, gate simulation and
+       mutant draws of the release run R53, and ``make check-top-mutants``
+       catches the planted mutation in the fetch run.
    * - F9
      - A fill line written into the head's partition in the cycle in which
        the next reference's first index line is asked for, on the same
@@ -753,10 +756,11 @@ speed grade". The grade's record run is R49, and its release run, with the
        its reference boundaries, short clusters with random round trips),
        the directed run fill_boundary, workload, planted mutation "index
        buffer holds two lines"
-     - Passing on the release 1.5 RTL. fill_boundary gives 99 on the
-       release 1.4 RTL at seeds 1 to 24 and 100 on release 1.5's, and ``make
-       check-top-mutants`` catches the planted mutation in the boundary run
-       (7,701 primitives in 7,704 window cycles).
+     - Closed in release 1.5. fill_boundary gives 99 on the release 1.4
+       RTL at seeds 1 to 24 and 100 on release 1.5's. The boundary run passes
+       in the sign-off's bench, gate simulation and mutant draws of R53, and
+       ``make check-top-mutants`` catches the planted mutation in the
+       boundary run (7,701 primitives in 7,704 window cycles).
    * - F10
      - The top's shift constraints held ``scan_en`` at 1 by case analysis,
        so no path from ``scan_en`` to a scan flop, a clock gate's test
@@ -767,9 +771,11 @@ speed grade". The grade's record run is R49, and its release run, with the
        with the tester's delays against each clock, and ``test_mode`` is
        held at 1.
      - sign-off of the top in shift mode (slack), flat timing in shift
-     - The shift constraints of both grades time ``scan_en``. On release
-       1.4's routed top the new paths met sign-off's slack check, with hold
-       +80.1 ps at FF through ``scan_en``.
+     - Closed in release 1.5. On release 1.4's routed top the new paths met
+       sign-off's slack check, with hold +80.1 ps at FF through ``scan_en``.
+       In R53 the top's shift mode passed at SS, TT and FF in both grades
+       with ``scan_en`` timed, and flat timing in shift gave +290.3 ps and
+       +206.1 ps of setup at SS.
    * - F11
      - The waivers of reserved port bits (``constant_output``,
        ``unread_input`` and the top's static crossing of the partitions'
@@ -780,8 +786,9 @@ speed grade". The grade's record run is R49, and its release run, with the
      - Every waiver names the reserved bits themselves, in the sign-off
        configurations of both levels and both grades.
      - sign-off structure and crossings checks of every level
-     - Every new pattern was expanded against each level's ports, and none
-       matches a live bit.
+     - Closed in release 1.5. Every new name was expanded against each
+       level's ports, and none matches a live bit. The structure and
+       crossings checks passed at all four levels in R53.
    * - V1
      - Mutant 9 of the top's draw, the lower bound of page 124 inverted in
        partition 1's range check, survived every run of the release 1.2

@@ -777,19 +777,70 @@ and R34 ran earlier versions of that RTL and placement, as their rows say.
      - 2,836.3 / 5,235.2 and 2,827.6 / 5,270.8
      - sign-off
      - Release run of release 1.4. SIGNOFF PASS at all four levels with the lock compared (29, 30, 29, 30 checks), own checks passed, each hand-off 32 views. Layouts equal R42's (1.0667 GHz) and R50's (1.2 GHz). See "Release 1.4".
-
+   * - trial 1 of 1.5
+     - 25 Dec 10:25 to 10:42
+     - 5649809 (RTL only)
+     - both, 1.0667 GHz
+     - ``make unpack top`` with the outline derived at 53%, partition sign-off
+     - +26.8 / +44.8
+     - 0
+     - +7.8 / +10.5
+     - 9 / —
+     - PASS / —
+     - 2,979.2 / 5,286.6
+     - sign-off / flow
+     - The mended RTL. Partition SIGNOFF FAIL: die area 17,063 um² against at most 16,950, and the recorded figures moved. Top clock pins within 18.0 ps at the tree stage, hold buffers 9.0%. The outline was fixed next. See "Release 1.5".
+   * - trial 2 of 1.5
+     - 25 Dec 10:45 to 10:58
+     - 05ac6eb
+     - both grades
+     - ``make unpack top-final`` and ``make GRADE=1200 unpack top-final``, the clock report
+     - +33.2 / +51.0 and +25.8 / +30.3
+     - 0
+     - +10.1 / +11.3 and +8.7 / +9.5
+     - 3 / 698 and 18 / 121
+     - 0 / 0
+     - 2,950.3 / 5,102.7 and 2,960.1 / 5,362.5
+     - flow
+     - Outline fixed at release 1.4's. The first attempt stopped at the placement check (chain 0 read through a clock inverter as 1,023 of 1,025 flops), which then followed clock inverters. Top clock pins within 3.3 ps, hold buffers 6.4% and 8.4%, clock limits met in both grades. See "Release 1.5".
+   * - R52
+     - 25 Dec 11:07 to 12:39
+     - 3051cc2
+     - both grades
+     - ``make signoff handoff`` and ``make GRADE=1200 signoff handoff`` with ``--record``, from a fresh clone
+     - +43.5 / +61.7 and +37.2 / +24.8
+     - 0
+     - +8.5 / +11.2 and +6.7 / +9.1
+     - 3 / 698 and 18 / 121
+     - PASS / PASS
+     - 2,980.8 / 5,148.5 and 2,990.7 / 5,408.3
+     - sign-off
+     - Record run of release 1.5. SIGNOFF PASS at all four levels (28, 29, 28, 29 checks, the record written to ``runs/signoff.csv``), own checks passed, each hand-off 32 views. See "Release 1.5".
+   * - R53
+     - 25 Dec 12:42 to 13:59
+     - ff7fbc1
+     - both grades
+     - ``make signoff handoff`` and ``make GRADE=1200 signoff handoff``, both with ``--release``, from one fresh clone
+     - +43.5 / +61.7 and +37.2 / +24.8
+     - 0
+     - +8.5 / +11.2 and +6.7 / +9.1
+     - 3 / 698 and 18 / 121
+     - PASS / PASS
+     - 2,980.8 / 5,148.5 and 2,990.7 / 5,408.3
+     - sign-off
+     - Release run of release 1.5. SIGNOFF PASS at all four levels with the lock compared (29, 30, 29, 30 checks), own checks passed, each hand-off 32 views. Layouts equal R52's, 17 of 17 files in each grade. See "Release 1.5".
 Open items
 ==========
 
-Release 1.4 is signed off in the release run R51 from a fresh clone of
-c05a50d, both speed grades together: the 1.0667 GHz grade with release 1.3's
-layouts and the 1.2 GHz grade with R49's. Release 1.3 is signed off in R42
+Release 1.5 is signed off in the release run R53 from a fresh clone of
+ff7fbc1, both speed grades together, with the layouts of its record run
+R52. Release 1.4 is signed off in R51 from c05a50d, release 1.3 in R42
 from 6a97291, release 1.2.1 in R39 from ab1b33e, release 1.2 in R38 from
 f2f3212, release 1.1 in R32 from d8876fd, and release 1.0 in R27 from
 2b41466. The pending list (``tb/pending``) holds three rows, all the project's
 own: ``dispatch-head-blocking``, ``survivor-logs`` and ``held-filled-head``,
 with their reasons there. The known weaknesses of both grades are listed in
-the run record "Release 1.4".
+the run record "Release 1.5".
 
 Earlier state
 -------------

@@ -14,12 +14,12 @@ and `mcs_top_1200`, for parts with 9,600 MT/s memory.
 
 ![Routed mcs_top with its four partitions](doc/images/mcs_top_small.png)
 
-The routed 1.0667 GHz top with spare cells (record run R41 of release 1.3, `make pictures`; the release run's layouts are the same, file for file). The spare groups are in `doc/images/mcs_top_spares.png` and `doc/images/mcs_unpack_spares.png`, and the strip under the partitions with the four command register regions in `doc/images/mcs_top_strip.png`. The 1.2 GHz grade's pictures are `doc/images/mcs_top_1200_routed.png`, `doc/images/mcs_unpack_1200_routed.png` and the spare pictures beside them (R49, `make GRADE=1200 pictures`, drawn the same byte for byte from R50).
+The routed 1.0667 GHz top with spare cells (record run R52 of release 1.5, `make pictures`; the release run R53's layouts equal R52's, file for file). The spare groups are in `doc/images/mcs_top_spares.png` and `doc/images/mcs_unpack_spares.png`, and the strip under the partitions with the four command register regions in `doc/images/mcs_top_strip.png`. The 1.2 GHz grade's pictures are `doc/images/mcs_top_1200_routed.png`, `doc/images/mcs_unpack_1200_routed.png` and the spare pictures beside them (R52, `make GRADE=1200 pictures`).
 
 ## Targets and results
 
-Figures are the sign-off command's from the release run R51 of release 1.4
-(fresh clone of c05a50d), unless marked "own", which are the project's
+Figures are the sign-off command's from the release run R53 of release 1.5
+(fresh clone of ff7fbc1), unless marked "own", which are the project's
 scripts run in the same run on the same layouts. "Flat" is both levels timed
 together. Where two limits are given, the first is the 1.0667 GHz grade's and
 the second the 1.2 GHz grade's. The run records in [runs/](runs/README.rst)
@@ -27,53 +27,66 @@ give every figure of the earlier runs.
 
 | Target | Limit | 1.0667 GHz partition | 1.0667 GHz top | 1.0667 GHz flat (own) | 1.2 GHz partition | 1.2 GHz top | 1.2 GHz flat (own) |
 |---|---|---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty: setup slack | 0.9375 / 0.8333 ns | +43.1 ps | +31.8 ps | +32.1 ps | +21.8 ps | +30.1 ps | +12.4 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +7.2 ps | +8.8 ps | +7.2 ps | +3.5 ps | +10.2 ps | +8.2 ps |
-| Cross-level hold at FF (own) | met | | | +21.4 ps (+25.3 ps in the clock report), through the command pins +49.1 ps | | | +25.5 ps (+27.2 ps in the clock report), through the command pins +35.4 ps |
-| Scan shift at SS | 10 ns | met | met | +248.2 ps setup | met | met | +181.6 ps setup |
+| Core clock at SS, 5% OCV, 30 ps uncertainty: setup slack | 0.9375 / 0.8333 ns | +43.5 ps | +61.7 ps | +18.2 ps | +37.2 ps | +24.8 ps | +17.2 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.5 ps | +11.2 ps | +9.5 ps | +6.7 ps | +9.1 ps | +8.6 ps |
+| Cross-level hold at FF (own) | met | | | +21.6 ps (+24.4 ps in the clock report), through the command pins +47.2 ps | | | +26.8 ps (+29.9 ps in the clock report), through the command pins +46.4 ps |
+| Scan shift at SS, with `scan_en` timed | 10 ns | met | met | +290.3 ps setup | met | met | +206.1 ps setup |
 | Port budgets (375, 420, 470 ps; register port 2.5 ns) | from the mean clock arrival | 40% of the period on every port | met | | 40% of the period | met | |
-| Insertion delay to any flop or SRAM clock pin | 595 ps | 177 ps | | 355.5 ps | 177 ps | | 355.2 ps |
-| Skew across both levels | 100 ps | 15.1 ps | | 35.5 ps | 15.1 ps | | 29.5 ps |
-| Partition copies equal (own) | 20 ps | | | pins 8.7 ps, port registers 11.9 ps, memories 11.8 ps | | | pins 9.0 ps, port registers 10.3 ps, memories 10.3 ps |
-| Hold buffers (own) | under 10% of cell area | 4.3% | 7.1% | | 4.2% | 7.3% | |
-| Starting utilization of the partition (own) | 53% | 52.9% | | | 53.0% | | |
-| SLVT cells (own) | at most 28% | 0.0% | 0.0% | 0.0% both levels | 5.2% | 22.6% | 11.4% both levels |
+| Insertion delay to any flop or SRAM clock pin | 595 ps | | | 382.4 ps | | | 381.3 ps |
+| Skew across both levels | 100 ps | | | 39.1 ps | | | 37.5 ps |
+| Partition copies equal (own) | 20 ps | | | pins 10.2 ps, port registers 11.6 ps, memories 11.5 ps | | | pins 7.6 ps, port registers 8.0 ps, memories 8.1 ps |
+| Hold buffers (own) | under 10% of cell area | 5.1% | 6.4% | | 4.8% | 8.4% | |
+| Starting utilization of the partition (own) | 53% | 53.5% | | | 53.6% | | |
+| SLVT cells (own) | at most 28% | 0.0% | 0.0% | 0.0% both levels | 5.4% | 21.1% | 11.0% both levels |
 | Static IR drop | 1.0% partition, 2.0% top | 0.74% | 1.48% | | 0.83% | 1.82% | |
 | Primitives per cycle, sustained workload | 1 | 100% | 100% | | 100% | 100% | |
 | First primitive of a resident hit | 20 cycles | 14 | 14 | | 14 | 14 | |
-| Cells after synthesis | 21,000 / 41,000 | 14,251 | 23,607 | | 14,457 | 23,494 | |
+| Cells after synthesis | 21,000 / 41,000 | 14,633 | 23,580 | | 14,816 | 23,985 | |
 | Die area | 16,550 to 16,950 / at most 113,400 um² | 16,908 um² | 112,392 um² | | 16,922 um² | 112,476 um² | |
-| Cell area | | 2,836.3 um² | 5,235.2 um² | | 2,827.6 um² | 5,270.8 um² | |
+| Cell area | | 2,980.8 um² | 5,148.5 um² | | 2,990.7 um² | 5,408.3 um² | |
 | DRC, LVS, routing | clean | PASS | PASS | | PASS | PASS | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | | 100%, 100% | 100%, 99.7% | |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 85.0% | | 96.7%, 100% | 96.7%, 85.0% | |
-| Power on the workload | estimate | 54.3 mW | 248.3 mW with its partitions | | 61.1 mW | 279.8 mW with its partitions | |
+| Power on the workload | estimate | 54.3 mW | 248.2 mW with its partitions | | 61.1 mW | 280.2 mW with its partitions | |
 
-SRAM timing and power rest on the kit's abstract, typical-only models, so every
-figure through a memory is an estimate. The workload reaches 100% at seeds 1
-to 24 (own, `make bench-seeds` in CI on c05a50d), and the top's planted
-mutations are caught 33 of 33 (own, in R51). These two run on the RTL, which
-both grades share.
+SRAM timing and power rest on the kit's abstract, typical-only models, so
+every figure through a memory is an estimate. The workload reaches 100% at
+seeds 1 to 24 (own, `make bench-seeds` in CI on 3051cc2), and the top's
+planted mutations are caught 35 of 35 (own, in R53). These two run on the RTL,
+which both grades share. The starting utilization is above the 53% target
+because the partition's outline is held to its die-area goal since the index
+buffer's third line (run record "Release 1.5"). The flat insertion and skew
+cover every flop and memory of both levels, so the partition columns are
+empty.
 
 ## Status
 
-Release 1.4 is commit c05a50d, signed off with `--release` in run R51. In one
-fresh clone with an empty build folder at eight threads, `make signoff handoff`
-and then `make GRADE=1200 signoff handoff`, both with
+Release 1.5 is commit ff7fbc1, signed off with `--release` in run R53. It
+mends four faults of release 1.4 in both grades: a fill beat at the edge at
+which the prefetcher takes its tag was taken as the request's first beat, a
+fill write into the head's partition cost a primitive cycle at a reference
+boundary (the index buffer now holds three lines), the top's scan enable was
+timed in no mode, and the waivers of reserved port bits also matched live
+bits. In one fresh clone with an empty build folder at eight threads, `make
+signoff handoff` and then `make GRADE=1200 signoff handoff`, both with
 `SIGNOFF_ARGS=--release`, gave SIGNOFF PASS at all four levels with the lock
-compared (29 and 30 checks in each grade). The project's own checks passed on
-the same layouts, and each grade's hand-off wrote 32 views, all matching. The
-layouts equal release 1.3's (R42) and the 1.2 GHz grade's pre-release run R50
-file for file (run record "Release 1.4"). CI on c05a50d passed 21 of 21 steps
-in 20 min 35 s. Earlier releases are 1.3 (6a97291, run R42), 1.2.1 (ab1b33e,
-R39), 1.2 (f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
+compared (29 and 30 checks in each grade, every recorded figure within its
+band). The project's own checks passed on the same layouts, and each grade's
+hand-off wrote 32 views, all matching. The layouts equal those of the record
+run R52 file for file (17 of 17 in each grade). CI on 3051cc2 passed 21 of 21
+steps in 23 min 39 s, and the later commits change records, pictures and
+documents only. No script or patch of an ECO or metal change lies outside the
+build: the layout stages named ECO are part of `make`. Earlier releases are
+1.4 (c05a50d, run R51), 1.3 (6a97291, R42), 1.2.1 (ab1b33e, R39), 1.2
+(f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
 
-Open items, each with its reason in `tb/pending` or the run record "Release 1.4":
+Open items, each with its reason in `tb/pending` or the run record "Release 1.5":
 
 - `dispatch-head-blocking`: `make bench-head-blocking` gives 96 at seeds 1 to 7 and 94 at seed 8, the loss lying in partition 0's decoder.
 - `survivor-logs`: three survivors of the top's mutant draw move port transfers in cycles that the specification leaves free.
 - `held-filled-head`: a residency phase passes whether or not it reaches its case, which `make bench-boundary-started` checks on the RTL only.
-- The 1.2 GHz grade's thinner margins: partition setup +21.8 ps and hold +3.5 ps at its ports, flat setup +12.4 ps in `u_unpack0`, top drop 1.82% of 2.0%, top SLVT 22.6%.
+- The partition starts at 53.5% (53.6% in the 1.2 GHz grade), not 53%, since the die-area goal holds its outline.
+- Flat setup is +18.2 ps and +17.2 ps on the vertex accumulators, and the 1.2 GHz top's drop is 1.82% of 2.0% with 8.4% hold buffers.
 
 ## Building and testing
 
@@ -101,7 +114,7 @@ Open items, each with its reason in `tb/pending` or the run record "Release 1.4"
 | `make pictures` | Layout pictures in `doc/images/` |
 | `make GRADE=1200 ...` | The same targets for the 1.2 GHz grade, on the levels `mcs_unpack_1200` and `mcs_top_1200` in `build/mcs_unpack_1200/` and `build/mcs_top_1200/` (its own checks in `build/checks_1200/`, its hand-off in `build/handoff_1200/`); `make GRADE=1200 checks` runs only the checks of its layouts, since the RTL and bench are shared |
 | `scripts/compare_layouts.py [--grade 1200] BUILD BUILD` | Two build folders compared file for file (netlists, DEF, LEF, SPEF, Liberty, and GDS with its dates masked), for either grade |
-| `scripts/signoff_excerpt.py LOG REPORT LEVEL RUN` | A short excerpt of one level's sign-off from the run's make log and report, as in `runs/R51/` |
+| `scripts/signoff_excerpt.py LOG REPORT LEVEL RUN` | A short excerpt of one level's sign-off from the run's make log and report, as in `runs/R53/` |
 
 The hand-off views, where make writes each and the command that builds it,
 are listed in the integration notes, section Views.
