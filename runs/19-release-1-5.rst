@@ -230,7 +230,8 @@ runs move port transfers in cycles that the specification leaves free.
 Survivor 93 gave identical logs in every run.
 
 CI on 3051cc2, through ``.ci/run`` in a fresh clone with an empty HOME at four
-jobs, beside R52, passed 21 of 21 steps in 23 min 39 s.
+jobs, beside R52, passed 21 of 21 steps in 23 min 39 s. CI on 6540496, which adds
+the records of R52 and R53, passed 21 of 21 in 17 min 4 s.
 
 Figures
 =======

@@ -74,11 +74,12 @@ compared (29 and 30 checks in each grade, every recorded figure within its
 band). The project's own checks passed on the same layouts, and each grade's
 hand-off wrote 32 views, all matching. The layouts equal those of the record
 run R52 file for file (17 of 17 in each grade). CI on 3051cc2 passed 21 of 21
-steps in 23 min 39 s, and the later commits change records, pictures and
-documents only. No script or patch of an ECO or metal change lies outside the
-build: the layout stages named ECO are part of `make`. Earlier releases are
-1.4 (c05a50d, run R51), 1.3 (6a97291, R42), 1.2.1 (ab1b33e, R39), 1.2
-(f2f3212, R38), 1.1 (d8876fd, R32) and 1.0 (2b41466, R27).
+steps in 23 min 39 s, and CI on 6540496, which adds the release's records,
+pictures and documents, passed 21 of 21 in 17 min 4 s. No script or patch of
+an ECO or metal change lies outside the build: the layout stages named ECO are
+part of `make`. Earlier releases are 1.4 (c05a50d, run R51), 1.3 (6a97291,
+R42), 1.2.1 (ab1b33e, R39), 1.2 (f2f3212, R38), 1.1 (d8876fd, R32) and 1.0
+(2b41466, R27).
 
 Open items, each with its reason in `tb/pending` or the run record "Release 1.5":
 
