@@ -1787,8 +1787,9 @@ stand. Its runs are:
    * - resets
      - Each reset alone and both together at the minimum length in
        mid-traffic, a core reset in each core cycle of a register read and
-       with fetch tags outstanding, and an access in the first cycle after
-       each reset ends
+       with fetch tags outstanding, an access in the first cycle after
+       each reset ends, and stray beats in every cycle across the fall of a
+       core reset with none after it, after which ``DROPPED`` must read 0
    * - reset_phase
      - Resets asserted at random phases of both clocks with traffic on every
        port, run at two seeds

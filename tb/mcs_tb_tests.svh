@@ -1581,6 +1581,57 @@
     if (dropped_sure == 0) begin
       fail("no late beat arrived after the core reset");
     end
+
+    // a beat dropped at the last edges before the reset acts is not one dropped since the core reset
+    phase("stray beats in every cycle across the fall of a core reset, none after it");
+    for (int round = 0; round < 4; round++) begin
+      longint first_beat;
+      longint last_beat;
+      longint low_from;
+      first_beat = -1;
+      last_beat = -1;
+      low_from = -1;
+      repeat (16) begin
+        stray_tags.push_back(rng.range(0, 63));
+      end
+      fork
+        begin
+          while (stray_tags.size() > 8 - round) begin
+            @(posedge clk_core);
+          end
+          reset_core(CORE_RESET_MIN + 8);
+        end
+        begin
+          // the fill pins and rst_core_n as each edge samples them, until the reset has ended
+          do begin
+            @(posedge clk_core);
+            if (fill_valid) begin
+              first_beat = first_beat < 0 ? cycle : first_beat;
+              last_beat = cycle;
+            end
+            if (!rst_core_n && low_from < 0) begin
+              low_from = cycle;
+            end
+          end while (low_from < 0 || !rst_core_n);
+        end
+      join
+      if (stray_tags.size() != 0) begin
+        fail($sformatf("%0d stray beats left when the core reset ended", stray_tags.size()));
+        stray_tags.delete();
+      end
+      if (first_beat < 0 || first_beat > low_from - 4 || last_beat < low_from + 3) begin
+        fail($sformatf("stray beats at edges %0d to %0d do not span edges %0d to %0d around the fall", first_beat, last_beat, low_from - 4, low_from + 3));
+      end
+      wait_quiet();
+      cycles(8);
+      reg_access(1'b0, REG_DROPPED, 0, value, ok);
+      $display("round %0d: stray beats at edges %0d to %0d, rst_core_n low from edge %0d; DROPPED read %0d after the quiet time",
+               round, first_beat, last_beat, low_from, value);
+      if (ok && value != 0) begin
+        fail($sformatf("DROPPED read %0d after a core reset with no beat since, expected 0", value));
+      end
+    end
+    check_idle_counters();
   endtask
 
   // reset asserted at a random phase with traffic on every port
