@@ -52,7 +52,8 @@ give every figure of the earlier runs.
 SRAM timing and power rest on the kit's abstract, typical-only models, so
 every figure through a memory is an estimate. The workload reaches 100% at
 seeds 1 to 24 (own, `make bench-seeds` in CI on 3051cc2), and the top's
-planted mutations are caught 35 of 35 (own, in R53). These two run on the RTL,
+planted mutations are caught 36 of 36 (own, `make check-top-mutants` in CI on bf6713f; 35 of 35 in
+R53, before the resets run's phase of stray beats across a core reset and its mutation). These two run on the RTL,
 which both grades share. The starting utilization is above the 53% target
 because the partition's outline is held to its die-area goal since the index
 buffer's third line (run record "Release 1.5"). The flat insertion and skew
@@ -75,7 +76,13 @@ band). The project's own checks passed on the same layouts, and each grade's
 hand-off wrote 32 views, all matching. The layouts equal those of the record
 run R52 file for file (17 of 17 in each grade). CI on 3051cc2 passed 21 of 21
 steps in 23 min 39 s, and CI on 6540496, which adds the release's records,
-pictures and documents, passed 21 of 21 in 17 min 4 s. No script or patch of
+pictures and documents, passed 21 of 21 in 17 min 4 s. After the release,
+bf6713f adds to the resets run a phase of stray beats in every cycle across the
+fall of a core reset, after which `DROPPED` must read 0, and the planted
+mutation that it catches (the fill unit's drop pulse kept through a core reset,
+which passed every bench run before); it changes no RTL, constraint or layout,
+so R53's layout figures stand. CI on bf6713f passed 21 of 21 in 28 min 14 s, its
+top function check with the same four survivors of the mutant draw as R53. No script or patch of
 an ECO or metal change lies outside the build: the layout stages named ECO are
 part of `make`. Earlier releases are 1.4 (c05a50d, run R51), 1.3 (6a97291,
 R42), 1.2.1 (ab1b33e, R39), 1.2 (f2f3212, R38), 1.1 (d8876fd, R32) and 1.0
